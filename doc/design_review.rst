@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the requirements and the plan. Each finding below came with a
+concrete failing case. The plan was then fixed, and :doc:`plan` is the fixed
+version. A second reading of the plan later added cases S1 to S4.
+
+The last column names the test or run that covers the finding. Bench runs are
+the ``+test=`` entries of the testbench (``tb/menkar_teq_tb.sv``), listed in
+``design.json``. Their status is in the README's results table and in
+``tb/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - Pass 2 started early enough to meet the reciprocal read soft words 0 to
+       7 of a block while pass 1 still wrote words 248 to 255 of the same
+       single-port bank.
+     - high
+     - Pass 2 starts 284 cycles after pass 1, three cycles after its last soft
+       write. The reciprocal is double-buffered.
+     - the two-access assertion in ``teq_sram``, live in every run;
+       ``FIGURE latency_cycles`` of ``test=workload``
+   * - R2
+     - A commit changed the coefficients and the point table under the last
+       pairs of the previous block, and four blocks could hold distinct sets.
+     - high
+     - A one-bit set tag on every pair, two live slots, a commit waits for a
+       free slot.
+     - ``test=commits``
+   * - R3
+     - Blocks closed by count, so gaps in ``in_valid`` stretched latency past
+       600 cycles, a stopped carrier never released its pairs, and a commit
+       with the input idle never completed.
+     - high
+     - Blocks close 256 cycles after their first pair. A commit with nothing
+       open or in flight applies at once.
+     - ``test=duty``, ``test=commits``
+   * - R4
+     - With toggle signalling a one-sided reset started a commit that nobody
+       made, and could clear a held bus while the other side sampled it.
+     - medium
+     - Four-phase level handshake whose idle state is both resets' state. The
+       held buses clear only under both resets together.
+     - ``test=resets``
+   * - R5
+     - A request in the first cycle after a reset was dropped with no
+       response, so the controller waited forever.
+     - medium
+     - No port accepts during the synchronizer's release. The first accepting
+       edge is specified, and a lost request gets no response.
+     - ``test=resets``
+   * - R6
+     - Chain registers mid-width let each copy spend 14.8 ns on each side, 29.6
+       ns in an abutted row against a 25 ns period.
+     - medium
+     - Chain registers within 50 um of the pins.
+     - routed chain port timing with the sum over two abutted copies
+   * - R7
+     - A soft bank on the centre line forced the clock trunk to detour, about
+       3.0 ns of insertion delay.
+     - medium
+     - T0 at the west edge, T1 and T2 at the east edge, channel west of the
+       centre.
+     - insertion delay at the slow corner after clock tree synthesis
+   * - R8
+     - The register band was about 94% full before repeaters and trunk
+       buffers.
+     - high
+     - Band 200 um tall, noise estimator moved to the sample hub.
+     - per-band utilization of the placed design
+   * - R9
+     - The regenerator's budget ignored that the kit has no full-adder cell.
+     - medium
+     - 16,000 cells a lane, three-multiplication complex products, widths
+       fixed before the RTL.
+     - cell count per module at the first synthesis, in ``runs/``
+   * - R10
+     - Sign-off fed the grid along whole TopMetal1 pins, so IR drop read far
+       too low.
+     - medium
+     - Sources at the crossings with the chip's TopMetal2 straps, 100 um
+       pitch.
+     - sign-off ``ir`` with ``[power] sources``
+   * - R11
+     - A 20 um halo left no room for 48 capture flops within 20 um of their
+       pins.
+     - low
+     - 10 um halos, capture flops within 100 um of their pins.
+     - floorplan check of DOUT-to-flop distance
+   * - R12
+     - Zero at block edges dropped neighbours that exist.
+     - low
+     - Previous symbol kept from the last block, next symbol from the next
+       block's pass 1.
+     - ``test=workload`` (continuous carrier over many block edges)
+   * - R13
+     - An overflowing FIFO dropped single words and broke block alignment.
+     - low
+     - Whole-block drop at pass-2 start, counted in the status.
+     - ``test=stall``
+   * - S1
+     - The FIFO space check ignored words still in the pass-2 pipeline, so a
+       stall starting as pass 2 starts could accept a block that overflows.
+     - high
+     - Space is counted as 512 minus stored words minus words that accepted
+       blocks have still to write.
+     - ``test=stall``
+   * - S2
+     - A ``reg_rst_n`` pulse while a commit waited on the ``clk`` side let new
+       shadow writes corrupt the values it was about to copy.
+     - high
+     - A ``clk``-side busy level, returned through a synchronizer that resets
+       to busy, and shadow writes refused until it falls.
+     - ``test=resets``
+   * - S3
+     - A carrier at one third rate closed each block two cycles before the
+       next opened, so the symbol after the last symbol was taken as zero.
+     - medium
+     - The next block's first symbol is used when it opens within the block's
+       pair count after the close, held in two registers by parity.
+     - ``test=duty`` (one-third rate section)
+   * - S4
+     - The noise reciprocal was selected by the set tag, which does not change
+       between blocks, so a block could be scaled by its neighbour's
+       variance.
+     - medium
+     - Reciprocal registers selected by block parity.
+     - ``test=noise`` (noise level changing between blocks)

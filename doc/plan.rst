@@ -1,0 +1,543 @@
+Menkar-TEQ specification
+========================
+
+Menkar-TEQ is a two-lane nonlinear turbo equalizer for 16APSK and 32APSK
+satellite carriers that pass through a nonlinear transponder. It takes matched
+filtered symbols two per cycle, makes a first max-log decision on each, uses
+the resulting soft symbols to regenerate the transponder's linear and cubic
+distortion, subtracts that estimate from the buffered sample and demaps again.
+The result is a stream of 6-bit LLRs, scaled by the block's noise variance, for
+the decoder pool.
+
+The macro is hardened as one flat block, ``menkar_teq``, in IHP SG13G2. The
+compute clock ``clk`` runs at 160 MHz, the register clock ``reg_clk`` at 40 MHz,
+and the two are asynchronous. The chip places four copies in an abutted
+east-west row, one per carrier. Ports, registers and the behaviour seen at them
+are in :doc:`interface`. This page fixes the function, every word width, the
+schedule, the floorplan and the clocking.
+
+The reference model (``model/teq_model.py``) implements this page in integer
+arithmetic. Where a sentence here and the model disagree, that is a fault in
+one of them, and the testbench compares the RTL with the model word by word.
+
+Data flow
+---------
+
+Samples arrive as pairs. Lane 0 takes the earlier symbol of each pair and lane
+1 the later one, so the symbol sequence of a carrier is lane 0, lane 1, lane 0,
+and so on. Pairs are gathered into blocks of at most 256 pairs, and each block
+goes through three steps that are one block period (256 cycles) apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - period
+     - block n
+   * - n
+     - its pairs are written into sample bank n mod 4
+   * - n+1
+     - pass 1 reads the block back, demaps every symbol, writes soft symbols
+       into soft bank n mod 3 and sums the decision errors
+   * - n+2
+     - pass 2 reads soft symbols and samples, regenerates the distortion,
+       subtracts it, demaps again, scales by the block's noise reciprocal and
+       writes LLRs into the output FIFO
+
+Throughput is two symbols per cycle, 320 Msymbol/s at 160 MHz. Every unit
+takes one pair per cycle and never stalls. The only back-pressure is
+``llr_ready``, which the output FIFO absorbs.
+
+Number formats
+--------------
+
+Every value is a two's complement integer. Two operations recur.
+
+* Rounding by s bits shifts right by s and rounds to nearest, with ties away
+  from zero. For example 5 rounded by 1 bit is 3, and -5 rounded by 1 bit is -3.
+* Saturation to w bits clamps to the range of a signed w-bit word,
+  -2^(w-1) to 2^(w-1)-1.
+
+.. list-table:: Word widths
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - notes
+   * - sample I, Q
+     - 12 bits signed
+     - full scale -2048 to 2047
+   * - ring radius
+     - 11 bits unsigned
+     - sample units
+   * - folded point coordinate
+     - 11 bits unsigned
+     - radius times a 12-bit trigonometric constant, rounded by 12
+   * - squared distance
+     - 25 bits unsigned
+     - at most 2 x 4095^2
+   * - distance difference (raw LLR)
+     - 26 bits signed
+     - saturated value 2^25-1
+   * - soft symbol I, Q
+     - 8 bits signed
+     - sample units divided by 16
+   * - cube of a soft symbol
+     - 12 bits signed
+     - (I^2+Q^2) x, rounded by 11 and saturated
+   * - Volterra coefficient I, Q
+     - 12 bits signed
+     - 10 fraction bits
+   * - distortion estimate before rounding
+     - 27 bits signed
+     - sum of six complex products
+   * - equalized sample
+     - 12 bits signed
+     - saturated
+   * - decision error sum
+     - 35 bits unsigned
+     - 512 symbols of 25 bits
+   * - noise reciprocal
+     - 14 bits unsigned
+     - saturated at 16383
+   * - output LLR
+     - 6 bits signed
+     - one fraction bit
+
+Constellations
+--------------
+
+The constellations are those of the DVB-S2 standard (ETSI EN 302 307-1,
+section 5.4.3 for 16APSK and section 5.4.4 for 32APSK), with ring ratios
+programmable as DVB-S2X allows (ETSI EN 302 307-2, section 5.4). 16APSK has an
+inner ring of 4 points at 45 + 90k degrees and an outer ring of 12 points at
+15 + 30k degrees. 32APSK adds a third ring of 16 points at 22.5k degrees. The
+radii are programmed directly in sample units (``RADIUS1`` to ``RADIUS3``), so
+the ring ratios and the signal level are both the controller's choice.
+
+Labels are the standard's bit labels, first bit most significant. We give them
+by angle, because the demapper finds its candidates by angle.
+
+.. list-table:: 16APSK labels
+   :header-rows: 1
+
+   * - ring
+     - angle (degrees) and label
+   * - inner (4)
+     - 45: 12, 135: 14, 225: 15, 315: 13
+   * - outer (12)
+     - 15: 4, 45: 0, 75: 8, 105: 10, 135: 2, 165: 6, 195: 7, 225: 3, 255: 11,
+       285: 9, 315: 1, 345: 5
+
+.. list-table:: 32APSK labels
+   :header-rows: 1
+
+   * - ring
+     - angle (degrees) and label
+   * - inner (4)
+     - 45: 17, 135: 21, 225: 23, 315: 19
+   * - middle (12)
+     - 15: 16, 45: 0, 75: 1, 105: 5, 135: 4, 165: 20, 195: 22, 225: 6,
+       255: 7, 285: 3, 315: 2, 345: 18
+   * - outer (16)
+     - 0: 24, 22.5: 8, 45: 25, 67.5: 9, 90: 13, 112.5: 29, 135: 12,
+       157.5: 28, 180: 30, 202.5: 14, 225: 31, 247.5: 15, 270: 11,
+       292.5: 27, 315: 10, 337.5: 26
+
+Demapper
+--------
+
+The demapper is max-log over the four nearest points by ring and sector. Every
+ring is symmetric about both axes and about the 45-degree diagonal, so we fold
+the sample into the first octant and work there.
+
+1. Fold. With a = \|I\| and b = \|Q\|, the sample is swapped when b > a, which
+   gives u = max(a, b) and v = min(a, b), so 0 <= v <= u.
+2. Sectors. The 12-point ring's sector is low when 4096 v < 1098 u (below
+   15 degrees), and the 16-point ring's when 4096 v < 1697 u (below 22.5
+   degrees). 1098 and 1697 are tan(15) and tan(22.5) in 12 fraction bits.
+3. Rings. 16APSK always uses its two rings. 32APSK uses the middle and outer
+   rings when u^2 + v^2 >= RADIUS2^2, and the inner and middle rings otherwise.
+4. Candidates, in this order, in the folded frame:
+
+   * inner ring: 45 and -45 degrees
+   * 12-point ring: -15 and 15 degrees (low sector), or 15 and 45 degrees
+   * 16-point ring: 0 and 22.5 degrees (low sector), or 22.5 and 45 degrees
+
+   The inner pair comes first, then the 12-point pair, then the 16-point pair,
+   so a 32APSK sample in the upper rings takes the 12-point pair and the
+   16-point pair. Coordinates are the radius times cos 45 (2896), cos 15
+   (3956), sin 15 (1060), cos 22.5 (3784) or sin 22.5 (1567), rounded by 12.
+   They depend only on the set, and the point tables hold them.
+5. Distances. d_j = (u - x_j)^2 + (v - y_j)^2, exact. The nearest candidate is
+   the one with the smallest distance, the lowest index winning a tie.
+6. Labels. Each candidate's angle is unfolded (mirrored about 45 degrees when
+   swapped, then about the Q axis when I < 0, then about the I axis when
+   Q < 0) and its label read from the tables above.
+7. LLRs. For label bit k, L_k = min d over candidates whose bit k is 1, minus
+   min d over those whose bit k is 0. When no candidate has a 1 the result is
+   +(2^25-1), and when none has a 0 it is -(2^25-1). Positive means the bit is
+   more likely 0. 16APSK gives four LLRs and the fifth is 0.
+
+Pass 1 also keeps the nearest point, unfolded to the sample frame, and its
+squared distance, the decision error.
+
+Soft mapping
+------------
+
+The soft symbol is the nearest point weighted by the reliability of the weakest
+bit. With m the smallest \|L_k\| over the label's bits, the weight is
+w = min(m >> 10, 255), and each coordinate p becomes the 8-bit soft value
+sat8(round12(p w)). A point of radius 1600 with every bit reliable maps to
+about 100, and a sample halfway between two points maps to zero.
+
+Noise variance and reciprocal
+-----------------------------
+
+Pass 1 sums the decision errors of both lanes over the block, giving S for a
+block of c pairs. The variance per complex symbol is S / 2c, and LLRs are
+divided by it. To need only one division per block we form the reciprocal
+
+R = min(floor(c 2^29 / S), 16383), and R = 16383 when S = 0,
+
+with a sequential divider after pass 1's last error. R is kept in one of two
+registers selected by the block's parity (block number mod 2), because the next
+block's reciprocal is formed while pass 2 still scales the current one. Pass 2
+selects by parity and never by the coefficient set tag, since consecutive
+blocks normally share a set. A saturated R means a variance below about 2^14
+in sample units, which is a cleaner signal than the scaler resolves, and sets a
+sticky status bit.
+
+Regenerator and cancellation
+----------------------------
+
+The regenerator estimates the transponder's distortion on each symbol from the
+soft symbols of a three-symbol window (previous, centre, next),
+
+e = sum over m of h_m x_m + g_m c_m,
+
+where x_m are soft symbols, c_m = \|x_m\|^2 x_m are their cubes, and h_m and
+g_m are the programmed linear and cubic coefficients (m = -1, 0, +1). The cube
+is formed once per symbol, as (I^2+Q^2) I and (I^2+Q^2) Q, each rounded by 11
+and saturated to 12 bits. Each complex product uses three real
+multiplications, (a+jb)(c+jd) = (c(a+b) - b(c+d)) + j(c(a+b) + a(d-c)). The
+sum of the six products is exact and is rounded once, by 6 bits, into sample
+units, because soft units are 1/16 of sample units and coefficients carry 10
+fraction bits. The equalized sample is z = sat12(y - e).
+
+For example h_0 = 1024 (1.0) on a soft symbol of 100 gives 1024 x 100 / 64 =
+1600 in sample units, the symbol itself.
+
+Windows and block edges
+-----------------------
+
+Because the lanes interleave, lane 0's neighbours are lane 1 of the previous
+pair and lane 1 of its own pair, and lane 1's are lane 0 of its own pair and
+lane 0 of the next pair. At the block's edges:
+
+* The symbol before the block's first symbol is the last soft symbol of the
+  block before, kept in a register (zero after ``rst_n``).
+* The symbol after the block's last symbol is the first soft symbol of the
+  next block when that block opened no later than c cycles after this one
+  closed, where c is this block's pair count. Otherwise it is zero. On a
+  continuous carrier the gap is 0. On a carrier at one third rate the next
+  block opens two cycles after the close, well inside the limit.
+
+The limit follows from the schedule. Pass 1 of block n+1 writes its first soft
+symbol 286 cycles after n+1 opens, and pass 2 of block n needs it 544 + c
+cycles after n opened, so a gap of up to c cycles leaves two cycles to spare.
+Two registers hold these first symbols, selected by block parity, so that block
+n+2 cannot overwrite the one that block n still needs.
+
+Output
+------
+
+Each output word carries one pair: ``llr_data[29:0]`` for lane 0 and
+``llr_data[59:30]`` for lane 1. Within a lane, label bit k is at bits
+[6k+5:6k]. The scaled LLR is
+
+sat6(round17(sat14(round10(L)) R)),
+
+which is L / (S / 2c) with one fraction bit. The six-bit range is -32 to 31.
+
+Schedule
+--------
+
+Blocks close by time, not by count. A block opens at the first cycle T with
+``in_valid`` high after the previous block closed, and every pair taken in
+cycles T to T+255 belongs to it. Its pairs are written to consecutive
+addresses from 0. The next block can open at T+256.
+
+.. list-table:: Schedule of block n (cycles after its opening T)
+   :header-rows: 1
+
+   * - event
+     - cycle
+   * - last pair written to its sample bank (pair at T+255)
+     - T+259
+   * - pass 1 reads pair i
+     - T+260+i
+   * - pass 1 writes the soft word of pair i
+     - T+286+i
+   * - pass 2 reads pair i (soft and sample banks)
+     - T+544+i
+   * - pass 2 reads the edge symbol after the last pair
+     - T+544+c
+   * - first pair leaves the scaler
+     - T+578
+   * - first pair on ``llr_data`` (``llr_ready`` high)
+     - T+585
+
+Pass 2 starts 284 cycles after pass 1, which is the soft write latency (26)
+plus 258. Its first soft read then comes three cycles after pass 1's last soft
+write of a full block, so no soft bank sees a read and a write in one cycle.
+Bank use follows. In any cycle one sample bank is written, one is read by
+pass 1, one by pass 2 and one is idle, and the soft banks rotate over three for
+the same reason. Every SRAM wrapper asserts that its bank never gets two
+accesses in one cycle.
+
+Latency
+-------
+
+The worst latency is that of the first pair of a block with ``llr_ready`` high.
+A later pair enters later and leaves correspondingly later, and a gap in
+``in_valid`` only shortens a pair's wait, so the bound holds for any input
+pattern without back-pressure.
+
+.. list-table:: First-pair latency
+   :header-rows: 1
+
+   * - item
+     - cycles
+   * - input capture to sample write
+     - 4
+   * - rest of the block window and the wait for pass 1
+     - 256
+   * - pass 1 over the block and its soft write latency (255 + 26 + 3 to
+       the last write of a full block)
+     - 284
+   * - pass 2 to the scaler output (capture 3, window 1, cube 2, regenerator
+       6, demapper 20, scaler 2)
+     - 34
+   * - FIFO write, FIFO read, output register
+     - 7
+   * - total
+     - 585
+   * - reserve against the 600-cycle bound
+     - 15
+
+Coefficient sets
+----------------
+
+Two coefficient sets are live at once, in slots 0 and 1. Every pair carries a
+one-bit set tag through both passes, and every stage that uses the modulation,
+the point table or the coefficients selects by it. A commit from the register
+port (:doc:`interface`) copies the shadow registers into the slot that is not
+current and makes it current. It takes effect at the first block opening at
+which that slot is free, so the opening block is the first to use the new set,
+or at once when no block is open and both slots are free. A slot is free when
+no block tagged with it opened in the last 896 cycles. That is longer than the
+834 cycles a full block needs from opening to its last scaled LLR, and shorter
+than four block periods, so on a continuous carrier a second commit made just
+after a first one waits exactly three block periods.
+
+Each pass has its own point tables for both slots, recomputed within 16 cycles
+of a slot being loaded. A slot is used at the earliest 260 cycles after it is
+loaded.
+
+Output FIFO
+-----------
+
+The two 256x64 LLR banks form one FIFO of 512 words, word i in bank i mod 2.
+Writes are staged in pairs and written to both banks in one cycle, and reads
+fetch a pair in another cycle, so the banks sustain one word in and one word
+out per cycle. When pass 2 of a block starts, the block is accepted only if
+512 minus the stored words minus the words that already accepted blocks have
+still to write is at least 256. Otherwise pass 2 still runs, so the edge
+registers stay right, but its words are discarded, the drop count increments
+and a sticky error is set. The stream therefore always holds whole blocks.
+
+Counting the words still in the pass-2 pipeline matters. If only stored words
+were counted, a stall of ``llr_ready`` that starts as a pass 2 starts could
+accept the next block while 34 words of the current one were still on their
+way, and those words would overflow.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - function period
+     - shift period
+     - domain
+   * - ``clk``
+     - 6.25 ns
+     - 40 ns
+     - datapath, memories, FIFO, coefficient sets
+   * - ``reg_clk``
+     - 25 ns
+     - 40 ns
+     - register chain, shadow registers
+
+The modes are ``func`` and ``shift``. In ``func``, ``scan_en`` and
+``test_mode`` are 0 by case analysis, and in ``shift`` both are 1. Each domain
+has its own reset, ``rst_n`` and ``reg_rst_n``, asserted asynchronously and
+released through a two-flop reset synchronizer that ``test_mode`` bypasses. A
+reset of one domain leaves the other running. What each reset does at the
+ports is in :doc:`interface`.
+
+Every signal between the domains is a level through a two-flop synchronizer, or
+a held bus qualified by one. The held buses are the shadow registers and the
+status snapshot. Each is bounded by a 6.25 ns maximum delay, and no crossing is
+cut.
+
+Scan is full scan with eight chains, chains 0 to 6 in ``clk`` and chain 7 in
+``reg_clk``, so no chain mixes clocks. Clock gates are ``sg13g2_slgcp_1`` behind
+a wrapper whose test enable is ``scan_en``. Each lane's pass-1 and pass-2
+pipelines are gated while their pass is idle.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - count
+     - macro
+     - word
+   * - sample
+     - 4
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - two 24-bit samples, {Q, I} per lane, lane 0 low
+   * - soft symbol
+     - 3
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - two 16-bit soft symbols
+   * - LLR
+     - 2
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - one 60-bit pair of LLR groups, 4 bits spare
+
+The memories give read data 5.26 to 5.40 ns after the clock at the slow corner.
+With derating and uncertainty that leaves almost nothing of the 6.25 ns period,
+so every data output goes straight into a capture flop near its pin, and the
+memory clock pins are clocked about 0.5 ns ahead of those flops by their own
+branch of the tree. Muxing between banks happens in the next stage. The BIST
+pins are tied inactive, A_DLY is tied to 1, and the memory enable is held low
+in test mode.
+
+Floorplan
+---------
+
+The data flows from south to north, and the memory rows follow it. Each memory
+has its pins on one long edge, which faces the unit that reads it.
+
+The outline comes from the cell and memory areas. With 2.0 mm2 of cells and
+0.618 mm2 of memories (4 x 0.0709, 3 x 0.0495 and 2 x 0.0932 mm2) at a
+starting utilization of 62%, the core needs 4.22 mm2. At 1.5 tall to 1 wide
+that is 1,677 x 2,516 um, which we round to 1,680 x 2,520 um. The outline is
+fixed again at RTL freeze from the synthesized area.
+
+.. list-table:: Bands from south to north
+   :header-rows: 1
+
+   * - band
+     - height (um)
+     - contents
+   * - south
+     - 130
+     - input pins and capture flops, clock, reset and scan-in pins, sample
+       write pipeline
+   * - sample row A
+     - 120
+     - S0 at the west edge, S1 at the east edge, pins up
+   * - sample hub
+     - 530
+     - write muxes, read capture flops, pass 1 and its point tables, noise
+       estimator at the north end
+   * - sample row B
+     - 120
+     - S2 and S3 as row A, pins down
+   * - register band
+     - 200
+     - chain registers and repeaters, shadow registers, live sets, snapshot
+   * - soft row
+     - 120
+     - T0 at the west edge, T1 and T2 at the east edge, pins up, channel just
+       west of the centre line
+   * - pass-2 band
+     - 1,120
+     - window stage, regenerators, second demappers, scalers, FIFO logic
+   * - LLR row
+     - 120
+     - L0 at the west edge, L1 at the east edge, pins down
+   * - north
+     - 60
+     - output registers, ``llr_ready`` register, scan-out pins
+
+Macros keep a 10 um halo. Port registers sit within 50 um of their pins, and
+memory capture flops within 100 um of their data pins.
+
+Clock tree
+----------
+
+The ``clk`` pin is in the middle of the south edge. Its trunk runs north
+through the channels of the sample rows and the soft row to the centre of the
+die, and the tree is balanced from there. The farthest leaves are about 3.4 mm
+of wire from the pin.
+
+.. list-table:: Insertion delay budget at the slow corner
+   :header-rows: 1
+
+   * - part
+     - ns
+   * - trunk and distribution, 3.4 mm at about 0.4 ns/mm
+     - 1.4
+   * - gate and leaf levels under the fanout limit of 8
+     - 0.9
+   * - margin
+     - 0.4
+   * - limit
+     - 2.7
+
+The memories hang on their own early branch. The ``reg_clk`` pin is beside
+``clk`` and feeds a small tree in the register band.
+
+Port budgets
+------------
+
+.. list-table:: Slow corner, ``func``
+   :header-rows: 1
+
+   * - path
+     - budget
+     - available inside the macro
+   * - sample input to first flop
+     - input delay 4.06 ns
+     - 6.25 - 4.06 - 0.19 = 2.0 ns
+   * - last flop to LLR output
+     - output delay 2.8 ns
+     - 6.25 - 2.8 - 0.19 = 3.26 ns
+   * - ``llr_ready`` to its flop
+     - input delay 2.8 ns
+     - 3.26 ns
+   * - chain pin to register, register to chain pin
+     - 10 ns
+     - 25 - 10 - 0.19 = 14.81 ns, kept far lower by registers at the pins
+
+Inputs are driven by ``sg13g2_buf_4`` and outputs load 20 fF, because the
+neighbours abut or sit across a short channel. The chain registers sit within
+50 um of their pins, so that in the abutted row the outside of one copy is also
+within the budget of the next.
+
+Power
+-----
+
+The grid uses Metal1 rails, vertical TopMetal1 straps that are also the supply
+pins, and horizontal Metal5 straps over every memory row that connect the
+memories' Metal4 pins. TopMetal2 is left to the chip. The static IR drop limit
+of 3% per rail is the macro's own share of the chip's budget. Sign-off feeds
+the supply at the crossings of the TopMetal1 pins with the chip's TopMetal2
+straps, at a 100 um pitch, not along the whole pins.
