@@ -1,0 +1,45 @@
+# Global placement with timing, scan stitching, repair and detailed placement
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] anchor.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
+read_stage 2_floorplan
+
+set density $env(PLACE_DENSITY)
+set reports $build/reports
+file mkdir $reports
+
+# port registers and memory capture flops next to their pins
+set anchored [anchor_registers {in_* llr_* cmd_* rsp_*}]
+
+# The placer's own buffering strings long chains of repeaters on high-fanout reset and enable nets, so it
+# leaves the netlist alone and repair_design builds those trees afterwards.
+# first placement, for the chain order
+global_placement -timing_driven -density $density -keep_resize_below_overflow 0
+stitch_scan_chains
+
+# placement with the chains in
+global_placement -incremental -timing_driven -density $density -keep_resize_below_overflow 0
+release_anchors $anchored
+
+# repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+
+detailed_placement
+check_placement -verbose
+
+# placed timing at the slow corner, with scan, clock gates, derates and uncertainty
+estimate_parasitics -placement
+report_checks -corner slow -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3 > $reports/3_place_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/3_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+
+save_stage 3_place
+write_def $build/3_place.def

@@ -1,0 +1,59 @@
+# Libraries, corners and parasitics shared by every stage
+
+set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set memories {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set build $env(FLOW_OUT)
+set top menkar_teq
+
+# Memory views come from the kit. The platform's copies of two of them give the DOUT capacitance limit in farads
+# under a unit of pF, which no net can meet.
+proc memory_view {memory kind corner} {
+    global sram_kit
+    if {$kind eq "lef"} {
+        return $sram_kit/lef/$memory.lef
+    }
+    return $sram_kit/lib/${memory}_$corner.lib
+}
+
+proc read_physical {} {
+    global platform memories
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    foreach memory $memories {
+        read_lef [memory_view $memory lef ""]
+    }
+}
+
+proc read_libraries {} {
+    global platform memories
+    define_corners slow fast
+    read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    foreach memory $memories {
+        read_liberty -corner slow [memory_view $memory lib slow_1p08V_125C]
+        read_liberty -corner fast [memory_view $memory lib fast_1p32V_m55C]
+    }
+
+    # Scan flops come only from the swap, and latches, pads, fill and the clock gates stay out of repair.
+    set_dont_use {sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_sighold sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_* sg13g2_dfrbp_*}
+}
+
+proc read_stage {stage} {
+    global build
+    read_libraries
+    read_db $build/$stage.odb
+    read_timing
+    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+}
+
+proc read_timing {} {
+    global platform
+    read_sdc $::env(FLOW_SDC)
+    source $platform/setRC.tcl
+}
+
+proc save_stage {stage} {
+    global build
+    write_db $build/$stage.odb
+}
