@@ -40,6 +40,31 @@ $(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/2_2_scan.odb flow/pdn.tcl $(FLOW_COMMON
 $(FLOW_OUT)/3_place.odb $(FLOW_OUT)/3_place.def &: $(FLOW_OUT)/2_floorplan.odb flow/place.tcl flow/anchor.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
 	$(call layout,flow/place.tcl,3_place)
 
+# clock trees and timing repair
+$(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/3_place.odb flow/cts.tcl flow/memory_clock.tcl $(FLOW_COMMON)
+	$(call layout,flow/cts.tcl,4_cts)
+
+# routing and fill
+$(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/4_cts.odb flow/route.tcl $(FLOW_COMMON)
+	$(call layout,flow/route.tcl,5_route)
+
+# final database and DEF
+$(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def &: $(FLOW_OUT)/5_route.odb flow/final.tcl $(FLOW_COMMON)
+	$(call layout,flow/final.tcl,6_final)
+
+# GDS with the layouts of the cells and memories
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MEMORIES := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+comma := ,
+empty :=
+space := $(empty) $(empty)
+GDS_LEFS := $(subst $(space),$(comma),$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach m,$(MEMORIES),$(SRAM_KIT)/lef/$(m).lef))
+GDS_LAYOUTS := $(subst $(space),$(comma),$(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach m,$(MEMORIES),$(SRAM_KIT)/gds/$(m).gds))
+
+$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.def flow/gds_merge.py
+	$(PYTHON_EXE) flow/gds_merge.py $< $@ $(PLATFORM)/sg13g2.lyt $(GDS_LEFS) $(GDS_LAYOUTS) $(TOP) > $(FLOW_OUT)/logs/6_gds.log 2>&1 || { tail -20 $(FLOW_OUT)/logs/6_gds.log; false; }
+
 # early sign-off of constraints on the placed design
 early: $(FLOW_OUT)/3_place.def
 	signoff run signoff/$(TOP).toml --early $(FLOW_OUT)/3_place.def

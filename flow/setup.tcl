@@ -39,11 +39,16 @@ proc read_libraries {} {
     set_dont_use {sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_sighold sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_* sg13g2_dfrbp_*}
 }
 
-proc read_stage {stage} {
+# Stages behind the clock tree read the SDC with propagated clocks, so that port budgets follow the tree.
+proc read_stage {stage {tree_built 0}} {
     global build
     read_libraries
     read_db $build/$stage.odb
+    set ::clock_tree_built $tree_built
     read_timing
+    if {$tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 }
 

@@ -1,0 +1,44 @@
+# Clock trees, memory clock branch, timing repair
+source [file join [file dirname [info script]] setup.tcl]
+read_stage 3_place
+
+set reports $build/reports
+set_wire_rc -clock -layer Metal4
+
+# The memories are taken off clk while the register tree is built and are joined to it afterwards, ahead of their capture flops.
+set memory_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm A_CLK]
+    lappend memory_clock_pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
+}
+
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15
+
+source [file join [file dirname [info script]] memory_clock.tcl]
+join_memory_clocks $memory_clock_pins 0.5
+
+# port budgets from the mean clock arrival
+set ::clock_tree_built 1
+read_timing
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew > $reports/4_cts_skew.rpt
+report_clock_latency -include_internal_latency > $reports/4_cts_latency.rpt
+report_checks -corner slow -path_delay max -group_path_count 20 -format full_clock_expanded -digits 3 > $reports/4_cts_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3 > $reports/4_cts_hold.rpt
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_design_area
+
+save_stage 4_cts

@@ -1,0 +1,101 @@
+# Memory clock branch: each memory clock pin hangs on the clk tree where it arrives a set lead ahead of the registers
+
+proc clock_tree_nets {clock} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set clocks [get_property [get_pins "[$inst getName]/X"] clocks]
+        if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock} continue
+        lappend nets [list $inst [$output getNet]]
+    }
+    return $nets
+}
+
+proc sink_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
+}
+
+proc late_arrival {pin_name} {
+    get_property [get_pins $pin_name] arrival_max_rise
+}
+
+# The tree net whose driver arrives nearest the wanted time, with some weight on distance.
+proc nearest_tap {candidates x y wanted} {
+    set best {}
+    foreach candidate $candidates {
+        lassign $candidate driver net
+        if {[sink_count $net] >= 8} continue
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+        set arrival [late_arrival "[$driver getName]/X"]
+        set cost [expr {abs($arrival - $wanted) + $distance * 0.0002}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $net]
+        }
+    }
+    return [lindex $best 1]
+}
+
+# memory_pins: {iterm net} of each memory clock pin, taken off the tree before it was built
+proc join_memory_clocks {memory_pins lead} {
+    set block [ord::get_db_block]
+    set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set ::clock_tree_built 1
+    set target [expr {[mean_clock_arrival clk slow] - $lead}]
+    set candidates [clock_tree_nets clk]
+
+    # one buffer a memory, placed at its clock pin
+    set branches {}
+    set index 0
+    foreach pair $memory_pins {
+        set memory_pin [lindex $pair 0]
+        lassign [$memory_pin getAvgXY] found x y
+        set buffer [odb::dbInst_create $block $buffer_master "memory_clock_buffer_$index"]
+        set branch [odb::dbNet_create $block "memory_clock_$index"]
+        $branch setSigType CLOCK
+        [$buffer findITerm X] connect $branch
+        $memory_pin connect $branch
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        # A buffer and its wire take about 0.15 ns at the slow corner; the loop below corrects that guess.
+        lappend branches [list $memory_pin $buffer $x $y 0.15]
+        incr index
+    }
+
+    # Tap, measure and tap again with the measured branch delay.
+    for {set round 0} {$round < 3} {incr round} {
+        set updated {}
+        foreach branch $branches {
+            lassign $branch memory_pin buffer x y branch_delay
+            set input [$buffer findITerm A]
+            if {[$input getNet] ne "NULL"} {
+                $input disconnect
+            }
+            $input connect [nearest_tap $candidates $x $y [expr {$target - $branch_delay}]]
+            lappend updated [list $memory_pin $buffer $x $y $branch_delay]
+        }
+        estimate_parasitics -placement
+        set branches {}
+        foreach branch $updated {
+            lassign $branch memory_pin buffer x y branch_delay
+            set measured [expr {[late_arrival "[[$memory_pin getInst] getName]/A_CLK"] - [late_arrival "[$buffer getName]/A"]}]
+            lappend branches [list $memory_pin $buffer $x $y $measured]
+        }
+    }
+
+    foreach branch $branches {
+        lassign $branch memory_pin buffer
+        set arrival [late_arrival "[[$memory_pin getInst] getName]/A_CLK"]
+        puts [format "memory clock: %s on %s at %.2f ns, %.2f ns ahead of the registers' mean" \
+                  [[$memory_pin getInst] getName] [[[$buffer findITerm A] getNet] getName] $arrival [expr {$target + $lead - $arrival}]]
+    }
+}
