@@ -11,7 +11,7 @@ include tools/tools.mk
 
 FLOW_COMMON := flow/setup.tcl flow/config.mk $(FLOW_SDC)
 
-.PHONY: synth floorplan place cts route gds early clean versions
+.PHONY: synth floorplan place cts route gds early clean versions power-sources
 synth: $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
 place: $(FLOW_OUT)/3_place.odb
@@ -64,6 +64,10 @@ GDS_LAYOUTS := $(subst $(space),$(comma),$(PLATFORM)/gds/sg13g2_stdcell.gds $(fo
 
 $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.def flow/gds_merge.py
 	$(PYTHON_EXE) flow/gds_merge.py $< $@ $(PLATFORM)/sg13g2.lyt $(GDS_LEFS) $(GDS_LAYOUTS) $(TOP) > $(FLOW_OUT)/logs/6_gds.log 2>&1 || { tail -20 $(FLOW_OUT)/logs/6_gds.log; false; }
+
+# sign-off's supply feed points, written again whenever the grid changes
+power-sources: $(FLOW_OUT)/2_floorplan.odb flow/power_sources.tcl
+	POWER_SOURCES=signoff/$(TOP).power.toml $(call layout,flow/power_sources.tcl,power_sources)
 
 # early sign-off of constraints on the placed design
 early: $(FLOW_OUT)/3_place.def

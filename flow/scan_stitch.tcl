@@ -4,7 +4,7 @@ set clk_chains 7
 set reg_clk_chain 7
 set serpentine_band 40.0
 # A chain may not end on a synchronizer's first stage, which would then feed the scan output too.
-set sync_first_stage {*stage1_reg*}
+set sync_first_stage {*stage1_q*}
 
 # The clock port behind a register's clock pin, through repeaters and clock gates.
 proc clock_source {iterm} {

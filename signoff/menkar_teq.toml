@@ -1,5 +1,5 @@
 # Menkar-TEQ hard macro
-include = "signoff/menkar_teq.limits.toml"
+include = ["signoff/menkar_teq.limits.toml", "signoff/menkar_teq.power.toml"]
 design = "design.json"
 patience = 4
 
