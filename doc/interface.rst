@@ -1,0 +1,584 @@
+Menkar-TEQ interface
+====================
+
+A copy of ``menkar_teq`` has three functional interfaces. Samples enter on the
+south edge and LLRs leave on the north edge, both on the compute clock
+``clk``. Configuration and status pass through a register chain that enters on
+the west edge and leaves on the east edge on the register clock ``reg_clk``, so
+that four abutted copies form one chain driven by the chip's controller from
+the west. The two clocks are asynchronous, and each has its own reset.
+
+The function of the datapath and the block schedule are given in the
+specification. This page covers what is seen at the ports and registers, in
+enough detail to verify it.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 10 54
+
+   * - port
+     - dir
+     - clock
+     - edge
+     - function
+   * - ``clk``
+     - in
+     -
+     - south
+     - compute clock, 160 MHz
+   * - ``reg_clk``
+     - in
+     -
+     - south
+     - register clock, 40 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - async
+     - south
+     - reset of the compute domain, active low
+   * - ``reg_rst_n``
+     - in
+     - async
+     - south
+     - reset of the register domain, active low
+   * - ``in_valid``
+     - in
+     - ``clk``
+     - south
+     - a sample pair is present on ``in_data``
+   * - ``in_data[47:0]``
+     - in
+     - ``clk``
+     - south
+     - sample pair, lane 0 in [23:0] and lane 1 in [47:24], each
+       {Q[11:0], I[11:0]}
+   * - ``llr_valid``
+     - out
+     - ``clk``
+     - north
+     - an LLR word is present on ``llr_data``
+   * - ``llr_data[59:0]``
+     - out
+     - ``clk``
+     - north
+     - LLRs of one pair, lane 0 in [29:0] and lane 1 in [59:30]
+   * - ``llr_ready``
+     - in
+     - ``clk``
+     - north
+     - the decoder pool takes the word
+   * - ``cmd_in_req``
+     - in
+     - ``reg_clk``
+     - west
+     - request strobe, one cycle per request
+   * - ``cmd_in_write``
+     - in
+     - ``reg_clk``
+     - west
+     - 1 for a write, 0 for a read
+   * - ``cmd_in_hop[1:0]``
+     - in
+     - ``reg_clk``
+     - west
+     - number of copies to pass before the one that serves the request
+   * - ``cmd_in_addr[7:0]``
+     - in
+     - ``reg_clk``
+     - west
+     - register address
+   * - ``cmd_in_wdata[15:0]``
+     - in
+     - ``reg_clk``
+     - west
+     - write data
+   * - ``cmd_out_req``, ``cmd_out_write``, ``cmd_out_hop[1:0]``,
+       ``cmd_out_addr[7:0]``, ``cmd_out_wdata[15:0]``
+     - out
+     - ``reg_clk``
+     - east
+     - forwarded request, to the next copy's ``cmd_in_*``
+   * - ``rsp_in_ack``, ``rsp_in_error``, ``rsp_in_rdata[15:0]``
+     - in
+     - ``reg_clk``
+     - east
+     - response from the next copy's ``rsp_out_*``
+   * - ``rsp_out_ack``
+     - out
+     - ``reg_clk``
+     - west
+     - response strobe, one cycle per response
+   * - ``rsp_out_error``
+     - out
+     - ``reg_clk``
+     - west
+     - the request was refused and had no effect
+   * - ``rsp_out_rdata[15:0]``
+     - out
+     - ``reg_clk``
+     - west
+     - read data
+   * - ``scan_en``
+     - in
+     - static
+     - south
+     - scan shift enable, also the test enable of every clock gate
+   * - ``test_mode``
+     - in
+     - static
+     - south
+     - test mode, the reset pins act directly on the flops
+   * - ``scan_in[7:0]``
+     - in
+     - see below
+     - south
+     - scan chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - see below
+     - north
+     - scan chain outputs
+
+Each ``cmd_out_*`` pin sits at the same offset and on the same layer as its
+``cmd_in_*`` pin, and each ``rsp_out_*`` as its ``rsp_in_*``, so abutted copies
+connect without routing. The east end of the row ties ``rsp_in_*`` low and
+leaves ``cmd_out_*`` open.
+
+In functional use ``scan_en`` and ``test_mode`` are held at 0. Scan is
+described at the end of this page.
+
+Register chain
+--------------
+
+The controller sends a request as a one-cycle pulse of ``cmd_in_req`` together
+with its fields. The copy that receives a request with ``cmd_in_hop`` equal to
+0 serves it and does not pass it on. A copy that receives any other hop count
+forwards the request on ``cmd_out_*`` with the hop count reduced by one. Every
+served request returns exactly one response, a one-cycle pulse of
+``rsp_out_ack`` with ``rsp_out_error`` and ``rsp_out_rdata``, which travels
+west through the copies between the serving copy and the controller.
+
+Every chain input is taken into a register at the pin edge, and every chain
+output is driven from a register at its pin edge. The latencies through one
+copy are fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - reg_clk cycles
+   * - ``cmd_in_*`` to ``cmd_out_*`` (forwarded request)
+     - 2
+   * - ``rsp_in_*`` to ``rsp_out_*`` (forwarded response)
+     - 2
+   * - ``cmd_in_*`` to ``rsp_out_*`` (request served by this copy)
+     - 4
+
+A request driven in cycle 0 with hop count h at the first copy's west pins
+therefore gets its response at the same pins in cycle 4 + 4h. In every cycle
+in which ``cmd_out_req`` is 0 the other ``cmd_out_*`` fields are 0, and in
+every cycle in which ``rsp_out_ack`` is 0 ``rsp_out_error`` and
+``rsp_out_rdata`` are 0.
+
+The following example reads ``ID`` from the second copy of the row. Cycle n is
+the reg_clk period that starts at rising edge n, and a value shown in cycle n
+is taken by the receiving register at edge n+1.
+
+.. list-table:: Read of ID with hop count 1
+   :header-rows: 1
+
+   * - cycle
+     - copy 0
+     - copy 1
+   * - 0
+     - ``cmd_in_req`` = 1, hop 1, address 0x1F at the west pins
+     -
+   * - 1
+     - request in the west register
+     -
+   * - 2
+     - ``cmd_out_req`` = 1, hop 0, address 0x1F
+     - same values at ``cmd_in_*``
+   * - 3
+     -
+     - request in the west register
+   * - 4
+     -
+     - request decoded in the register file
+   * - 5
+     -
+     - response in the register file's output register
+   * - 6
+     - same values at ``rsp_in_*``
+     - ``rsp_out_ack`` = 1, ``rsp_out_rdata`` = 0x4D54
+   * - 7
+     - response in the east register
+     -
+   * - 8
+     - ``rsp_out_ack`` = 1, ``rsp_out_rdata`` = 0x4D54 at the west pins
+     -
+
+A write takes effect at the end of its decode cycle (cycle 2 + 2h in the
+example's numbering), so a request decoded one cycle later already sees it.
+
+Responses
+~~~~~~~~~
+
+A good write answers with ``rsp_out_error`` = 0 and ``rsp_out_rdata`` = 0. A
+good read answers with ``rsp_out_error`` = 0 and the register's value. A
+refused request answers with ``rsp_out_error`` = 1 and ``rsp_out_rdata`` = 0
+and changes nothing. A request is refused in these cases:
+
+* its address is not in the register map,
+* it writes a read-only register,
+* it writes a shadow register or ``COMMIT`` while a commit is in progress,
+* it writes ``SNAPSHOT`` while a snapshot is in progress,
+* it reads a status register while a snapshot is in progress.
+
+Reads of the shadow registers, ``COMMIT``, ``SNAPSHOT`` and ``ID`` are never
+refused. A write with bit 0 clear to ``COMMIT`` or ``SNAPSHOT`` is a good write
+that starts nothing.
+
+One request at a time
+~~~~~~~~~~~~~~~~~~~~~
+
+The controller is expected to wait for each response before it sends the next
+request, and to time out when no response comes. When it does not wait, every
+request is still served in the order in which it reaches its copy, and each
+produces its response. Responses carry no tag, and those of different copies
+can return out of order.
+
+Two responses can then meet in one copy's west output register in the same
+cycle, one forwarded from the east and one from the copy itself. The forwarded
+response passes and the copy's own response is lost, so the controller times
+out on that request. The lost request has still taken effect. With the latency
+above, a request sent in cycle a with hop count h\ :sub:`a` and one sent in
+cycle b with a smaller hop count h\ :sub:`b` meet when
+b - a = 4 (h\ :sub:`a` - h\ :sub:`b`).
+
+Register map
+------------
+
+Registers are 16 bits wide. Bits not listed read as 0 and are ignored on write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 62
+
+   * - address
+     - name
+     - access
+     - content
+   * - 0x00
+     - ``CTRL``
+     - RW, shadow
+     - [0] modulation, 0 for 16APSK (4+12), 1 for 32APSK (4+12+16)
+   * - 0x01 to 0x03
+     - ``RADIUS1`` to ``RADIUS3``
+     - RW, shadow
+     - [10:0] ring radius, unsigned, in sample units. ``RADIUS3`` is unused
+       for 16APSK.
+   * - 0x04 to 0x09
+     - ``LIN_M1_I``, ``LIN_M1_Q``, ``LIN_0_I``, ``LIN_0_Q``, ``LIN_P1_I``,
+       ``LIN_P1_Q``
+     - RW, shadow
+     - [11:0] linear Volterra coefficients h(-1), h(0) and h(+1), real and
+       imaginary parts, signed with 10 fraction bits. They read back sign
+       extended to 16 bits.
+   * - 0x0A to 0x0F
+     - ``CUB_M1_I``, ``CUB_M1_Q``, ``CUB_0_I``, ``CUB_0_Q``, ``CUB_P1_I``,
+       ``CUB_P1_Q``
+     - RW, shadow
+     - [11:0] cubic coefficients g(-1), g(0) and g(+1), in the same format
+   * - 0x10
+     - ``COMMIT``
+     - RW
+     - write: bit 0 = 1 starts a commit. Read: [0] commit request, [1]
+       busy level of the ``clk`` side, as synchronized into ``reg_clk``.
+   * - 0x11
+     - ``SNAPSHOT``
+     - RW
+     - write: bit 0 = 1 requests a status snapshot. Read: [0] snapshot
+       request, [1] acknowledge of the ``clk`` side, as synchronized into
+       ``reg_clk``.
+   * - 0x18
+     - ``STAT_RECIP``
+     - RO, snapshot
+     - [13:0] noise reciprocal of the last completed block
+   * - 0x19
+     - ``STAT_BLOCKS``
+     - RO, snapshot
+     - [15:0] blocks opened since ``rst_n``, wrapping
+   * - 0x1A
+     - ``STAT_DROPS``
+     - RO, snapshot
+     - [15:0] blocks dropped by the LLR FIFO since ``rst_n``, wrapping
+   * - 0x1B
+     - ``STAT_ERRORS``
+     - RO, snapshot
+     - [0] a block was dropped, [1] a noise reciprocal saturated. Both are
+       sticky and cleared by ``rst_n``.
+   * - 0x1F
+     - ``ID``
+     - RO
+     - 0x4D54
+
+Addresses 0x12 to 0x17, 0x1C to 0x1E and 0x20 to 0xFF are unmapped.
+
+Coefficient sets and commit
+---------------------------
+
+The shadow registers hold the next coefficient set. They do not act on the
+datapath until a commit copies them into one of the two live sets inside the
+``clk`` domain. The copy goes into the set that is not in use, and that set
+becomes the current one. A commit is a four-phase handshake between the
+domains:
+
+1. A good write of 1 to ``COMMIT`` raises the commit request (``COMMIT`` bit 0).
+2. The ``clk`` side sees the request, raises its busy level (``COMMIT`` bit 1)
+   and holds the commit pending.
+3. The ``clk`` side applies the commit and raises its acknowledge.
+4. The register side sees the acknowledge and drops the request.
+5. The ``clk`` side sees the request low and drops both the acknowledge and
+   the busy level.
+
+A commit is in progress from the decode of the ``COMMIT`` write until the
+register side has seen the busy level and the acknowledge low again. During
+that time every shadow write and ``COMMIT`` write is refused, so the shadow
+registers hold still while the ``clk`` side may copy them. A read of
+``COMMIT`` that returns 0 shows that the commit has ended, and a shadow write or
+commit that reaches the copy after that read is accepted. A request that
+reaches the copy in the cycle after the ``COMMIT`` write is already refused.
+
+When the commit applies
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each block takes the current set when it opens and keeps it through both
+passes (the specification gives the schedule). A pending commit applies at the
+first block opening at which the set not in use is free, and the opening block
+is the first to use the new values. A set is free when no block that uses it
+opened in the last 896 ``clk`` cycles, so a block that opens in cycle t keeps
+its set busy up to and including cycle t + 896. On a continuous carrier the first commit
+after a quiet period therefore applies at the next opening, and a second commit
+made just after it waits three block periods.
+
+When no block has opened for 896 ``clk`` cycles and none is open, a pending
+commit applies at once, without waiting for an opening, and the next block to
+open uses the new values. This is the normal case at bring-up, with the input
+idle.
+
+The exact opening at which a commit becomes pending cannot be known to the
+cycle, because the request crosses into ``clk`` through a synchronizer. Take
+edge W as the reg_clk edge at which the serving copy's west register takes the
+``COMMIT`` write. A block whose first pair enters at the ``in_valid`` pin at or
+before edge W is not affected by the commit. The commit is pending at every
+block opening whose first pair enters 75 ns (12 ``clk`` cycles) or more after
+edge W. For an opening between the two, a testbench must accept either block as
+the first with the new values. This bound assumes that a block opens fewer than
+eight ``clk`` cycles after its first pair is at the pin.
+
+When no block has opened for 896 ``clk`` cycles and the ``clk`` side is out of
+reset, ``COMMIT`` reads 0 again at most eight reg_clk cycles after the serving
+copy sends the write's response.
+
+All live sets are zero after ``rst_n``. The controller must commit after every
+``rst_n`` before the LLRs mean anything, and the shadow registers still hold
+the last values written, unless ``reg_rst_n`` was asserted at the same time.
+
+Status snapshot
+---------------
+
+The status registers (0x18 to 0x1B) show a snapshot of the live status, taken
+on request, and not the live values. A good write of 1 to ``SNAPSHOT`` raises
+the snapshot request. The ``clk`` side copies the status into the snapshot
+registers as soon as it sees the request and raises its acknowledge. The
+register side then drops the request, and the ``clk`` side drops the
+acknowledge.
+
+A snapshot is in progress from the decode of the ``SNAPSHOT`` write until the
+register side has seen the acknowledge low. During that time status reads and
+``SNAPSHOT`` writes are refused, so a status read never sees the snapshot
+registers change. A read of ``SNAPSHOT`` that returns 0 shows that the snapshot
+is ready to read. With the ``clk`` side out of reset this takes at most eight
+reg_clk cycles after the write's response.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-flop
+reset synchronizer in their own clock. A reset of one domain leaves the other
+running. The shadow registers and the snapshot registers are cleared only while
+both ``rst_n`` and ``reg_rst_n`` are low together, so a reset of one domain
+never changes a value that the other domain may be copying. At power-up the
+testbench must assert both resets together, or these registers start unknown.
+The two pins are combined in one gate ahead of the reset synchronizers of these
+registers, so one reset must not be released within 1 ns of the other being
+asserted. Such a crossing can pulse the combined reset and leave the held
+registers partly cleared.
+
+.. list-table:: What a reset clears
+   :header-rows: 1
+
+   * - state
+     - ``reg_rst_n`` alone
+     - ``rst_n`` alone
+     - both together
+   * - chain registers and requests in flight through the copy
+     - cleared and lost
+     - kept
+     - cleared and lost
+   * - commit and snapshot requests (``COMMIT`` and ``SNAPSHOT`` bit 0)
+     - cleared
+     - kept
+     - cleared
+   * - busy level and acknowledges of the ``clk`` side
+     - kept
+     - cleared
+     - cleared
+   * - shadow registers
+     - kept
+     - kept
+     - cleared
+   * - status snapshot
+     - kept
+     - kept
+     - cleared
+   * - live coefficient sets
+     - kept
+     - cleared to zero
+     - cleared to zero
+   * - datapath, status counters and sticky errors
+     - kept
+     - cleared
+     - cleared
+
+While ``reg_rst_n`` or its release is active, the copy's chain registers are
+held at 0. The copy takes no request, forwards nothing and returns nothing, and
+any request or response in flight through it is lost without a response. The
+controller times out on it. A copy in reset also cuts the chain for the copies
+east of it.
+
+While ``rst_n`` or its release is active, ``in_valid`` is ignored and
+``llr_valid`` is low. The register port keeps working. Shadow writes, reads and
+status reads of the held snapshot are answered as usual, and a commit or
+snapshot request waits until the ``clk`` side leaves reset.
+
+First transfer after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Count the rising edges of a port's clock after its reset pin rises, with
+edge 1 the first edge that follows the rise by at least a setup time. The
+testbench should release a reset away from the clock's rising edge, for
+example at the falling edge, so that the count is exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - reset
+     - first edge that takes a transfer
+   * - ``cmd_in_*``, ``rsp_in_*``
+     - ``reg_rst_n``
+     - edge 3 of ``reg_clk``. A request at edge 2 or earlier is lost.
+   * - ``in_valid``, ``in_data``
+     - ``rst_n``
+     - edge 3 of ``clk``. A pair at edge 2 or earlier is ignored.
+   * - ``llr_valid``, ``llr_data``
+     - ``rst_n``
+     - low until the first block leaves
+
+After ``reg_rst_n`` the register side does not know whether the ``clk`` side is
+still busy with a commit, so its copy of the busy level starts at 1 and the
+port refuses shadow writes and commits until the true level has been sampled.
+The sampling finishes at edge 4, before a request taken at edge 3 is decoded,
+so with the ``clk`` side idle the request at edge 3 is accepted whatever it is.
+With a commit still pending on the ``clk`` side, a shadow write or commit at
+edge 3 is refused, and so are all later ones until ``COMMIT`` reads 0.
+
+A reset during a commit
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A commit pending on the ``clk`` side can wait up to three block periods. A
+reset of either domain during that wait has a defined outcome.
+
+* ``reg_rst_n`` alone, commit already seen by the ``clk`` side (``COMMIT`` bit
+  1 read as 1). The commit completes with the shadow values held, which the
+  reset does not change. ``COMMIT`` reads 2 after the reset until it has
+  completed and the busy level has fallen, and shadow writes and commits are
+  refused until then.
+* ``reg_rst_n`` alone, commit still inside the synchronizer (the reset comes
+  within a few ``clk`` cycles of the ``COMMIT`` write). The commit may or may
+  not complete. If it completes, it uses the held shadow values, which are the
+  same values that the controller wrote. The controller should commit again
+  once ``COMMIT`` reads 0.
+* ``rst_n`` alone. The pending commit is lost with the live sets, which are
+  cleared. If the commit request is still high when the ``clk`` side leaves
+  reset, the ``clk`` side takes it as a new commit and loads the held shadow
+  values as soon as it is pending, because both sets are free after the
+  reset. If the register side had
+  already seen the acknowledge, nothing is loaded. Either way the controller
+  must commit after the reset.
+
+A snapshot behaves in the same way. After ``reg_rst_n`` alone it may or may not
+complete. After ``rst_n`` alone with the request still high it is taken again,
+from the status as it stands after the reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - shadow write or ``COMMIT`` write while a commit is in progress
+     - refused with an error response, no effect
+   * - read of a shadow register while a commit is in progress
+     - served, returns the shadow value
+   * - commit pending at a block opening, set not in use is free
+     - applies in that cycle, and the opening block uses the new set
+   * - commit pending at a block opening, set not in use still in flight
+     - the block uses the current set, and the commit waits for a later
+       opening
+   * - commit with the input idle (no opening for 896 ``clk`` cycles)
+     - applies at once, and the next block uses the new set
+   * - second request before the response, same copy
+     - served in order, one response each, in consecutive order
+   * - own and forwarded response in one cycle at a west output register
+     - the forwarded response passes, the own response is lost, and its
+       request has taken effect
+   * - unmapped address, read or write
+     - refused with an error response
+   * - write to a read-only register
+     - refused with an error response
+   * - status read while a snapshot is in progress
+     - refused with an error response
+   * - ``SNAPSHOT`` write while a snapshot is in progress
+     - refused with an error response
+   * - request to a copy in reset or in its reset release
+     - lost, no response
+
+Sample input and LLR output
+---------------------------
+
+The timing of the datapath is added to this section with the datapath. The
+sample port has no back-pressure. A pair is taken in every ``clk`` cycle in
+which ``in_valid`` is high, from the port's first accepting edge after
+``rst_n`` on. The LLR stream transfers a word in every cycle in which
+``llr_valid`` and ``llr_ready`` are both high, and ``llr_data`` holds its value
+while ``llr_valid`` is high and ``llr_ready`` is low.
+
+Scan
+----
+
+Scan is full scan with eight chains, and chain k runs from ``scan_in[k]`` to
+``scan_out[k]``. Chains 0 to 6 are clocked by ``clk`` and chain 7 by
+``reg_clk``, so no chain mixes clocks. In shift mode ``scan_en`` and
+``test_mode`` are both 1 and both clocks run at 25 MHz. ``scan_en`` selects the
+scan path of every flop and opens every clock gate. ``test_mode`` bypasses the
+reset synchronizers, so that ``rst_n`` and ``reg_rst_n`` act directly on the
+flops of their domain and scan controls the resets.
