@@ -11,8 +11,9 @@ include tools/tools.mk
 
 FLOW_COMMON := flow/setup.tcl flow/config.mk $(FLOW_SDC)
 
-.PHONY: synth floorplan place cts route gds early clean versions power-sources
+.PHONY: synth synth-report floorplan place cts route gds early clean versions power-sources
 synth: $(FLOW_OUT)/1_synth.v
+synth-report: $(SYNTH_REPORT)/by_module.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
 place: $(FLOW_OUT)/3_place.odb
 cts: $(FLOW_OUT)/4_cts.odb
@@ -25,6 +26,12 @@ $(FLOW_OUT)/logs:
 # synthesis
 $(FLOW_OUT)/1_synth.v: $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl | $(FLOW_OUT)/logs
 	$(call synthesize,$@,$(FLOW_SDC),$(RTL_FILES))
+
+# cell counts by module, from a run that keeps the modules
+SYNTH_REPORT := build/synth
+$(SYNTH_REPORT)/by_module.v: $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
+	mkdir -p $(SYNTH_REPORT)/reports
+	$(call synthesize_by_module,$@,$(FLOW_SDC),$(RTL_FILES))
 
 # floorplan, scan flops, power grid
 $(FLOW_OUT)/2_1_floorplan.odb: $(FLOW_OUT)/1_synth.v flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON)

@@ -20,7 +20,9 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
 source [file join [file dirname [info script]] memory_clock.tcl]
 join_memory_clocks $memory_clock_pins 0.5
 
-# port budgets from the mean clock arrival
+# The SDC's lead on the memory clock pins stands for the branch until the tree exists, and goes now.
+# Port budgets then count from the mean clock arrival.
+unset_clock_latency [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
 set ::clock_tree_built 1
 read_timing
 set_propagated_clock [all_clocks]
