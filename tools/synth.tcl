@@ -26,6 +26,11 @@ foreach memory $memories {
 # Scan flops are swapped in after the floorplan, and the Q-only flop is their twin, so synthesis maps to it alone.
 set_dont_use {sg13g2_sdf* sg13g2_dfrbp_* sg13g2_dl* sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_lgcp_* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
+# A report run keeps every module, with logic still optimised across their borders, to count cells by module.
+if {[info exists env(BY_MODULE)] && $env(BY_MODULE)} {
+    set_keep_hierarchy -all -across
+}
+
 # registers stay as written
 set_register_policy keep
 set_keep_registers
