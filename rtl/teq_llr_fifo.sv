@@ -1,0 +1,254 @@
+// LLR FIFO: two 256x64 memories form one 512-word FIFO, word i in bank i mod 2. An even word waits
+// in a staging register for its odd partner and both are written in one cycle; an even word left
+// alone at the end of a block is written by itself. Reads fetch a pair in cycles without a write
+// and fill a six-word skid buffer toward the port registers. A block is accepted at its pass-2 start
+// only when the words stored and reserved leave room for 256 more; otherwise all of it is dropped.
+
+module teq_llr_fifo (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        test_mode,
+
+    // block accept at pass-2 start
+    input  logic        start,
+    input  logic        start_parity,
+    input  logic [8:0]  start_count,
+
+    // words from pass 2
+    input  logic        in_valid,
+    input  logic        in_parity,
+    input  logic [59:0] in_data,
+
+    // skid buffer to the port registers
+    output logic        out_valid,
+    output logic [59:0] out_data,
+    input  logic        out_take,
+
+    // status
+    output logic [15:0] stat_drops,
+    output logic        stat_drop_error
+);
+
+    localparam int          QUEUE_DEPTH = 6;
+    localparam logic [9:0]  ACCEPT_LIMIT = 10'd256;
+    localparam logic [3:0]  QUEUE_LIMIT = 4'(QUEUE_DEPTH);
+
+    // block accept
+    // The total counts words stored in the memories plus words that accepted blocks have still
+    // to write, so a stall that begins during a pass 2 cannot overflow the memories.
+    logic [1:0]  accept_q;
+    logic [9:0]  total_q;
+    logic [15:0] drops_q;
+    logic        drop_error_q;
+    logic        accept_now;
+    logic [1:0]  fetch_words;
+
+    assign accept_now = start && (total_q <= ACCEPT_LIMIT);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            accept_q     <= 2'b00;
+            total_q      <= 10'd0;
+            drops_q      <= 16'd0;
+            drop_error_q <= 1'b0;
+        end else begin
+            total_q <= total_q - 10'(fetch_words) + (accept_now ? 10'(start_count) : 10'd0);
+            if (start) begin
+                accept_q[start_parity] <= accept_now;
+            end
+            if (start && !accept_now) begin
+                drops_q      <= drops_q + 16'd1;
+                drop_error_q <= 1'b1;
+            end
+        end
+    end
+
+    assign stat_drops      = drops_q;
+    assign stat_drop_error = drop_error_q;
+
+    // write staging
+    logic [9:0]  write_ptr_q;
+    logic [9:0]  written_q;
+    logic        stage_valid_q;
+    logic [59:0] stage_data_q;
+    logic        word;
+    logic        pair_write;
+    logic        flush;
+    logic        write_next;
+
+    assign word       = in_valid && accept_q[in_parity];
+    assign pair_write = word && write_ptr_q[0];
+    assign flush      = stage_valid_q && !word;
+    assign write_next = pair_write || flush;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_ptr_q   <= 10'd0;
+            written_q     <= 10'd0;
+            stage_valid_q <= 1'b0;
+        end else begin
+            if (word) begin
+                write_ptr_q <= write_ptr_q + 10'd1;
+            end
+            if (pair_write) begin
+                written_q <= write_ptr_q + 10'd1;
+            end else if (flush) begin
+                written_q <= write_ptr_q;
+            end
+            stage_valid_q <= word && !write_ptr_q[0];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (word && !write_ptr_q[0]) begin
+            stage_data_q <= in_data;
+        end
+    end
+
+    // read fetch
+    // A fetch is made only in a cycle without a write and only when the skid buffer has room for
+    // it and for every word still on its way from the memories.
+    logic [9:0] read_ptr_q;
+    logic [9:0] available;
+    logic [1:0] request_words_q;
+    logic [1:0] dout_words_q;
+    logic [1:0] capture_words_q;
+    logic [2:0] request_odd_q;
+    logic [3:0] queue_count_q;
+    logic [3:0] queue_room;
+    logic [1:0] wanted;
+
+    assign available  = written_q - read_ptr_q;
+    assign queue_room = QUEUE_LIMIT - queue_count_q - 4'(request_words_q) - 4'(dout_words_q)
+                        - 4'(capture_words_q);
+    assign wanted     = (available == 10'd0) ? 2'd0
+                      : (!read_ptr_q[0] && (available != 10'd1)) ? 2'd2 : 2'd1;
+    assign fetch_words = (write_next || (4'(wanted) > queue_room)) ? 2'd0 : wanted;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_ptr_q      <= 10'd0;
+            request_words_q <= 2'd0;
+            dout_words_q    <= 2'd0;
+            capture_words_q <= 2'd0;
+            request_odd_q   <= 3'd0;
+        end else begin
+            read_ptr_q      <= read_ptr_q + 10'(fetch_words);
+            request_words_q <= fetch_words;
+            dout_words_q    <= request_words_q;
+            capture_words_q <= dout_words_q;
+            request_odd_q   <= {request_odd_q[1:0], read_ptr_q[0]};
+        end
+    end
+
+    // banks
+    logic [1:0]       bank_read_q;
+    logic [1:0]       bank_write_q;
+    logic [1:0][7:0]  bank_addr_q;
+    logic [1:0][63:0] bank_din_q;
+    logic [1:0][63:0] bank_dout;
+    logic [1:0][63:0] capture_q;
+    logic [1:0]       read_select;
+    logic [1:0]       write_select;
+
+    assign read_select[0]  = (fetch_words != 2'd0) && !read_ptr_q[0];
+    assign read_select[1]  = (fetch_words == 2'd2) || ((fetch_words != 2'd0) && read_ptr_q[0]);
+    assign write_select[0] = (pair_write && stage_valid_q) || flush;
+    assign write_select[1] = pair_write;
+
+    always_ff @(posedge clk) begin
+        bank_din_q[0] <= {4'd0, stage_data_q};
+        bank_din_q[1] <= {4'd0, in_data};
+    end
+
+    for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+        // Write and read addresses agree in their upper bits: a write covers words
+        // 2a and 2a+1 and so does a fetch.
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                bank_read_q[bank]  <= 1'b0;
+                bank_write_q[bank] <= 1'b0;
+                bank_addr_q[bank]  <= 8'd0;
+            end else begin
+                bank_read_q[bank]  <= read_select[bank];
+                bank_write_q[bank] <= write_select[bank];
+                if (write_select[bank]) begin
+                    bank_addr_q[bank] <= write_ptr_q[8:1];
+                end else if (read_select[bank]) begin
+                    bank_addr_q[bank] <= read_ptr_q[8:1];
+                end
+            end
+        end
+
+        teq_sram #(
+            .WIDTH (64)
+        ) u_sram (
+            .clk        (clk),
+            .test_mode  (test_mode),
+            .read       (bank_read_q[bank]),
+            .write      (bank_write_q[bank]),
+            .addr       (bank_addr_q[bank]),
+            .write_data (bank_din_q[bank]),
+            .read_data  (bank_dout[bank])
+        );
+
+        // No logic between the memory output and its capture flop: the read uses most of the period.
+        always_ff @(posedge clk) begin
+            capture_q[bank] <= bank_dout[bank];
+        end
+    end
+
+    // skid buffer
+    logic [QUEUE_DEPTH-1:0][59:0] queue_q;
+    logic [2:0]                   queue_write_q;
+    logic [2:0]                   queue_read_q;
+    logic [2:0]                   queue_write_next;
+    logic [59:0]                  push_first;
+    logic [1:0]                   push_words;
+
+    assign push_words       = capture_words_q;
+    assign push_first       = request_odd_q[2] ? capture_q[1][59:0] : capture_q[0][59:0];
+    assign queue_write_next = (queue_write_q == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_write_q + 3'd1;
+
+    always_ff @(posedge clk) begin
+        for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+            if ((push_words != 2'd0) && (queue_write_q == 3'(entry))) begin
+                queue_q[entry] <= push_first;
+            end
+            if ((push_words == 2'd2) && (queue_write_next == 3'(entry))) begin
+                queue_q[entry] <= capture_q[1][59:0];
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_write_q <= 3'd0;
+            queue_read_q  <= 3'd0;
+            queue_count_q <= 4'd0;
+        end else begin
+            if (push_words == 2'd1) begin
+                queue_write_q <= queue_write_next;
+            end else if (push_words == 2'd2) begin
+                queue_write_q <= (queue_write_next == 3'(QUEUE_DEPTH - 1)) ? 3'd0
+                                 : queue_write_next + 3'd1;
+            end
+            if (out_take) begin
+                queue_read_q <= (queue_read_q == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_read_q + 3'd1;
+            end
+            queue_count_q <= queue_count_q + 4'(push_words) - 4'(out_take);
+        end
+    end
+
+    assign out_valid = queue_count_q != 4'd0;
+    assign out_data  = queue_q[queue_read_q];
+
+    // The memories never hold more than 512 words, and the skid buffer never overflows.
+    always @(posedge clk) begin
+        assert (((write_ptr_q - read_ptr_q) > 10'd512) !== 1'b1)
+            else $error("teq_llr_fifo: more than 512 words stored");
+        assert ((queue_count_q > QUEUE_LIMIT) !== 1'b1)
+            else $error("teq_llr_fifo: skid buffer overflow");
+    end
+
+endmodule
