@@ -500,23 +500,20 @@ module teq_demap #(
         logic [24:0] nearest_distance;
 
         // The slot's table is read again here, because it holds still while the symbol
-        // is in flight.
+        // is in flight. A-45 is never nearest, since A+45 wins every tie, so it shares
+        // its case item.
         always_comb begin
             case (s10_nearest_name)
-                A_PLUS45: x_magnitude = a45[tag_pipe[DELAY + 10]];
-                A_MINUS45: x_magnitude = a45[tag_pipe[DELAY + 10]];
-                B_MINUS15: x_magnitude = b_c15[tag_pipe[DELAY + 10]];
-                B_PLUS15: x_magnitude = b_c15[tag_pipe[DELAY + 10]];
+                A_PLUS45, A_MINUS45: x_magnitude = a45[tag_pipe[DELAY + 10]];
+                B_MINUS15, B_PLUS15: x_magnitude = b_c15[tag_pipe[DELAY + 10]];
                 B_PLUS45: x_magnitude = b_c45[tag_pipe[DELAY + 10]];
                 C_ZERO: x_magnitude = c_r[tag_pipe[DELAY + 10]];
                 C_PLUS22: x_magnitude = c_c22[tag_pipe[DELAY + 10]];
                 default: x_magnitude = c_c45[tag_pipe[DELAY + 10]];
             endcase
             case (s10_nearest_name)
-                A_PLUS45: y_magnitude = a45[tag_pipe[DELAY + 10]];
-                A_MINUS45: y_magnitude = a45[tag_pipe[DELAY + 10]];
-                B_MINUS15: y_magnitude = b_s15[tag_pipe[DELAY + 10]];
-                B_PLUS15: y_magnitude = b_s15[tag_pipe[DELAY + 10]];
+                A_PLUS45, A_MINUS45: y_magnitude = a45[tag_pipe[DELAY + 10]];
+                B_MINUS15, B_PLUS15: y_magnitude = b_s15[tag_pipe[DELAY + 10]];
                 B_PLUS45: y_magnitude = b_c45[tag_pipe[DELAY + 10]];
                 C_ZERO: y_magnitude = 11'd0;
                 C_PLUS22: y_magnitude = c_s22[tag_pipe[DELAY + 10]];
