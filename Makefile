@@ -3,7 +3,8 @@
 TOP := menkar_teq
 FLOW_OUT ?= build/flow
 FLOW_SDC ?= constraints/flow.sdc
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"] or []))')
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"] or []))')
+RTL_FILES ?= $(or $(DESIGN_FILES),$(wildcard rtl/*.sv))
 export FLOW_OUT FLOW_SDC
 
 include flow/config.mk
