@@ -29,34 +29,59 @@ module teq_llr_fifo (
     output logic        stat_drop_error
 );
 
-    localparam int          QUEUE_DEPTH = 6;
-    localparam logic [9:0]  ACCEPT_LIMIT = 10'd256;
-    localparam logic [3:0]  QUEUE_LIMIT = 4'(QUEUE_DEPTH);
+    localparam int         QUEUE_DEPTH = 6;
+    localparam logic [9:0] ACCEPT_LIMIT = 10'd256;
 
     // block accept
-    // The total counts words stored in the memories plus words that accepted blocks have still
-    // to write, so a stall that begins during a pass 2 cannot overflow the memories.
+    // The claim counts every word of the accepted blocks, and the total is the claim less the words
+    // fetched so far: words stored in the memories plus words that accepted blocks have still to
+    // write. Counting the unwritten words keeps a stall that begins during a pass 2 from overflowing
+    // the memories. Start and total are registered first, so the decision is taken in the cycle after
+    // pass 2's start, on a total that a fetch leaves one cycle after its read reached the memory.
+    logic        start_q;
+    logic        start_parity_q;
+    logic [8:0]  start_count_q;
     logic [1:0]  accept_q;
+    logic [9:0]  claim_q;
     logic [9:0]  total_q;
+    logic        drop_q;
     logic [15:0] drops_q;
     logic        drop_error_q;
     logic        accept_now;
-    logic [1:0]  fetch_words;
+    logic [9:0]  read_ptr_q;
 
-    assign accept_now = start && (total_q <= ACCEPT_LIMIT);
+    assign accept_now = start_q && (total_q <= ACCEPT_LIMIT);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_q        <= 1'b0;
+            start_parity_q <= 1'b0;
+            start_count_q  <= 9'd0;
+        end else begin
+            start_q        <= start;
+            start_parity_q <= start_parity;
+            start_count_q  <= start_count;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             accept_q     <= 2'b00;
+            claim_q      <= 10'd0;
             total_q      <= 10'd0;
+            drop_q       <= 1'b0;
             drops_q      <= 16'd0;
             drop_error_q <= 1'b0;
         end else begin
-            total_q <= total_q - 10'(fetch_words) + (accept_now ? 10'(start_count) : 10'd0);
-            if (start) begin
-                accept_q[start_parity] <= accept_now;
+            total_q <= claim_q - read_ptr_q;
+            if (accept_now) begin
+                claim_q <= claim_q + 10'(start_count_q);
             end
-            if (start && !accept_now) begin
+            if (start_q) begin
+                accept_q[start_parity_q] <= accept_now;
+            end
+            drop_q <= start_q && !accept_now;
+            if (drop_q) begin
                 drops_q      <= drops_q + 16'd1;
                 drop_error_q <= 1'b1;
             end
@@ -107,37 +132,51 @@ module teq_llr_fifo (
 
     // read fetch
     // A fetch is made only in a cycle without a write and only when the skid buffer has room for
-    // it and for every word still on its way from the memories.
-    logic [9:0] read_ptr_q;
-    logic [9:0] available;
+    // it and for every word still on its way from the memories. The room is kept as a register,
+    // so llr_ready reaches no further than its update. The pointer sums are formed ahead of the
+    // decision, which then only selects one.
+    logic [9:0] read_next_q;
+    logic [9:0] read_plus2;
+    logic [9:0] read_plus3;
     logic [1:0] request_words_q;
     logic [1:0] dout_words_q;
     logic [1:0] capture_words_q;
     logic [2:0] request_odd_q;
-    logic [3:0] queue_count_q;
-    logic [3:0] queue_room;
+    logic [2:0] room_q;
+    logic       empty;
+    logic       single;
     logic [1:0] wanted;
+    logic [1:0] fetch_words;
 
-    assign available  = written_q - read_ptr_q;
-    assign queue_room = QUEUE_LIMIT - queue_count_q - 4'(request_words_q) - 4'(dout_words_q)
-                        - 4'(capture_words_q);
-    assign wanted     = (available == 10'd0) ? 2'd0
-                      : (!read_ptr_q[0] && (available != 10'd1)) ? 2'd2 : 2'd1;
-    assign fetch_words = (write_next || (4'(wanted) > queue_room)) ? 2'd0 : wanted;
+    assign empty       = written_q == read_ptr_q;
+    assign single      = written_q == read_next_q;
+    assign wanted      = empty ? 2'd0 : (!read_ptr_q[0] && !single) ? 2'd2 : 2'd1;
+    assign fetch_words = (write_next || (3'(wanted) > room_q)) ? 2'd0 : wanted;
+    assign read_plus2  = read_ptr_q + 10'd2;
+    assign read_plus3  = read_next_q + 10'd2;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_ptr_q      <= 10'd0;
+            read_next_q     <= 10'd1;
             request_words_q <= 2'd0;
             dout_words_q    <= 2'd0;
             capture_words_q <= 2'd0;
             request_odd_q   <= 3'd0;
+            room_q          <= 3'(QUEUE_DEPTH);
         end else begin
-            read_ptr_q      <= read_ptr_q + 10'(fetch_words);
+            if (fetch_words == 2'd1) begin
+                read_ptr_q  <= read_next_q;
+                read_next_q <= read_plus2;
+            end else if (fetch_words == 2'd2) begin
+                read_ptr_q  <= read_plus2;
+                read_next_q <= read_plus3;
+            end
             request_words_q <= fetch_words;
             dout_words_q    <= request_words_q;
             capture_words_q <= dout_words_q;
             request_odd_q   <= {request_odd_q[1:0], read_ptr_q[0]};
+            room_q          <= room_q - 3'(fetch_words) + 3'(out_take);
         end
     end
 
@@ -202,6 +241,7 @@ module teq_llr_fifo (
     logic [QUEUE_DEPTH-1:0][59:0] queue_q;
     logic [2:0]                   queue_write_q;
     logic [2:0]                   queue_read_q;
+    logic [3:0]                   queue_count_q;
     logic [2:0]                   queue_write_next;
     logic [59:0]                  push_first;
     logic [1:0]                   push_words;
@@ -240,14 +280,22 @@ module teq_llr_fifo (
         end
     end
 
+    always_comb begin
+        out_data = 60'd0;
+        for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+            if (queue_read_q == 3'(entry)) begin
+                out_data = queue_q[entry];
+            end
+        end
+    end
+
     assign out_valid = queue_count_q != 4'd0;
-    assign out_data  = queue_q[queue_read_q];
 
     // The memories never hold more than 512 words, and the skid buffer never overflows.
     always @(posedge clk) begin
         assert (((write_ptr_q - read_ptr_q) > 10'd512) !== 1'b1)
             else $error("teq_llr_fifo: more than 512 words stored");
-        assert ((queue_count_q > QUEUE_LIMIT) !== 1'b1)
+        assert ((queue_count_q > 4'(QUEUE_DEPTH)) !== 1'b1)
             else $error("teq_llr_fifo: skid buffer overflow");
     end
 
