@@ -381,15 +381,18 @@ module teq_sched (
     assign pass2_clock_enable = pass2_enable_q;
 
     // status
+    logic        opened_q;
     logic [15:0] blocks_q;
     logic        saturated_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            opened_q    <= 1'b0;
             blocks_q    <= 16'd0;
             saturated_q <= 1'b0;
         end else begin
-            if (opening) begin
+            opened_q <= opening;
+            if (opened_q) begin
                 blocks_q <= blocks_q + 16'd1;
             end
             if (recip_saturated) begin

@@ -156,11 +156,12 @@ module teq_soft_buf (
 
     always_ff @(posedge clk) begin
         mux_side_q <= {pseudo_q[2], tag_q[2], parity_q[2], first_q[2], last_q[2]};
-        if (pseudo_q[2]) begin
-            mux_data_q <= {16'd0, edge_symbol};
-        end else begin
-            mux_data_q <= capture_q[bank_q[2]];
-        end
+        case ({pseudo_q[2], bank_q[2]})
+            3'b000:  mux_data_q <= capture_q[0];
+            3'b001:  mux_data_q <= capture_q[1];
+            3'b010:  mux_data_q <= capture_q[2];
+            default: mux_data_q <= {16'd0, edge_symbol};
+        endcase
     end
 
     // cubes
