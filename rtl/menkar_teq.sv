@@ -47,7 +47,7 @@ module menkar_teq (
     output logic [7:0]  scan_out
 );
 
-    // Scan chains are stitched after synthesis, which drives these pins.
+    // Scan chains are stitched in the layout flow, which drives these pins.
     assign scan_out = 8'd0;
 
     // resets
