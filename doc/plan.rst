@@ -278,8 +278,10 @@ addresses from 0. The next block can open at T+256.
      - T+260+i
    * - pass 1 writes the soft word of pair i
      - T+286+i
-   * - pass 2 reads pair i (soft and sample banks)
+   * - pass 2 reads pair i from the soft bank
      - T+544+i
+   * - pass 2 reads pair i from the sample bank
+     - T+547+i
    * - pass 2 reads the edge symbol after the last pair
      - T+544+c
    * - first pair leaves the scaler
@@ -334,11 +336,11 @@ the point table or the coefficients selects by it. A commit from the register
 port (:doc:`interface`) copies the shadow registers into the slot that is not
 current and makes it current. It takes effect at the first block opening at
 which that slot is free, so the opening block is the first to use the new set,
-or at once when no block is open and both slots are free. A slot is free when
-no block tagged with it opened in the last 896 cycles. That is longer than the
-834 cycles a full block needs from opening to its last scaled LLR, and shorter
-than four block periods, so on a continuous carrier a second commit made just
-after a first one waits exactly three block periods.
+or at once when no block is open and both slots are free. A block that opens in
+cycle t keeps its slot busy up to and including cycle t+896. That is longer
+than the 834 cycles a full block needs from opening to its last scaled LLR, and
+shorter than four block periods, so on a continuous carrier a second commit
+made just after a first one waits exactly three block periods.
 
 Each pass has its own point tables for both slots, recomputed within 16 cycles
 of a slot being loaded. A slot is used at the earliest 260 cycles after it is

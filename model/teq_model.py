@@ -270,8 +270,8 @@ def assign_sets(openings, commits, initial=None):
     commits: list of (cycle at which the clk side has the request, set),
     in order. A commit applies at the first block opening after it at which
     the other slot is free, or at once when no block is open and both slots
-    are free. A slot is free when no block tagged with it opened in the
-    last SLOT_HOLD_CYCLES cycles.
+    are free. A block opening in cycle t keeps its slot busy up to and
+    including cycle t + SLOT_HOLD_CYCLES.
     """
     zero = {'mod': 0, 'radius': [0, 0, 0], 'lin': [(0, 0)] * 3,
             'cub': [(0, 0)] * 3}
@@ -283,7 +283,7 @@ def assign_sets(openings, commits, initial=None):
     applied = []
 
     def free(slot, t):
-        return last_open[slot] is None or t - last_open[slot] >= SLOT_HOLD_CYCLES
+        return last_open[slot] is None or t - last_open[slot] > SLOT_HOLD_CYCLES
 
     def idle(t):
         for opening in openings:
@@ -297,7 +297,7 @@ def assign_sets(openings, commits, initial=None):
             times = [seen]
             for slot in (0, 1):
                 if last_open[slot] is not None:
-                    times.append(last_open[slot] + SLOT_HOLD_CYCLES)
+                    times.append(last_open[slot] + SLOT_HOLD_CYCLES + 1)
             for earlier in openings:
                 if earlier + BLOCK_CYCLES > seen:
                     times.append(earlier + BLOCK_CYCLES)
