@@ -10,7 +10,12 @@ set memory_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set iterm [$inst findITerm A_CLK]
-    lappend memory_clock_pins [list $iterm [$iterm getNet]]
+    set net [$iterm getNet]
+    # A gated memory clock would lose its gate here, so only memories on the clk pin itself are moved.
+    if {$net eq "NULL" || [llength [$net getBTerms]] != 1 || [[lindex [$net getBTerms] 0] getName] ne "clk"} {
+        error "memory [$inst getName] is not clocked straight from the clk pin"
+    }
+    lappend memory_clock_pins [list $iterm $net]
     $iterm disconnect
 }
 

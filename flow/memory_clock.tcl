@@ -1,13 +1,39 @@
 # Memory clock branch: each memory clock pin hangs on the clk tree where it arrives a set lead ahead of the registers
 
+# True if the buffer reaches the port through buffers alone, so no clock gate lies between.
+proc ungated_from_port {buffer port} {
+    for {set depth 0} {$depth < 30} {incr depth} {
+        set net [[$buffer findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} {
+                return 1
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set buffer $driver
+    }
+    return 0
+}
+
+# Buffers of the clock's tree and the nets they drive, leaving out every branch behind a clock gate.
 proc clock_tree_nets {clock} {
     set nets {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match clkbuf* [$inst getName]]} continue
         set output [$inst findITerm X]
         if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-        set clocks [get_property [get_pins "[$inst getName]/X"] clocks]
-        if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock} continue
+        if {![ungated_from_port $inst $clock]} continue
         lappend nets [list $inst [$output getNet]]
     }
     return $nets

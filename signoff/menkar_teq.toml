@@ -85,6 +85,34 @@ lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_
 gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
+# clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.commit_req_q", "u_regfile.snap_req_q", "u_coef_sets.busy_q", "u_coef_sets.ack_q", "u_coef_sets.snap_ack_q"]
+reason = "the levels of the commit and snapshot handshakes, each into a two-flop synchronizer on the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.mod_q", "u_regfile.g_radius*", "u_regfile.g_coef*"]
+reason = "the shadow bus is held from a commit until its acknowledge falls, and the clk side copies it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_coef_sets.snap_recip_q", "u_coef_sets.snap_blocks_q", "u_coef_sets.snap_drops_q", "u_coef_sets.snap_errors_q"]
+reason = "the status snapshot is copied on the synchronized request and read on reg_clk only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset pin reaches only reset synchronizers; the held-bus ones take both pins through an OR"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in shift test_mode bypasses the reset synchronizers, so the tester drives every register's reset from the pins"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
