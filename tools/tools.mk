@@ -18,3 +18,29 @@ layout = laypnr -threads $(THREADS) -no_splash -exit $(1) \
 SYNTHESIS_VERSION = gatesyn --version
 LAYOUT_VERSION = laypnr -version
 EQUIVALENCE_VERSION = eqcheck --version
+
+# Netlist checks
+
+# $(call netlist_from_db,DB,NETLIST)
+netlist_from_db = NETLIST_DB=$(1) NETLIST_OUT=$(2) laypnr -threads 4 -no_splash -exit tools/write_netlist.tcl \
+	> $(2).log 2>&1 || { tail -20 $(2).log; false; }
+
+# $(call simulate,TOP,LOG,SOURCES): four-state, with the kit's models in their functional form and without timing
+simulate = poppy sim -DFUNCTIONAL -nospecify --top $(1) --seed 1 --threads 4 $(3) > $(2) 2>&1; \
+	status=$$?; tail -20 $(2); exit $$status
+
+# $(call equivalence_reference,REFERENCE,LIBERTY,RTL_FILES): the RTL as golden design, without the scan outputs
+equivalence_reference = gatesyn ref --top $(TOP) $(foreach lib,$(2),--lib $(lib)) --remove-port scan_out \
+	--findings $(1).findings -o $(1) $(3) > $(1).log 2>&1 || { tail -20 $(1).log; false; }
+
+# $(call equivalence,RUN_DIR,LIBERTY): with the reference and the netlist in RUN_DIR/in; runs in the real folder
+EQUIV_THREADS ?= 8
+EQUIV_BUDGET_S ?= 1200
+equiv_comma := ,
+equiv_empty :=
+equiv_space := $(equiv_empty) $(equiv_empty)
+equivalence = run=$$(realpath $(1)) && sed -e 's|@TOP@|$(TOP)|' \
+	-e "s|@LIBERTY@|$(subst $(equiv_space),$(equiv_comma) ,$(foreach lib,$(2),'$(lib)'))|" \
+	-e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' tools/equiv.yaml > $$run/job.yaml && \
+	rm -rf $$run/out && mkdir $$run/out && cd $$run && eqcheck --config job.yaml > out/eqcheck.out 2>&1; \
+	status=$$?; grep -h 'Verdict' $$run/out/eqcheck.out || tail -20 $$run/out/eqcheck.out; exit $$status
