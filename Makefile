@@ -86,3 +86,62 @@ versions:
 
 clean:
 	rm -rf $(FLOW_OUT)
+
+# ---------------------------------------------------------------------------
+# Netlist checks: scan shift, unknown outputs after reset, equivalence
+
+SIMCHECKS ?= build/simchecks
+EQUIV_DIR ?= build/equiv
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(foreach m,$(MEMORIES),$(SRAM_KIT)/verilog/$(m).v) $(SRAM_KIT)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SLOW_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(MEMORIES),$(SRAM_KIT)/lib/$(m)_slow_1p08V_125C.lib)
+
+# The newest layout database, so that a stale later stage is never checked.
+LAYOUT_DB = $(firstword $(shell ls -t $(wildcard $(foreach s,3_place 4_cts 5_route 6_final,$(FLOW_OUT)/$(s).odb)) 2>/dev/null))
+
+# Bad inputs, to see each check fail: SCAN_FAULT="--chain 3 --fault scan-enable",
+# RESET_X_FAULT=u_llr_fifo.written_q, EQUIV_FAULT=rsp_out_ack (an output that is inverted).
+SCAN_FAULT ?=
+RESET_X_FAULT ?=
+EQUIV_FAULT ?=
+
+.PHONY: check-scan check-reset-x check-reset-x-rtl check-reset-x-synth reset-x-fault equiv
+
+check-scan:
+	@test -n "$(LAYOUT_DB)" || { echo "check-scan: no layout database in $(FLOW_OUT)"; false; }
+	mkdir -p $(SIMCHECKS)/scan
+	$(call netlist_from_db,$(LAYOUT_DB),$(SIMCHECKS)/scan/stitched.v)
+	$(if $(SCAN_FAULT),python3 tests/scan/break_chain.py $(SIMCHECKS)/scan/stitched.v $(SIMCHECKS)/scan/stitched.v $(SCAN_FAULT))
+	python3 tests/scan/trace_chains.py $(SIMCHECKS)/scan/stitched.v $(SIMCHECKS)/scan/chains.svh
+	$(call simulate,scan_shift_tb,$(SIMCHECKS)/scan/shift.log,-I $(SIMCHECKS)/scan tests/scan/scan_shift_tb.sv $(SIMCHECKS)/scan/stitched.v $(KIT_MODELS))
+	@grep -q '^scan: 8 passed, 0 failed' $(SIMCHECKS)/scan/shift.log || { echo "check-scan: no pass line"; false; }
+
+RESET_X_FOLDER := $(SIMCHECKS)/reset_x
+RESET_X_RTL = $(if $(RESET_X_FAULT),-f $(RESET_X_FOLDER)/fault/rtl.f,$(RTL_FILES))
+RESET_X_NETLIST = $(if $(RESET_X_FAULT),$(RESET_X_FOLDER)/fault/1_synth.v,$(FLOW_OUT)/1_synth.v)
+
+check-reset-x: check-reset-x-rtl check-reset-x-synth
+
+reset-x-fault:
+	python3 tests/reset_x/drop_reset.py $(RESET_X_FAULT) $(RESET_X_FOLDER)/fault $(FLOW_OUT)/1_synth.v $(RTL_FILES)
+
+check-reset-x-rtl: $(if $(RESET_X_FAULT),reset-x-fault)
+	mkdir -p $(RESET_X_FOLDER)
+	$(call simulate,reset_x_tb,$(RESET_X_FOLDER)/rtl.log,tests/reset_x/reset_x_tb.sv $(RESET_X_RTL) $(KIT_MODELS))
+	@grep -q '^reset_x: 11 passed, 0 failed' $(RESET_X_FOLDER)/rtl.log || { echo "check-reset-x: no pass line"; false; }
+
+check-reset-x-synth: $(if $(RESET_X_FAULT),reset-x-fault)
+	mkdir -p $(RESET_X_FOLDER)
+	$(call simulate,reset_x_tb,$(RESET_X_FOLDER)/synth.log,tests/reset_x/reset_x_tb.sv $(RESET_X_NETLIST) $(KIT_MODELS))
+	@grep -q '^reset_x: 11 passed, 0 failed' $(RESET_X_FOLDER)/synth.log || { echo "check-reset-x: no pass line"; false; }
+
+# The comparison runs in the real folder of EQUIV_DIR, with its inputs in in/.
+equiv:
+	@test -n "$(LAYOUT_DB)" || { echo "equiv: no layout database in $(FLOW_OUT)"; false; }
+	rm -rf $(EQUIV_DIR)/in
+	mkdir -p $(EQUIV_DIR)/in
+	$(call netlist_from_db,$(LAYOUT_DB),$(EQUIV_DIR)/layout.v)
+	python3 tests/equiv/netlist_copy.py $(EQUIV_DIR)/layout.v $(EQUIV_DIR)/in/netlist.v $(if $(EQUIV_FAULT),--invert-output $(EQUIV_FAULT))
+	$(call equivalence_reference,$(EQUIV_DIR)/in/ref.v,$(SLOW_LIBERTY),$(RTL_FILES))
+	$(call equivalence,$(EQUIV_DIR),$(SLOW_LIBERTY))
