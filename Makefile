@@ -3,6 +3,7 @@
 TOP := menkar_teq
 FLOW_OUT ?= build/flow
 FLOW_SDC ?= constraints/flow.sdc
+SYNTH_REPORT ?= build/synth
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"] or []))')
 RTL_FILES ?= $(or $(DESIGN_FILES),$(wildcard rtl/*.sv))
 export FLOW_OUT FLOW_SDC
@@ -29,7 +30,6 @@ $(FLOW_OUT)/1_synth.v: $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl | $(FLOW_OUT)/lo
 	$(call synthesize,$@,$(FLOW_SDC),$(RTL_FILES))
 
 # cell counts by module, from a run that keeps the modules
-SYNTH_REPORT := build/synth
 $(SYNTH_REPORT)/by_module.v: $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
 	mkdir -p $(SYNTH_REPORT)/reports
 	$(call synthesize_by_module,$@,$(FLOW_SDC),$(RTL_FILES))
