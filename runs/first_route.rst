@@ -1,17 +1,18 @@
 First route and GDS at full size
 ================================
 
-This run took the RTL from synthesis (97,354 cells, 13,242 registers) through
-placement, clock tree, routing, fill and the GDS merge in about four minutes
-of wall time on eight threads. The placed design holds 124,055 instances
-without fill, at 61% of the core with the memories.
+The flow ran twice from synthesis to GDS, each time in about four minutes of
+wall time on eight threads. The first try took the RTL of 97,354 cells
+(13,242 registers). Between the two, the RTL gained a registered block-count
+event, shorter FIFO paths and a skid register at ``llr_ready``, and the final
+run took 97,763 cells (13,303 registers). Its placed design holds 124,055
+instances without fill, at 61% of the core with the memories.
 
 Placement
 ---------
 
-Placed timing after ``repair_design`` was -0.36 ns WNS and -4.88 ns TNS. The
-misses were long one-cycle paths across the floorplan, which the RTL owners
-have as input:
+In the first try, placed timing after ``repair_design`` was -0.36 ns WNS and
+-4.88 ns TNS. The misses were long one-cycle paths across the floorplan:
 
 ========================================== ========================================== ========
 Start                                      End                                        Slack
@@ -23,8 +24,9 @@ Start                                      End                                  
 
 The noise estimator sits at the north end of the sample hub and the scalers
 in the pass-2 band, so the reciprocal crosses the soft row in one cycle.
-``llr_ready`` feeds the output stage's take condition without a register.
-Timing repair after the clock tree closed all of them.
+``llr_ready`` fed the output stage's take condition without a register.
+Timing repair after the clock tree closed all of them. With the final RTL the
+placed design met setup before any timing repair (WNS 0.29 ns, TNS 0).
 
 Clock tree
 ----------
@@ -69,5 +71,16 @@ Sign-off
     PASS  clocks       16 of 16 items passed
     figures: period_ns=6.25 setup_slack_ns=0.34616 hold_slack_ns=0.01519
 
-Not checked in this run: the testbench, equivalence, the grid and IR drop
-(which need the workload), DRC and LVS. The hold margin of 15 ps is thin.
+A second run, ``--only placement,macros,grid,routing,antenna,sdc,constrained,exceptions``,
+passed every item, the router's own check of the routed design among them
+(26 minutes, most of it in that check)::
+
+    PASS  placement    3 of 3 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  routing      6 of 6 items passed
+
+Not checked yet: the testbench and gate simulation, equivalence, power and IR
+drop (which need the workload), the project's current-density check, DRC and
+LVS. The hold margin of 15 ps is thin.
