@@ -4,6 +4,8 @@ Integer arithmetic only. Block formation, set selection and the edge
 neighbours follow the input timing; everything else is cycle-independent.
 """
 
+import bisect
+
 BLOCK_CYCLES = 256
 SLOT_HOLD_CYCLES = 896
 LLR_MAX = (1 << 25) - 1
@@ -286,9 +288,9 @@ def assign_sets(openings, commits, initial=None):
         return last_open[slot] is None or t - last_open[slot] > SLOT_HOLD_CYCLES
 
     def idle(t):
-        for opening in openings:
-            if opening <= t < opening + BLOCK_CYCLES:
-                return False
+        latest = bisect.bisect_right(openings, t)
+        if latest > 0 and openings[latest - 1] + BLOCK_CYCLES > t:
+            return False
         return free(0, t) and free(1, t)
 
     for opening in openings:
@@ -298,9 +300,10 @@ def assign_sets(openings, commits, initial=None):
             for slot in (0, 1):
                 if last_open[slot] is not None:
                     times.append(last_open[slot] + SLOT_HOLD_CYCLES + 1)
-            for earlier in openings:
-                if earlier + BLOCK_CYCLES > seen:
-                    times.append(earlier + BLOCK_CYCLES)
+            first = bisect.bisect_left(openings, seen - BLOCK_CYCLES + 1)
+            last = bisect.bisect_left(openings, opening)
+            for earlier in openings[first:last]:
+                times.append(earlier + BLOCK_CYCLES)
             at_once = None
             for t in sorted(set(times)):
                 if seen <= t < opening and idle(t):
