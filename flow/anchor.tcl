@@ -1,7 +1,7 @@
 # Port registers within 50 um of their pins, memory capture flops within 100 um of their DOUT pins
 #
-# These flops are packed into free sites next to their pins and held there through global placement, so
-# their logic is placed round them. A fence per pin would hold them as well but splits the edge rows into
+# These flops are packed into free sites next to their pins and stay fixed there for the rest of the
+# flow, so their logic is placed round them and later legalisation cannot push them away. A fence per pin would hold them as well but splits the edge rows into
 # many small regions that the buffers of the same ports could not enter.
 
 proc is_register {inst} {
@@ -211,10 +211,4 @@ proc anchor_registers {port_patterns} {
     puts [format "anchor: %d registers held next to their pins, farthest %.1f um away" \
               [llength $anchored] [ord::dbu_to_microns $worst]]
     return $anchored
-}
-
-proc release_anchors {anchored} {
-    foreach inst $anchored {
-        $inst setPlacementStatus PLACED
-    }
 }

@@ -9,7 +9,7 @@ set reports $build/reports
 file mkdir $reports
 
 # port registers and memory capture flops next to their pins
-set anchored [anchor_registers {in_* llr_* cmd_* rsp_*}]
+anchor_registers {in_* llr_* cmd_* rsp_*}
 
 # The placer's own buffering strings long chains of repeaters on high-fanout reset and enable nets, so it
 # leaves the netlist alone and repair_design builds those trees afterwards.
@@ -19,7 +19,6 @@ stitch_scan_chains
 
 # placement with the chains in
 global_placement -incremental -timing_driven -density $density -keep_resize_below_overflow 0
-release_anchors $anchored
 
 # repair
 estimate_parasitics -placement
