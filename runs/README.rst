@@ -17,15 +17,18 @@ Record                     Stage reached  WNS (ns) TNS (ns) Hold (ns) Overflow  
 `first_route`_, first try  detailed route 0.45     0        -0.07     2,011 on 784 0   2.52 mm2, 61%
 `first_route`_, final      placement      0.29     0        -0.20     not routed   --  2.44 mm2, 59%
 `first_route`_, final      GDS            0.346    0        0.015     256 on 148   0   2.51 mm2, 61%
+`fixed_anchors`_           placement      -0.15    -0.69    -0.20     not routed   --  2.44 mm2, 59%
+`fixed_anchors`_           GDS            0.374    0        0.019     239 on 142   0   2.51 mm2, 61%
 ========================== ============== ======== ======== ========= ============ === =============
 
 Overflow is the global router's count of tracks over capacity, and the gcell
 edges that carry it, after its last round. DRC is the detailed router's count
-of violations. The last row's slack is sign-off's own (``--only
+of violations. The slack of the GDS rows is sign-off's own (``--only
 slack,electrical,clocks,crossings``); the others are the flow's.
 
 .. _first_placement: first_placement.rst
 .. _first_route: first_route.rst
+.. _fixed_anchors: fixed_anchors.rst
 
 The cell counts of the first synthesis, by module, are in
 `first_synthesis <first_synthesis.rst>`_.
