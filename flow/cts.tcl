@@ -49,3 +49,4 @@ report_worst_slack -min
 report_design_area
 
 save_stage 4_cts
+write_def $build/4_cts.def
