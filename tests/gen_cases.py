@@ -1,0 +1,1126 @@
+#!/usr/bin/env python3
+"""Generate the testbench cases in tests/cases from the reference model."""
+
+import os
+import sys
+
+import numpy as np
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, 'model'))
+import teq_model as model  # noqa: E402
+
+CASE_DIR = os.path.join(ROOT, 'tests', 'cases')
+GENERATOR = 'tests/gen_cases.py'
+
+# Register map
+CTRL = 0x00
+RADIUS1 = 0x01
+LIN_M1_I = 0x04
+CUB_M1_I = 0x0A
+COMMIT = 0x10
+SNAPSHOT = 0x11
+STAT_RECIP = 0x18
+STAT_BLOCKS = 0x19
+STAT_DROPS = 0x1A
+STAT_ERRORS = 0x1B
+ID = 0x1F
+ID_VALUE = 0x4D54
+SHADOW_ADDRESSES = list(range(0x00, 0x10))
+UNMAPPED = [0x12, 0x17, 0x1C, 0x1E, 0x20, 0x7F, 0xFF]
+
+# Port timing in clk cycles
+ACCEPT_EDGE = 3
+COMMIT_WINDOW = 12
+COMMIT_NOMINAL = 10
+COMMIT_MARGIN = 64
+REG_CYCLE = 4
+ACCESS_CYCLES = 8 * REG_CYCLE
+LATENCY_LIMIT = 600
+
+# Nominal output timing, for the FIFO and for reset cuts
+PASS2_START = 544
+SCALER_OUT = 578
+FIRST_WORD = 585
+FIFO_WORDS = 512
+
+# Block flags
+REQUIRED = 1
+DROPPABLE = 2
+CUT = 4
+
+# Operation kinds and expectations
+ACCESS = 1
+NOWAIT = 2
+POLL = 3
+REG_RESET = 4
+EXPECT_OK = 0
+EXPECT_ERROR = 1
+EXPECT_LOST = 2
+EXPECT_DROPS = 3
+
+MAGIC = 0x4D540002
+
+
+def constellation(mod, radii):
+    """Points by label, at the standard's angles and the given radii."""
+    labels = model.LABELS_32APSK if mod else model.LABELS_16APSK
+    points = {}
+    for ring, radius in zip('ABC', radii):
+        for angle, code in labels.get(ring, {}).items():
+            points[code] = radius * np.exp(1j * np.pi * angle * 7.5 / 180)
+    return np.array([points[code] for code in sorted(points)])
+
+
+class Transponder:
+    """Filter, TWTA-like AM/AM and AM/PM, filter."""
+
+    def __init__(self, saturation=2600.0, compression=0.4, phase_deg=15.0,
+                 before=(0.07 + 0.03j, -0.05 + 0.02j), after=0.06 - 0.03j):
+        self.saturation = saturation
+        self.compression = compression
+        self.phase = np.deg2rad(phase_deg)
+        self.before = before
+        self.after = after
+
+    def apply(self, symbols):
+        padded = np.concatenate([[0], symbols, [0]])
+        filtered = (padded[1:-1] + self.before[0] * padded[:-2]
+                    + self.before[1] * padded[2:])
+        drive = np.abs(filtered) / self.saturation
+        amplitude = drive / (1 + self.compression * drive ** 2) * self.saturation
+        rotation = self.phase * drive ** 2 / (1 + 0.5 * drive ** 2)
+        output = amplitude * np.exp(1j * (np.angle(filtered) + rotation))
+        delayed = np.concatenate([[0], output[:-1]])
+        return output + self.after * delayed
+
+
+def quantize(values):
+    real = np.clip(np.round(values.real), -2048, 2047).astype(int)
+    imag = np.clip(np.round(values.imag), -2048, 2047).astype(int)
+    return real, imag
+
+
+def soft_symbols(real, imag, coef_set):
+    table = model.point_table(coef_set)
+    soft = []
+    for sample_i, sample_q in zip(real, imag):
+        llrs, point, _ = model.demap(int(sample_i), int(sample_q), coef_set, table)
+        soft.append(model.soft_map(llrs, point, coef_set))
+    return soft
+
+
+def fit_set(mod, radii, transponder, seed):
+    """Least-squares Volterra coefficients for the transponder's distortion.
+
+    The regressors are the soft symbols that pass 1 makes of noiseless
+    transponder outputs, so the fit sees the soft weights that the design
+    will use.
+    """
+    rng = np.random.default_rng(seed)
+    coef_set = {'mod': mod, 'radius': list(radii),
+                'lin': [(0, 0)] * 3, 'cub': [(0, 0)] * 3}
+    points = constellation(mod, radii)
+    ideal = points[rng.integers(0, len(points), 6000)]
+    real, imag = quantize(transponder.apply(ideal))
+    soft = soft_symbols(real, imag, coef_set)
+    x = np.array([complex(*s) for s in soft])
+    c = np.array([complex(*model.cubic(s)) for s in soft])
+    xp = np.concatenate([[0], x, [0]])
+    cp = np.concatenate([[0], c, [0]])
+    columns = np.stack([xp[:-2], xp[1:-1], xp[2:], cp[:-2], cp[1:-1], cp[2:]], 1)
+    target = 64 * ((real + 1j * imag) - ideal)
+    solution, *_ = np.linalg.lstsq(columns, target, rcond=None)
+    quantized = []
+    for value in solution:
+        quantized.append((int(np.clip(round(value.real), -2048, 2047)),
+                          int(np.clip(round(value.imag), -2048, 2047))))
+    coef_set['lin'] = quantized[:3]
+    coef_set['cub'] = quantized[3:]
+    return coef_set
+
+
+def set_registers(coef_set):
+    """Shadow register values of a set, by address."""
+    values = {CTRL: coef_set['mod']}
+    for k in range(3):
+        values[RADIUS1 + k] = coef_set['radius'][k]
+    for k in range(3):
+        values[LIN_M1_I + 2 * k] = coef_set['lin'][k][0] & 0xFFFF
+        values[LIN_M1_I + 2 * k + 1] = coef_set['lin'][k][1] & 0xFFFF
+        values[CUB_M1_I + 2 * k] = coef_set['cub'][k][0] & 0xFFFF
+        values[CUB_M1_I + 2 * k + 1] = coef_set['cub'][k][1] & 0xFFFF
+    return values
+
+
+def shadow_readback(address, value):
+    if address == CTRL:
+        return value & 1
+    if address in (1, 2, 3):
+        return value & 0x7FF
+    value &= 0xFFF
+    return value | 0xF000 if value & 0x800 else value
+
+
+def registers_to_set(shadow):
+    def signed12(value):
+        value &= 0xFFF
+        return value - 4096 if value & 0x800 else value
+    return {
+        'mod': shadow[CTRL] & 1,
+        'radius': [shadow[RADIUS1 + k] & 0x7FF for k in range(3)],
+        'lin': [(signed12(shadow[LIN_M1_I + 2 * k]),
+                 signed12(shadow[LIN_M1_I + 2 * k + 1])) for k in range(3)],
+        'cub': [(signed12(shadow[CUB_M1_I + 2 * k]),
+                 signed12(shadow[CUB_M1_I + 2 * k + 1])) for k in range(3)],
+    }
+
+
+def pack_pair(pair):
+    word = 0
+    for lane, (sample_i, sample_q) in enumerate(pair):
+        word |= ((sample_q & 0xFFF) << 12 | (sample_i & 0xFFF)) << (24 * lane)
+    return word
+
+
+class Case:
+    """One bench run: stimulus per clk cycle, register operations, expectations."""
+
+    def __init__(self, name, length, seed, transponder=None):
+        self.name = name
+        self.length = length
+        self.rng = np.random.default_rng(seed)
+        self.seed = seed
+        self.transponder = transponder or Transponder()
+        self.valid = np.zeros(length, dtype=int)
+        self.ready = np.ones(length, dtype=int)
+        self.reset = np.zeros(length, dtype=int)
+        self.noise = np.full(length, 30.0)
+        self.clean = np.zeros(length, dtype=int)
+        self.data = [None] * length
+        self.ops = []
+        self.cursor = 0
+        self.shadow = {address: 0 for address in SHADOW_ADDRESSES}
+        self.commits = []
+        self.latency_limit = LATENCY_LIMIT
+        self.throughput = None
+        self.expect_drops = False
+        self.reg_period_ps = 25000
+        self.reg_phase_ps = 7300
+        self.sent = (1, RING_SETS['apsk32_34'][1])
+
+    # traffic
+
+    def finish(self, margin=200):
+        """Stretch the case to cover every register operation."""
+        length = max(self.length, self.cursor + margin)
+        extra = length - self.length
+        if extra:
+            self.valid = np.concatenate([self.valid, np.zeros(extra, dtype=int)])
+            self.ready = np.concatenate([self.ready, np.ones(extra, dtype=int)])
+            self.reset = np.concatenate([self.reset, np.zeros(extra, dtype=int)])
+            self.noise = np.concatenate([self.noise, np.full(extra, 30.0)])
+            self.clean = np.concatenate([self.clean, np.zeros(extra, dtype=int)])
+            self.data += [None] * extra
+            self.length = length
+
+    def carrier(self, start, end, step=1, skip=None):
+        for t in range(start, end):
+            offset = t - start
+            if offset % step:
+                continue
+            if skip and offset % skip[0] in skip[1]:
+                continue
+            self.valid[t] = 1
+
+    def stall(self, start, end):
+        self.ready[start:end] = 0
+
+    def rst_pulse(self, start, cycles):
+        """rst_n low for the given cycles; returns the first accepting edge.
+
+        in_valid is high with junk data while rst_n is low and on the two
+        release edges, which must all be ignored.
+        """
+        self.reset[start:start + cycles] = 1
+        origin = start + cycles + ACCEPT_EDGE - 1
+        self.valid[start:origin] = 1
+        return origin
+
+    def inside(self):
+        mask = np.zeros(self.length, dtype=int)
+        for origin, end in self.segments():
+            mask[origin:end] = 1
+        return mask
+
+    def segments(self):
+        key = (self.length, self.reset.tobytes())
+        if getattr(self, '_segments_key', None) != key:
+            self._segments_key = key
+            self._segments = self.find_segments()
+        return self._segments
+
+    def segment_openings(self, segment):
+        origin, end = self.segments()[segment]
+        key = (origin, end, self.valid[origin:end].tobytes())
+        cache = getattr(self, '_openings', {})
+        self._openings = cache
+        if key not in cache:
+            blocks = model.form_blocks(list(self.valid[origin:end]), [0] * (end - origin))
+            cache[key] = [opening for opening, _ in blocks]
+        return cache[key]
+
+    def find_segments(self):
+        edges = []
+        t = 0
+        while t < self.length:
+            if self.reset[t]:
+                end = t
+                while t < self.length and self.reset[t]:
+                    t += 1
+                edges.append((end, t + ACCEPT_EDGE - 1))
+            else:
+                t += 1
+        result = []
+        origin = 0
+        for end, next_origin in edges:
+            result.append((origin, end))
+            origin = next_origin
+        result.append((origin, self.length))
+        return result
+
+    def openings(self):
+        found = []
+        for segment, (origin, end) in enumerate(self.segments()):
+            found += [origin + opening for opening in self.segment_openings(segment)]
+        return found
+
+    def safe_commit(self, earliest, **options):
+        """Commit at the first time from earliest whose window is clear."""
+        at = max(earliest, self.cursor)
+        while True:
+            self.commits.append({'at': at, 'set': registers_to_set(self.shadow)})
+            try:
+                self.check_commit(len(self.commits) - 1)
+                clear = True
+            except ValueError:
+                clear = False
+            self.commits.pop()
+            if clear:
+                return self.commit(at, **options)
+            at += 4
+            if at >= self.length:
+                raise ValueError('%s: no clear time for a commit' % self.name)
+
+    def segment_of(self, cycle):
+        for index, (origin, end) in enumerate(self.segments()):
+            if origin <= cycle < end:
+                return index
+        raise ValueError('cycle %d is inside a reset' % cycle)
+
+    # register operations
+
+    def op(self, kind, address=0, write=0, wdata=0, expect=EXPECT_OK, rdata=0,
+           rmask=0xFFFF, hop=0, at=None, down_rdata=0, down_error=0, edge=0,
+           tries=0, duration=None):
+        if at is not None:
+            if at < self.cursor:
+                raise ValueError('%s: operation at %d overlaps the one before (free at %d)'
+                                 % (self.name, at, self.cursor))
+            self.cursor = at
+        if duration is None:
+            duration = ACCESS_CYCLES + 4 * REG_CYCLE * hop
+            if kind == POLL:
+                duration *= 3
+            if kind == NOWAIT:
+                duration = REG_CYCLE
+        self.ops.append({'at': at or 0, 'kind': kind, 'hop': hop, 'write': write,
+                         'addr': address, 'wdata': wdata & 0xFFFF, 'expect': expect,
+                         'rdata': rdata if callable(rdata) else rdata & 0xFFFF, 'rmask': rmask, 'down_rdata': down_rdata,
+                         'down_error': down_error, 'edge': edge, 'tries': tries})
+        self.cursor += duration
+        return self.ops[-1]
+
+    def write(self, address, value, expect=EXPECT_OK, **options):
+        if expect == EXPECT_OK and address in self.shadow and not options.get('hop'):
+            self.shadow[address] = value & 0xFFFF
+        return self.op(options.pop('kind', ACCESS), address, 1, value, expect,
+                       0, 0xFFFF, **options)
+
+    def read(self, address, value=0, mask=0xFFFF, expect=EXPECT_OK, **options):
+        return self.op(options.pop('kind', ACCESS), address, 0, 0, expect,
+                       value, mask, **options)
+
+    def write_set(self, coef_set, only=None, **options):
+        for index, (address, value) in enumerate(sorted(set_registers(coef_set).items())):
+            if only is None or address in only:
+                self.write(address, value, **(options if index == 0 else {}))
+                options = {}
+
+    def wait_commit_done(self, tries=250, **options):
+        self.op(POLL, COMMIT, 0, 0, EXPECT_OK, 0, 0x3, tries=tries, **options)
+
+    def commit(self, at, **options):
+        """COMMIT write at clk cycle at; the model sees it nominally 10 cycles later."""
+        self.write(COMMIT, 1, at=at, **options)
+        self.commits.append({'at': at, 'set': registers_to_set(self.shadow)})
+        return self.applied(len(self.commits) - 1)
+
+    def reg_reset(self, cycles=3, at=None):
+        self.op(REG_RESET, wdata=cycles, at=at, duration=(cycles + 2) * REG_CYCLE)
+
+    def snapshot_reads(self, reads, **options):
+        self.write(SNAPSHOT, 1, **options)
+        self.op(POLL, SNAPSHOT, 0, 0, EXPECT_OK, 0, 0x3, tries=16)
+        for address, value, mask, expect in reads:
+            self.read(address, value, mask, expect)
+
+    def commit_times(self, segment, shift=None):
+        origin, end = self.segments()[segment]
+        times = []
+        for index, commit in enumerate(self.commits):
+            seen = commit['at'] + COMMIT_NOMINAL
+            if shift and shift[0] == index:
+                seen = commit['at'] + shift[1]
+            if origin <= seen < end:
+                times.append((seen - origin, commit['set'], index))
+        return times
+
+    def assign(self, segment, shift=None):
+        openings = self.segment_openings(segment)
+        commits = self.commit_times(segment, shift)
+        carried = self.carried_commit(segment)
+        if carried is not None:
+            commits = [(ACCEPT_EDGE + 1, carried['set'], None)] + commits
+        sets, applied = model.assign_sets(openings, [(t, s) for t, s, _ in commits])
+        return openings, sets, applied, commits
+
+    def carried_commit(self, segment):
+        """A commit still pending at rst_n is taken again after the reset."""
+        if segment == 0:
+            return None
+        openings, sets, applied, commits = self.assign(segment - 1)
+        if len(applied) < len(commits):
+            if len(commits) - len(applied) > 1:
+                raise ValueError('%s: more than one commit pending at a reset' % self.name)
+            return {'set': commits[-1][1]}
+        return None
+
+    def applied(self, index):
+        """Global cycle at which commit index applies, or None."""
+        at = self.commits[index]['at'] + COMMIT_NOMINAL
+        segment = self.segment_of(at)
+        origin, _ = self.segments()[segment]
+        _, _, applied, commits = self.assign(segment)
+        for position, (_, _, number) in enumerate(commits):
+            if number == index and position < len(applied):
+                return origin + applied[position]
+        return None
+
+    def check_commit(self, index):
+        """A commit must give the same sets anywhere in its window."""
+        commit = self.commits[index]
+        segment = self.segment_of(commit['at'] + COMMIT_NOMINAL)
+        origin, end = self.segments()[segment]
+        nominal = self.assign(segment)[1]
+        for shift in range(-COMMIT_MARGIN, COMMIT_WINDOW + 8 + COMMIT_MARGIN + 1):
+            if not origin <= commit['at'] + shift < end:
+                raise ValueError('%s: commit %d too close to a reset' % (self.name, index))
+            if self.assign(segment, (index, shift))[1] != nominal:
+                raise ValueError('%s: commit %d at %d is within %d cycles of a boundary'
+                                 % (self.name, index, commit['at'], COMMIT_MARGIN))
+
+    def check_commit_margins(self):
+        for index in range(len(self.commits)):
+            self.check_commit(index)
+
+    # samples
+
+    def fill(self):
+        """Samples for every cycle, by the set that each block uses."""
+        sets = {}
+        segments = self.segments()
+        block_of = np.full(self.length, -1)
+        block_sets = []
+        for segment, (origin, end) in enumerate(segments):
+            openings, assigned, _, _ = self.assign(segment)
+            for index, opening in enumerate(openings):
+                start = origin + opening
+                stop = min(start + model.BLOCK_CYCLES, end)
+                block_of[start:stop] = len(block_sets)
+                block_sets.append(assigned[index][1])
+        inside = self.inside()
+        symbols = []
+        codes = []
+        for t in range(self.length):
+            if not self.valid[t] or not inside[t]:
+                continue
+            coef_set = block_sets[block_of[t]]
+            key = (coef_set['mod'], tuple(coef_set['radius']))
+            if not any(key[1]):
+                key = self.sent
+            if key not in sets:
+                sets[key] = constellation(key[0], key[1])
+            points = sets[key]
+            pick = self.rng.integers(0, len(points), 2)
+            symbols += [points[pick[0]], points[pick[1]]]
+            codes += [(key, pick[0], t), (key, pick[1], t)]
+        symbols = np.array(symbols)
+        distorted = self.transponder.apply(symbols) if len(symbols) else symbols
+        taken = [t for t in range(self.length) if self.valid[t] and inside[t]]
+        sigma = np.repeat([self.noise[t] for t in taken], 2)
+        clean = np.repeat([self.clean[t] for t in taken], 2)
+        distorted = np.where(clean == 1, symbols, distorted)
+        noise = self.rng.standard_normal(len(symbols)) + 1j * self.rng.standard_normal(len(symbols))
+        real, imag = quantize(distorted + sigma * noise)
+        for position, t in enumerate(taken):
+            self.data[t] = ((int(real[2 * position]), int(imag[2 * position])),
+                            (int(real[2 * position + 1]), int(imag[2 * position + 1])))
+        self.sent_codes = {}
+        for key, code, t in codes:
+            self.sent_codes.setdefault(t, []).append((key, code))
+
+    # expectations
+
+    def expected(self):
+        """Model output per segment, with block flags from the FIFO prediction."""
+        blocks = []
+        for segment, (origin, end) in enumerate(self.segments()):
+            valid = list(self.valid[origin:end])
+            data = [self.data[t] if self.valid[t] else ((0, 0), (0, 0))
+                    for t in range(origin, end)]
+            commits = self.commit_times(segment)
+            carried = self.carried_commit(segment)
+            commit_list = [(t, s) for t, s, _ in commits]
+            if carried is not None:
+                commit_list = [(ACCEPT_EDGE + 1, carried['set'])] + commit_list
+            openings = [opening for opening, _ in model.form_blocks(valid, data)]
+            sets, _ = model.assign_sets(openings, list(commit_list))
+            for record, (_, coef_set) in zip(model.run(valid, data, commit_list), sets):
+                record['mod'] = coef_set['mod']
+                record['radii'] = coef_set['radius']
+                record['segment'] = segment
+                record['opening'] += origin
+                record['entries'] = [origin + t for t in record['entries']]
+                record['end'] = end
+                blocks.append(record)
+        return blocks
+
+    def predict_fifo(self, blocks):
+        """Accepted blocks and word exits under a range of internal latencies."""
+        outcomes = []
+        for decision in (-3, 0, 3):
+            for write in (-3, 0, 4):
+                for read in (2, 5, 8):
+                    for held in (0, 2):
+                        outcomes.append(self.fifo_run(blocks, decision, write, read, held))
+        return outcomes
+
+    def fifo_run(self, blocks, decision, write, read, held):
+        """Per block: None when rst_n comes before its pass 2, else (accepted, last exit)."""
+        ready = list(self.ready) + [1] * 4000
+        next_ready = [0] * len(ready)
+        following = len(ready)
+        for t in range(len(ready) - 1, -1, -1):
+            if ready[t]:
+                following = t
+            next_ready[t] = following
+        result = []
+        writes = []
+        reads = []
+        segment = None
+        for block in blocks:
+            if block['segment'] != segment:
+                segment = block['segment']
+                writes = []
+                reads = []
+            start = block['opening'] + PASS2_START + decision
+            if start >= block['end']:
+                result.append(None)
+                continue
+            written = sum(1 for w in writes if w <= start)
+            taken = sum(1 for r in reads if r <= start)
+            stored = written - taken
+            stored -= min(held, stored)
+            pending = sum(1 for w in writes if w > start)
+            if FIFO_WORDS - stored - pending < model.BLOCK_CYCLES:
+                result.append((False, None))
+                continue
+            base = block['opening'] + SCALER_OUT + write
+            for i in range(len(block['words'])):
+                writes.append(base + i)
+                last = reads[-1] + 1 if reads else 0
+                reads.append(next_ready[max(base + i + read, last)])
+            result.append((True, reads[-1]))
+            if max_fill(writes, reads) > FIFO_WORDS:
+                raise ValueError('%s: the FIFO model overflowed' % self.name)
+        return result
+
+    def block_flags(self, blocks):
+        outcomes = self.predict_fifo(blocks)
+        nominal = self.fifo_run(blocks, 0, 0, 5, 0)
+        flags = []
+        drops = [sum(1 for r in outcome if r is not None and not r[0]) for outcome in outcomes]
+        for index, block in enumerate(blocks):
+            states = [outcome[index] for outcome in outcomes]
+            if any(state is None for state in states):
+                if not all(state is None for state in states):
+                    raise ValueError('%s: block %d is too close to a reset' % (self.name, index))
+                flags.append(CUT)
+                continue
+            if all(state[0] for state in states):
+                flag = REQUIRED
+                last_exit = nominal[index][1]
+                if block['end'] < self.length and last_exit + 24 >= block['end']:
+                    flag = CUT
+                    if last_exit - 24 < block['end']:
+                        raise ValueError('%s: block %d ends too close to a reset'
+                                         % (self.name, index))
+            else:
+                flag = DROPPABLE
+                if not self.expect_drops:
+                    raise ValueError('%s: block %d may be dropped' % (self.name, index))
+            flags.append(flag)
+        return flags, min(drops), max(drops)
+
+    # output
+
+    def write_files(self, title):
+        self.finish()
+        self.check_commit_margins()
+        self.fill()
+        blocks = self.expected()
+        flags, drops_min, drops_max = self.block_flags(blocks)
+        for op in self.ops:
+            if callable(op['rdata']):
+                op['rdata'] = op['rdata'](blocks) & 0xFFFF
+        firsts = [block['words'][0] for block in blocks]
+        for index in range(1, len(blocks)):
+            if flags[index] & DROPPABLE and firsts[index] in firsts[index + 1:index + 4]:
+                raise ValueError('%s: first words repeat near a droppable block' % self.name)
+
+        header = '// Generated by %s (case %s, seed %d). Do not edit.\n' % (
+            GENERATOR, self.name, self.seed)
+        path = os.path.join(CASE_DIR, self.name)
+
+        with open(path + '.stim.hex', 'w') as out:
+            out.write(header)
+            for t in range(self.length):
+                data = self.data[t]
+                if data is None:
+                    word = int(self.rng.integers(0, 1 << 48, dtype=np.uint64))
+                else:
+                    word = pack_pair(data)
+                value = (self.reset[t] << 52 | self.ready[t] << 49
+                         | self.valid[t] << 48 | word)
+                out.write('%014x\n' % value)
+
+        with open(path + '.ops.hex', 'w') as out:
+            out.write(header)
+            for op in self.ops:
+                value = (op['at'] << 104 | op['kind'] << 100 | op['hop'] << 98
+                         | op['write'] << 97 | op['addr'] << 89 | op['wdata'] << 73
+                         | op['expect'] << 70 | op['rdata'] << 54 | op['rmask'] << 38
+                         | op['down_rdata'] << 22 | op['down_error'] << 21
+                         | op['edge'] << 19 | op['tries'] << 11)
+                out.write('%032x\n' % value)
+
+        words = []
+        with open(path + '.blocks.hex', 'w') as out:
+            out.write(header)
+            for index, block in enumerate(blocks):
+                value = (flags[index] << 56 | block['segment'] << 48
+                         | len(block['words']) << 32 | len(words))
+                out.write('%016x\n' % value)
+                words += list(zip(block['entries'], block['words']))
+
+        with open(path + '.words.hex', 'w') as out:
+            out.write(header)
+            for entry, word in words:
+                out.write('%021x\n' % (entry << 60 | word))
+
+        required = sum(len(b['words']) for b, f in zip(blocks, flags) if f & REQUIRED)
+        first, last = self.throughput or (0xFFFFFFFF, 0xFFFFFFFF)
+        info = [MAGIC, self.length, len(self.ops), len(blocks), len(words), required,
+                self.length + 2000, self.latency_limit, first, last,
+                drops_min if self.expect_drops else 0,
+                drops_max if self.expect_drops else 0,
+                self.reg_period_ps, self.reg_phase_ps]
+        with open(path + '.info.hex', 'w') as out:
+            out.write(header)
+            for value in info:
+                out.write('%08x\n' % value)
+
+        summary = self.summary(blocks, flags, drops_min, drops_max)
+        summary['title'] = title
+        return summary
+
+    def summary(self, blocks, flags, drops_min, drops_max):
+        gains = []
+        for block in blocks:
+            pass1, pass2 = self.bit_errors(block)
+            if pass1 is not None:
+                gains.append((pass1, pass2))
+        errors1 = sum(g[0] for g in gains)
+        errors2 = sum(g[1] for g in gains)
+        return {'name': self.name, 'cycles': self.length, 'ops': len(self.ops),
+                'blocks': len(blocks), 'required': sum(1 for f in flags if f & REQUIRED),
+                'words': sum(len(b['words']) for b in blocks),
+                'drops': (drops_min, drops_max) if self.expect_drops else None,
+                'errors': (errors1, errors2)}
+
+    def bit_errors(self, block):
+        """Hard-decision bit errors of pass 1 and pass 2 against the sent labels."""
+        lookup = self.sent_codes
+        pass1 = 0
+        pass2 = 0
+        for entry, word in zip(block['entries'], block['words']):
+            sent = lookup.get(entry)
+            if sent is None:
+                return None, None
+            for lane in range(2):
+                (mod, radii), code = sent[lane]
+                coef_set = {'mod': mod, 'radius': list(radii)}
+                if block['mod'] != mod or list(block['radii']) != list(radii):
+                    return None, None
+                bits = 5 if mod else 4
+                sample = self.data[entry][lane]
+                llrs, _, _ = model.demap(sample[0], sample[1], coef_set)
+                for k in range(bits):
+                    sent_bit = (int(code) >> (bits - 1 - k)) & 1
+                    value = (word >> (30 * lane + 6 * k)) & 0x3F
+                    value = value - 64 if value & 0x20 else value
+                    pass1 += (llrs[k] < 0) != sent_bit
+                    pass2 += (value < 0) != sent_bit
+        return pass1, pass2
+
+
+# Sets used by the cases: ring ratios of the DVB-S2 code rates
+
+RING_SETS = {
+    'apsk32_34': (1, (320, 909, 1686)),     # 32APSK 3/4, ratios 2.84 and 5.27
+    'apsk32_45': (1, (340, 925, 1656)),     # 32APSK 4/5, ratios 2.72 and 4.87
+    'apsk16_23': (0, (420, 1323, 1500)),    # 16APSK 2/3, ratio 3.15
+    'apsk16_56': (0, (520, 1404, 700)),     # 16APSK 5/6, ratio 2.70
+}
+
+
+def fitted(name, transponder, seed=11):
+    mod, radii = RING_SETS[name]
+    return fit_set(mod, radii, transponder, seed)
+
+
+
+def max_fill(writes, reads):
+    events = sorted([(w, 1) for w in writes] + [(r, -1) for r in reads])
+    fill = 0
+    most = 0
+    for _, step in events:
+        fill += step
+        most = max(most, fill)
+    return most
+
+
+def saturated(block):
+    count = len(block['words'])
+    return block['error_sum'] == 0 or (count << 29) // block['error_sum'] > model.RECIP_MAX
+
+
+def last_segment(blocks):
+    return [b for b in blocks if b['segment'] == blocks[-1]['segment']]
+
+
+def status_check(case, at, drops=False):
+    """Snapshot, then every status register against the model."""
+    def errors(blocks):
+        dropped = 1 if drops else 0
+        return dropped | (2 if any(saturated(b) for b in last_segment(blocks)) else 0)
+    reads = [
+        (STAT_BLOCKS, lambda blocks: len(last_segment(blocks)), 0xFFFF, EXPECT_OK),
+        (STAT_RECIP, lambda blocks: blocks[-1]['recip'], 0xFFFF, EXPECT_OK),
+        (STAT_ERRORS, errors, 0xFFFF, EXPECT_OK),
+        (STAT_DROPS, 0, 0xFFFF, EXPECT_DROPS if drops else EXPECT_OK),
+    ]
+    case.snapshot_reads(reads, at=at)
+
+
+def bring_up(case, coef_set, at):
+    """Shadow writes and a commit with the input idle, which applies at once."""
+    case.write_set(coef_set)
+    case.commit(at)
+    case.read(COMMIT, 0, 0x3, at=at + 64)
+
+
+def workload():
+    case = Case('workload', 5900, seed=101)
+    bring_up(case, fitted('apsk32_34', case.transponder), 560)
+    start = 720
+    case.carrier(start, start + 16 * 256)
+    case.throughput = (2, 14)
+    status_check(case, start + 16 * 256 + 900)
+    return case, 'continuous 32APSK carrier, 16 blocks, llr_ready high'
+
+
+def duty():
+    case = Case('duty', 8200, seed=102)
+    case.sent = RING_SETS['apsk16_23']
+    bring_up(case, fitted('apsk16_23', case.transponder), 560)
+    t = 720
+    case.carrier(t, t + 4 * 256, skip=(16, {15}))
+    t += 4 * 256 + 300
+    case.carrier(t, t + 4 * 256, step=2)
+    t += 4 * 256
+    case.carrier(t, t + 4 * 258, step=3)
+    t += 4 * 258 + 60
+    case.carrier(t, t + 100)
+    t += 100 + 1000
+    case.carrier(t, t + 1)
+    t += 1000
+    case.carrier(t, t + 2 * 256)
+    status_check(case, t + 2 * 256 + 900)
+    return case, ('16APSK at 15/16, 1/2 and 1/3 duty, a carrier that stops mid-block, '
+                  'a one-pair block')
+
+
+def commits():
+    case = Case('commits', 5000, seed=103)
+    set_a = fitted('apsk32_34', case.transponder)
+    set_b = fitted('apsk16_23', case.transponder)
+    set_c = fitted('apsk32_45', case.transponder)
+    set_d = fitted('apsk16_56', case.transponder)
+    partial = [CTRL, RADIUS1, RADIUS1 + 1, RADIUS1 + 2,
+               LIN_M1_I + 2, LIN_M1_I + 3, CUB_M1_I + 2, CUB_M1_I + 3]
+    bring_up(case, set_a, 560)
+    start = 720
+    case.carrier(start, start + 11 * 256)
+
+    # B applies at the opening of block 3
+    case.write_set(set_b)
+    applied_b = case.safe_commit(start + 3 * 256 - 130)
+    assert applied_b == start + 3 * 256, applied_b
+    case.wait_commit_done(at=applied_b + 40)
+
+    # C is made during block 4 and waits for the slot until block 6
+    case.write_set(set_c, only=partial)
+    applied_c = case.safe_commit(start + 4 * 256)
+    assert applied_c == start + 6 * 256, applied_c
+    case.write(CUB_M1_I + 5, 0x155, expect=EXPECT_ERROR, at=applied_c - 300)
+    case.write(COMMIT, 1, expect=EXPECT_ERROR)
+    case.read(COMMIT, 3, 0x3)
+    case.read(RADIUS1, set_c['radius'][0])
+    case.wait_commit_done(at=applied_c + 40)
+
+    # D, with a shadow write in the cycle after the COMMIT write
+    case.write_set(set_d, only=partial)
+    applied_d = case.safe_commit(start + 7 * 256, kind=NOWAIT)
+    case.write(CUB_M1_I + 4, 0x2AA, expect=EXPECT_ERROR)
+    assert applied_d == start + 9 * 256, applied_d
+    case.wait_commit_done(at=applied_d + 40)
+    status_check(case, start + 11 * 256 + 900)
+    return case, ('idle commit, then commits at consecutive block boundaries that change '
+                  'modulation, radii and coefficients, refused writes while pending')
+
+
+def resets_clk():
+    case = Case('resets_clk', 7600, seed=104)
+    set_a = fitted('apsk32_34', case.transponder)
+    set_b = fitted('apsk32_45', case.transponder)
+    set_c = fitted('apsk16_23', case.transponder)
+    partial = [CTRL, RADIUS1, RADIUS1 + 1, RADIUS1 + 2,
+               LIN_M1_I + 2, LIN_M1_I + 3, CUB_M1_I + 2, CUB_M1_I + 3]
+
+    # no commit yet: the live sets are zero
+    case.carrier(100, 1100)
+    origin = case.rst_pulse(1100, 8)
+
+    # one commit, then rst_n
+    case.carrier(origin, origin + 1400)
+    case.write_set(set_a)
+    applied = case.safe_commit(origin + 90)
+    assert applied == origin + 256, applied
+    reset = origin + 1400
+    origin = case.rst_pulse(reset, 8)
+
+    # two commits, then rst_n
+    case.carrier(origin, origin + 1900)
+    applied = case.safe_commit(origin + 90)
+    case.wait_commit_done(at=applied + 40)
+    case.write_set(set_b, only=partial)
+    applied = case.safe_commit(case.cursor)
+    case.wait_commit_done(at=applied + 40)
+    assert applied < origin + 1900 - 860
+    reset = origin + 1900
+    origin = case.rst_pulse(reset, 8)
+
+    # one commit pending at rst_n
+    case.carrier(origin, origin + 900)
+    applied = case.safe_commit(origin + 90)
+    case.wait_commit_done(at=applied + 40)
+    case.write_set(set_c, only=partial)
+    case.safe_commit(case.cursor)
+    pending_at = case.commits[-1]['at']
+    assert case.applied(len(case.commits) - 1) is None
+    reset = origin + 900
+    assert reset > pending_at + 100
+    origin = case.rst_pulse(reset, 8)
+
+    # the request is still high after rst_n, so it is taken again
+    case.carrier(origin + 120, origin + 120 + 3 * 256)
+    case.wait_commit_done(at=origin + 20)
+    status_check(case, origin + 120 + 3 * 256 + 900)
+    case.finish()
+    return case, 'rst_n alone in mid-traffic after 0, 1 and 2 commits and with one pending'
+
+
+def resets_reg():
+    case = Case('resets_reg', 6600, seed=105)
+    case.reg_period_ps = 25130
+    set_a = fitted('apsk32_34', case.transponder)
+    set_b = fitted('apsk16_23', case.transponder)
+    set_c = fitted('apsk16_56', case.transponder)
+    set_d = fitted('apsk32_45', case.transponder)
+    partial = [CTRL, RADIUS1, RADIUS1 + 1, RADIUS1 + 2,
+               LIN_M1_I + 2, LIN_M1_I + 3, CUB_M1_I + 2, CUB_M1_I + 3]
+    start = 100
+    case.carrier(start, start + 21 * 256)
+
+    # reg_rst_n before any commit, then requests on edges 2 and 3
+    case.write_set(set_a)
+    case.reg_reset(3)
+    case.write(RADIUS1 + 1, 777, expect=EXPECT_LOST, kind=NOWAIT, edge=2)
+    value = set_registers(set_a)[LIN_M1_I]
+    case.write(LIN_M1_I, value, edge=3)
+    case.read(RADIUS1 + 1, set_a['radius'][1])
+    applied = case.safe_commit(case.cursor)
+    case.wait_commit_done(at=applied + 40)
+
+    # reg_rst_n after one commit, with new shadow values that must not apply
+    case.write_set(set_b)
+    case.reg_reset(3)
+    case.read(ID, ID_VALUE, edge=3)
+    applied = case.safe_commit(case.cursor)
+    case.wait_commit_done(at=applied + 40)
+
+    # reg_rst_n after two commits
+    case.write_set(set_c, only=partial[:4])
+    case.reg_reset(3)
+    case.read(COMMIT, 0, 0x3, edge=3)
+
+    # reg_rst_n while the commit waits on the clk side
+    case.safe_commit(case.cursor)
+    index = len(case.commits) - 1
+    applied = case.applied(index)
+    case.read(COMMIT, 3, 0x3, at=case.commits[index]['at'] + 120)
+    case.reg_reset(3)
+    case.write(CUB_M1_I + 5, 0x123, expect=EXPECT_ERROR, edge=3)
+    case.read(COMMIT, 2, 0x3)
+    case.write(RADIUS1, 1000, expect=EXPECT_ERROR)
+    case.write(COMMIT, 1, expect=EXPECT_ERROR)
+    assert case.cursor < applied - COMMIT_MARGIN, (case.cursor, applied)
+    case.wait_commit_done(at=applied + 40)
+    nudged = set_registers(set_d)[CUB_M1_I + 5] + 1
+    case.write(CUB_M1_I + 5, nudged)
+
+    # requests and responses in flight when reg_rst_n falls
+    case.write(LIN_M1_I + 1, 0x0F0, expect=EXPECT_LOST, kind=NOWAIT)
+    case.op(REG_RESET, wdata=3, tries=0, duration=8 * REG_CYCLE)
+    case.read(ID, ID_VALUE, edge=3)
+    case.write(LIN_M1_I + 1, 0x0F0, expect=EXPECT_LOST, kind=NOWAIT)
+    case.shadow[LIN_M1_I + 1] = 0x0F0
+    case.op(REG_RESET, wdata=3, tries=2, duration=8 * REG_CYCLE)
+    case.read(LIN_M1_I + 1, 0x0F0, edge=3)
+
+    # the shadow values are kept, and a last commit works
+    case.write_set(set_d, only=[a for a in SHADOW_ADDRESSES if a != CUB_M1_I + 5])
+    applied = case.safe_commit(case.cursor)
+    case.wait_commit_done(at=applied + 40)
+    status_check(case, start + 21 * 256 + 900)
+    case.finish()
+    return case, ('reg_rst_n alone in mid-traffic after 0, 1 and 2 commits and with one '
+                  'pending, requests on the edges after release and in flight')
+
+
+def stall():
+    case = Case('stall', 7400, seed=106)
+    case.expect_drops = True
+    case.latency_limit = 0
+    bring_up(case, fitted('apsk32_34', case.transponder), 560)
+    start = 720
+    case.carrier(start, start + 18 * 256)
+
+    # stall from the pass-2 start of block 2, with the FIFO nearly empty
+    case.stall(start + 2 * 256 + PASS2_START, start + 2 * 256 + PASS2_START + 550)
+
+    # overflow for several blocks
+    case.stall(start + 8 * 256 + PASS2_START + 100, start + 8 * 256 + PASS2_START + 1600)
+
+    # short random stalls on a carrier at half rate
+    second = start + 18 * 256 + 200
+    case.carrier(second, second + 3 * 256, step=2)
+    pattern = case.rng.random(4 * 256) < 0.3
+    first_out = second + FIRST_WORD - 20
+    case.ready[first_out:first_out + len(pattern)] = np.where(pattern, 0, 1)
+    status_check(case, second + 3 * 256 + 1400, drops=True)
+    case.finish()
+    return case, ('llr_ready stalls: 550 cycles from a pass-2 start, an overflow with '
+                  'whole-block drops, random stalls on a half-rate carrier')
+
+
+def noise():
+    case = Case('noise', 4400, seed=107)
+    bring_up(case, fitted('apsk32_34', case.transponder), 560)
+    start = 720
+    levels = [20, 85, 20, 85, 0, 45, 12, 95, 30]
+    case.carrier(start, start + len(levels) * 256)
+    for index, sigma in enumerate(levels):
+        block = slice(start + index * 256, start + (index + 1) * 256)
+        case.noise[block] = sigma
+        if sigma == 0:
+            case.clean[block] = 1
+    status_check(case, start + len(levels) * 256 + 900)
+    return case, 'noise level changing from block to block, one noiseless block'
+
+
+def chain():
+    case = Case('chain', 3400, seed=108)
+    case.sent = RING_SETS['apsk32_45']
+    set_a = fitted('apsk32_45', case.transponder)
+
+    # own registers, refusals and read-back formats
+    case.read(ID, ID_VALUE)
+    case.write(ID, 0x1234, expect=EXPECT_ERROR)
+    for address in UNMAPPED:
+        case.read(address, expect=EXPECT_ERROR)
+        case.write(address, 0xFFFF, expect=EXPECT_ERROR)
+    for address in (STAT_RECIP, STAT_BLOCKS, STAT_DROPS, STAT_ERRORS):
+        case.write(address, 0x0001, expect=EXPECT_ERROR)
+    junk = [0xF000, 0x5000, 0xA000, 0x3000]
+    for index, (address, value) in enumerate(sorted(set_registers(set_a).items())):
+        case.write(address, value ^ junk[index % 4] if address > 3 else value | 0xF800)
+    for address, value in sorted(set_registers(set_a).items()):
+        case.read(address, shadow_readback(address, value))
+    case.write(COMMIT, 0)
+    case.read(COMMIT, 0)
+    case.write(SNAPSHOT, 0)
+    case.read(SNAPSHOT, 0)
+
+    # forwarded requests and merged responses
+    case.read(ID, ID_VALUE, hop=1, down_rdata=ID_VALUE)
+    case.write(RADIUS1, 0x0123, hop=2)
+    case.read(0x55, expect=EXPECT_ERROR, hop=3, down_error=1)
+    case.read(RADIUS1 + 2, 0xBEEF, hop=3, down_rdata=0xBEEF)
+    case.write(0x01, 0x0456, expect=EXPECT_ERROR, hop=1, down_error=1)
+
+    # a second request before the response, same copy
+    case.read(RADIUS1, set_a['radius'][0], kind=NOWAIT)
+    case.read(RADIUS1 + 1, set_a['radius'][1])
+
+    # own response meets a forwarded one: the forwarded passes
+    case.read(ID, 0x1357, hop=1, down_rdata=0x1357, kind=NOWAIT)
+    nudged = (set_registers(set_a)[CUB_M1_I + 5] + 1) & 0xFFFF
+    case.write(CUB_M1_I + 5, nudged, expect=EXPECT_LOST, kind=NOWAIT, tries=4)
+    case.shadow[CUB_M1_I + 5] = nudged
+    case.read(CUB_M1_I + 5, shadow_readback(CUB_M1_I + 5, nudged), tries=8)
+
+    # snapshot handshake
+    case.write(SNAPSHOT, 1, kind=NOWAIT)
+    case.read(STAT_BLOCKS, expect=EXPECT_ERROR, kind=NOWAIT, tries=1)
+    case.write(SNAPSHOT, 1, expect=EXPECT_ERROR, tries=1)
+    case.op(POLL, SNAPSHOT, 0, 0, EXPECT_OK, 0, 0x3, tries=16)
+    case.read(STAT_BLOCKS, 0)
+    case.read(STAT_DROPS, 0)
+    case.read(STAT_ERRORS, 0)
+
+    # commit with a shadow write in the next cycle, then traffic on the set
+    commit_at = case.cursor + 8
+    case.commit(commit_at, kind=NOWAIT)
+    case.write(RADIUS1, 0x0100, expect=EXPECT_ERROR, tries=1)
+    case.wait_commit_done(tries=16)
+    start = commit_at + 200
+    case.carrier(start, start + 3 * 256)
+    status_check(case, start + 3 * 256 + 900)
+    case.finish()
+    return case, ('register chain: forwarding, merged responses, back-to-back requests, '
+                  'a response collision, unmapped and read-only addresses, snapshot and '
+                  'commit refusals')
+
+
+BUILDERS = [workload, duty, commits, resets_clk, resets_reg, stall, noise, chain]
+
+
+def write_readme(summaries):
+    lines = [
+        'Testbench cases',
+        '===============',
+        '',
+        'Every file in this folder is generated by ``%s`` from the reference' % GENERATOR,
+        'model and must not be edited. Run ``python3 %s`` to write them again.' % GENERATOR,
+        '',
+        'Each case has five files, all read with ``$readmemh``:',
+        '',
+        '.. list-table::',
+        '   :header-rows: 1',
+        '',
+        '   * - file',
+        '     - content',
+        '   * - ``NAME.info.hex``',
+        '     - lengths, limits and the expected drop range, 32 bits a line',
+        '   * - ``NAME.stim.hex``',
+        '     - one line per ``clk`` cycle: rst_n low (bit 52), ``llr_ready`` (49),',
+        '       ``in_valid`` (48) and ``in_data``',
+        '   * - ``NAME.ops.hex``',
+        '     - register operations in order, with their expected responses',
+        '   * - ``NAME.blocks.hex``',
+        '     - per expected block its flags, reset segment, word count and first word',
+        '   * - ``NAME.words.hex``',
+        '     - per expected LLR word its entry cycle (bits 83 to 60) and the word',
+        '',
+        'The samples are APSK symbols through a transponder model with memory (a',
+        'two-tap filter, AM/AM and AM/PM compression, another filter) and Gaussian',
+        'noise at a fixed seed. The Volterra coefficients are a least-squares fit of',
+        'that distortion on noiseless symbols. The bit errors of hard decisions',
+        'after pass 1 and after pass 2 show what the second pass gains.',
+        '',
+        '.. list-table::',
+        '   :header-rows: 1',
+        '',
+        '   * - case',
+        '     - content',
+        '     - cycles',
+        '     - blocks',
+        '     - words',
+        '     - bit errors, pass 1 / pass 2',
+    ]
+    for summary in summaries:
+        errors = '%d / %d' % summary['errors']
+        lines += ['   * - ``%s``' % summary['name'],
+                  '     - %s' % summary['title'],
+                  '     - %d' % summary['cycles'],
+                  '     - %d' % summary['blocks'],
+                  '     - %d' % summary['words'],
+                  '     - %s' % errors]
+    with open(os.path.join(CASE_DIR, 'README.rst'), 'w') as out:
+        out.write('\n'.join(lines) + '\n')
+
+
+def main():
+    os.makedirs(CASE_DIR, exist_ok=True)
+    wanted = sys.argv[1:]
+    summaries = []
+    for builder in BUILDERS:
+        if wanted and builder.__name__ not in wanted:
+            continue
+        case, title = builder()
+        summary = case.write_files(title)
+        summaries.append(summary)
+        print('%-11s %5d cycles %3d ops %3d blocks (%d required) %6d words  bit errors %d / %d%s'
+              % (case.name, summary['cycles'], summary['ops'], summary['blocks'],
+                 summary['required'], summary['words'], summary['errors'][0],
+                 summary['errors'][1],
+                 '  drops %d to %d' % summary['drops'] if summary['drops'] else ''))
+    if not wanted:
+        write_readme(summaries)
+
+
+if __name__ == '__main__':
+    main()
