@@ -48,7 +48,27 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "menkar_teq_tb",
+    "files": [
+      "tb/menkar_teq_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 5,
+    "plusargs": [
+      "+test=workload",
+      "+test=duty",
+      "+test=commits",
+      "+test=resets +domain=clk",
+      "+test=resets +domain=reg",
+      "+test=stall",
+      "+test=noise",
+      "+test=chain"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/teq_model.py",
   "macros": [
