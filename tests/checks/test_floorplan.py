@@ -1,0 +1,67 @@
+#!/usr/bin/env python3
+"""The floorplan check on copies of the placed DEF with a flipped memory, a cell in a halo, a pin on the wrong layer and a far port register."""
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from faults import CHECKS, ROOT, Faults, edit_lines, move_component, require  # noqa: E402
+from floorplan import MEMORY_PLAN, Netlist, memories  # noqa: E402
+from lefdef import Design, Library, kit_lefs, plain  # noqa: E402
+
+
+def main():
+    real = require(sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "build", "flow", "3_place.def"))
+    faults = Faults("floorplan")
+    check = os.path.join(CHECKS, "floorplan.py")
+    _, baseline, _ = faults.run([check, real], "real")
+
+    design = Design(real, Library(kit_lefs()))
+    units = design.units
+    found = memories(design)
+    labels = {label: found[(master, bank)] for label, master, bank, *_ in MEMORY_PLAN}
+
+    # S2 turned pins up
+    flipped = faults.path("flipped.def")
+    edit_lines(real, flipped, lambda line: move_component(line, labels["S2"],
+                                                          round(design.components[labels["S2"]].x * units),
+                                                          round(design.components[labels["S2"]].y * units), "FS"))
+    faults.expect("S2 flipped to MX", baseline, [check, flipped], ["memory S2 orientation"])
+
+    # an inverter 4 um above S0, inside its halo
+    cell = next(name for name, component in design.components.items() if component.master == "sg13g2_inv_1")
+    x0, _, _, y1 = design.box(labels["S0"])
+    in_halo = faults.path("halo.def")
+    edit_lines(real, in_halo, lambda line: move_component(line, cell, round((x0 + 100) * units), round((y1 + 4) * units)))
+    faults.expect(f"{plain(cell)} placed 4 um from S0", baseline, [check, in_halo], [f"halo of {plain(labels['S0'])}"])
+
+    # in_data[0] on Metal3
+    state = {"pin": None}
+
+    def to_metal3(line):
+        words = line.split()
+        if words[:1] == ["-"]:
+            state["pin"] = words[1]
+        if state["pin"] == "in_data[0]" and "+ LAYER Metal4" in line:
+            return line.replace("+ LAYER Metal4", "+ LAYER Metal3")
+        return line
+
+    wrong_layer = faults.path("layer.def")
+    edit_lines(real, wrong_layer, to_metal3)
+    faults.expect("in_data[0] on Metal3", baseline, [check, wrong_layer], ["pins, sample input"])
+
+    # the register behind cmd_in_req moved 80 um into the die
+    netlist = Netlist(design)
+    register = netlist.registers_after(design.ports["cmd_in_req"].net)[0]
+    pin = design.ports["cmd_in_req"].boxes()[0]
+    far = faults.path("far_register.def")
+    edit_lines(real, far, lambda line: move_component(line, register, round((pin[3] + 80) * units),
+                                                      round(design.components[register].y * units)))
+    faults.expect(f"{plain(register)} moved 80 um from cmd_in_req", baseline, [check, far], ["port registers, chain west"])
+
+    faults.finish()
+
+
+if __name__ == "__main__":
+    main()
