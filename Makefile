@@ -145,3 +145,36 @@ equiv:
 	python3 tests/equiv/netlist_copy.py $(EQUIV_DIR)/layout.v $(EQUIV_DIR)/in/netlist.v $(if $(EQUIV_FAULT),--invert-output $(EQUIV_FAULT))
 	$(call equivalence_reference,$(EQUIV_DIR)/in/ref.v,$(SLOW_LIBERTY),$(RTL_FILES))
 	$(call equivalence,$(EQUIV_DIR),$(SLOW_LIBERTY))
+
+# ---------------------------------------------------------------------------
+# Layout checks: floorplan and scan, abutment pins, clock insertion, current density
+
+CHECKS_OUT ?= build/checks
+CHECK_PLACED_DEF ?= $(FLOW_OUT)/3_place.def
+CHECK_FINAL_DEF ?= $(FLOW_OUT)/6_final.def
+# The tree's own DEF where the flow writes one, else the final DEF, which holds the same tree.
+CHECK_TREE_DEF ?= $(firstword $(wildcard $(FLOW_OUT)/4_cts.def) $(CHECK_FINAL_DEF))
+# Chain timing on the routed DEF, or on the placed one before routing.
+CHECK_CHAIN_DEF ?= $(firstword $(wildcard $(CHECK_FINAL_DEF)) $(CHECK_PLACED_DEF))
+SIGNOFF_IR ?= build/signoff/$(TOP)/ir
+
+.PHONY: check-floorplan check-pinmatch check-insertion check-current test-checks
+check-floorplan:
+	python3 checks/floorplan.py $(CHECK_PLACED_DEF)
+
+# also writes doc/pin_order.csv
+check-pinmatch:
+	python3 checks/pinmatch.py $(CHECK_CHAIN_DEF) --log $(CHECKS_OUT)/chain_timing.log
+
+check-insertion:
+	python3 checks/insertion.py $(CHECK_TREE_DEF) --sdc $(FLOW_SDC) --log $(CHECKS_OUT)/insertion.log
+
+check-current:
+	python3 checks/current_density.py $(CHECK_FINAL_DEF) --ir $(SIGNOFF_IR)
+
+# each check on copies of its real inputs with planted faults
+test-checks:
+	python3 tests/checks/test_floorplan.py $(CHECK_PLACED_DEF)
+	python3 tests/checks/test_pinmatch.py $(CHECK_FINAL_DEF)
+	python3 tests/checks/test_insertion.py $(CHECK_TREE_DEF)
+	python3 tests/checks/test_current.py $(CHECK_FINAL_DEF) --ir $(SIGNOFF_IR)
