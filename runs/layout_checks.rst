@@ -1,21 +1,26 @@
-Layout checks on the first routed layout
-========================================
+Layout checks on the routed layout
+==================================
 
-These are the first runs of the project's own layout checks, on the DEFs of
-the `first_route <first_route.rst>`_ run: ``build/flow/3_place.def`` (118,734
+These are the first runs of the project's own layout checks. They cover the
+targets that sign-off does not measure. The figures below come from the flow
+run of commit f2c4d24, in which the port registers and memory capture flops
+stay fixed after global placement: ``build/flow/3_place.def`` (118,741
 instances) for the floorplan check and ``build/flow/6_final.def`` for the
-others. They cover the targets that sign-off does not measure. The timing
-runs use OpenROAD's timer with the slow Liberty views, extracted parasitics
-and propagated clocks.
+others. The same checks ran earlier on the final run of
+`first_route <first_route.rst>`_, and the table at the end compares the two.
+The timing runs use OpenROAD's timer with the slow Liberty views, extracted
+parasitics and propagated clocks.
 
-======================== ===================== ======= ===================================================
-Check                    Input                 Result  Main figure
-======================== ===================== ======= ===================================================
-``make check-floorplan`` placed DEF            fail    3 of 83 items fail (utilization, register band, ``llr_ready``)
-``make check-pinmatch``  final DEF             pass    46 of 46 pairs match, worst chain pair 1.568 of 24.81 ns
-``make check-insertion`` final DEF             pass    clk insertion 1.411 ns, memory lead 0.345 to 0.474 ns
-``make check-current``   sign-off's currents   fail    input missing, no whole sign-off run yet
-======================== ===================== ======= ===================================================
+======================== =================== ====== =====================================================
+Check                    Input               Result Main figure
+======================== =================== ====== =====================================================
+``make check-floorplan`` placed DEF          fail   3 of 83 items fail (utilization, register band,
+                                                    ``llr_ready``)
+``make check-pinmatch``  final DEF           pass   46 of 46 pairs match, worst chain pair 1.566 of
+                                                    24.81 ns
+``make check-insertion`` final DEF           pass   clk insertion 1.407 ns, memory lead 0.379 to 0.471 ns
+``make check-current``   sign-off's currents fail   input missing, no whole sign-off run yet
+======================== =================== ====== =====================================================
 
 Floorplan and scan
 ------------------
@@ -26,8 +31,8 @@ routing and grid layers and the scan chains pass. Three items fail:
 
 ::
 
-    FAIL  starting utilization: 58.9% (1.821 mm2 of cells and 0.618 mm2 of memories over 4.141 mm2 of core), target 62% +/- 3 points
-    FAIL  register band utilization: 61.1% of 0.304 mm2 of rows from 900 to 1100 um, limit 55%
+    FAIL  starting utilization: 58.9% (1.822 mm2 of cells and 0.618 mm2 of memories over 4.141 mm2 of core), target 62% +/- 3 points
+    FAIL  register band utilization: 61.2% of 0.304 mm2 of rows from 900 to 1100 um, limit 55%
     FAIL  port registers, LLR stream: ... llr_ready reaches no register through buffers alone, limit 50 um
 
 The placed cells take 1.82 mm2 with the repair buffers, against the 2.0 mm2
@@ -39,7 +44,7 @@ specification says. We accept 3 points either way, which is about 0.12 mm2 of
 cells (6% of the planned area) on this core.
 
 The placer works to one target density of 0.70 over the whole core and has no
-lower one for the register band, which ended at 61.1%. The specification keeps
+lower one for the register band, which ended at 61.2%. The specification keeps
 the band near 50% so that the chain repeaters and the clock trunk find sites,
 and we read "near" as at most 55%. A placement blockage at 50% over the band,
 as the LLR row's channel has, would hold it there.
@@ -50,15 +55,15 @@ no flop sits at its pin. The first placement record found the same path.
 =================== ========= ======== =========================================
 Band                Height    Rows     Utilization
 =================== ========= ======== =========================================
-south               130 um    0.181    21.7%
-sample row A        120 um    0.054    74.7%
+south               130 um    0.181    21.8%
+sample row A        120 um    0.054    74.4%
 sample hub          530 um    0.851    54.5%
-sample row B        120 um    0.054    64.3%
-register band       200 um    0.304    61.1% (limit 55%)
-soft row            120 um    0.044    71.1%
+sample row B        120 um    0.054    64.4%
+register band       200 um    0.304    61.2% (limit 55%)
+soft row            120 um    0.044    71.0%
 pass-2 band         1,120 um  1.825    55.5%
 LLR row             120 um    0.008    0.0% (channel held at half density)
-north               60 um     0.057    22.3%
+north               60 um     0.057    23.0%
 =================== ========= ======== =========================================
 
 Rows are in mm2. Other figures from the same run:
@@ -67,9 +72,9 @@ Rows are in mm2. Other figures from the same run:
 Item                               Measured
 ================================== ===============================================
 Nearest cell to a memory           10.08 um (halo 10 um)
-Port registers, farthest           28.6 um (sample input), 45.0 um (LLR), 41.3 um
-                                   (chain west), 45.1 um (chain east); limit 50 um
-Capture flops, farthest            23.6 to 39.9 um by memory; limit 100 um
+Port registers, farthest           23.8 um (sample input), 26.3 um (LLR), 37.4 um
+                                   (chain west and east); limit 50 um
+Capture flops, farthest            17.6 to 19.8 um by memory; limit 100 um
 Chain pins                         905.52 to 1,094.52 um, in the register band
 Scan chains                        7 on clk of 1,854 or 1,855 flops, 1 on reg_clk
                                    of 322, all 13,303 registers on a chain
@@ -97,8 +102,8 @@ constraints.
 ================== ============== ============== ============== ==============
 Worst pair         Output path    Input path     Sum            Available
 ================== ============== ============== ============== ==============
-``cmd_wdata[0]``   1.279 ns       0.288 ns       1.568 ns       24.81 ns
-``rsp_error``      1.267 ns       0.273 ns       1.540 ns       24.81 ns
+``cmd_wdata[7]``   1.249 ns       0.317 ns       1.566 ns       24.81 ns
+``rsp_rdata[1]``   1.239 ns       0.028 ns       1.267 ns       24.81 ns
 ================== ============== ============== ============== ==============
 
 Clock insertion
@@ -111,10 +116,10 @@ ones with the 5% derate.
 ======================================== ============================================
 Item                                     Measured
 ======================================== ============================================
-clk insertion delay, largest             1.411 ns at ``u_coef_sets.snap_errors_q[1]``
+clk insertion delay, largest             1.407 ns at ``u_coef_sets.snap_drops_q[13]``
                                          (limit 2.7 ns), 12,981 registers, 9 memories
-Earliest clk sink                        0.759 ns, memory clock of LLR bank 0
-Memory lead over its capture flops       0.345 to 0.474 ns, means 0.350 to 0.450 ns
+Earliest clk sink                        0.799 ns, memory clock of sample bank 1
+Memory lead over its capture flops       0.379 to 0.471 ns, means 0.403 to 0.447 ns
                                          (allowed 0.3 to 0.7 ns)
 reg_clk insertion delay, largest         0.832 ns (no limit stated)
 ======================================== ============================================
@@ -124,10 +129,9 @@ the lead buys, and more eats into the 1 ns that the tightest memory input has
 to spare.
 
 Parasitics move these figures a lot. On a copy of the final DEF without its
-wires, with placement estimates, the largest latency is 2.615 ns and the
-capture flops of sample bank 0 lag its memory by 0.261 to 0.588 ns, which
-fails. The flow's own estimate after the tree was 2.09 ns. The extracted
-figures are the ones judged.
+wires, with placement estimates, the largest latency is 2.517 ns and the
+capture flops of sample bank 1 lag its memory by 0.652 to 0.737 ns, which
+fails. The extracted figures are the ones judged.
 
 Current density
 ---------------
@@ -136,14 +140,34 @@ Sign-off has not made a whole run yet, because its power and IR checks need
 the workload of the testbench, so ``ir/VDD.current.csv`` and
 ``ir/VSS.current.csv`` do not exist and the check fails on the missing input.
 
-To try the check at full size we ran OpenROAD's grid analysis on the final DEF
-ourselves, with the timer's default activity and the supply fed along the whole
-TopMetal1 pins. These currents are not the workload's, so the figures are
-estimates only. The largest grid segment was a Metal1 rail at 0.342 mA, 77.7%
-of 0.44 mA. Via1 to Via4 arrays stayed at 10% of 4 mA or less, TopVia1 at 7%,
-and the memories' Metal4 pins, Metal5 and TopMetal1 below 1%. Metal inside the standard cells' own supply
+To try the check at full size we ran OpenROAD's grid analysis ourselves on the
+final DEF of `first_route <first_route.rst>`_, with the timer's default
+activity and the supply fed along the whole TopMetal1 pins. These currents are
+not the workload's, so the figures are estimates only. The largest grid
+segment was a Metal1 rail at 0.342 mA, 77.7% of 0.44 mA. Via1 to Via4 arrays
+stayed at 10% of 4 mA or less, TopVia1 at 7%, and the memories' Metal4 pins,
+Metal5 and TopMetal1 below 1%. Metal inside the standard cells' own supply
 pins (0.295 mA through a 0.26 um finger) is reported but not judged, since the
 library's own rules cover it. The kit's cut limits are read per cut.
+
+Before and after
+----------------
+
+Holding the anchored flops fixed moved the port registers and capture flops
+closer to their pins and left the rest much as it was.
+
+================================== ================== ==================
+Figure                             first_route final  commit f2c4d24
+================================== ================== ==================
+Starting utilization               58.9%              58.9%
+Register band                      61.1%              61.2%
+Port register, farthest            45.1 um            37.4 um
+Capture flop, farthest             39.9 um            19.8 um
+Nearest cell to a memory           10.08 um           10.08 um
+Worst chain pair                   1.568 ns           1.566 ns
+clk insertion delay                1.411 ns           1.407 ns
+Memory lead                        0.345 to 0.474 ns  0.379 to 0.471 ns
+================================== ================== ==================
 
 Seen failing
 ------------
@@ -161,17 +185,18 @@ floorplan ``in_data[0]`` moved to Metal3                pins, sample input      
 floorplan ``cmd_in_req``'s register moved 80 um inwards port registers, chain west    108.1 um
 pinmatch  ``cmd_out_addr[3]`` moved up 0.5 um           pin match ``cmd_out_addr[3]`` 939.48 against 938.98 um
 pinmatch  ``rsp_in_ack`` moved to Metal4                pin match ``rsp_out_ack``     Metal4 against Metal3
-insertion sample bank 1's clock buffer moved 1.2 mm     memory lead of sample bank 1  -0.097 to 0.170 ns
-insertion the clock root moved to the north edge        clk insertion delay           4.410 ns
+insertion sample bank 0's clock buffer moved 1.2 mm     memory lead of sample bank 0  -0.114 to 0.026 ns
+insertion the clock root moved to the north edge        clk insertion delay           4.710 ns
 current   a VDD rail segment at 150% of its limit       VDD Metal1                    150.0%
 current   a VSS Via1 array at 150% of its limit         VSS Via1                      150.0%
 current   one current written as ``n/a``                input                         unreadable value
 ========= ============================================= ============================= ========================
 
-The insertion faults were timed on copies without wires, with placement
-estimates, because a moved cell would leave its wires behind. The current
-faults were planted in the estimated currents above, since sign-off's own
-were not there to copy.
+The floorplan, pin-match and insertion faults were planted in the DEFs of
+commit f2c4d24. The insertion faults were timed on copies without wires, with
+placement estimates, because a moved cell would leave its wires behind. The
+current faults were planted in the estimated currents above, on the DEF of
+`first_route <first_route.rst>`_, since sign-off's own were not there to copy.
 
 Not checked here
 ----------------
