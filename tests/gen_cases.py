@@ -213,7 +213,9 @@ class Case:
 
     def finish(self, margin=200):
         """Stretch the case to cover every register operation."""
-        length = max(self.length, self.cursor + margin)
+        self.extend(max(self.length, self.cursor + margin))
+
+    def extend(self, length):
         extra = length - self.length
         if extra:
             self.valid = np.concatenate([self.valid, np.zeros(extra, dtype=int)])
@@ -323,6 +325,8 @@ class Case:
     def op(self, kind, address=0, write=0, wdata=0, expect=EXPECT_OK, rdata=0,
            rmask=0xFFFF, hop=0, at=None, down_rdata=0, down_error=0, edge=0,
            tries=0, duration=None):
+        if self.ops and self.ops[-1]['kind'] == REG_RESET and kind != REG_RESET and not edge:
+            edge = ACCEPT_EDGE
         if at is not None:
             if at < self.cursor:
                 raise ValueError('%s: operation at %d overlaps the one before (free at %d)'
@@ -726,18 +730,20 @@ def saturated(block):
     return block['error_sum'] == 0 or (count << 29) // block['error_sum'] > model.RECIP_MAX
 
 
-def last_segment(blocks):
-    return [b for b in blocks if b['segment'] == blocks[-1]['segment']]
-
-
 def status_check(case, at, drops=False):
     """Snapshot, then every status register against the model."""
+    segment = case.segment_of(at)
+
+    def mine(blocks):
+        return [b for b in blocks if b['segment'] == segment]
+
     def errors(blocks):
         dropped = 1 if drops else 0
-        return dropped | (2 if any(saturated(b) for b in last_segment(blocks)) else 0)
+        return dropped | (2 if any(saturated(b) for b in mine(blocks)) else 0)
+
     reads = [
-        (STAT_BLOCKS, lambda blocks: len(last_segment(blocks)), 0xFFFF, EXPECT_OK),
-        (STAT_RECIP, lambda blocks: blocks[-1]['recip'], 0xFFFF, EXPECT_OK),
+        (STAT_BLOCKS, lambda blocks: len(mine(blocks)), 0xFFFF, EXPECT_OK),
+        (STAT_RECIP, lambda blocks: mine(blocks)[-1]['recip'], 0xFFFF, EXPECT_OK),
         (STAT_ERRORS, errors, 0xFFFF, EXPECT_OK),
         (STAT_DROPS, 0, 0xFFFF, EXPECT_DROPS if drops else EXPECT_OK),
     ]
@@ -868,6 +874,19 @@ def resets_clk():
     case.carrier(origin + 120, origin + 120 + 3 * 256)
     case.wait_commit_done(at=origin + 20)
     status_check(case, origin + 120 + 3 * 256 + 900)
+
+    # both resets together clear the shadow registers and the snapshot
+    both = case.cursor + 100
+    case.extend(both + 2000)
+    origin = case.rst_pulse(both, 60)
+    case.reg_reset(3, at=both + 20)
+    case.shadow = {address: 0 for address in SHADOW_ADDRESSES}
+    case.read(COMMIT, 0, 0x3)
+    for address in SHADOW_ADDRESSES:
+        case.read(address, 0)
+    for address in (STAT_RECIP, STAT_BLOCKS, STAT_DROPS, STAT_ERRORS):
+        case.read(address, 0)
+    case.carrier(origin + 200, origin + 200 + 256)
     case.finish()
     return case, 'rst_n alone in mid-traffic after 0, 1 and 2 commits and with one pending'
 
