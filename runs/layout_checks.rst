@@ -6,10 +6,12 @@ targets that sign-off does not measure. The figures below come from the flow
 run of commit f2c4d24, in which the port registers and memory capture flops
 stay fixed after global placement: ``build/flow/3_place.def`` (118,741
 instances) for the floorplan check and ``build/flow/6_final.def`` for the
-others. The same checks ran earlier on the final run of
-`first_route <first_route.rst>`_, and the table at the end compares the two.
-The timing runs use OpenROAD's timer with the slow Liberty views, extracted
-parasitics and propagated clocks.
+others. The clock tree DEF comes from the rerun of commit b0ae253, which only
+adds that file and gave the same final DEF. The same checks ran earlier on the
+final run of `first_route <first_route.rst>`_, and a table below compares the
+two. The timing runs use OpenROAD's timer with the slow Liberty views and
+propagated clocks, with extracted parasitics on the final DEF and estimated
+ones on the clock tree DEF.
 
 ======================== =================== ====== =====================================================
 Check                    Input               Result Main figure
@@ -18,7 +20,10 @@ Check                    Input               Result Main figure
                                                     ``llr_ready``)
 ``make check-pinmatch``  final DEF           pass   46 of 46 pairs match, worst chain pair 1.566 of
                                                     24.81 ns
-``make check-insertion`` final DEF           pass   clk insertion 1.407 ns, memory lead 0.379 to 0.471 ns
+``make check-insertion`` clock tree DEF      fail   clk insertion 2.517 ns, sample bank 1 leads by up to
+                                                    0.737 ns (estimated wires)
+``check-insertion``      final DEF           pass   clk insertion 1.407 ns, memory lead 0.379 to 0.471 ns
+                                                    (extracted wires)
 ``make check-current``   sign-off's currents fail   input missing, no whole sign-off run yet
 ======================== =================== ====== =====================================================
 
@@ -109,29 +114,37 @@ Worst pair         Output path    Input path     Sum            Available
 Clock insertion
 ---------------
 
-The flow writes no DEF at the clock tree stage, so the check ran on the final
-DEF, which holds the same tree after routing and repair. Arrivals are late
-ones with the 5% derate.
+The flow now writes a DEF at the clock tree stage (``build/flow/4_cts.def``),
+and ``make check-insertion`` reads it. That DEF has no wires, so the timer
+estimates them from placement. We also ran the check on the final DEF, which
+holds the same tree after routing and repair, with extracted parasitics.
+Arrivals are late ones with the 5% derate.
 
-======================================== ============================================
-Item                                     Measured
-======================================== ============================================
-clk insertion delay, largest             1.407 ns at ``u_coef_sets.snap_drops_q[13]``
-                                         (limit 2.7 ns), 12,981 registers, 9 memories
-Earliest clk sink                        0.799 ns, memory clock of sample bank 1
-Memory lead over its capture flops       0.379 to 0.471 ns, means 0.403 to 0.447 ns
-                                         (allowed 0.3 to 0.7 ns)
-reg_clk insertion delay, largest         0.832 ns (no limit stated)
-======================================== ============================================
+======================================== =========================== ===========================
+Item                                     Clock tree DEF, estimated   Final DEF, extracted
+======================================== =========================== ===========================
+clk insertion delay, largest             2.517 ns                    1.407 ns
+Earliest clk sink (memory clock of       1.602 ns                    0.799 ns
+sample bank 1)
+Memory lead over its capture flops       0.406 to 0.737 ns           0.379 to 0.471 ns
+reg_clk insertion delay, largest         1.385 ns                    0.832 ns
+Result                                   fail                        pass
+======================================== =========================== ===========================
+
+The limit is 2.7 ns and the lead must lie between 0.3 and 0.7 ns for every
+capture flop. On the clock tree DEF one item fails::
+
+    FAIL  memory lead u_sample_buf.g_bank[1].u_sram.g_macro.u_macro: clock at 1.602 ns, 48 capture flops 0.652 to 0.737 ns behind (mean 0.720 ns), allowed 0.3 to 0.7 ns
+
+Its memory clock is the earliest sink of the tree, 0.72 ns ahead of its
+capture flops on average. With extracted wires the same memory leads its flops
+by 0.412 to 0.456 ns.
+The largest latency stays under the limit in both, but the estimate leaves
+only 0.18 ns of margin.
 
 The lead band of 0.3 to 0.7 ns is ours. Less gives back the read margin that
 the lead buys, and more eats into the 1 ns that the tightest memory input has
 to spare.
-
-Parasitics move these figures a lot. On a copy of the final DEF without its
-wires, with placement estimates, the largest latency is 2.517 ns and the
-capture flops of sample bank 1 lag its memory by 0.652 to 0.737 ns, which
-fails. The extracted figures are the ones judged.
 
 Current density
 ---------------
@@ -165,8 +178,8 @@ Port register, farthest            45.1 um            37.4 um
 Capture flop, farthest             39.9 um            19.8 um
 Nearest cell to a memory           10.08 um           10.08 um
 Worst chain pair                   1.568 ns           1.566 ns
-clk insertion delay                1.411 ns           1.407 ns
-Memory lead                        0.345 to 0.474 ns  0.379 to 0.471 ns
+clk insertion delay, extracted     1.411 ns           1.407 ns
+Memory lead, extracted             0.345 to 0.474 ns  0.379 to 0.471 ns
 ================================== ================== ==================
 
 Seen failing
@@ -193,8 +206,9 @@ current   one current written as ``n/a``                input                   
 ========= ============================================= ============================= ========================
 
 The floorplan, pin-match and insertion faults were planted in the DEFs of
-commit f2c4d24. The insertion faults were timed on copies without wires, with
-placement estimates, because a moved cell would leave its wires behind. The
+commit f2c4d24. The insertion faults were timed on copies of the final DEF
+without wires, with placement estimates, because a moved cell would leave its
+wires behind. The same two faults also fail the check on the clock tree DEF. The
 current faults were planted in the estimated currents above, on the DEF of
 `first_route <first_route.rst>`_, since sign-off's own were not there to copy.
 
