@@ -436,11 +436,24 @@ Floorplan
 The data flows from south to north, and the memory rows follow it. Each memory
 has its pins on one long edge, which faces the unit that reads it.
 
-The outline comes from the cell and memory areas. With 2.0 mm2 of cells and
-0.618 mm2 of memories (4 x 0.0709, 3 x 0.0495 and 2 x 0.0932 mm2) at a
-starting utilization of 62%, the core needs 4.22 mm2. At 1.5 tall to 1 wide
-that is 1,677 x 2,516 um, which we round to 1,680 x 2,520 um. The outline is
-fixed again at RTL freeze from the synthesized area.
+The outline comes from the cell and memory areas. The plan started from
+estimates (2.0 mm2 of cells and 0.618 mm2 of memories at 62%, a core of 4.22
+mm2, 1,680 x 2,520 um), and was derived again at RTL freeze from the frozen
+synthesized netlist.
+
+Starting utilization is the area of the standard cells after the scan swap,
+plus the memories, over the core area, at the floorplan. At RTL freeze
+(commit 70ab40c) the standard cells take 1.650 mm2 after the scan swap and the
+memories 0.618 mm2 (4 x 0.0709, 3 x 0.0495 and 2 x 0.0932 mm2), 2.268 mm2 in
+all. At 62% the core needs 3.658 mm2. The core is inset 10.08 um in x and
+11.34 um in y for the power grid's rails, so a die of w by 1.5 w holds a core
+of (w - 20.16) by (1.5 w - 22.68). Solving for 3.658 mm2 gives w = 1,579 um,
+which we round to a die of 1,580 x 2,370 um. Its core of 1,559.84 x 2,347.32
+um (3.661 mm2) starts at 61.9%.
+
+At that width the two 256x64 LLR banks (784.48 um each) no longer fit side by
+side, so they take two rows, L0 at the west edge and L1 at the east edge above
+it, and the FIFO logic fills the free half of each row.
 
 .. list-table:: Bands from south to north
    :header-rows: 1
@@ -456,7 +469,7 @@ fixed again at RTL freeze from the synthesized area.
      - 120
      - S0 at the west edge, S1 at the east edge, pins up
    * - sample hub
-     - 530
+     - 470
      - write muxes, read capture flops, pass 1 and its point tables, noise
        estimator at the north end
    * - sample row B
@@ -470,14 +483,17 @@ fixed again at RTL freeze from the synthesized area.
      - T0 at the west edge, T1 and T2 at the east edge, pins up, channel just
        west of the centre line
    * - pass-2 band
-     - 1,120
-     - window stage, regenerators, second demappers, scalers, FIFO logic
-   * - LLR row
-     - 120
-     - L0 at the west edge, L1 at the east edge, pins down
+     - 900
+     - window stage, regenerators, second demappers, scalers
+   * - LLR row A
+     - 125
+     - L0 at the west edge, pins down, FIFO logic to the east
+   * - LLR row B
+     - 125
+     - L1 at the east edge, pins down, FIFO logic to the west
    * - north
      - 60
-     - output registers, ``llr_ready`` register, scan-out pins
+     - output registers and their ``llr_ready`` enables, scan-out pins
 
 Macros keep a 10 um halo. Port registers sit within 50 um of their pins, and
 memory capture flops within 100 um of their data pins.
@@ -487,20 +503,20 @@ Clock tree
 
 The ``clk`` pin is in the middle of the south edge. Its trunk runs north
 through the channels of the sample rows and the soft row to the centre of the
-die, and the tree is balanced from there. The farthest leaves are about 3.4 mm
-of wire from the pin.
+die, and the tree is balanced from there. The farthest leaves, in the north
+corners, are about 3.2 mm of wire from the pin.
 
 .. list-table:: Insertion delay budget at the slow corner
    :header-rows: 1
 
    * - part
      - ns
-   * - trunk and distribution, 3.4 mm at about 0.4 ns/mm
-     - 1.4
+   * - trunk and distribution, 3.2 mm at about 0.4 ns/mm
+     - 1.3
    * - gate and leaf levels under the fanout limit of 8
      - 0.9
    * - margin
-     - 0.4
+     - 0.5
    * - limit
      - 2.7
 
@@ -528,6 +544,11 @@ Port budgets
    * - chain pin to register, register to chain pin
      - 10 ns
      - 25 - 10 - 0.19 = 14.81 ns, kept far lower by registers at the pins
+
+A ready input cannot be registered on its own without breaking the
+valid/ready rule, so ``llr_ready`` goes only to the enables of the output
+registers and of the one-word skid register beside them, all in the north band.
+The FIFO behind them sees a registered copy.
 
 Inputs are driven by ``sg13g2_buf_4`` and outputs load 20 fF, because the
 neighbours abut or sit across a short channel. The chain registers sit within

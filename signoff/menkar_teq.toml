@@ -3,10 +3,14 @@ include = ["signoff/menkar_teq.limits.toml", "signoff/menkar_teq.power.toml"]
 design = "design.json"
 patience = 4
 
+# The layout under judgement; -D layout=FOLDER points a run at a kept copy.
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
