@@ -10,6 +10,7 @@ export FLOW_OUT FLOW_SDC
 
 include flow/config.mk
 include tools/tools.mk
+include ci.mk
 
 FLOW_COMMON := flow/setup.tcl flow/config.mk $(FLOW_SDC)
 
