@@ -197,6 +197,7 @@ class Case:
         self.reset = np.zeros(length, dtype=int)
         self.noise = np.full(length, 30.0)
         self.clean = np.zeros(length, dtype=int)
+        self.fixed = {}
         self.data = [None] * length
         self.ops = []
         self.cursor = 0
@@ -208,6 +209,7 @@ class Case:
         self.reg_period_ps = 25000
         self.reg_phase_ps = 7300
         self.sent = (1, RING_SETS['apsk32_34'][1])
+        self.edge_blocks = []
 
     # traffic
 
@@ -217,6 +219,8 @@ class Case:
 
     def extend(self, length):
         extra = length - self.length
+        if extra <= 0:
+            return
         if extra:
             self.valid = np.concatenate([self.valid, np.zeros(extra, dtype=int)])
             self.ready = np.concatenate([self.ready, np.ones(extra, dtype=int)])
@@ -480,6 +484,8 @@ class Case:
         for position, t in enumerate(taken):
             self.data[t] = ((int(real[2 * position]), int(imag[2 * position])),
                             (int(real[2 * position + 1]), int(imag[2 * position + 1])))
+            if t in self.fixed:
+                self.data[t] = self.fixed[t]
         self.sent_codes = {}
         for key, code, t in codes:
             self.sent_codes.setdefault(t, []).append((key, code))
@@ -500,7 +506,13 @@ class Case:
                 commit_list = [(ACCEPT_EDGE + 1, carried['set'])] + commit_list
             openings = [opening for opening, _ in model.form_blocks(valid, data)]
             sets, _ = model.assign_sets(openings, list(commit_list))
+            previous = (0, 0)
             for record, (_, coef_set) in zip(model.run(valid, data, commit_list), sets):
+                record['previous'] = previous
+                last = data[record['entries'][-1]][1]
+                llrs, point, _ = model.demap(last[0], last[1], coef_set)
+                previous = model.soft_map(llrs, point, coef_set)
+                record['set'] = coef_set
                 record['mod'] = coef_set['mod']
                 record['radii'] = coef_set['radius']
                 record['segment'] = segment
@@ -509,6 +521,30 @@ class Case:
                 record['end'] = end
                 blocks.append(record)
         return blocks
+
+    def check_edges(self, blocks):
+        """The listed blocks' words must depend on the symbol after their last one."""
+        for index in self.edge_blocks:
+            block = blocks[index]
+            pairs = [self.data[t] for t in block['entries']]
+            coef_set = self.block_set(index)
+            previous = block['previous']
+            changed = []
+            for following in ((0, 0), (60, -60), (-60, 60)):
+                words = model.process_block(pairs, coef_set, previous, following)[0]
+                changed.append(words)
+            if changed[0] == changed[1] or changed[0] == changed[2]:
+                raise ValueError('%s: block %d does not depend on its next symbol'
+                                 % (self.name, index))
+
+    def block_set(self, index):
+        count = 0
+        for segment in range(len(self.segments())):
+            sets = self.assign(segment)[1]
+            if index < count + len(sets):
+                return sets[index - count][1]
+            count += len(sets)
+        raise IndexError(index)
 
     def predict_fifo(self, blocks):
         """Accepted blocks and word exits under a range of internal latencies."""
@@ -595,6 +631,7 @@ class Case:
         self.fill()
         blocks = self.expected()
         flags, drops_min, drops_max = self.block_flags(blocks)
+        self.check_edges(blocks)
         for op in self.ops:
             if callable(op['rdata']):
                 op['rdata'] = op['rdata'](blocks) & 0xFFFF
@@ -667,20 +704,24 @@ class Case:
                 gains.append((pass1, pass2))
         errors1 = sum(g[0] for g in gains)
         errors2 = sum(g[1] for g in gains)
+        bits = sum(len(b['words']) * 2 * (5 if b['mod'] else 4) for b in blocks
+                   if self.bit_errors(b)[0] is not None)
         return {'name': self.name, 'cycles': self.length, 'ops': len(self.ops),
                 'blocks': len(blocks), 'required': sum(1 for f in flags if f & REQUIRED),
                 'words': sum(len(b['words']) for b in blocks),
                 'drops': (drops_min, drops_max) if self.expect_drops else None,
-                'errors': (errors1, errors2)}
+                'errors': (errors1, errors2, bits)}
 
     def bit_errors(self, block):
         """Hard-decision bit errors of pass 1 and pass 2 against the sent labels."""
+        if block['set'] not in FITTED:
+            return None, None
         lookup = self.sent_codes
         pass1 = 0
         pass2 = 0
         for entry, word in zip(block['entries'], block['words']):
             sent = lookup.get(entry)
-            if sent is None:
+            if sent is None or entry in self.fixed:
                 return None, None
             for lane in range(2):
                 (mod, radii), code = sent[lane]
@@ -709,9 +750,14 @@ RING_SETS = {
 }
 
 
+FITTED = []
+
+
 def fitted(name, transponder, seed=11):
     mod, radii = RING_SETS[name]
-    return fit_set(mod, radii, transponder, seed)
+    coef_set = fit_set(mod, radii, transponder, seed)
+    FITTED.append(dict(coef_set))
+    return coef_set
 
 
 
@@ -732,6 +778,7 @@ def saturated(block):
 
 def status_check(case, at, drops=False):
     """Snapshot, then every status register against the model."""
+    case.extend(max(case.length, at + 400))
     segment = case.segment_of(at)
 
     def mine(blocks):
@@ -768,7 +815,8 @@ def workload():
 
 
 def duty():
-    case = Case('duty', 8200, seed=102)
+    case = Case('duty', 9600, seed=102,
+                transponder=Transponder(before=(0.07 + 0.03j, -0.15 + 0.06j)))
     case.sent = RING_SETS['apsk16_23']
     bring_up(case, fitted('apsk16_23', case.transponder), 560)
     t = 720
@@ -782,23 +830,42 @@ def duty():
     t += 100 + 1000
     case.carrier(t, t + 1)
     t += 1000
+
+    # ten-pair blocks whose successor opens ten, then eleven cycles after the close
+    first = len(case.openings())
+    for gap in (10, 11, 10, 11):
+        case.carrier(t, t + 10)
+        t += model.BLOCK_CYCLES + gap
+    case.edge_blocks = list(range(first, first + 4))
+    t += 300
     case.carrier(t, t + 2 * 256)
     status_check(case, t + 2 * 256 + 900)
     return case, ('16APSK at 15/16, 1/2 and 1/3 duty, a carrier that stops mid-block, '
                   'a one-pair block')
 
 
+def complement(coef_set):
+    """Every radius and coefficient bit inverted, so a slot sees each bit both ways."""
+    def flip(value):
+        value = ~value & 0xFFF
+        return value - 4096 if value & 0x800 else value
+    return {'mod': 1 - coef_set['mod'],
+            'radius': [~r & 0x7FF for r in coef_set['radius']],
+            'lin': [(flip(i), flip(q)) for i, q in coef_set['lin']],
+            'cub': [(flip(i), flip(q)) for i, q in coef_set['cub']]}
+
+
 def commits():
-    case = Case('commits', 5000, seed=103)
+    case = Case('commits', 6700, seed=103)
     set_a = fitted('apsk32_34', case.transponder)
-    set_b = fitted('apsk16_23', case.transponder)
-    set_c = fitted('apsk32_45', case.transponder)
+    set_b = fitted('apsk32_45', case.transponder)
+    set_c = fitted('apsk16_23', case.transponder)
     set_d = fitted('apsk16_56', case.transponder)
     partial = [CTRL, RADIUS1, RADIUS1 + 1, RADIUS1 + 2,
                LIN_M1_I + 2, LIN_M1_I + 3, CUB_M1_I + 2, CUB_M1_I + 3]
     bring_up(case, set_a, 560)
     start = 720
-    case.carrier(start, start + 11 * 256)
+    case.carrier(start, start + 22 * 256)
 
     # B applies at the opening of block 3
     case.write_set(set_b)
@@ -806,7 +873,7 @@ def commits():
     assert applied_b == start + 3 * 256, applied_b
     case.wait_commit_done(at=applied_b + 40)
 
-    # C is made during block 4 and waits for the slot until block 6
+    # C is made during block 4 and waits for its slot until block 6
     case.write_set(set_c, only=partial)
     applied_c = case.safe_commit(start + 4 * 256)
     assert applied_c == start + 6 * 256, applied_c
@@ -822,9 +889,17 @@ def commits():
     case.write(CUB_M1_I + 4, 0x2AA, expect=EXPECT_ERROR)
     assert applied_d == start + 9 * 256, applied_d
     case.wait_commit_done(at=applied_d + 40)
-    status_check(case, start + 11 * 256 + 900)
+
+    # complements of what each slot last held, while the other slot is in flight
+    for _ in range(2):
+        case.write_set(complement(case.commits[-2]['set']))
+        applied = case.safe_commit(case.cursor)
+        assert applied is not None
+        case.wait_commit_done(at=applied + 40)
+    status_check(case, start + 22 * 256 + 900)
     return case, ('idle commit, then commits at consecutive block boundaries that change '
-                  'modulation, radii and coefficients, refused writes while pending')
+                  'modulation, radii and coefficients, refused writes while pending, '
+                  'every set bit both ways in both slots')
 
 
 def resets_clk():
@@ -986,10 +1061,10 @@ def stall():
 
 
 def noise():
-    case = Case('noise', 4400, seed=107)
+    case = Case('noise', 4900, seed=107)
     bring_up(case, fitted('apsk32_34', case.transponder), 560)
     start = 720
-    levels = [20, 85, 20, 85, 0, 45, 12, 95, 30]
+    levels = [20, 85, 20, 85, 0, 45, 700, 12, 1500, 95, 30]
     case.carrier(start, start + len(levels) * 256)
     for index, sigma in enumerate(levels):
         block = slice(start + index * 256, start + (index + 1) * 256)
@@ -997,7 +1072,94 @@ def noise():
         if sigma == 0:
             case.clean[block] = 1
     status_check(case, start + len(levels) * 256 + 900)
-    return case, 'noise level changing from block to block, one noiseless block'
+    return case, ('noise level changing from block to block, one noiseless block and two '
+                  'that drive the samples to full scale')
+
+
+def octants(u, v):
+    """A folded point in all eight octants."""
+    points = []
+    for a, b in ((u, v), (v, u)):
+        for sign_i in (1, -1):
+            for sign_q in (1, -1):
+                points.append((sign_i * a, sign_q * b))
+    return points
+
+
+def corner_samples(coef_set, rng, count):
+    """Samples on the demapper's decision edges for one set, then uniform ones."""
+    table = model.point_table(coef_set)
+    r2 = coef_set['radius'][1]
+    folded = []
+    for name, entry in table.items():
+        if name != 'r2_squared':
+            folded.append((entry[2], entry[3]))
+    for k in range(12):
+        u = r2 - k * r2 // 16
+        inside = int(np.sqrt(max(r2 * r2 - u * u, 0)))
+        while inside * inside + u * u > r2 * r2:
+            inside -= 1
+        folded += [(u, inside), (u, inside + 1)]
+    folded += [(r2, 0), (r2 - 1, 0)]
+    for u in rng.integers(64, 2048, 12):
+        u = int(u)
+        for tangent in (model.TAN15, model.TAN22):
+            edge = tangent * u // 4096
+            folded += [(u, edge), (u, edge + 1)]
+        folded += [(u, u), (u, u - 1)]
+    names = [n for n in table if n != 'r2_squared']
+    for first in names:
+        for second in names:
+            if first < second:
+                a = table[first]
+                b = table[second]
+                folded.append(((a[2] + b[2]) // 2, (a[3] + b[3]) // 2))
+    folded += [(2048, 2048), (2048, 0), (0, 0), (2048, 1), (1, 0)]
+    samples = []
+    for u, v in folded:
+        samples += octants(u, v)
+    samples = [(max(-2048, min(2047, i)), max(-2048, min(2047, q))) for i, q in samples]
+    order = rng.permutation(len(samples))
+    samples = [samples[k] for k in order]
+    while len(samples) < count:
+        samples.append(tuple(int(x) for x in rng.integers(-2048, 2048, 2)))
+    return samples[:count]
+
+
+def zero_coefficients(mod, radii):
+    return {'mod': mod, 'radius': list(radii), 'lin': [(0, 0)] * 3, 'cub': [(0, 0)] * 3}
+
+
+def corners():
+    case = Case('corners', 7000, seed=109)
+    sets = [zero_coefficients(1, (320, 909, 1686)),
+            zero_coefficients(1, (400, 1100, 1900)),
+            zero_coefficients(0, (500, 1500, 1000)),
+            zero_coefficients(0, (350, 1200, 1800))]
+    gain = fitted('apsk32_34', case.transponder)
+    gain['lin'] = [(0, 0), (1024, 0), (0, 0)]
+    gain['cub'] = [(0, 0)] * 3
+    bring_up(case, sets[0], 560)
+    start = 720
+    case.carrier(start, start + 21 * 256)
+    for coef_set in sets[1:] + [gain]:
+        case.write_set(coef_set)
+        applied = case.safe_commit(case.cursor)
+        assert applied is not None
+        case.wait_commit_done(at=applied + 40)
+
+    # decision edges in every block on a set without coefficients, so pass 2 sees them too
+    openings, assigned, _, _ = case.assign(0)
+    for opening, (_, coef_set) in zip(openings, assigned):
+        if any(coef_set['lin'][1]):
+            continue
+        samples = corner_samples(coef_set, case.rng, 2 * model.BLOCK_CYCLES)
+        for k in range(model.BLOCK_CYCLES):
+            case.fixed[opening + k] = (samples[2 * k], samples[2 * k + 1])
+    case.noise[:] = 4.0
+    status_check(case, start + 21 * 256 + 900)
+    return case, ('samples on the demapper\'s ring, sector and fold edges, ties, full scale, '
+                  'loads of one slot while the other is in flight, a unit centre tap')
 
 
 def chain():
@@ -1064,7 +1226,7 @@ def chain():
                   'commit refusals')
 
 
-BUILDERS = [workload, duty, commits, resets_clk, resets_reg, stall, noise, chain]
+BUILDERS = [workload, duty, commits, resets_clk, resets_reg, stall, noise, corners, chain]
 
 
 def write_readme(summaries):
@@ -1098,7 +1260,11 @@ def write_readme(summaries):
         'two-tap filter, AM/AM and AM/PM compression, another filter) and Gaussian',
         'noise at a fixed seed. The Volterra coefficients are a least-squares fit of',
         'that distortion on noiseless symbols. The bit errors of hard decisions',
-        'after pass 1 and after pass 2 show what the second pass gains.',
+        'after pass 1 and after pass 2 show what the second pass gains. They are',
+        'counted only in blocks that use a fitted set on transponder samples, because',
+        'the other sets (complemented bits, no coefficients, a unit centre tap) and',
+        'the decision-edge samples are there to exercise the datapath, not to',
+        'equalize.',
         '',
         '.. list-table::',
         '   :header-rows: 1',
@@ -1111,7 +1277,8 @@ def write_readme(summaries):
         '     - bit errors, pass 1 / pass 2',
     ]
     for summary in summaries:
-        errors = '%d / %d' % summary['errors']
+        errors1, errors2, bits = summary['errors']
+        errors = '%d / %d of %d' % (errors1, errors2, bits) if bits else 'not counted'
         lines += ['   * - ``%s``' % summary['name'],
                   '     - %s' % summary['title'],
                   '     - %d' % summary['cycles'],
@@ -1132,10 +1299,9 @@ def main():
         case, title = builder()
         summary = case.write_files(title)
         summaries.append(summary)
-        print('%-11s %5d cycles %3d ops %3d blocks (%d required) %6d words  bit errors %d / %d%s'
+        print('%-11s %5d cycles %3d ops %3d blocks (%d required) %6d words  bit errors %d / %d of %d%s'
               % (case.name, summary['cycles'], summary['ops'], summary['blocks'],
-                 summary['required'], summary['words'], summary['errors'][0],
-                 summary['errors'][1],
+                 summary['required'], summary['words'], *summary['errors'],
                  '  drops %d to %d' % summary['drops'] if summary['drops'] else ''))
     if not wanted:
         write_readme(summaries)
