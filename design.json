@@ -66,6 +66,7 @@
       "+test=resets +domain=reg",
       "+test=stall",
       "+test=noise",
+      "+test=corners",
       "+test=chain"
     ]
   },
