@@ -1094,13 +1094,19 @@ def corner_samples(coef_set, rng, count):
     for name, entry in table.items():
         if name != 'r2_squared':
             folded.append((entry[2], entry[3]))
-    for k in range(12):
-        u = r2 - k * r2 // 16
-        inside = int(np.sqrt(max(r2 * r2 - u * u, 0)))
-        while inside * inside + u * u > r2 * r2:
-            inside -= 1
-        folded += [(u, inside), (u, inside + 1)]
-    folded += [(r2, 0), (r2 - 1, 0)]
+    # points whose squared radius is within 40 of RADIUS2 squared
+    threshold = []
+    for u in range(r2 // 2, r2 + 41):
+        for offset in range(-40, 41):
+            rest = r2 * r2 + offset - u * u
+            if rest < 0 or rest > u * u:
+                continue
+            v = int(np.sqrt(rest))
+            if v * v == rest:
+                threshold.append((offset, u, v))
+    reached = {}
+    for offset, u, v in threshold:
+        reached.setdefault(offset, (u, v))
     for u in rng.integers(64, 2048, 12):
         u = int(u)
         for tangent in (model.TAN15, model.TAN22):
@@ -1115,11 +1121,17 @@ def corner_samples(coef_set, rng, count):
                 b = table[second]
                 folded.append(((a[2] + b[2]) // 2, (a[3] + b[3]) // 2))
     folded += [(2048, 2048), (2048, 0), (0, 0), (2048, 1), (1, 0)]
-    samples = []
+    others = []
     for u, v in folded:
-        samples += octants(u, v)
+        others += octants(u, v)
+    order = rng.permutation(len(others))
+    samples = []
+    for u, v in reached.values():
+        picks = octants(u, v)
+        samples += [picks[k] for k in rng.choice(len(picks), 2, replace=False)]
+    samples += [others[k] for k in order]
     samples = [(max(-2048, min(2047, i)), max(-2048, min(2047, q))) for i, q in samples]
-    order = rng.permutation(len(samples))
+    order = rng.permutation(min(len(samples), count))
     samples = [samples[k] for k in order]
     while len(samples) < count:
         samples.append(tuple(int(x) for x in rng.integers(-2048, 2048, 2)))
@@ -1134,9 +1146,10 @@ def corners():
     case = Case('corners', 7000, seed=109)
     sets = [zero_coefficients(1, (320, 909, 1686)),
             zero_coefficients(1, (400, 1100, 1900)),
-            zero_coefficients(0, (500, 1500, 1000)),
+            zero_coefficients(1, (330, 1190, 1800)),
             zero_coefficients(0, (350, 1200, 1800))]
     gain = fitted('apsk32_34', case.transponder)
+    gain['radius'] = [320, 910, 1686]
     gain['lin'] = [(0, 0), (1024, 0), (0, 0)]
     gain['cub'] = [(0, 0)] * 3
     bring_up(case, sets[0], 560)
