@@ -1298,6 +1298,22 @@ def write_readme(summaries):
                   '     - %d' % summary['blocks'],
                   '     - %d' % summary['words'],
                   '     - %s' % errors]
+    lines += [
+        '',
+        'What the cases leave out',
+        '------------------------',
+        '',
+        'Commits are placed at least 64 ``clk`` cycles from every block opening and',
+        'every slot-free boundary, so the synchronizer latency never decides which',
+        'block takes a set. The window in which either block may take it is not',
+        'exercised. In the same way, FIFO drops are predicted under a spread of',
+        'internal latencies and the stalls are placed so that every prediction',
+        'agrees, which leaves the exact free-space threshold unprobed.',
+        '',
+        '``reg_clk`` keeps one phase against ``clk`` in every run except',
+        '``resets`` with ``+domain=reg``, where its period is 25.13 ns so that the',
+        'phase drifts. Scan and ``test_mode`` are held at 0 throughout.',
+    ]
     with open(os.path.join(CASE_DIR, 'README.rst'), 'w') as out:
         out.write('\n'.join(lines) + '\n')
 
