@@ -44,3 +44,10 @@ equivalence = run=$$(realpath $(1)) && sed -e 's|@TOP@|$(TOP)|' \
 	-e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' tools/equiv.yaml > $$run/job.yaml && \
 	rm -rf $$run/out && mkdir $$run/out && cd $$run && eqcheck --config job.yaml > out/eqcheck.out 2>&1; \
 	status=$$?; grep -h 'Verdict' $$run/out/eqcheck.out || tail -20 $$run/out/eqcheck.out; exit $$status
+
+# Hand-off views
+
+VIEWS_THREADS ?= 4
+
+# $(call layout_view,SCRIPT,LOG): one session on the final database
+layout_view = laypnr -threads $(VIEWS_THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -20 $(2); false; }
