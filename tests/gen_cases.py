@@ -1142,37 +1142,44 @@ def zero_coefficients(mod, radii):
     return {'mod': mod, 'radius': list(radii), 'lin': [(0, 0)] * 3, 'cub': [(0, 0)] * 3}
 
 
+def unit_tap(mod, radii):
+    """Centre tap 1.0, so pass 1's soft symbols decide pass 2's words."""
+    coef_set = zero_coefficients(mod, radii)
+    coef_set['lin'] = [(0, 0), (1024, 0), (0, 0)]
+    return coef_set
+
+
 def corners():
-    case = Case('corners', 7000, seed=109)
+    case = Case('corners', 8200, seed=109)
+
+    # Sets without coefficients show the decision edges to pass 2; unit centre
+    # taps show pass 1's decisions. Commits alternate slots, so each set is
+    # loaded while the other slot's blocks are in flight.
     sets = [zero_coefficients(1, (320, 909, 1686)),
             zero_coefficients(1, (400, 1100, 1900)),
             zero_coefficients(1, (330, 1190, 1800)),
-            zero_coefficients(0, (350, 1200, 1800))]
-    gain = fitted('apsk32_34', case.transponder)
-    gain['radius'] = [320, 910, 1686]
-    gain['lin'] = [(0, 0), (1024, 0), (0, 0)]
-    gain['cub'] = [(0, 0)] * 3
+            unit_tap(1, (350, 1000, 1500)),
+            unit_tap(1, (320, 910, 1686)),
+            zero_coefficients(0, (350, 1200, 1800)),
+            unit_tap(0, (500, 1500, 1000))]
     bring_up(case, sets[0], 560)
     start = 720
-    case.carrier(start, start + 21 * 256)
-    for coef_set in sets[1:] + [gain]:
+    case.carrier(start, start + 27 * 256)
+    for coef_set in sets[1:]:
         case.write_set(coef_set)
         applied = case.safe_commit(case.cursor)
         assert applied is not None
         case.wait_commit_done(at=applied + 40)
 
-    # decision edges in every block on a set without coefficients, so pass 2 sees them too
     openings, assigned, _, _ = case.assign(0)
     for opening, (_, coef_set) in zip(openings, assigned):
-        if any(coef_set['lin'][1]):
-            continue
         samples = corner_samples(coef_set, case.rng, 2 * model.BLOCK_CYCLES)
         for k in range(model.BLOCK_CYCLES):
             case.fixed[opening + k] = (samples[2 * k], samples[2 * k + 1])
-    case.noise[:] = 4.0
-    status_check(case, start + 21 * 256 + 900)
-    return case, ('samples on the demapper\'s ring, sector and fold edges, ties, full scale, '
-                  'loads of one slot while the other is in flight, a unit centre tap')
+    status_check(case, start + 27 * 256 + 900)
+    return case, ('samples on the demapper\'s ring, sector and fold edges, ties and full '
+                  'scale, through sets without coefficients and with a unit centre tap, '
+                  'each loaded while the other slot is in flight')
 
 
 def chain():
