@@ -1,0 +1,23 @@
+# Abstract, netlist and nominal parasitics of the final layout, for the hand-off
+source [file join [file dirname [info script]] setup.tcl]
+set views $env(VIEWS_OUT)
+
+read_db $build/6_final.odb
+set block [ord::get_db_block]
+
+# The flow's rules hold one nominal model, which is the typical corner's.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/${top}_typ.spef
+
+# netlist without the fill cells, which have no signal pins
+set fill {}
+foreach master [lsort -unique [lmap inst [$block getInsts] { $inst getMaster }]] {
+    set signals [lmap term [$master getMTerms] { expr {[$term getSigType] ni {POWER GROUND}} }]
+    if {1 ni $signals} {
+        lappend fill [$master getName]
+    }
+}
+puts "left out of the netlist: $fill"
+write_verilog -remove_cells $fill $views/$top.v
+
+write_abstract_lef $views/$top.lef
