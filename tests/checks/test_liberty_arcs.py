@@ -1,0 +1,82 @@
+#!/usr/bin/env python3
+"""The views check on a copy of the typical view with one clock-to-output arc 10% slower."""
+
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from faults import CHECKS, ROOT, Faults, require  # noqa: E402
+
+CORNER = "typ"
+SCALE = 1.10
+NUMBER = re.compile(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?")
+
+
+def block_end(text, start):
+    """Index just past the brace that closes the group whose opening brace is at or after start."""
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+    raise ValueError("unbalanced braces")
+
+
+def scale_arc(source, target, port, clock):
+    """Copy the view with the late cell_rise table of port from clock scaled by SCALE."""
+    text = open(source).read()
+    pin = text.index(f'pin("{port}") {{')
+    pin_end = block_end(text, pin)
+    position = pin
+    while True:
+        timing = text.index("timing() {", position, pin_end)
+        timing_end = block_end(text, timing)
+        group = text[timing:timing_end]
+        if (f'related_pin : "{clock}";' in group and "timing_type : rising_edge;" in group
+                and "sdf_cond" not in group):
+            break
+        position = timing_end
+    table = text.index("cell_rise(", timing, timing_end)
+    values = text.index("values(", table, timing_end)
+    values_end = text.index(");", values)
+    scaled = NUMBER.sub(lambda match: f"{float(match.group(0)) * SCALE:.5f}", text[values + len("values("):values_end])
+    with open(target, "w") as writing:
+        writing.write(text[:values + len("values(")] + scaled + text[values_end:])
+
+
+def main():
+    views = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "build", "views")
+    view = require(os.path.join(views, f"menkar_teq_{CORNER}.lib"))
+    faults = Faults("liberty_arcs")
+    check = os.path.join(CHECKS, "liberty_arcs.py")
+
+    _, baseline, log = faults.run([check, views, "--corners", CORNER, "--work", faults.path("real")], "real")
+
+    # the late rising arc of an output that agrees best with flat timing, so that 10% must show
+    best = None
+    for line in open(log):
+        match = re.match(rf"PASS  ({CORNER} late (\S+) from (\S+) rise): view (\S+) ns, .*\((\S+)%\)", line)
+        if match and float(match.group(4)) > 0.5:
+            share = float(match.group(5))
+            if best is None or share < best[0]:
+                best = (share, match.group(1), match.group(2), match.group(3))
+    if best is None:
+        print(f"FAIL  input: no passing late output arc in {os.path.relpath(log, ROOT)}")
+        sys.exit(1)
+    _, item, port, clock = best
+
+    copy = faults.path(f"menkar_teq_{CORNER}_scaled.lib")
+    scale_arc(view, copy, port, clock)
+    faults.expect(f"{item} 10% slower in a copy of the view", baseline,
+                  [check, views, "--corners", CORNER, "--view", f"{CORNER}={copy}", "--work", faults.path("scaled")],
+                  [item])
+    faults.finish()
+
+
+if __name__ == "__main__":
+    main()
