@@ -179,3 +179,5 @@ test-checks:
 	python3 tests/checks/test_pinmatch.py $(CHECK_FINAL_DEF)
 	python3 tests/checks/test_insertion.py $(CHECK_TREE_DEF)
 	python3 tests/checks/test_current.py $(CHECK_FINAL_DEF) --ir $(SIGNOFF_IR)
+
+include views.mk
