@@ -26,7 +26,7 @@ LAYOUT_STAMP := $(VIEWS_OUT)/layout.stamp
 $(LAYOUT_STAMP): layout-stamp | $(VIEWS_OUT)/logs
 	@test -f $(FLOW_OUT)/6_final.odb -a -f $(FLOW_OUT)/6_final.gds || { echo "views: no routed layout and GDS in $(FLOW_OUT)"; false; }
 	@newer=$$(find $(FLOW_OUT) -maxdepth 1 -name '*.odb' ! -name 6_final.odb -newer $(FLOW_OUT)/6_final.odb); \
-		test -z "$$newer" || { echo "views: $(FLOW_OUT)/6_final.odb is older than $$newer, so the flow is not finished"; false; }
+		test -z "$$newer" || { echo "views: $(FLOW_OUT)/6_final.odb is older than" $$newer "(the flow is not finished)"; false; }
 	@stat -L -c '%n %s %Y' $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
