@@ -5,7 +5,9 @@ The chip takes the macro as an abstract, three Liberty views, a netlist, SPEF,
 constraints, the GDS and the pin order. ``make views`` writes them into
 ``build/views`` from whatever routed layout ``FLOW_OUT`` holds, and ``make
 check-views`` compares every boundary arc of the three Liberty views with flat
-timing of that layout. This record is of the first run, on the routed database
+timing of that layout. A final database older than an earlier stage of the
+flow is refused, because the flow is then being rerun. This record is of the
+first run, on the routed database
 kept in ``build/snap1``. That layout is on the 1,680 x 2,520 um outline, from
 before the outline was derived again at RTL freeze, and its ``6_final.odb``
 has the MD5 sum ``7d179af86112...``::
