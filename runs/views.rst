@@ -7,10 +7,9 @@ constraints, the GDS and the pin order. ``make views`` writes them into
 check-views`` compares every boundary arc of the three Liberty views with flat
 timing of that layout. A final database older than an earlier stage of the
 flow is refused, because the flow is then being rerun. This record is of the
-first run, on the routed database
-kept in ``build/snap1``. That layout is on the 1,680 x 2,520 um outline, from
-before the outline was derived again at RTL freeze, and its ``6_final.odb``
-has the MD5 sum ``7d179af86112...``::
+first run, on the routed database kept in ``build/snap1``. That layout is on
+the 1,680 x 2,520 um outline, from before the outline was derived again at RTL
+freeze, and its ``6_final.odb`` has the MD5 sum ``7d179af86112...``::
 
     make views check-views FLOW_OUT=build/snap1 VIEWS_OUT=build/views
 
