@@ -1159,7 +1159,7 @@ def corners():
             zero_coefficients(1, (400, 1100, 1900)),
             zero_coefficients(1, (330, 1190, 1800)),
             unit_tap(1, (350, 1000, 1500)),
-            unit_tap(1, (320, 910, 1686)),
+            unit_tap(1, (870, 910, 950)),
             zero_coefficients(0, (350, 1200, 1800)),
             unit_tap(0, (500, 1500, 1000))]
     bring_up(case, sets[0], 560)
