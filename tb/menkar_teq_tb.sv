@@ -194,10 +194,8 @@ module menkar_teq_tb;
         forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
     end
 
-    // clk side: cycle count, resets, samples and llr_ready
-
-
-    // both resets together first, which also clears the held buses
+    // Both resets go low together first, which also clears the held buses,
+    // and are released at falling edges so that the accepting edge is exact.
     initial begin
         rst_n = 1'b0;
         reg_rst_n = 1'b0;
@@ -212,6 +210,8 @@ module menkar_teq_tb;
         cycle = -ACCEPT_EDGE;
         started = 1'b1;
     end
+
+    // clk side: cycle count, rst_n, samples and llr_ready
 
     function automatic logic [55:0] stim_at(int index);
         if (index < 0 || index >= n_cycles)
