@@ -1150,7 +1150,7 @@ def unit_tap(mod, radii):
 
 
 def corners():
-    case = Case('corners', 8200, seed=109)
+    case = Case('corners', 9400, seed=109)
 
     # Sets without coefficients show the decision edges to pass 2; unit centre
     # taps show pass 1's decisions. Commits alternate slots, so each set is
@@ -1159,12 +1159,13 @@ def corners():
             zero_coefficients(1, (400, 1100, 1900)),
             zero_coefficients(1, (330, 1190, 1800)),
             unit_tap(1, (350, 1000, 1500)),
-            unit_tap(1, (870, 910, 950)),
+            unit_tap(1, (320, 910, 1686)),
             zero_coefficients(0, (350, 1200, 1800)),
+            unit_tap(1, (870, 910, 950)),
             unit_tap(0, (500, 1500, 1000))]
     bring_up(case, sets[0], 560)
     start = 720
-    case.carrier(start, start + 27 * 256)
+    case.carrier(start, start + 31 * 256)
     for coef_set in sets[1:]:
         case.write_set(coef_set)
         applied = case.safe_commit(case.cursor)
@@ -1176,7 +1177,7 @@ def corners():
         samples = corner_samples(coef_set, case.rng, 2 * model.BLOCK_CYCLES)
         for k in range(model.BLOCK_CYCLES):
             case.fixed[opening + k] = (samples[2 * k], samples[2 * k + 1])
-    status_check(case, start + 27 * 256 + 900)
+    status_check(case, start + 31 * 256 + 900)
     return case, ('samples on the demapper\'s ring, sector and fold edges, ties and full '
                   'scale, through sets without coefficients and with a unit centre tap, '
                   'each loaded while the other slot is in flight')
