@@ -565,12 +565,40 @@ Where requests meet
 Sample input and LLR output
 ---------------------------
 
-The timing of the datapath is added to this section with the datapath. The
-sample port has no back-pressure. A pair is taken in every ``clk`` cycle in
-which ``in_valid`` is high, from the port's first accepting edge after
-``rst_n`` on. The LLR stream transfers a word in every cycle in which
-``llr_valid`` and ``llr_ready`` are both high, and ``llr_data`` holds its value
-while ``llr_valid`` is high and ``llr_ready`` is low.
+The sample port has no back-pressure. A pair is taken in every ``clk`` cycle
+in which ``in_valid`` is high, from the port's first accepting edge after
+``rst_n`` on. ``in_data[23:0]`` holds the earlier symbol (lane 0) and
+``in_data[47:24]`` the later one (lane 1), each as {Q[11:0], I[11:0]}.
+
+Pairs are gathered into blocks that close by time, 256 cycles after their
+first pair, as the specification's schedule describes. LLR words leave in the
+order in which their pairs arrived, one word per pair, and a block always
+leaves whole. With ``llr_ready`` high the first pair of a block is on
+``llr_data`` 585 cycles after it was on ``in_data``, and the block's other
+words follow in consecutive cycles, so no pair waits longer than 585 cycles.
+A pair that arrived after a gap in ``in_valid`` waits less.
+
+Each word carries one pair: ``llr_data[29:0]`` for lane 0 and
+``llr_data[59:30]`` for lane 1. Within a lane, label bit k (bit 0 the first
+bit of the DVB-S2 label) is at bits [6k+5:6k], as a signed 6-bit value with one
+fraction bit, positive when the bit is more likely 0. A 16APSK word has 0 in
+its fifth field.
+
+The LLR stream transfers a word in every cycle in which ``llr_valid`` and
+``llr_ready`` are both high. ``llr_data`` holds its value while ``llr_valid``
+is high and ``llr_ready`` is low. While ``llr_ready`` is low, words collect in
+a FIFO of 512 words. When a block's second pass starts and the FIFO cannot be
+sure of room for 256 more words, counting the words that earlier accepted
+blocks have still to write, the whole block is dropped. ``STAT_DROPS`` counts
+dropped blocks and ``STAT_ERRORS`` bit 0 records that one was dropped. The
+stream after a drop continues with the next whole block.
+
+A block uses the coefficient set that is current when it opens. A commit
+therefore changes the output from a block boundary on, never inside a block.
+
+``rst_n`` alone empties the FIFO and loses every block in flight. Words of
+those blocks never leave, and the first word after the reset is that of the
+first pair taken after it, 585 cycles later with ``llr_ready`` high.
 
 Scan
 ----

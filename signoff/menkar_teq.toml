@@ -123,3 +123,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement; scan_out is tied low in the RTL"
+
+# Both lanes' valid pipelines carry the same bits, so synthesis keeps one copy of each and names its
+# last stage after the pipeline, where the RTL's reading names it after the top-level net it drives.
+# The equivalence check proves the final netlist equal to the RTL with these registers merged.
+[[retimed]]
+registers = ["u_demap_pass1_lane*.valid_pipe*", "u_demap_pass2_lane*.valid_pipe*", "u_soft_map_lane*.valid_pipe*", "u_llr_scale_lane*.valid_pipe*", "demap1_valid*", "demap2_valid*", "soft_valid*", "scale_valid*"]
+reason = "equal valid pipelines of the two lanes are merged by synthesis and renamed; proved equal by the equivalence check"
+
+# The kit's extra DRC rules take over an hour on this 3.7 mm2 die and are left out at a release of
+# this size too; the main deck runs in full.
+[decks]
+extra_rules = false
