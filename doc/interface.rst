@@ -159,7 +159,8 @@ with its fields. The copy that receives a request with ``cmd_in_hop`` equal to
 forwards the request on ``cmd_out_*`` with the hop count reduced by one. Every
 served request returns exactly one response, a one-cycle pulse of
 ``rsp_out_ack`` with ``rsp_out_error`` and ``rsp_out_rdata``, which travels
-west through the copies between the serving copy and the controller.
+west through the copies between the serving copy and the controller. The
+other ``cmd_in_*`` fields are ignored in cycles in which ``cmd_in_req`` is 0.
 
 Every chain input is taken into a register at the pin edge, and every chain
 output is driven from a register at its pin edge. The latencies through one
@@ -307,7 +308,8 @@ Registers are 16 bits wide. Bits not listed read as 0 and are ignored on write.
    * - 0x18
      - ``STAT_RECIP``
      - RO, snapshot
-     - [13:0] noise reciprocal of the last completed block
+     - [13:0] noise reciprocal of the last block whose first pass has
+       finished
    * - 0x19
      - ``STAT_BLOCKS``
      - RO, snapshot
@@ -319,8 +321,10 @@ Registers are 16 bits wide. Bits not listed read as 0 and are ignored on write.
    * - 0x1B
      - ``STAT_ERRORS``
      - RO, snapshot
-     - [0] a block was dropped, [1] a noise reciprocal saturated. Both are
-       sticky and cleared by ``rst_n``.
+     - [0] a block was dropped, [1] a noise reciprocal saturated (the
+       quotient was clamped to 16383, or the error sum was 0; an exact
+       quotient of 16383 does not count). Both are sticky and cleared by
+       ``rst_n``.
    * - 0x1F
      - ``ID``
      - RO
@@ -457,8 +461,9 @@ registers partly cleared.
 
 While ``reg_rst_n`` or its release is active, the copy's chain registers are
 held at 0. The copy takes no request, forwards nothing and returns nothing, and
-any request or response in flight through it is lost without a response. The
-controller times out on it. A copy in reset also cuts the chain for the copies
+any request or response in flight through it is lost without a response. A
+write that the west register has taken but the register file has not yet
+decoded is lost too and changes nothing. The controller times out on it. A copy in reset also cuts the chain for the copies
 east of it.
 
 While ``rst_n`` or its release is active, ``in_valid`` is ignored and
@@ -585,8 +590,8 @@ fraction bit, positive when the bit is more likely 0. A 16APSK word has 0 in
 its fifth field.
 
 The LLR stream transfers a word in every cycle in which ``llr_valid`` and
-``llr_ready`` are both high. ``llr_data`` holds its value while ``llr_valid``
-is high and ``llr_ready`` is low. While ``llr_ready`` is low, words collect in
+``llr_ready`` are both high. Once ``llr_valid`` is high it stays high, and
+``llr_data`` holds its value, until the word is taken. While ``llr_ready`` is low, words collect in
 a FIFO of 512 words. When a block's second pass starts and the FIFO cannot be
 sure of room for 256 more words, counting the words that earlier accepted
 blocks have still to write, the whole block is dropped. ``STAT_DROPS`` counts
