@@ -42,7 +42,7 @@ $(FLOW_OUT)/2_1_floorplan.odb: $(FLOW_OUT)/1_synth.v flow/floorplan.tcl flow/pin
 $(FLOW_OUT)/2_2_scan.odb: $(FLOW_OUT)/2_1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)
 	$(call layout,flow/scan_swap.tcl,2_2_scan)
 
-$(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/2_2_scan.odb flow/pdn.tcl $(FLOW_COMMON)
+$(FLOW_OUT)/2_floorplan.odb $(FLOW_OUT)/2_floorplan.def &: $(FLOW_OUT)/2_2_scan.odb flow/pdn.tcl $(FLOW_COMMON)
 	$(call layout,flow/pdn.tcl,2_3_pdn)
 
 # placement, scan chains, repair

@@ -34,8 +34,8 @@ set site_width 0.48
 set row_height 3.78
 
 # bands from south to north
-set band_names {south sample_a sample_hub sample_b register soft pass2 llr north}
-set band_heights {130 120 530 120 200 120 1120 120 60}
+set band_names {south sample_a sample_hub sample_b register soft pass2 llr_a llr_b north}
+set band_heights {130 120 470 120 200 120 900 125 125 60}
 set y 0.0
 foreach name $band_names height $band_heights {
     set band_bottom($name) $y
@@ -50,37 +50,25 @@ proc snap {value origin step} {
     expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
 }
 
-proc memory_instance {master bank} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ne $master} continue
-        # The netlist may escape the brackets of the bank index.
-        if {[regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> index] && $index == $bank} {
-            lappend found $inst
-        }
-    }
-    if {[llength $found] != 1} {
-        error "expected one $master in bank $bank, found [llength $found]"
-    }
-    return [lindex $found 0]
-}
-
-# memory rows: {master bank band side orientation}
+# memory rows: {master bank band side orientation height}
 # Side west puts the macro at the core's west edge, east at its east edge, and east2 just west of the east one.
+# Height middle centres the macro in its band, and top puts it at the band's top edge.
+# L0 and L1 overlap by 10 um in x, so every wire between the north band and the rest passes between them or
+# along the die edges. L1 sits at the top of its band to widen that gap from 6 to 10 um.
 set memory_plan {
-    RM_IHPSG13_1P_256x48_c2_bm_bist 0 sample_a west  MX
-    RM_IHPSG13_1P_256x48_c2_bm_bist 1 sample_a east  MX
-    RM_IHPSG13_1P_256x48_c2_bm_bist 2 sample_b west  R0
-    RM_IHPSG13_1P_256x48_c2_bm_bist 3 sample_b east  R0
-    RM_IHPSG13_1P_256x32_c2_bm_bist 0 soft     west  MX
-    RM_IHPSG13_1P_256x32_c2_bm_bist 1 soft     east2 MX
-    RM_IHPSG13_1P_256x32_c2_bm_bist 2 soft     east  MX
-    RM_IHPSG13_1P_256x64_c2_bm_bist 0 llr      west  R0
-    RM_IHPSG13_1P_256x64_c2_bm_bist 1 llr      east  R0
+    RM_IHPSG13_1P_256x48_c2_bm_bist 0 sample_a west  MX middle
+    RM_IHPSG13_1P_256x48_c2_bm_bist 1 sample_a east  MX middle
+    RM_IHPSG13_1P_256x48_c2_bm_bist 2 sample_b west  R0 middle
+    RM_IHPSG13_1P_256x48_c2_bm_bist 3 sample_b east  R0 middle
+    RM_IHPSG13_1P_256x32_c2_bm_bist 0 soft     west  MX middle
+    RM_IHPSG13_1P_256x32_c2_bm_bist 1 soft     east2 MX middle
+    RM_IHPSG13_1P_256x32_c2_bm_bist 2 soft     east  MX middle
+    RM_IHPSG13_1P_256x64_c2_bm_bist 0 llr_a    west  R0 middle
+    RM_IHPSG13_1P_256x64_c2_bm_bist 1 llr_b    east  R0 top
 }
 set halo $env(MACRO_HALO)
 
-foreach {master bank band side orientation} $memory_plan {
+foreach {master bank band side orientation height_in_band} $memory_plan {
     set inst [memory_instance $master $bank]
     set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
     set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
@@ -89,8 +77,10 @@ foreach {master bank band side orientation} $memory_plan {
         east  { set x [snap [expr {$core_x1 - $width}] $core_x0 $site_width] }
         east2 { set x [snap [expr {$core_x1 - 2 * $width - 2 * $halo}] $core_x0 $site_width] }
     }
-    set middle [expr {($band_bottom($band) + $band_top($band) - $height) / 2}]
-    set y [snap $middle $core_y0 $row_height]
+    switch $height_in_band {
+        middle { set y [snap [expr {($band_bottom($band) + $band_top($band) - $height) / 2}] $core_y0 $row_height] }
+        top    { set y [snap [expr {$band_top($band) - $height}] $core_y0 $row_height] }
+    }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     puts [format "memory %-45s %-5s %3s at %8.2f %8.2f" [$inst getName] $side $orientation $x $y]
@@ -99,14 +89,13 @@ foreach {master bank band side orientation} $memory_plan {
 # halos: no rows within 10 um of a memory
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 20
 
-# The LLR row's 90 um channel carries the clock and the output data north, so cells there are held to half density.
+# The free west half of LLR row B is kept empty, so that the FIFO stays south of L0 with its writers and
+# capture flops. In the first run at this outline 195 nets crossed the LLR rows, through about 110 tracks.
 set llr_west [memory_instance RM_IHPSG13_1P_256x64_c2_bm_bist 0]
 set llr_east [memory_instance RM_IHPSG13_1P_256x64_c2_bm_bist 1]
-set channel_x0 [expr {[ord::dbu_to_microns [[$llr_west getBBox] xMax]] + $halo}]
-set channel_x1 [expr {[ord::dbu_to_microns [[$llr_east getBBox] xMin]] - $halo}]
-set channel_y0 [expr {[ord::dbu_to_microns [[$llr_west getBBox] yMin]] - $halo}]
-set channel_y1 [expr {[ord::dbu_to_microns [[$llr_west getBBox] yMax]] + $halo}]
-create_blockage -region [list $channel_x0 $channel_y0 $channel_x1 $channel_y1] -max_density 50
+set keep_out_x1 [expr {[ord::dbu_to_microns [[$llr_east getBBox] xMin]] - $halo}]
+set keep_out_y0 [expr {[ord::dbu_to_microns [[$llr_west getBBox] yMax]] + $halo}]
+create_blockage -region [list $core_x0 $keep_out_y0 $keep_out_x1 $band_bottom(north)]
 
 source [file join [file dirname [info script]] pins.tcl]
 

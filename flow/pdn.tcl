@@ -35,3 +35,4 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 save_stage 2_floorplan
+write_def $build/2_floorplan.def

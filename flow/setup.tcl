@@ -16,6 +16,21 @@ proc memory_view {memory kind corner} {
     return $sram_kit/lib/${memory}_$corner.lib
 }
 
+proc memory_instance {master bank} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        # The netlist may escape the brackets of the bank index.
+        if {[regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> index] && $index == $bank} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "expected one $master in bank $bank, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
 proc read_physical {} {
     global platform memories
     read_lef $platform/lef/sg13g2_tech.lef
