@@ -7,3 +7,4 @@ export MACRO_HALO ?= 10
 
 # placement
 export PLACE_DENSITY ?= 0.70
+export BAND_PADDING ?= 3

@@ -17,8 +17,26 @@ anchor_registers {in_* llr_* cmd_* rsp_*}
 global_placement -timing_driven -density $density -keep_resize_below_overflow 0
 stitch_scan_chains
 
+# The register band, between sample row B and the soft row, is held near half full so that the chain
+# repeaters and the clock trunk find sites. Cells that the first placement put there are padded through the
+# second one, which spreads them out of the band, and lose the padding before repair so the sites stay free.
+set band_y0 [expr {[[[memory_instance RM_IHPSG13_1P_256x48_c2_bm_bist 2] getBBox] yMax] + [ord::microns_to_dbu $env(MACRO_HALO)]}]
+set band_y1 [expr {[[[memory_instance RM_IHPSG13_1P_256x32_c2_bm_bist 0] getBBox] yMin] - [ord::microns_to_dbu $env(MACRO_HALO)]}]
+set band_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set box [$inst getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$middle >= $band_y0 && $middle < $band_y1} {
+        lappend band_cells $inst
+    }
+}
+puts "register band: [llength $band_cells] cells padded by $env(BAND_PADDING) sites a side"
+set_placement_padding -instances $band_cells -left $env(BAND_PADDING) -right $env(BAND_PADDING)
+
 # placement with the chains in
 global_placement -incremental -timing_driven -density $density -keep_resize_below_overflow 0
+set_placement_padding -instances $band_cells -left 0 -right 0
 
 # repair
 estimate_parasitics -placement
