@@ -20,7 +20,7 @@ synth-report: $(SYNTH_REPORT)/by_module.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
 place: $(FLOW_OUT)/3_place.odb
 cts: $(FLOW_OUT)/4_cts.odb
-route: $(FLOW_OUT)/5_route.odb
+route: $(FLOW_OUT)/5_gate.pass
 gds: $(FLOW_OUT)/6_final.gds
 
 $(FLOW_OUT)/logs:
@@ -57,8 +57,13 @@ $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/3_place.odb flow/cts.tcl flow/memory_clock.tc
 $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/4_cts.odb flow/route.tcl $(FLOW_COMMON)
 	$(call layout,flow/route.tcl,5_route)
 
+# gate on the routed design: constraints, macros, supplies, wires, router DRC and slack unless pending
+$(FLOW_OUT)/5_gate.pass: $(FLOW_OUT)/5_route.odb flow/gate.tcl flow/spef_corner.py $(wildcard signoff/pending) $(FLOW_COMMON)
+	CORNER_SCALES="slow $(SPEF_SCALE.slow) fast $(SPEF_SCALE.fast)" $(call layout,flow/gate.tcl,5_gate)
+	touch $@
+
 # final database and DEF
-$(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def &: $(FLOW_OUT)/5_route.odb flow/final.tcl $(FLOW_COMMON)
+$(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def &: $(FLOW_OUT)/5_route.odb $(FLOW_OUT)/5_gate.pass flow/final.tcl $(FLOW_COMMON)
 	$(call layout,flow/final.tcl,6_final)
 
 # GDS with the layouts of the cells and memories

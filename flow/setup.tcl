@@ -67,9 +67,20 @@ proc read_stage {stage {tree_built 0}} {
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 }
 
+# The timer only warns about a name that matches nothing and drops the constraint, so such a warning stops the stage.
 proc read_timing {} {
     global platform
-    read_sdc $::env(FLOW_SDC)
+    utl::redirectStringBegin
+    set failed [catch {read_sdc $::env(FLOW_SDC)} result]
+    set messages [utl::redirectStringEnd]
+    puts -nonewline $messages
+    if {$failed} {
+        error $result
+    }
+    set unmatched [regexp -all -inline -line {^\[WARNING STA-\d+\] .* not found\.$} $messages]
+    if {[llength $unmatched]} {
+        error "constraints: [llength $unmatched] names match nothing, first [lindex $unmatched 0]"
+    }
     source $platform/setRC.tcl
 }
 
