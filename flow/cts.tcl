@@ -33,8 +33,10 @@ read_timing
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.1
+# Setup and hold are repaired together on estimated wires, so that hold buffers never take the setup margin.
+# Sign-off read setup 0.34 ns and hold 0.18 ns below these estimates on the first full routes at this outline
+# (runs frozen_outline and band_padding), so the margins are 0.3 and 0.2 ns.
+repair_timing -setup_margin 0.3 -hold_margin 0.2
 detailed_placement
 check_placement -verbose
 
