@@ -14,7 +14,7 @@ include ci.mk
 
 FLOW_COMMON := flow/setup.tcl flow/config.mk $(FLOW_SDC)
 
-.PHONY: synth synth-report floorplan place cts route gds early clean versions power-sources
+.PHONY: synth synth-report floorplan place cts route gds early clean versions power-sources picture
 synth: $(FLOW_OUT)/1_synth.v
 synth-report: $(SYNTH_REPORT)/by_module.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
@@ -78,6 +78,13 @@ GDS_LAYOUTS := $(subst $(space),$(comma),$(PLATFORM)/gds/sg13g2_stdcell.gds $(fo
 
 $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.def flow/gds_merge.py
 	$(PYTHON_EXE) flow/gds_merge.py $< $@ $(PLATFORM)/sg13g2.lyt $(GDS_LEFS) $(GDS_LAYOUTS) $(TOP) > $(FLOW_OUT)/logs/6_gds.log 2>&1 || { tail -20 $(FLOW_OUT)/logs/6_gds.log; false; }
+
+# layout picture of the routed macro, drawn by OpenROAD's own viewer without a display
+picture: doc/layout.png
+
+doc/layout.png: $(FLOW_OUT)/6_final.def flow/picture.tcl flow/setup.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl \
+		> $(FLOW_OUT)/logs/picture.log 2>&1 || { tail -20 $(FLOW_OUT)/logs/picture.log; false; }
 
 # sign-off's supply feed points, written again whenever the grid changes
 power-sources: $(FLOW_OUT)/2_floorplan.odb flow/power_sources.tcl
