@@ -164,6 +164,8 @@ equiv:
 
 CHECKS_OUT ?= build/checks
 CHECK_PLACED_DEF ?= $(FLOW_OUT)/3_place.def
+# starting utilization is measured on the floorplan after the scan swap
+CHECK_FLOORPLAN_DEF ?= $(FLOW_OUT)/2_floorplan.def
 CHECK_FINAL_DEF ?= $(FLOW_OUT)/6_final.def
 # The tree's own DEF where the flow writes one, else the final DEF, which holds the same tree.
 CHECK_TREE_DEF ?= $(firstword $(wildcard $(FLOW_OUT)/4_cts.def) $(CHECK_FINAL_DEF))
@@ -173,7 +175,7 @@ SIGNOFF_IR ?= build/signoff/$(TOP)/ir
 
 .PHONY: check-floorplan check-pinmatch check-insertion check-current test-checks
 check-floorplan:
-	python3 checks/floorplan.py $(CHECK_PLACED_DEF)
+	python3 checks/floorplan.py $(CHECK_PLACED_DEF) --floorplan $(CHECK_FLOORPLAN_DEF)
 
 # also writes doc/pin_order.csv
 check-pinmatch:
@@ -187,7 +189,7 @@ check-current:
 
 # each check on copies of its real inputs with planted faults
 test-checks:
-	python3 tests/checks/test_floorplan.py $(CHECK_PLACED_DEF)
+	python3 tests/checks/test_floorplan.py $(CHECK_PLACED_DEF) $(CHECK_FLOORPLAN_DEF)
 	python3 tests/checks/test_pinmatch.py $(CHECK_FINAL_DEF)
 	python3 tests/checks/test_insertion.py $(CHECK_TREE_DEF)
 	python3 tests/checks/test_current.py $(CHECK_FINAL_DEF) --ir $(SIGNOFF_IR)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan targets of the specification, on a placed DEF and the flow's settings."""
+"""Floorplan and scan targets of the specification, on the floorplan and placed DEFs and the flow's settings."""
 
 import argparse
 import os
@@ -12,18 +12,18 @@ from lefdef import Design, InputError, Library, kit_lefs, plain  # noqa: E402
 from verdict import run  # noqa: E402
 
 # outline of the specification's floorplan
-DIE_WIDTH = 1680.0
-DIE_HEIGHT = 2520.0
+DIE_WIDTH = 1580.0
+DIE_HEIGHT = 2370.0
 
-# Starting utilization is cells and memories over the core. The tolerance of 3 points is about 0.12 mm2 of
-# cells on this core, 6% of the planned 2.0 mm2. A larger change means the outline has to be derived again.
+# Starting utilization is cells and memories over the core, on the floorplan after the scan swap. A point is
+# about 0.037 mm2 of cells on this core, 2% of the frozen netlist. A larger change means the outline has to be derived again.
 UTILIZATION_TARGET = 62.0
-UTILIZATION_TOLERANCE = 3.0
+UTILIZATION_TOLERANCE = 1.0
 
 # bands from south to north, heights in um
 BANDS = [
-    ("south", 130), ("sample_a", 120), ("sample_hub", 530), ("sample_b", 120), ("register", 200),
-    ("soft", 120), ("pass2", 1120), ("llr", 120), ("north", 60),
+    ("south", 130), ("sample_a", 120), ("sample_hub", 470), ("sample_b", 120), ("register", 200),
+    ("soft", 120), ("pass2", 900), ("llr_a", 125), ("llr_b", 125), ("north", 60),
 ]
 # "Near 50%" is read as at most a tenth above it, since the band has to leave sites to the chain repeaters and the trunk.
 REGISTER_BAND_LIMIT = 55.0
@@ -40,8 +40,8 @@ MEMORY_PLAN = [
     ("T0", SOFT, 0, "soft", "west", "FS", "up"),
     ("T1", SOFT, 1, "soft", "east_inner", "FS", "up"),
     ("T2", SOFT, 2, "soft", "east", "FS", "up"),
-    ("L0", LLR, 0, "llr", "west", "N", "down"),
-    ("L1", LLR, 1, "llr", "east", "N", "down"),
+    ("L0", LLR, 0, "llr_a", "west", "N", "down"),
+    ("L1", LLR, 1, "llr_b", "east", "N", "down"),
 ]
 DEF_TO_ODB = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY"}
 HALO = 10.0
@@ -67,10 +67,15 @@ PORT_REGISTER_LIMIT = 50.0
 CAPTURE_LIMIT = 100.0
 PORT_REGISTER_GROUPS = [
     ("sample input", ["in_valid", "in_data[*]"]),
-    ("LLR stream", ["llr_valid", "llr_data[*]", "llr_ready"]),
+    ("LLR stream", ["llr_valid", "llr_data[*]"]),
     ("chain west", ["cmd_in_*", "rsp_out_*"]),
     ("chain east", ["cmd_out_*", "rsp_in_*"]),
 ]
+
+# A ready input cannot be registered alone, so llr_ready may reach only the output stage's registers, all in the north band.
+READY_PORT = "llr_ready"
+READY_MODULE = "u_output."
+READY_BAND = "north"
 
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 GRID_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
@@ -210,27 +215,32 @@ def is_cell(master):
     return not master.is_block and master.kind not in ("CORE SPACER", "CORE WELLTAP")
 
 
-def check_utilization(design, verdict):
-    core = core_box(design)
+def check_placed(design, verdict):
+    unplaced = sum(1 for component in design.components.values() if component.status == "UNPLACED")
+    verdict.item("placed", not unplaced, f"{unplaced} of {len(design.components)} instances not placed")
+
+
+def check_utilization(floorplan, verdict):
+    """Cells and memories over the core, on the floorplan after the scan swap, where the cells are not placed yet."""
+    core = core_box(floorplan)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cell_area = 0.0
     memory_area = 0.0
-    unplaced = 0
-    for name, component in design.components.items():
-        master = design.library.master(component.master)
-        if component.status == "UNPLACED":
-            unplaced += 1
+    for name, component in floorplan.components.items():
+        master = floorplan.library.master(component.master)
         if master.is_block:
             memory_area += master.width * master.height
         elif is_cell(master):
             cell_area += master.width * master.height
-    if unplaced:
-        verdict.fail("placed", f"{unplaced} instances are not placed")
+    scan_flops = sum(1 for component in floorplan.components.values() if floorplan.library.master(component.master).is_scan_flop)
+    if not scan_flops:
+        verdict.fail("starting utilization", f"{floorplan.path} holds no scan flop, so it is not from after the scan swap")
+        return
     share = 100 * (cell_area + memory_area) / core_area
     low, high = UTILIZATION_TARGET - UTILIZATION_TOLERANCE, UTILIZATION_TARGET + UTILIZATION_TOLERANCE
     verdict.item("starting utilization", low <= share <= high,
                  f"{share:.1f}% ({cell_area / 1e6:.3f} mm2 of cells and {memory_area / 1e6:.3f} mm2 of memories over "
-                 f"{core_area / 1e6:.3f} mm2 of core), target {UTILIZATION_TARGET:g}% +/- {UTILIZATION_TOLERANCE:g} points")
+                 f"{core_area / 1e6:.3f} mm2 of core, {os.path.basename(floorplan.path)}), target {UTILIZATION_TARGET:g}% +/- {UTILIZATION_TOLERANCE:g} points")
 
 
 def overlap(a0, a1, b0, b1):
@@ -327,7 +337,7 @@ def check_memories(design, verdict):
     # channels for the clock trunk and the data going north
     centre = (core[0] + core[2]) / 2
     for row, west, east, where in (("sample row A", "S0", "S1", "middle"), ("sample row B", "S2", "S3", "middle"),
-                                   ("soft row", "T0", "T1", "west"), ("LLR row", "L0", "L1", "middle")):
+                                   ("soft row", "T0", "T1", "west")):
         if west not in boxes or east not in boxes:
             continue
         left, right = boxes[west][2], boxes[east][0]
@@ -464,6 +474,54 @@ def check_port_registers(design, netlist, verdict):
         verdict.item(f"port registers, {group}", names and not problems, text + f", limit {PORT_REGISTER_LIMIT:g} um")
         for problem in problems[1:6]:
             verdict.info(problem)
+
+
+def fanout_cone(design, netlist, net):
+    """Registers, clock gates, memories and output ports that a net reaches through logic, stopping at each."""
+    reached = set()
+    seen = set()
+    pending = [net]
+    while pending:
+        net = pending.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in netlist.loads(net):
+            master = None if instance == "PIN" else design.master_of(instance)
+            if master is None or master.is_register or master.is_clock_gate or master.is_block:
+                reached.add((instance, pin))
+                continue
+            for output in master.signal_pins("OUTPUT"):
+                pending.append(netlist.net_of.get((instance, output)))
+    return reached
+
+
+def check_ready_port(design, netlist, verdict):
+    port = design.ports.get(READY_PORT)
+    if port is None:
+        verdict.fail(READY_PORT, "no such port")
+        return
+    bottom, top = band_edges()[READY_BAND]
+    reached = fanout_cone(design, netlist, port.net or READY_PORT)
+    registers = sorted({instance for instance, _ in reached if instance != "PIN"})
+    problems = [f"output port {pin}" for instance, pin in sorted(reached) if instance == "PIN"]
+    lowest = None
+    for register in registers:
+        name = plain(register)
+        x0, y0, x1, y1 = design.box(register)
+        lowest = y0 if lowest is None else min(lowest, y0)
+        if not name.startswith(READY_MODULE):
+            problems.append(f"{name} outside the output stage")
+        elif y0 < bottom or y1 > top:
+            problems.append(f"{name} at y = {y0:.2f} um, outside the {READY_BAND} band")
+    text = (f"{len(registers)} registers reached, all of {READY_MODULE[:-1]}" if registers else "no register reached")
+    if lowest is not None:
+        text += f", lowest at y = {lowest:.2f} um, {READY_BAND} band {bottom:g} to {top:g} um"
+    if problems:
+        text += f"; {len(problems)} wrong, first {problems[0]}"
+    verdict.item(f"{READY_PORT} fan-out", bool(registers) and not problems, text)
+    for problem in problems[1:6]:
+        verdict.info(problem)
 
 
 def check_capture_flops(design, netlist, verdict):
@@ -669,22 +727,30 @@ def check_scan(design, netlist, verdict):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed DEF")
+    parser.add_argument("--floorplan", help="floorplan DEF after the scan swap (default: 2_floorplan.def beside the placed DEF)")
     parser.add_argument("--flow", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"),
                         help="folder of the flow's scripts")
     options = parser.parse_args()
 
+    floorplan_def = options.floorplan or os.path.join(os.path.dirname(options.def_file), "2_floorplan.def")
+
     def body(verdict):
         library = Library(kit_lefs())
+        if not os.path.isfile(floorplan_def):
+            raise InputError(f"no floorplan DEF {floorplan_def}")
+        floorplan = Design(floorplan_def, library, sections=("COMPONENTS",))
         design = Design(options.def_file, library)
         netlist = Netlist(design)
         verdict.info(f"{options.def_file}: {len(design.components)} instances, {len(design.ports)} ports")
         check_outline(design, verdict)
-        check_utilization(design, verdict)
+        check_placed(design, verdict)
+        check_utilization(floorplan, verdict)
         check_bands(design, verdict)
         check_memories(design, verdict)
         check_halos(design, verdict)
         check_pins(design, verdict)
         check_port_registers(design, netlist, verdict)
+        check_ready_port(design, netlist, verdict)
         check_capture_flops(design, netlist, verdict)
         check_flow_layers(options.flow, design, verdict)
         check_scan(design, netlist, verdict)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""The floorplan check on copies of the placed DEF with a flipped memory, a cell in a halo, a pin on the wrong layer and a far port register."""
+"""The floorplan check on copies of the placed DEF with a flipped memory, a cell in a halo, a pin on the wrong layer,
+a far port register and a ready register outside the north band, and on the placed DEF given as the floorplan."""
 
 import os
 import sys
@@ -7,15 +8,16 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from faults import CHECKS, ROOT, Faults, edit_lines, move_component, require  # noqa: E402
-from floorplan import MEMORY_PLAN, Netlist, memories  # noqa: E402
+from floorplan import MEMORY_PLAN, READY_PORT, Netlist, band_edges, fanout_cone, memories  # noqa: E402
 from lefdef import Design, Library, kit_lefs, plain  # noqa: E402
 
 
 def main():
     real = require(sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "build", "flow", "3_place.def"))
+    floorplan = require(sys.argv[2] if len(sys.argv) > 2 else os.path.join(os.path.dirname(real), "2_floorplan.def"))
     faults = Faults("floorplan")
     check = os.path.join(CHECKS, "floorplan.py")
-    _, baseline, _ = faults.run([check, real], "real")
+    _, baseline, _ = faults.run([check, real, "--floorplan", floorplan], "real")
 
     design = Design(real, Library(kit_lefs()))
     units = design.units
@@ -27,14 +29,14 @@ def main():
     edit_lines(real, flipped, lambda line: move_component(line, labels["S2"],
                                                           round(design.components[labels["S2"]].x * units),
                                                           round(design.components[labels["S2"]].y * units), "FS"))
-    faults.expect("S2 flipped to MX", baseline, [check, flipped], ["memory S2 orientation"])
+    faults.expect("S2 flipped to MX", baseline, [check, flipped, "--floorplan", floorplan], ["memory S2 orientation"])
 
     # an inverter 4 um above S0, inside its halo
     cell = next(name for name, component in design.components.items() if component.master == "sg13g2_inv_1")
     x0, _, _, y1 = design.box(labels["S0"])
     in_halo = faults.path("halo.def")
     edit_lines(real, in_halo, lambda line: move_component(line, cell, round((x0 + 100) * units), round((y1 + 4) * units)))
-    faults.expect(f"{plain(cell)} placed 4 um from S0", baseline, [check, in_halo], [f"halo of {plain(labels['S0'])}"])
+    faults.expect(f"{plain(cell)} placed 4 um from S0", baseline, [check, in_halo, "--floorplan", floorplan], [f"halo of {plain(labels['S0'])}"])
 
     # in_data[0] on Metal3
     state = {"pin": None}
@@ -49,7 +51,7 @@ def main():
 
     wrong_layer = faults.path("layer.def")
     edit_lines(real, wrong_layer, to_metal3)
-    faults.expect("in_data[0] on Metal3", baseline, [check, wrong_layer], ["pins, sample input"])
+    faults.expect("in_data[0] on Metal3", baseline, [check, wrong_layer, "--floorplan", floorplan], ["pins, sample input"])
 
     # the register behind cmd_in_req moved 80 um into the die
     netlist = Netlist(design)
@@ -58,7 +60,20 @@ def main():
     far = faults.path("far_register.def")
     edit_lines(real, far, lambda line: move_component(line, register, round((pin[3] + 80) * units),
                                                       round(design.components[register].y * units)))
-    faults.expect(f"{plain(register)} moved 80 um from cmd_in_req", baseline, [check, far], ["port registers, chain west"])
+    faults.expect(f"{plain(register)} moved 80 um from cmd_in_req", baseline, [check, far, "--floorplan", floorplan], ["port registers, chain west"])
+
+    # the skid valid flop behind llr_ready moved 300 um south, out of the north band
+    skid = next(instance for instance, _ in fanout_cone(design, netlist, design.ports[READY_PORT].net or READY_PORT)
+                if "skid_valid_q" in instance)
+    south = faults.path("ready_south.def")
+    bottom = band_edges()["north"][0]
+    edit_lines(real, south, lambda line: move_component(line, skid, round(design.components[skid].x * units),
+                                                         round((bottom - 300) * units)))
+    faults.expect(f"{plain(skid)} moved 300 um below the north band", baseline, [check, south, "--floorplan", floorplan],
+                  [f"{READY_PORT} fan-out"])
+
+    # utilization read on the placed design, after repair, instead of the floorplan
+    faults.expect("placed DEF given as the floorplan", baseline, [check, real, "--floorplan", real], ["starting utilization"])
 
     faults.finish()
 
