@@ -1,12 +1,13 @@
 Runs
 ====
 
-Each row is a run of the layout flow at full size on the 1,680 x 2,520 um
-outline. Slack is at the slow corner for setup and the fast corner for hold,
-with scan flops, clock gates, 5% derates and the clock uncertainty in. Before
-the clock tree, hold is on ideal clocks and says little. Area counts cells and
-memories, without fill, over the core. The record of each run names its
-cause and fix.
+Each row is a run of the layout flow at full size. The rows down to
+``register_band`` ran on the first outline of 1,680 x 2,520 um, and the rows
+after it on the frozen outline of 1,580 x 2,370 um. Slack is at the slow corner
+for setup and the fast corner for hold, with scan flops, clock gates, 5%
+derates and the clock uncertainty in. Before the clock tree, hold is on ideal
+clocks and says little. Area counts cells and memories, without fill, over the
+core. The record of each run names its cause and fix.
 
 ========================== ============== ======== ========= ========= ============ === =============
 Record                     Stage reached  WNS (ns) TNS (ns)  Hold (ns) Overflow     DRC Area
@@ -21,17 +22,42 @@ Record                     Stage reached  WNS (ns) TNS (ns)  Hold (ns) Overflow 
 `fixed_anchors`_           GDS            0.374    0         0.019     239 on 142   0   2.51 mm2, 61%
 `register_band`_, cap 50%  placement      -19.06   -999.78   -0.20     not routed   --  2.44 mm2, 59%
 `register_band`_, cap 80%  placement      -18.42   -1,818.22 -0.20     not routed   --  2.44 mm2, 59%
+`frozen_outline`_, first   placement      0.07     0         -0.21     not routed   --  2.44 mm2, 67%
+`frozen_outline`_, first   global route   0.42     --        -0.41     549 on 266   (1) 2.51 mm2, 69%
+`frozen_outline`_, LLR     global route   -0.16    --        -0.32     433 on 293   --  2.51 mm2, 69%
+`band_padding`_, region    placement      (2)      --        --        not routed   --  --
+`band_padding`_, 2 sites   placement      -0.69    -4.27     -0.20     not routed   --  2.45 mm2, 67%
+`band_padding`_, 3 sites   placement      -1.63    -7.03     -0.20     not routed   --  2.45 mm2, 67%
+`band_padding`_, 3 sites   detailed route 0.223    0         -0.027    1,014 on 722 0   2.52 mm2, 69%
+`frozen_outline`_, 0.15    GDS            -0.128   -0.386    -0.030    904 on 728   0   2.53 mm2, 69%
+`frozen_outline`_, joint   GDS            0.085    0         0.035     1,050 on 743 0   2.59 mm2, 71%
 ========================== ============== ======== ========= ========= ============ === =============
 
 Overflow is the global router's count of tracks over capacity, and the gcell
 edges that carry it, after its last round. DRC is the detailed router's count
 of violations. The slack of the GDS rows is sign-off's own (``--only
-slack,electrical,clocks,crossings``); the others are the flow's.
+slack,electrical,clocks,crossings``); the others are the flow's. Slack at
+global route is on the global router's estimate, which reads hold far too low
+on the clock trees. The detailed-route row of ``band_padding`` is the gate's
+reading on nominal extraction, which stopped that run.
+
+(1) The detailed route was stopped after nine minutes with 172 to 430
+violations from pass to pass. (2) Detailed placement failed, 5,008 sites
+short.
+
+The gate that ``make route`` runs on every routed design, and the faults it was
+seen failing on, are in `flow_gate <flow_gate.rst>`_.
+
+``doc/layout.png`` is the routed layout of the last row (``frozen_outline``,
+joint repair), drawn from its final DEF by ``flow/picture.tcl`` through ``make
+picture``.
 
 .. _first_placement: first_placement.rst
 .. _first_route: first_route.rst
 .. _fixed_anchors: fixed_anchors.rst
 .. _register_band: register_band.rst
+.. _frozen_outline: frozen_outline.rst
+.. _band_padding: band_padding.rst
 
 The cell counts of the first synthesis, by module, are in
 `first_synthesis <first_synthesis.rst>`_.
