@@ -16,14 +16,9 @@ A region for the pass-2 registers (failed)
 
 The pass-2 band got an inclusive region, and the 6,482 registers of the pass-2
 modules were made its members before global placement. The placer treated the
-region as a fence for everything else, so the rest of the design was packed
-into the remaining rows while the region stayed nearly empty::
-
-    [INFO GPL-0014] Region name: top-level.
-    [INFO GPL-0019] Utilization:                    86.186 %
-    [INFO GPL-0014] Region name: pass2_band.
-    [INFO GPL-0019] Utilization:                    30.070 %
-    [ERROR DPL-0036] Detailed placement failed, 5008 sites short: fixed cells, blockages and regions leave too few where these cells may stand.
+region as a fence for everything else. It counted the rest of the design at
+86.2% of the rows left outside the region and the region at 30.1%, and
+detailed placement then stopped 5,008 sites short (DPL-0036).
 
 Only the registers carry module names in the flat netlist, so the pass-2
 gates could not join the region, and the tree and repair buffers would not

@@ -30,9 +30,9 @@ had not converged after nine minutes (172 to 430 violations from pass to pass,
 where the old outline took 47 s). We stopped it.
 
 The congestion report put the worst gcells at the west die edge beside L0,
-in the gap between L0 and L1, and at the east die edge beside L1::
-
-    [INFO GRT-9011] Tightest area (0.0, 2145.6) (28.8, 2174.4) um: 133% of what detailed routing can fill
+in the gap between L0 and L1, and at the east die edge beside L1. The global
+router named the west edge from (0, 2145.6) to (28.8, 2174.4) um as its
+tightest area, at 133% of what the detailed router can fill.
 
 L0 and L1 are each 784.48 um wide, 9.76 um more than half the core, so the two
 LLR rows overlap in x. The memories block Metal1 to Metal4, and Metal5 only
