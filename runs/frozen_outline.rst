@@ -130,6 +130,8 @@ Sign-off hold, fast                 --             -0.030 ns      +0.035 ns
 =================================== ============== ============== ==============
 
 The nominal figures of the last column come from the final stage's reports.
+A rerun of the whole flow from the committed scripts, from the floorplan on,
+gave the same final DEF byte for byte, and the same gate figures.
 
 Still open
 ----------
@@ -137,9 +139,11 @@ Still open
 The 7,506 hold buffers are far more than the few hundred that the
 architecture expected. Most of them sit on scan paths, whose only margin is
 the clock skew between neighbouring flops, and they are there because the
-routed clock tree differs so much from its estimate. A tree that is routed on
-the layers that the estimate assumes, or a hold repair on the routed design,
-would need far fewer. The west die edge beside L0 is still the tightest area
+routed clock tree differs from its estimate by more than the old outline's
+did. We did not find why. On the final layout the clock nets are routed 1.22
+times their half-perimeter length, which is no large detour. A hold repair on
+the routed, extracted design would need far fewer buffers than a margin on the
+estimate. Setup is thin as well (+0.085 ns at sign-off). The west die edge beside L0 is still the tightest area
 of global routing (112%). Power sources for sign-off were written again for
 the new grid (``make power-sources``), but IR drop and current density were
 not run on this outline.
