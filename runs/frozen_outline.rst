@@ -133,6 +133,18 @@ The nominal figures of the last column come from the final stage's reports.
 A rerun of the whole flow from the committed scripts, from the floorplan on,
 gave the same final DEF byte for byte, and the same gate figures.
 
+Layout checks on the final run
+------------------------------
+
+``make check-floorplan`` passes all 84 items on the placed design, and its
+fault tests catch all six planted faults. ``make check-insertion`` passes on
+the final DEF with extracted wires (``clk`` insertion 1.378 ns against 2.7 ns,
+memory leads 0.325 to 0.489 ns), and fails on the clock tree DEF with
+estimated wires, where L0 leads its capture flops by up to 0.746 ns against
+the 0.7 ns allowed. The old outline showed the same pattern on sample bank 1.
+The pin-match check was not run here, because it writes ``doc/pin_order.csv``
+again, which is the views' hand-off.
+
 Still open
 ----------
 
