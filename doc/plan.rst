@@ -453,7 +453,12 @@ um (3.661 mm2) starts at 61.9%.
 
 At that width the two 256x64 LLR banks (784.48 um each) no longer fit side by
 side, so they take two rows, L0 at the west edge and L1 at the east edge above
-it, and the FIFO logic fills the free half of each row.
+it. Each bank is a little wider than half the core, so the two rows overlap in
+x and form a wall between the pass-2 band and the north band. Only about 110
+routing tracks cross it, in the die margins and the 10 um gap between the
+rows. The FIFO therefore stays south of the wall, in the free east half of
+row A, and the free west half of row B is blocked, so that only the output
+stage's 62 nets have to cross.
 
 .. list-table:: Bands from south to north
    :header-rows: 1
@@ -490,7 +495,8 @@ it, and the FIFO logic fills the free half of each row.
      - L0 at the west edge, pins down, FIFO logic to the east
    * - LLR row B
      - 125
-     - L1 at the east edge, pins down, FIFO logic to the west
+     - L1 at the east edge at the top of the row, pins down, the west half
+       kept empty
    * - north
      - 60
      - output registers and their ``llr_ready`` enables, scan-out pins
