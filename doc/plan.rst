@@ -457,8 +457,8 @@ it. Each bank is a little wider than half the core, so the two rows overlap in
 x and form a wall between the pass-2 band and the north band. Only about 110
 routing tracks cross it, in the die margins and the 10 um gap between the
 rows. The FIFO therefore stays south of the wall, in the free east half of
-row A, and the free west half of row B is blocked, so that only the output
-stage's 62 nets have to cross.
+row A, and the free west half of row B is blocked. That brought the nets across
+the wall from 195 to 120 (record ``frozen_outline`` in ``runs/``).
 
 .. list-table:: Bands from south to north
    :header-rows: 1
