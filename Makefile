@@ -195,3 +195,15 @@ test-checks:
 	python3 tests/checks/test_current.py $(CHECK_FINAL_DEF) --ir $(SIGNOFF_IR)
 
 include views.mk
+
+# ---------------------------------------------------------------------------
+# Model comparison: the cases come from the reference model, and every testbench run compares
+# the RTL's LLR stream with them word by word.
+
+.PHONY: cases model
+cases:
+	python3 tests/gen_cases.py
+
+model: cases
+	git diff --exit-code --stat -- tests/cases
+	signoff run signoff/$(TOP).toml --only bench --out build/model
