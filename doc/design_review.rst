@@ -8,8 +8,9 @@ version. A second reading of the plan later added cases S1 to S4.
 
 The last column names the test or run that covers the finding. Bench runs are
 the ``+test=`` entries of the testbench (``tb/menkar_teq_tb.sv``), listed in
-``design.json``. Their status is in the README's results table and in
-``tb/pending``.
+``design.json``. Every run passes on the RTL and on the netlists (sign-off's
+``bench`` and ``gatesim``). Make targets are the project's own checks, whose
+results are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +36,8 @@ the ``+test=`` entries of the testbench (``tb/menkar_teq_tb.sv``), listed in
      - high
      - A one-bit set tag on every pair, two live slots, a commit waits for a
        free slot.
-     - ``test=commits``
+     - ``test=commits``, ``test=corners`` (each set loaded while the other
+       slot is in flight)
    * - R3
      - Blocks closed by count, so gaps in ``in_valid`` stretched latency past
        600 cycles, a stopped carrier never released its pairs, and a commit
@@ -63,39 +65,43 @@ the ``+test=`` entries of the testbench (``tb/menkar_teq_tb.sv``), listed in
        ns in an abutted row against a 25 ns period.
      - medium
      - Chain registers within 50 um of the pins.
-     - routed chain port timing with the sum over two abutted copies
+     - ``make check-pinmatch``: every chain pin pair and the sum of the
+       two copies' internal paths at the slow corner
    * - R7
      - A soft bank on the centre line forced the clock trunk to detour, about
        3.0 ns of insertion delay.
      - medium
      - T0 at the west edge, T1 and T2 at the east edge, channel west of the
        centre.
-     - insertion delay at the slow corner after clock tree synthesis
+     - ``make check-insertion`` on the routed design at the slow corner
    * - R8
      - The register band was about 94% full before repeaters and trunk
        buffers.
      - high
      - Band 200 um tall, noise estimator moved to the sample hub.
-     - per-band utilization of the placed design
+     - ``make check-floorplan``: utilization of the register band
    * - R9
      - The regenerator's budget ignored that the kit has no full-adder cell.
      - medium
      - 16,000 cells a lane, three-multiplication complex products, widths
        fixed before the RTL.
-     - cell count per module at the first synthesis, in ``runs/``
+     - cell count per module at the first synthesis
+       (``runs/first_synthesis.rst``)
    * - R10
      - Sign-off fed the grid along whole TopMetal1 pins, so IR drop read far
        too low.
      - medium
      - Sources at the crossings with the chip's TopMetal2 straps, 100 um
        pitch.
-     - sign-off ``ir`` with ``[power] sources``
+     - sign-off's ``ir`` check fed at the crossings
+       (``signoff/menkar_teq.power.toml``), and ``make check-current``
    * - R11
      - A 20 um halo left no room for 48 capture flops within 20 um of their
        pins.
      - low
      - 10 um halos, capture flops within 100 um of their pins.
-     - floorplan check of DOUT-to-flop distance
+     - ``make check-floorplan``: distance from each data pin to its capture
+       flop
    * - R12
      - Zero at block edges dropped neighbours that exist.
      - low
@@ -127,7 +133,8 @@ the ``+test=`` entries of the testbench (``tb/menkar_teq_tb.sv``), listed in
      - medium
      - The next block's first symbol is used when it opens within the block's
        pair count after the close, held in two registers by parity.
-     - ``test=duty`` (one-third rate section)
+     - ``test=duty`` (one-third rate section, and next blocks opening exactly
+       at and one past the pair count)
    * - S4
      - The noise reciprocal was selected by the set tag, which does not change
        between blocks, so a block could be scaled by its neighbour's
