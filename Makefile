@@ -207,3 +207,17 @@ cases:
 model: cases
 	git diff --exit-code --stat -- tests/cases
 	signoff run signoff/$(TOP).toml --only bench --out build/model
+
+# ---------------------------------------------------------------------------
+# Sign-off: the layout from the committed files, the whole sign-off run, then the project's own
+# checks on the same layout. They run with -k, so a failed sign-off still shows every other miss.
+
+SIGNOFF_CHECKS := check-floorplan check-pinmatch check-insertion check-current check-views \
+	check-scan check-reset-x equiv model
+
+.PHONY: signoff signoff-run
+signoff:
+	$(MAKE) -k signoff-run $(SIGNOFF_CHECKS)
+
+signoff-run: gds
+	signoff run signoff/$(TOP).toml
