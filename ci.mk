@@ -9,7 +9,7 @@ ci: ci-function ci-flow ci-early ci-equiv ci-floorplan
 
 # testbench, design rules and mutants on the RTL
 ci-function:
-	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(CI_OUT)/function
+	signoff run signoff/$(TOP).toml -j 6 --only $(CI_CHECKS) --out $(CI_OUT)/function
 
 # the full-size flow through detailed routing, with its own gate
 ci-flow:
