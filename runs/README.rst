@@ -61,3 +61,7 @@ picture``.
 
 The cell counts of the first synthesis, by module, are in
 `first_synthesis <first_synthesis.rst>`_.
+
+The whole sign-off runs S1 to S3, and the project's checks on the signed-off
+layout, are in `signoff <signoff.rst>`_. ``signoff.csv`` holds S3's figures,
+written by ``signoff run --record``.
