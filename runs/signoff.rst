@@ -83,5 +83,7 @@ The project's own checks on the same layout: ``check-floorplan`` 84 of 84,
 ``check-insertion`` 10 of 10 (``clk`` insertion 1.38 ns), ``check-current``
 20 of 20 (worst 14.9% of the Metal1 limit, on S3's currents),
 ``check-views`` 2,640 of 2,640 arcs (worst 2.4%), ``check-scan`` 8 of 8
-chains, ``check-reset-x`` 11 of 11, and the testbench's nine runs on the RTL,
-the synthesized netlist and the final netlist.
+chains, ``check-reset-x`` 11 of 11, ``equiv`` equivalent (scan_en and
+test_mode at 0, glitches on clocks and resets not looked for), and the
+testbench's nine runs on the RTL, the synthesized netlist and the final
+netlist.
