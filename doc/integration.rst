@@ -23,8 +23,8 @@ derate the macro's arcs as cell delays, as it derates its own cells, and add
 no derate to its checks.
 
 The delivered constraints take their port budgets from the mean clock arrival
-at the port registers through the sign-off command's ``sdc.tcl`` helper. A
-chip flow without that helper must replace those lines with the budgets in
+at the port registers through the sign-off command's ``sdc.tcl`` procedures. A
+chip flow without those procedures must replace those lines with the budgets in
 :doc:`plan`.
 
 Abutment
