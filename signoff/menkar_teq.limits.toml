@@ -72,3 +72,9 @@ figure = "die_aspect"
 value = "die_height_um / die_width_um"
 min = 1.49
 max = 1.51
+
+# outline at RTL freeze: 1,580 x 2,370 um, from the frozen netlist at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3707000
+max = 3745000
