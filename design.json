@@ -67,7 +67,9 @@
       "+test=stall",
       "+test=noise",
       "+test=corners",
-      "+test=chain"
+      "+test=chain",
+      "+test=limits",
+      "+test=carried"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1247,7 +1247,105 @@ def chain():
                   'commit refusals')
 
 
-BUILDERS = [workload, duty, commits, resets_clk, resets_reg, stall, noise, corners, chain]
+def limit_targets(coef_set, low, high):
+    """Samples whose rounded raw LLRs take every value from low to high, in each label bit
+    that reaches them. They are searched on rows near full-scale Q, where the distance
+    differences are largest."""
+    found = {}
+    for q in range(-2048, -1760, 2):
+        for i in range(-2048, 0):
+            llrs = model.demap(i, q, coef_set)[0]
+            for bit, llr in enumerate(llrs):
+                reduced = model.rnd(llr, 10)
+                if low <= reduced <= high:
+                    found.setdefault((bit, reduced), (i, q))
+    bits = sorted(set(bit for bit, _ in found))
+    if not bits or any((bit, value) not in found for bit in bits for value in range(low, high + 1)):
+        raise ValueError('no sample for every LLR from %d to %d' % (low, high))
+    return sorted(set(found.values()))
+
+
+def limit_block(coef_set, targets, recip):
+    """A full block with every target in both lanes, filled up to the given reciprocal.
+
+    The fillers lie on the I axis, where the decision error falls steadily with I, so one
+    value fills the block and a last pair trims the error sum into the reciprocal's range.
+    """
+    pairs = [(sample, sample) for sample in targets]
+    count = model.BLOCK_CYCLES
+    low = (count << 29) // (recip + 1) + 1
+    high = (count << 29) // recip
+    errors = sum(2 * model.demap(i, q, coef_set)[2] for i, q in targets)
+    axis = [model.demap(x, 0, coef_set)[2] for x in range(2048)]
+    fillers = count - len(pairs) - 1
+    middle = (low + high) // 2 - errors
+    fill = min(range(2048), key=lambda x: abs(middle - fillers * 2 * axis[x] - 2 * axis[1024]))
+    rest = middle - fillers * 2 * axis[fill]
+    trim = min(range(2048), key=lambda x: abs(rest - 2 * axis[x]))
+    pairs += [((fill, 0), (fill, 0))] * fillers + [((trim, 0), (trim, 0))]
+    total = errors + fillers * 2 * axis[fill] + 2 * axis[trim]
+    if model.reciprocal(count, total) != recip:
+        raise ValueError('no fill gives a reciprocal of %d' % recip)
+    return pairs
+
+
+def limits():
+    case = Case('limits', 2600, seed=110)
+
+    # The block's LLRs reach the scaler's lower limit of -8192 after rounding, and a
+    # reciprocal of 16k + 8 puts -8192 R exactly on a rounding tie. Each step inside the
+    # limit then rounds one output step closer to zero, so the words show where the limit is.
+    coef_set = zero_coefficients(0, (1500, 2047, 0))
+    bring_up(case, coef_set, 560)
+    start = 720
+    targets = limit_targets(coef_set, -8196, -8185)
+    case.carrier(start, start + 2 * model.BLOCK_CYCLES)
+    for block, recip in enumerate((504, 248)):
+        opening = start + block * model.BLOCK_CYCLES
+        for k, pair in enumerate(limit_block(coef_set, targets, recip)):
+            case.fixed[opening + k] = pair
+    status_check(case, start + 2 * model.BLOCK_CYCLES + 900)
+    case.finish()
+    return case, ('LLRs around the scaler\'s lower limit in both lanes, with reciprocals of '
+                  '504 and 248 that put the limit on a rounding tie')
+
+
+def carried():
+    case = Case('carried', 3600, seed=111)
+    set_a = fitted('apsk32_34', case.transponder)
+    set_b = fitted('apsk32_45', case.transponder)
+    set_c = fitted('apsk16_23', case.transponder)
+    partial = [CTRL, RADIUS1, RADIUS1 + 1, RADIUS1 + 2,
+               LIN_M1_I + 2, LIN_M1_I + 3, CUB_M1_I + 2, CUB_M1_I + 3]
+    bring_up(case, set_a, 560)
+    start = 720
+
+    # B applies at an opening, and C waits for the slot that A still holds
+    case.carrier(start, start + 1800)
+    case.write_set(set_b, only=partial)
+    applied = case.safe_commit(case.cursor)
+    case.wait_commit_done(at=applied + 40)
+    case.write_set(set_c, only=partial)
+    case.safe_commit(case.cursor)
+    reset = case.commits[-1]['at'] + 160
+    assert reset < start + 1800
+
+    # The first pair after rst_n comes on the first accepting edge. Its block opens before the
+    # request has passed the clk side's synchronizer, which leaves reset with the datapath, so
+    # that block keeps the cleared set and the next one takes C.
+    origin = case.rst_pulse(reset, 8)
+    assert case.applied(len(case.commits) - 1) is None
+    case.valid[origin:] = 0
+    case.carrier(origin, origin + 3 * model.BLOCK_CYCLES)
+    case.wait_commit_done(at=origin + 20)
+    status_check(case, origin + 3 * model.BLOCK_CYCLES + 900)
+    case.finish()
+    return case, ('a commit pending at rst_n and taken again after it, with the first pair '
+                  'on the first accepting edge')
+
+
+BUILDERS = [workload, duty, commits, resets_clk, resets_reg, stall, noise, corners, chain,
+            limits, carried]
 
 
 def write_readme(summaries):
@@ -1317,6 +1415,12 @@ def write_readme(summaries):
         'exercised. In the same way, FIFO drops are predicted under a spread of',
         'internal latencies and the stalls are placed so that every prediction',
         'agrees, which leaves the exact free-space threshold unprobed.',
+        '',
+        'The one commit that lands next to an opening is in ``carried``. Its request',
+        'is held through ``rst_n``, and the clk side\'s synchronizer leaves reset on',
+        'the same edge as the scheduler, so with the first pair on the first',
+        'accepting edge the block opens exactly one cycle before the commit is',
+        'pending. That block keeps the cleared set and the next one takes the commit.',
         '',
         '``reg_clk`` keeps one phase against ``clk`` in every run except',
         '``resets`` with ``+domain=reg``, where its period is 25.13 ns so that the',
