@@ -14,12 +14,13 @@ include ci.mk
 
 FLOW_COMMON := flow/setup.tcl flow/config.mk $(FLOW_SDC)
 
-.PHONY: synth synth-report floorplan place cts route gds early clean versions power-sources picture
+.PHONY: synth synth-report floorplan place cts global-route route eco gds early clean versions power-sources picture
 synth: $(FLOW_OUT)/1_synth.v
 synth-report: $(SYNTH_REPORT)/by_module.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
 place: $(FLOW_OUT)/3_place.odb
 cts: $(FLOW_OUT)/4_cts.odb
+global-route: $(FLOW_OUT)/5_1_global.odb
 route: $(FLOW_OUT)/5_gate.pass
 gds: $(FLOW_OUT)/6_final.gds
 
@@ -57,13 +58,21 @@ $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/3_place.odb flow/cts.tcl flow/memory_clock.tc
 $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/4_cts.odb flow/route.tcl $(FLOW_COMMON)
 	$(call layout,flow/route.tcl,5_route)
 
+# global route alone, to judge a floorplan or a setting by overflow and slack
+$(FLOW_OUT)/5_1_global.odb: $(FLOW_OUT)/4_cts.odb flow/route.tcl $(FLOW_COMMON)
+	ROUTE_GLOBAL_ONLY=1 $(call layout,flow/route.tcl,5_1_global)
+
+# setup and hold repair on extracted parasitics, as an ECO on the routed database
+$(FLOW_OUT)/5_eco.odb: $(FLOW_OUT)/5_route.odb flow/eco.tcl flow/spef_corner.py $(FLOW_COMMON)
+	$(call layout,flow/eco.tcl,5_eco)
+
 # gate on the routed design: constraints, macros, supplies, wires, router DRC and slack unless pending
-$(FLOW_OUT)/5_gate.pass: $(FLOW_OUT)/5_route.odb flow/gate.tcl flow/spef_corner.py $(wildcard signoff/pending) $(FLOW_COMMON)
+$(FLOW_OUT)/5_gate.pass: $(FLOW_OUT)/5_eco.odb flow/gate.tcl flow/spef_corner.py $(wildcard signoff/pending) $(FLOW_COMMON)
 	CORNER_SCALES="slow $(SPEF_SCALE.slow) fast $(SPEF_SCALE.fast)" $(call layout,flow/gate.tcl,5_gate)
 	touch $@
 
 # final database and DEF
-$(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def &: $(FLOW_OUT)/5_route.odb $(FLOW_OUT)/5_gate.pass flow/final.tcl $(FLOW_COMMON)
+$(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def &: $(FLOW_OUT)/5_eco.odb $(FLOW_OUT)/5_gate.pass flow/final.tcl $(FLOW_COMMON)
 	$(call layout,flow/final.tcl,6_final)
 
 # GDS with the layouts of the cells and memories
@@ -111,7 +120,7 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdc
 SLOW_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(MEMORIES),$(SRAM_KIT)/lib/$(m)_slow_1p08V_125C.lib)
 
 # The newest layout database, so that a stale later stage is never checked.
-LAYOUT_DB = $(firstword $(shell ls -t $(wildcard $(foreach s,3_place 4_cts 5_route 6_final,$(FLOW_OUT)/$(s).odb)) 2>/dev/null))
+LAYOUT_DB = $(firstword $(shell ls -t $(wildcard $(foreach s,3_place 4_cts 5_route 5_eco 6_final,$(FLOW_OUT)/$(s).odb)) 2>/dev/null))
 
 # Bad inputs, to see each check fail: SCAN_FAULT="--chain 3 --fault scan-enable",
 # RESET_X_FAULT=u_llr_fifo.written_q, EQUIV_FAULT=rsp_out_ack (an output that is inverted).
@@ -181,8 +190,9 @@ check-floorplan:
 check-pinmatch:
 	python3 checks/pinmatch.py $(CHECK_CHAIN_DEF) --log $(CHECKS_OUT)/chain_timing.log
 
+# on the routed layout, with the gate's slow-corner parasitics (capacitance x1.12, as sign-off reads them)
 check-insertion:
-	python3 checks/insertion.py $(CHECK_TREE_DEF) --sdc $(FLOW_SDC) --log $(CHECKS_OUT)/insertion.log
+	python3 checks/insertion.py $(CHECK_FINAL_DEF) --spef $(FLOW_OUT)/5_gate_slow.spef --sdc $(FLOW_SDC) --log $(CHECKS_OUT)/insertion.log
 
 check-current:
 	python3 checks/current_density.py $(CHECK_FINAL_DEF) --ir $(SIGNOFF_IR)

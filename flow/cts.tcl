@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_stage 3_place
 
 set reports $build/reports
-set_wire_rc -clock -layer Metal4
+set_clock_wire_layer Metal4
 
 # The memories are taken off clk while the register tree is built and are joined to it afterwards, ahead of their capture flops.
 set memory_clock_pins {}
@@ -33,10 +33,12 @@ read_timing
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+set_clock_wire_layer Metal4
+
 # Setup and hold are repaired together on estimated wires, so that hold buffers never take the setup margin.
-# Sign-off read setup 0.34 ns and hold 0.18 ns below these estimates on the first full routes at this outline
-# (runs frozen_outline and band_padding), so the margins are 0.3 and 0.2 ns.
-repair_timing -setup_margin 0.3 -hold_margin 0.2
+# The margins cover the difference between these estimates and extraction after routing; what is left is
+# repaired on the routed database.
+repair_timing -setup_margin $env(CTS_SETUP_MARGIN) -hold_margin $env(CTS_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -53,8 +53,6 @@ proc snap {value origin step} {
 # memory rows: {master bank band side orientation height}
 # Side west puts the macro at the core's west edge, east at its east edge, and east2 just west of the east one.
 # Height middle centres the macro in its band, and top puts it at the band's top edge.
-# L0 and L1 overlap by 10 um in x, so every wire between the north band and the rest passes between them or
-# along the die edges. L1 sits at the top of its band to widen that gap from 6 to 10 um.
 set memory_plan {
     RM_IHPSG13_1P_256x48_c2_bm_bist 0 sample_a west  MX middle
     RM_IHPSG13_1P_256x48_c2_bm_bist 1 sample_a east  MX middle
@@ -64,7 +62,18 @@ set memory_plan {
     RM_IHPSG13_1P_256x32_c2_bm_bist 1 soft     east2 MX middle
     RM_IHPSG13_1P_256x32_c2_bm_bist 2 soft     east  MX middle
     RM_IHPSG13_1P_256x64_c2_bm_bist 0 llr_a    west  R0 middle
-    RM_IHPSG13_1P_256x64_c2_bm_bist 1 llr_b    east  R0 top
+}
+
+# LLR rows
+# Split: L1 at the east end of row B. L0 and L1 then overlap by 10 um in x, so every wire between the north band
+# and the rest passes between them or along the die edges, and L1 sits at the top of its band to widen that gap.
+# Stacked: L1 above L0 at the west edge, turned to face its pins north, so the east half of both rows is free
+# for the FIFO's logic and the wires to the north band.
+set llr_rows $env(LLR_ROWS)
+switch $llr_rows {
+    split   { lappend memory_plan RM_IHPSG13_1P_256x64_c2_bm_bist 1 llr_b east R0 top }
+    stacked { lappend memory_plan RM_IHPSG13_1P_256x64_c2_bm_bist 1 llr_b west MX top }
+    default { error "LLR_ROWS must be split or stacked, not '$llr_rows'" }
 }
 set halo $env(MACRO_HALO)
 
@@ -89,13 +98,26 @@ foreach {master bank band side orientation height_in_band} $memory_plan {
 # halos: no rows within 10 um of a memory
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 20
 
-# The free west half of LLR row B is kept empty, so that the FIFO stays south of L0 with its writers and
-# capture flops. In the first run at this outline 195 nets crossed the LLR rows, through about 110 tracks.
-set llr_west [memory_instance RM_IHPSG13_1P_256x64_c2_bm_bist 0]
-set llr_east [memory_instance RM_IHPSG13_1P_256x64_c2_bm_bist 1]
-set keep_out_x1 [expr {[ord::dbu_to_microns [[$llr_east getBBox] xMin]] - $halo}]
-set keep_out_y0 [expr {[ord::dbu_to_microns [[$llr_west getBBox] yMax]] + $halo}]
-create_blockage -region [list $core_x0 $keep_out_y0 $keep_out_x1 $band_bottom(north)]
+# With split rows, the free west half of LLR row B is kept empty, so that the FIFO stays south of L0 with its
+# writers and capture flops. In the first run at this outline 195 nets crossed the LLR rows, through about 110 tracks.
+if {$llr_rows eq "split"} {
+    set llr_west [memory_instance RM_IHPSG13_1P_256x64_c2_bm_bist 0]
+    set llr_east [memory_instance RM_IHPSG13_1P_256x64_c2_bm_bist 1]
+    set keep_out_x1 [expr {[ord::dbu_to_microns [[$llr_east getBBox] xMin]] - $halo}]
+    set keep_out_y0 [expr {[ord::dbu_to_microns [[$llr_west getBBox] yMax]] + $halo}]
+    create_blockage -region [list $core_x0 $keep_out_y0 $keep_out_x1 $band_bottom(north)]
+}
+
+# The opening of the soft row between T0 and T1 carries most wires between the pass-2 band and the south half.
+# A density cap there keeps it for the wires.
+set soft_channel_density $env(SOFT_CHANNEL_DENSITY)
+if {$soft_channel_density > 0} {
+    set soft_west [[memory_instance RM_IHPSG13_1P_256x32_c2_bm_bist 0] getBBox]
+    set soft_inner [[memory_instance RM_IHPSG13_1P_256x32_c2_bm_bist 1] getBBox]
+    create_blockage -region [list [expr {[ord::dbu_to_microns [$soft_west xMax]] + $halo}] [expr {[ord::dbu_to_microns [$soft_west yMin]] - $halo}] \
+        [expr {[ord::dbu_to_microns [$soft_inner xMin]] - $halo}] [expr {[ord::dbu_to_microns [$soft_west yMax]] + $halo}]] \
+        -max_density $soft_channel_density
+}
 
 source [file join [file dirname [info script]] pins.tcl]
 

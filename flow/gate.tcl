@@ -1,6 +1,6 @@
 # Gate on the routed design: constraints, macros, supplies, wires, router DRC and slack at both corners
 source [file join [file dirname [info script]] setup.tcl]
-read_stage 5_route 1
+read_stage 5_eco 1
 
 set reports $build/reports
 # SIGNOFF_PENDING points the gate at another list, to try a row without touching signoff/.
@@ -119,9 +119,9 @@ verdict "routing" [expr {$routed && ![llength $unrouted]}] \
     [expr {[llength $unrouted] ? "[llength $unrouted] nets without wires, [first_few $unrouted]" : "$routed signal and clock nets routed"}]
 
 # router DRC, from the report that the detailed route of this database wrote
-set drc_report $reports/5_route_drc.rpt
-if {![file exists $drc_report] || [file mtime $drc_report] < [file mtime $build/4_cts.odb]} {
-    verdict "router DRC" 0 "no report of the detailed route after the clock tree stage ($drc_report)"
+set drc_report $reports/5_eco_drc.rpt
+if {![file exists $drc_report] || [file mtime $drc_report] < [file mtime $build/5_route.odb]} {
+    verdict "router DRC" 0 "no report of the ECO's detailed route after the routing stage ($drc_report)"
 } else {
     set violations 0
     set unread {}
@@ -167,7 +167,6 @@ proc pending_reason {item} {
 # slack on extracted wires
 # The extraction rules hold one nominal model. Sign-off scales its capacitance for the slow and fast corners
 # (CORNER_SCALES, from the views' settings), and so does the gate, on copies of the nominal SPEF.
-set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set nominal_spef $build/5_gate_nominal.spef
 write_spef $nominal_spef

@@ -82,6 +82,58 @@ proc read_timing {} {
         error "constraints: [llength $unmatched] names match nothing, first [lindex $unmatched 0]"
     }
     source $platform/setRC.tcl
+    set_corner_rc
+}
+
+# Sign-off extracts one nominal set of parasitics and scales every capacitance by 1.12 for slow and 0.88 for
+# fast, with the vias at the technology LEF's resistance. The estimates take the platform's wire values the same
+# way, so that repair sees each corner as sign-off will.
+set corner_capacitance_scale {slow 1.12 fast 0.88}
+
+proc set_corner_rc {} {
+    global platform corner_capacitance_scale
+    set stream [open $platform/setRC.tcl]
+    set lines [split [read $stream] "\n"]
+    close $stream
+    foreach {corner scale} $corner_capacitance_scale {
+        foreach line $lines {
+            set line [string trim $line]
+            if {$line eq "" || [string index $line 0] eq "#"} continue
+            set command [lindex $line 0]
+            if {$command ni {set_layer_rc set_wire_rc}} {
+                error "corner RC: unexpected line in setRC.tcl, '$line'"
+            }
+            set words [lrange $line 1 end]
+            if {[lsearch -exact $words -via] >= 0} continue
+            set index [lsearch -exact $words -capacitance]
+            if {$index >= 0} {
+                incr index
+                lset words $index [expr {[lindex $words $index] * $scale}]
+            }
+            $command {*}$words -corner $corner
+        }
+        foreach layer [[ord::get_db_tech] getLayers] {
+            if {[$layer getType] ne "CUT" || [$layer getResistance] <= 0} continue
+            set_layer_rc -via [$layer getName] -resistance [expr {[$layer getResistance] / [sta::resistance_ui_sta 1.0]}] -corner $corner
+        }
+    }
+}
+
+# Clock wires priced by one layer at every corner
+proc set_clock_wire_layer {layer} {
+    global corner_capacitance_scale
+    foreach {corner scale} $corner_capacitance_scale {
+        set_wire_rc -clock -layer $layer -corner $corner
+    }
+}
+
+# Metal2 is crowded by pin access and slows the detailed route most, so it gets the largest share held back.
+proc set_route_adjustments {} {
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.15
+    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 }
 
 proc save_stage {stage} {
