@@ -21,9 +21,11 @@ LEAD_LOW = 0.3
 LEAD_HIGH = 0.7
 
 
-def clock_run(def_file, sdc, log_path):
-    env = dict(os.environ, INSERTION_DEF=os.path.abspath(def_file), FLOW_SDC=os.path.abspath(sdc))
-    for path in (def_file, sdc):
+def clock_run(def_file, sdc, log_path, spef=None):
+    env = dict(os.environ, INSERTION_DEF=os.path.abspath(def_file), FLOW_SDC=os.path.abspath(sdc),
+               INSERTION_SPEF=os.path.abspath(spef) if spef else "",
+               INSERTION_WORK=os.path.dirname(os.path.abspath(log_path)))
+    for path in (def_file, sdc) + ((spef,) if spef else ()):
         if not os.path.isfile(path):
             raise InputError(f"missing input {path}")
     command = ["openroad", "-threads", "4", "-no_splash", "-exit", os.path.join(HERE, "insertion.tcl")]
@@ -54,12 +56,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="DEF with the clock tree")
     parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints", "flow.sdc"), help="the flow's constraints")
+    parser.add_argument("--spef", help="slow-corner parasitics of the routed layout, scaled as sign-off scales them")
     parser.add_argument("--log", default=os.path.join(ROOT, "build", "checks", "insertion.log"))
     options = parser.parse_args()
 
     def body(verdict):
         os.makedirs(os.path.dirname(os.path.abspath(options.log)), exist_ok=True)
-        lines = clock_run(options.def_file, options.sdc, options.log)
+        lines = clock_run(options.def_file, options.sdc, options.log, options.spef)
         registers = {"clk": {}, "reg_clk": {}}
         memories = {}
         captures = {}
@@ -82,9 +85,10 @@ def main():
         sinks.update({f"{name}/A_CLK": time for name, time in memories.items()})
         latest = max(sinks, key=sinks.get)
         earliest = min(sinks, key=sinks.get)
+        mean = sum(registers["clk"].values()) / len(registers["clk"])
         verdict.item("clk insertion delay", sinks[latest] <= INSERTION_LIMIT,
-                     f"{sinks[latest]:.3f} ns at {latest}, limit {INSERTION_LIMIT:g} ns; earliest {sinks[earliest]:.3f} ns at {earliest}; "
-                     f"{len(registers['clk'])} registers and {len(memories)} memories")
+                     f"latest {sinks[latest]:.3f} ns at {latest}, limit {INSERTION_LIMIT:g} ns; earliest {sinks[earliest]:.3f} ns at {earliest}; "
+                     f"mean over the registers {mean:.3f} ns; {len(registers['clk'])} registers and {len(memories)} memories")
 
         for name in sorted(memories):
             flops = captures.get(name, {})

@@ -45,9 +45,19 @@ foreach net [$block getNets] {
         break
     }
 }
-if {$routed} {
+if {[info exists env(INSERTION_SPEF)] && $env(INSERTION_SPEF) ne ""} {
+    read_spef $env(INSERTION_SPEF)
+    puts "INSERTION parasitics read"
+} elseif {$routed} {
+    # The timer sees extracted wires only once they are written and read back as SPEF.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef [file join [file dirname $env(INSERTION_DEF)] insertion_nominal.spef]
+    if {[info exists env(INSERTION_WORK)]} {
+        set spef [file join $env(INSERTION_WORK) insertion_nominal.spef]
+    }
+    write_spef $spef
+    read_spef $spef
     puts "INSERTION parasitics extracted"
 } else {
     source $platform/setRC.tcl
