@@ -14,5 +14,13 @@ export PLACE_DENSITY ?= 0.70
 export BAND_PADDING ?= 3
 
 # clock tree stage: repair margins over the estimated wires
+# On the routed layout, hold on the 1,000 worst endpoints read at most 0.06 ns worse once extracted (0.041 ns at
+# the 1st percentile), so 0.05 ns covers nearly all of it; the ECO repairs the rest.
 export CTS_SETUP_MARGIN ?= 0.15
 export CTS_HOLD_MARGIN ?= 0.05
+
+# post-route ECO: repair margins over the extracted wires
+# Setup aims at a tenth of the clk period, which took 105 resized or added cells. The ECO's reading and sign-off's
+# differed by 0.010 ns in setup and 0.005 ns in hold on the same layout.
+export ECO_SETUP_MARGIN ?= 0.6
+export ECO_HOLD_MARGIN ?= 0.02

@@ -47,9 +47,8 @@ foreach inst [$block getInsts] {
 set_route_adjustments
 global_route -start_incremental
 
-# Margins: the extracted reading here and sign-off's differ by under 0.02 ns at either corner on the same layout.
-repair_timing -hold -hold_margin 0.02
-repair_timing -setup -setup_margin 0.02
+repair_timing -hold -hold_margin $env(ECO_HOLD_MARGIN)
+repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN)
 foreach inst $locked {
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
