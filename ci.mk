@@ -1,13 +1,13 @@
 # Landing checks, run by .ci/run through `make ci`
 
 CI_OUT ?= build/ci
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-flow ci-early ci-equiv ci-floorplan
 
 ci: ci-function ci-flow ci-early ci-equiv ci-floorplan
 
-# testbench, design rules and mutants on the RTL
+# testbench, design rules, coverage and mutants on the RTL
 ci-function:
 	signoff run signoff/$(TOP).toml -j 6 --only $(CI_CHECKS) --out $(CI_OUT)/function
 
