@@ -137,25 +137,27 @@ Layout checks on the final run
 ------------------------------
 
 ``make check-floorplan`` passes all 84 items on the placed design, and its
-fault tests catch all six planted faults. ``make check-insertion`` passes on
-the final DEF with extracted wires (``clk`` insertion 1.378 ns against 2.7 ns,
-memory leads 0.325 to 0.489 ns), and fails on the clock tree DEF with
+fault tests catch all six planted faults. ``make check-insertion`` passed on
+the final DEF (``clk`` insertion 1.378 ns against 2.7 ns, memory leads 0.325
+to 0.489 ns), and failed on the clock tree DEF with
 estimated wires, where L0 leads its capture flops by up to 0.746 ns against
 the 0.7 ns allowed. The old outline showed the same pattern on sample bank 1.
+The check extracted the wires then but did not read them back into the
+timer, so these figures leave the wires out. The closure record gives the
+corrected figures (``clk`` latest arrival 2.096 ns at the slow corner on S3's
+parasitics).
 The pin-match check was not run here, because it writes ``doc/pin_order.csv``
 again, which is the views' hand-off.
 
 Still open
 ----------
 
-The 7,506 hold buffers are far more than the few hundred that the
-architecture expected. Most of them sit on scan paths, whose only margin is
-the clock skew between neighbouring flops, and they are there because the
-routed clock tree differs from its estimate by more than the old outline's
-did. We did not find why. On the final layout the clock nets are routed 1.22
-times their half-perimeter length, which is no large detour. A hold repair on
-the routed, extracted design would need far fewer buffers than a margin on the
-estimate. Setup is thin as well (+0.085 ns at sign-off). The west die edge beside L0 is still the tightest area
-of global routing (112%). Power sources for sign-off were written again for
-the new grid (``make power-sources``), but IR drop and current density were
-not run on this outline.
+When this record was written, three things were open. The 7,506 hold buffers
+were far more than the few hundred that the architecture expected, setup was
+thin (+0.085 ns at sign-off) and the west die edge beside L0 was the tightest
+area of global routing (112%). Power sources for sign-off were written again
+for the new grid (``make power-sources``). IR drop and current density were
+then run on this outline in sign-off run S3 (``runs/signoff.rst``): the drop
+was 0.063% on each rail and ``make check-current`` passed 20 of 20 items. The
+closure record (``closure`` in ``runs/``) gives the cause of the hold buffers
+and the changes to setup and congestion.
