@@ -229,5 +229,7 @@ SIGNOFF_CHECKS := check-floorplan check-pinmatch check-insertion check-current c
 signoff:
 	$(MAKE) -k signoff-run $(SIGNOFF_CHECKS)
 
-signoff-run: gds
-	signoff run signoff/$(TOP).toml
+# The views are built first, because sign-off compares the committed ones with them.
+SIGNOFF_ARGS ?=
+signoff-run: gds views
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)
