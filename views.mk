@@ -2,6 +2,7 @@
 
 VIEWS_OUT ?= build/views
 VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
 
 # The flow's extraction rules hold one nominal model, which the typical corner takes. The slow and fast corners
 # scale every capacitance by 1.12 and 0.88, as sign-off forms its RC corners, so that the views time the wires
@@ -9,51 +10,112 @@ VIEW_CORNERS := slow typ fast
 SPEF_SCALE.slow := 1.12
 SPEF_SCALE.fast := 0.88
 
-VIEW_FILES := $(TOP).lef $(TOP).v $(TOP).sdc $(TOP).gds pin_order.csv \
-	$(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef)
+# The mean clock arrival moves by more than half a nanosecond between the slow and the typical corner, so every
+# mode has delivered constraints at each corner.
+VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(TOP)_$(mode)_$(corner).sdc))
+VIEW_LIB := $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib)
+VIEW_FILES := $(TOP).lef $(TOP).v $(TOP).gds pin_order.csv $(VIEW_LIB) $(VIEW_SDC) \
+	$(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef)
+# the text views that the chip reads, committed in views/
+COMMITTED_VIEWS := $(TOP).lef $(VIEW_LIB) $(VIEW_SDC) pin_order.csv
 
-.PHONY: views check-views test-views
-views: $(addprefix $(VIEWS_OUT)/,$(VIEW_FILES))
+.PHONY: views check-views test-views views-commit test-sdc compare-sdc test-sdc-faults check-lef check-lib test-view-files
+views: $(VIEWS_OUT)/manifest.txt
 
-$(VIEWS_OUT)/logs:
+$(VIEWS_OUT)/logs $(VIEWS_OUT)/raw $(VIEWS_OUT)/sdc:
 	mkdir -p $@
 
 # The views take the layout as it stands and never rerun the flow, so they depend on a stamp of the layout's
 # files, which changes only when those do. A final database older than an earlier stage is refused, because the
 # flow is then being rerun.
 LAYOUT_STAMP := $(VIEWS_OUT)/layout.stamp
+LAYOUT_FILES := $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.gds
 .PHONY: layout-stamp
-$(LAYOUT_STAMP): layout-stamp | $(VIEWS_OUT)/logs
-	@test -f $(FLOW_OUT)/6_final.odb -a -f $(FLOW_OUT)/6_final.gds || { echo "views: no routed layout and GDS in $(FLOW_OUT)"; false; }
+$(LAYOUT_STAMP): layout-stamp | $(VIEWS_OUT)/logs $(VIEWS_OUT)/raw $(VIEWS_OUT)/sdc
+	@for file in $(LAYOUT_FILES); do test -f $$file || { echo "views: no $$file"; exit 1; }; done
 	@newer=$$(find $(FLOW_OUT) -maxdepth 1 -name '*.odb' ! -name 6_final.odb -newer $(FLOW_OUT)/6_final.odb); \
 		test -z "$$newer" || { echo "views: $(FLOW_OUT)/6_final.odb is older than" $$newer "(the flow is not finished)"; false; }
-	@stat -L -c '%n %s %Y' $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds > $@.new
+	@stat -L -c '%n %s %Y' $(LAYOUT_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # abstract, netlist and nominal parasitics
-$(VIEWS_OUT)/$(TOP)_typ.spef $(VIEWS_OUT)/$(TOP).v $(VIEWS_OUT)/$(TOP).lef &: $(LAYOUT_STAMP) flow/abstract.tcl
+$(VIEWS_OUT)/$(TOP)_typ.spef $(VIEWS_OUT)/$(TOP).v $(VIEWS_OUT)/$(TOP).lef &: $(LAYOUT_STAMP) flow/abstract.tcl flow/abstract_post.py
 	VIEWS_OUT=$(VIEWS_OUT) $(call layout_view,flow/abstract.tcl,$(VIEWS_OUT)/logs/abstract.log)
+	python3 flow/abstract_post.py $(VIEWS_OUT)/raw/$(TOP).lef $(VIEWS_OUT)/raw/top_metal1.txt $(VIEWS_OUT)/$(TOP).lef
 
 $(VIEWS_OUT)/$(TOP)_slow.spef $(VIEWS_OUT)/$(TOP)_fast.spef: $(VIEWS_OUT)/$(TOP)_%.spef: $(VIEWS_OUT)/$(TOP)_typ.spef flow/spef_corner.py
 	python3 flow/spef_corner.py $< $@ $(SPEF_SCALE.$*)
 
 # timing views, one session each
-$(VIEWS_OUT)/$(TOP)_%.lib: $(VIEWS_OUT)/$(TOP)_%.spef $(LAYOUT_STAMP) flow/timing_view.tcl constraints/func_views.sdc constraints/func.sdc
+$(VIEWS_OUT)/$(TOP)_%.lib: $(VIEWS_OUT)/$(TOP)_%.spef $(LAYOUT_STAMP) flow/timing_view.tcl flow/liberty_post.py \
+		constraints/func_views.sdc constraints/func.sdc
 	VIEWS_OUT=$(VIEWS_OUT) VIEW_CORNER=$* $(call layout_view,flow/timing_view.tcl,$(VIEWS_OUT)/logs/timing_view_$*.log)
+	python3 flow/liberty_post.py $(VIEWS_OUT)/raw/$(TOP)_$*.lib $(VIEWS_OUT)/raw/$(TOP)_$*.cell $(TOP) $* $@
 
-$(VIEWS_OUT)/$(TOP).sdc: constraints/func.sdc | $(VIEWS_OUT)/logs
-	cp $< $@
+# Delivered constraints: the mode's clocks, case analysis, drivers and loads set the tree's arrival, which is
+# measured at each corner and written into the port budgets as numbers.
+$(VIEWS_OUT)/sdc/%_clocks.sdc: constraints/%.sdc flow/delivered_sdc.py | $(VIEWS_OUT)/sdc
+	python3 flow/delivered_sdc.py clocks $< $@
+
+define delivered_sdc
+$(VIEWS_OUT)/sdc/arrival_$(1)_$(2).tsv: $(VIEWS_OUT)/sdc/$(1)_clocks.sdc $(VIEWS_OUT)/$(TOP)_$(2).spef $(LAYOUT_STAMP) flow/clock_arrival.tcl
+	VIEWS_OUT=$(VIEWS_OUT) VIEW_MODE=$(1) VIEW_CORNER=$(2) $$(call layout_view,flow/clock_arrival.tcl,$(VIEWS_OUT)/logs/clock_arrival_$(1)_$(2).log)
+
+$(VIEWS_OUT)/$(TOP)_$(1)_$(2).sdc: constraints/$(1).sdc $(VIEWS_OUT)/sdc/arrival_$(1)_$(2).tsv flow/delivered_sdc.py
+	python3 flow/delivered_sdc.py write constraints/$(1).sdc $(VIEWS_OUT)/sdc/arrival_$(1)_$(2).tsv $(2) $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call delivered_sdc,$(mode),$(corner)))))
 
 $(VIEWS_OUT)/$(TOP).gds: $(LAYOUT_STAMP)
 	cp $(FLOW_OUT)/6_final.gds $@
 
-$(VIEWS_OUT)/pin_order.csv: doc/pin_order.csv | $(VIEWS_OUT)/logs
-	cp $< $@
+# The pin order is written from the routed DEF, with the DEF's path taken out of its header so that the view does
+# not depend on where the layout was kept.
+$(VIEWS_OUT)/pin_order.csv: $(LAYOUT_STAMP) checks/pinmatch.py
+	python3 checks/pinmatch.py $(FLOW_OUT)/6_final.def --geometry-only --pin-order $(VIEWS_OUT)/raw/pin_order.csv \
+		> $(VIEWS_OUT)/logs/pin_order.log 2>&1 || { tail -20 $(VIEWS_OUT)/logs/pin_order.log; false; }
+	sed -e '1s|^# Generated by checks/pinmatch.py from [^ ]*\. make check-pinmatch writes it again\.$$|# Generated by make views with checks/pinmatch.py from the routed DEF.|' \
+		$(VIEWS_OUT)/raw/pin_order.csv > $@
+	@head -1 $@ | grep -q '^# Generated by make views' || { echo "views: unexpected first line in $@"; false; }
+
+# size and SHA-256 of every view
+$(VIEWS_OUT)/manifest.txt: $(addprefix $(VIEWS_OUT)/,$(VIEW_FILES))
+	cd $(VIEWS_OUT) && for file in $(VIEW_FILES); do \
+		printf '%s  %12d  %s\n' $$(sha256sum $$file | cut -d' ' -f1) $$(stat -L -c %s $$file) $$file; done > manifest.txt.new
+	mv $(VIEWS_OUT)/manifest.txt.new $@
+
+# The text views go into views/ only when they are written again from the final layout.
+views-commit: views
+	mkdir -p views
+	cp $(addprefix $(VIEWS_OUT)/,$(COMMITTED_VIEWS)) views/
 
 # each view's boundary arcs against flat timing of the routed macro
 check-views: views
 	python3 checks/liberty_arcs.py $(VIEWS_OUT) --work $(VIEWS_OUT)/check
 
-# the same check on a copy of the typical view with one arc 10% off
-test-views: views
+# Checks of the view files themselves: the delivered constraints read in the timer and timed against the mode
+# SDCs, the abstract against the DEF, and the contents of the Liberty views.
+test-view-files: test-sdc compare-sdc check-lef check-lib
+
+VIEW_RUNS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode):$(corner)))
+test-sdc: views
+	python3 tests/views/sdc_check.py $(VIEWS_OUT) $(VIEW_RUNS)
+
+compare-sdc: views
+	python3 tests/views/sdc_compare.py $(VIEWS_OUT) $(VIEW_RUNS) --work $(VIEWS_OUT)/sdc_compare
+
+check-lef: views
+	python3 tests/views/lef_check.py $(VIEWS_OUT)/$(TOP).lef $(FLOW_OUT)/6_final.def
+
+check-lib: views
+	python3 tests/views/liberty_check.py $(VIEWS_OUT)/$(TOP).lef $(addprefix $(VIEWS_OUT)/,$(VIEW_LIB))
+
+# bad copies of the delivered constraints, each of which the SDC test must refuse
+SDC_TEST ?= build/sdctest
+test-sdc-faults: views
+	python3 tests/views/sdc_faults.py $(VIEWS_OUT) $(SDC_TEST)
+
+# the arc check on a copy of the typical view with one arc 10% off, and the file checks on bad copies
+test-views: views test-sdc-faults
 	python3 tests/checks/test_liberty_arcs.py $(VIEWS_OUT)
+	python3 tests/views/file_faults.py $(VIEWS_OUT) $(FLOW_OUT)/6_final.def $(SDC_TEST)/files

@@ -20,4 +20,19 @@ foreach master [lsort -unique [lmap inst [$block getInsts] { $inst getMaster }]]
 puts "left out of the netlist: $fill"
 write_verilog -remove_cells $fill $views/$top.v
 
-write_abstract_lef $views/$top.lef
+write_abstract_lef $views/raw/$top.lef
+
+# The abstract grows the TopMetal1 straps until they merge into one block from the first strap to the last, which
+# is not what is drawn there. flow/abstract_post.py puts the drawn straps in its place.
+set microns [expr {double([$block getDbUnitsPerMicron])}]
+set drawn [open $views/raw/top_metal1.txt w]
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
+            puts $drawn [format "%s %.3f %.3f %.3f %.3f" [$net getName] [expr {[$box xMin] / $microns}] \
+                [expr {[$box yMin] / $microns}] [expr {[$box xMax] / $microns}] [expr {[$box yMax] / $microns}]]
+        }
+    }
+}
+close $drawn

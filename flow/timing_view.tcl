@@ -26,4 +26,17 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
-write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
+write_timing_model -library_name ${top}_$corner $views/raw/${top}_$corner.lib
+
+# The model gives no leakage and an area short of the die, so the die area and the leakage go beside it.
+with_output_to_variable power { report_power -digits 6 }
+if {![regexp -line {^Total\s+\S+\s+\S+\s+(\S+)\s+\S+} $power -> leakage]} {
+    error "no total line in the power report:\n$power"
+}
+set die [[ord::get_db_block] getDieArea]
+set microns [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set area [expr {[$die dx] / $microns * [$die dy] / $microns}]
+set cell [open $views/raw/${top}_$corner.cell w]
+puts $cell "area_um2 $area"
+puts $cell "leakage_w $leakage"
+close $cell
