@@ -9,23 +9,74 @@ Views
 -----
 
 ``make views`` builds the hand-off views from the routed layout into
-``build/views``: the abstract LEF, Liberty models at the slow
-(1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C) corners, the
-final scan-inserted netlist, parasitics at the three corners, the constraints
-of the ``func`` mode, the GDS and the pin order (``doc/pin_order.csv``).
-``make check-views`` compares every boundary arc of the three Liberty models
-with flat timing of the routed macro and fails beyond 5% (or 5 ps, where
-that is larger).
+``build/views``, and ``make views-commit`` copies the text views into
+``views/``. Sign-off requires the committed text views to equal a fresh build.
 
-The Liberty models write their clock-to-output arcs without on-chip variation
-and their setup and hold arcs with it. The chip's timing should therefore
-derate the macro's arcs as cell delays, as it derates its own cells, and add
-no derate to its checks.
+================================ ================================================
+View                             Contents
+================================ ================================================
+``menkar_teq.lef``               abstract with outline, pins, supplies and
+                                 obstructions
+``menkar_teq_CORNER.lib``        timing model at the slow (1.08 V, 125 C),
+                                 typical (1.2 V, 25 C) or fast (1.32 V, -40 C)
+                                 corner
+``menkar_teq_MODE_CORNER.sdc``   constraints of the ``func`` or ``shift`` mode
+                                 at that corner
+``pin_order.csv``                signal pins by edge, written from the routed DEF
+``menkar_teq.v``                 final scan-inserted netlist, without fill cells
+``menkar_teq_CORNER.spef``       parasitics at the three corners
+``menkar_teq.gds``               merged GDS of the macro
+================================ ================================================
 
-The delivered constraints take their port budgets from the mean clock arrival
-at the port registers through the sign-off command's ``sdc.tcl`` procedures. A
-chip flow without those procedures must replace those lines with the budgets in
-:doc:`plan`.
+The netlist, the SPEF and the GDS stay in ``build/views`` because of their
+size, with their SHA-256 sums in ``build/views/manifest.txt``.
+
+The LEF is a ``CLASS BLOCK`` of 1,580 x 2,370 um. Its 225 signal pins lie on
+Metal3 and Metal4 with the shapes of the routed DEF, the inputs with
+``ANTENNAGATEAREA`` and the outputs with ``ANTENNADIFFAREA``. ``VDD`` and
+``VSS`` are the full-height TopMetal1 straps described under Power. The
+obstructions cover Metal1 to Metal5 and, on TopMetal1, exactly the drawn
+straps, so the 21.2 um gaps between them stay open. Nothing is drawn or
+obstructed on TopMetal2.
+
+Each Liberty view holds setup and hold arcs of every clocked input, late and
+early clock-to-output arcs of every output, the insertion delay of ``clk``
+and ``reg_clk``, the pin capacitances and limits, the die area
+(3,744,600 um2) and the leakage at its corner (116.4, 26.0 and 58.7 uW at slow,
+typical and fast). The resets have setup arcs from their ``set_max_delay``
+bound only, and ``scan_en`` and ``test_mode`` have no arcs, because they are
+held by case analysis. ``make check-views`` compares every boundary arc with
+flat timing of the routed macro and fails beyond 5% (or 5 ps, where that is
+larger). On the committed views the largest difference was 1.9% (an output
+arc at the slow corner, the view earlier than flat timing).
+
+The models write their clock-to-output arcs without on-chip variation and
+their setup and hold arcs with the 5% early and late derates of the
+constraints. The chip's timing should therefore derate the macro's
+clock-to-output arcs as cell delays, as it derates its own cells, and add no
+derate to the macro's checks.
+
+The delivered SDCs stand alone. They need none of sign-off's procedures and
+source no other file, so any SDC reader takes them as they are. The mode
+constraints in ``constraints/`` count each port budget from the mean clock
+arrival at the registers. The delivered files carry that arrival as numbers,
+the mean late arrival for ``-max`` and the mean early one for ``-min``,
+measured on the routed layout at each corner, and propagate the clocks.
+Because the arrival of ``clk`` moves by 0.7 ns between slow and typical, each
+file must be read with the Liberty view and SPEF of its own corner. Port
+slack under each delivered file agreed with the mode constraints to within
+0.9 ps at every port, mode and corner.
+
+======= ========= ============= ============= =============
+Clock   Registers Slow (ns)     Typical (ns)  Fast (ns)
+======= ========= ============= ============= =============
+clk     12,981    1.694 / 1.873 1.058 / 1.170 0.700 / 0.773
+reg_clk 322       1.039 / 1.149 0.653 / 0.722 0.436 / 0.482
+======= ========= ============= ============= =============
+
+The table gives the mean early and late clock arrival in both modes. The
+figures of this section are from the run record *Hand-off views of the final
+layout* (``runs/views.rst``).
 
 Abutment
 --------
@@ -45,7 +96,8 @@ Power
 -----
 
 The supply pins are the vertical TopMetal1 straps of ``VDD`` and ``VSS``,
-4 um wide and 50.4 um apart for each net, 33 of each. The chip's TopMetal2
+4 um wide and 50.4 um apart for each net, 31 of each (run record *Hand-off
+views of the final layout*). The chip's TopMetal2
 straps are expected to cross them at a 100 um pitch, and sign-off feeds the
 grid at those crossings (``signoff/menkar_teq.power.toml``, written by ``make
 power-sources``). TopMetal2 is free over the whole macro. The static IR drop
