@@ -23,7 +23,9 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
     -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15
 
 source [file join [file dirname [info script]] memory_clock.tcl]
-join_memory_clocks $memory_clock_pins 0.5
+# The plan asks for about 0.5 ns. The taps come in steps of 0.04 to 0.08 ns down the tree, and at an aim of
+# 0.5 one capture flop of T1 read 0.707 ns once routed, over the 0.7 ns that the memory inputs allow.
+join_memory_clocks $memory_clock_pins 0.45
 
 # The SDC's lead on the memory clock pins stands for the branch until the tree exists, and goes now.
 # Port budgets then count from the mean clock arrival.

@@ -68,7 +68,56 @@ proc nearest_tap {candidates x y wanted} {
     return [lindex $best 1]
 }
 
-# memory_pins: {iterm net} of each memory clock pin, taken off the tree before it was built
+# Flops whose D pin a memory's DOUT net reaches through single-input cells alone
+proc capture_flops {net depth} {
+    set found {}
+    if {$net eq "NULL" || $depth > 6} {
+        return $found
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL"} {
+            if {[[$iterm getMTerm] getName] eq "D"} {
+                lappend found [$inst getName]
+            }
+            continue
+        }
+        set inputs 0
+        set output NULL
+        foreach other [$inst getITerms] {
+            if {[$other getSigType] in {POWER GROUND}} continue
+            switch [[$other getMTerm] getIoType] {
+                INPUT { incr inputs }
+                OUTPUT { set output $other }
+            }
+        }
+        if {$inputs == 1 && $output ne "NULL"} {
+            lappend found {*}[capture_flops [$output getNet] [expr {$depth + 1}]]
+        }
+    }
+    return $found
+}
+
+proc capture_clock_centre {memory} {
+    set flops {}
+    foreach iterm [$memory getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+        lappend flops {*}[capture_flops [$iterm getNet] 0]
+    }
+    set flops [lsort -unique $flops]
+    if {![llength $flops]} {
+        error "no capture flop behind the DOUT pins of [$memory getName]"
+    }
+    set arrivals [lsort -real [lmap flop $flops { late_arrival "$flop/CLK" }]]
+    return [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2.0}]
+}
+
+# memory_pins: {iterm net} of each memory clock pin, taken off the tree before it was built.
+# Each memory is aimed the lead ahead of the middle of its own capture flops' clock arrivals, so that the
+# earliest and the latest flop are equally far from the lead.
 proc join_memory_clocks {memory_pins lead} {
     set block [ord::get_db_block]
     set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
@@ -76,7 +125,6 @@ proc join_memory_clocks {memory_pins lead} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     set ::clock_tree_built 1
-    set target [expr {[mean_clock_arrival clk slow] - $lead}]
     set candidates [clock_tree_nets clk]
 
     # one buffer a memory, placed at its clock pin
@@ -92,8 +140,9 @@ proc join_memory_clocks {memory_pins lead} {
         $memory_pin connect $branch
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
+        set target [expr {[capture_clock_centre [$memory_pin getInst]] - $lead}]
         # A buffer and its wire take about 0.15 ns at the slow corner; the loop below corrects that guess.
-        lappend branches [list $memory_pin $buffer $x $y 0.15]
+        lappend branches [list $memory_pin $buffer $x $y 0.15 $target]
         incr index
     }
 
@@ -101,27 +150,27 @@ proc join_memory_clocks {memory_pins lead} {
     for {set round 0} {$round < 3} {incr round} {
         set updated {}
         foreach branch $branches {
-            lassign $branch memory_pin buffer x y branch_delay
+            lassign $branch memory_pin buffer x y branch_delay target
             set input [$buffer findITerm A]
             if {[$input getNet] ne "NULL"} {
                 $input disconnect
             }
             $input connect [nearest_tap $candidates $x $y [expr {$target - $branch_delay}]]
-            lappend updated [list $memory_pin $buffer $x $y $branch_delay]
+            lappend updated [list $memory_pin $buffer $x $y $branch_delay $target]
         }
         estimate_parasitics -placement
         set branches {}
         foreach branch $updated {
-            lassign $branch memory_pin buffer x y branch_delay
+            lassign $branch memory_pin buffer x y branch_delay target
             set measured [expr {[late_arrival "[[$memory_pin getInst] getName]/A_CLK"] - [late_arrival "[$buffer getName]/A"]}]
-            lappend branches [list $memory_pin $buffer $x $y $measured]
+            lappend branches [list $memory_pin $buffer $x $y $measured $target]
         }
     }
 
     foreach branch $branches {
-        lassign $branch memory_pin buffer
+        lassign $branch memory_pin buffer x y branch_delay target
         set arrival [late_arrival "[[$memory_pin getInst] getName]/A_CLK"]
-        puts [format "memory clock: %s on %s at %.2f ns, %.2f ns ahead of the registers' mean" \
+        puts [format "memory clock: %s on %s at %.2f ns, %.2f ns ahead of the middle of its capture flops" \
                   [[$memory_pin getInst] getName] [[[$buffer findITerm A] getNet] getName] $arrival [expr {$target + $lead - $arrival}]]
     }
 }
