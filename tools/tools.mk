@@ -33,7 +33,8 @@ simulate = poppy sim -DFUNCTIONAL -nospecify --top $(1) --seed 1 --threads 4 $(3
 equivalence_reference = gatesyn ref --top $(TOP) $(foreach lib,$(2),--lib $(lib)) --remove-port scan_out \
 	--findings $(1).findings -o $(1) $(3) > $(1).log 2>&1 || { tail -20 $(1).log; false; }
 
-# $(call equivalence,RUN_DIR,LIBERTY): with the reference and the netlist in RUN_DIR/in; runs in the real folder
+# $(call equivalence,RUN_DIR,LIBERTY[,JOB]): with the reference and the netlist in RUN_DIR/in; runs in the real folder.
+# JOB is the job template, equiv.yaml unless given.
 EQUIV_THREADS ?= 8
 EQUIV_BUDGET_S ?= 1200
 equiv_comma := ,
@@ -41,7 +42,7 @@ equiv_empty :=
 equiv_space := $(equiv_empty) $(equiv_empty)
 equivalence = run=$$(realpath $(1)) && sed -e 's|@TOP@|$(TOP)|' \
 	-e "s|@LIBERTY@|$(subst $(equiv_space),$(equiv_comma) ,$(foreach lib,$(2),'$(lib)'))|" \
-	-e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' tools/equiv.yaml > $$run/job.yaml && \
+	-e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' $(or $(3),tools/equiv.yaml) > $$run/job.yaml && \
 	rm -rf $$run/out && mkdir $$run/out && cd $$run && eqcheck --config job.yaml > out/eqcheck.out 2>&1; \
 	status=$$?; grep -h 'Verdict' $$run/out/eqcheck.out || tail -20 $$run/out/eqcheck.out; exit $$status
 
