@@ -233,3 +233,28 @@ signoff:
 SIGNOFF_ARGS ?=
 signoff-run: gds views
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)
+
+# ---------------------------------------------------------------------------
+# Mutant proofs: the RTL with one surviving mutant of the sign-off draw put in by hand, then
+# synthesized and checked against the RTL for equivalence. Only an equivalent verdict passes.
+# mutant-proof-none runs the same on the RTL as it is and must pass, and mutant-proof-28, a
+# mutant that the bench kills, must fail.
+
+MUTANT_PROOF_DIR ?= build/mutproof
+MUTANT_PROOFS ?= 18 93 95
+MUTANT_BUDGET_S ?= 900
+
+.PHONY: mutant-proofs
+mutant-proofs: $(foreach n,$(MUTANT_PROOFS),mutant-proof-$(n))
+
+mutant-proof-%: THREADS := 4
+mutant-proof-%: EQUIV_THREADS := 4
+mutant-proof-%: EQUIV_BUDGET_S := $(MUTANT_BUDGET_S)
+mutant-proof-%:
+	rm -rf $(MUTANT_PROOF_DIR)/$*
+	mkdir -p $(MUTANT_PROOF_DIR)/$*/in $(MUTANT_PROOF_DIR)/$*/synth/logs
+	python3 tests/mutants/apply_mutant.py $* $(MUTANT_PROOF_DIR)/$*/mutated $(RTL_FILES)
+	$(call synthesize,$(MUTANT_PROOF_DIR)/$*/synth/1_synth.v,$(FLOW_SDC),$(addprefix $(MUTANT_PROOF_DIR)/$*/mutated/,$(RTL_FILES)))
+	python3 tests/equiv/netlist_copy.py $(MUTANT_PROOF_DIR)/$*/synth/1_synth.v $(MUTANT_PROOF_DIR)/$*/in/netlist.v
+	$(call equivalence_reference,$(MUTANT_PROOF_DIR)/$*/in/ref.v,$(SLOW_LIBERTY),$(RTL_FILES))
+	$(call equivalence,$(MUTANT_PROOF_DIR)/$*,$(SLOW_LIBERTY),tools/mutant_equiv.yaml)

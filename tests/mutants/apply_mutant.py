@@ -1,0 +1,114 @@
+#!/usr/bin/env python3
+"""Write a copy of the RTL with one mutant of the sign-off draw put in by hand."""
+
+import os
+import re
+import sys
+
+# Each mutant is a list of edits (file, text, replacement), applied in order. A mutant that
+# acts on one instance of a shared module first copies that module under a new name.
+COPY = 'copy'
+
+MUTANTS = {
+    # the RTL as it is, to see the proof pass where nothing was changed
+    'none': [],
+
+    # shadow clock gate of RADIUS3 on the inverted register clock
+    18: [('rtl/teq_regfile.sv',
+          "            .clk         (reg_clk),\n"
+          "            .enable      (shadow_write && (addr_q[3:0] == 4'(index))),",
+          "            .clk         (index == 3 ? !reg_clk : reg_clk),\n"
+          "            .enable      (shadow_write && (addr_q[3:0] == 4'(index))),")],
+
+    # block parity taken in every cycle instead of at the first pair
+    93: [('rtl/teq_noise_est.sv',
+          "        if (pair_valid && pair_first) begin\n"
+          "            block_count <= pair_count;\n"
+          "            block_parity <= pair_parity;\n"
+          "        end\n",
+          "        if (pair_valid && pair_first) begin\n"
+          "            block_count <= pair_count;\n"
+          "        end\n"
+          "        block_parity <= pair_parity;\n")],
+
+    # pass 2's copy of RADIUS3 written on steps 1 to 6 instead of step 0
+    95: [(COPY, 'rtl/teq_points.sv', 'teq_points', 'teq_points_pass2'),
+         ('rtl/menkar_teq.sv',
+          "    teq_points u_points_pass2 (",
+          "    teq_points_pass2 u_points_pass2 ("),
+         ('teq_points_pass2',
+          "                    c_r[product_slot] <= slot_radius3[product_slot];\n",
+          ""),
+         ('teq_points_pass2',
+          "        end else if (product_valid) begin\n"
+          "            case (product_step)\n",
+          "        end else if (product_valid) begin\n"
+          "            if (product_step != 3'd0) begin\n"
+          "                c_r[product_slot] <= slot_radius3[product_slot];\n"
+          "            end\n"
+          "            case (product_step)\n")],
+
+    # Lane 1's lower limit of LLR 3 at -8184 instead of -8192. The draw names no LLR, but the
+    # words that test=limits reports wrong differ in bit 52 alone, which is LLR 3 of lane 1.
+    # The bench kills this one, so its proof must fail.
+    28: [(COPY, 'rtl/teq_llr_scale.sv', 'teq_llr_scale', 'teq_llr_scale_lane1'),
+         ('rtl/menkar_teq.sv',
+          "    teq_llr_scale #(\n"
+          "        .SIDE_WIDTH (3)\n"
+          "    ) u_llr_scale_lane1 (",
+          "    teq_llr_scale_lane1 #(\n"
+          "        .SIDE_WIDTH (3)\n"
+          "    ) u_llr_scale_lane1 ("),
+         ('teq_llr_scale_lane1',
+          "            below[k] = whole[k] < -16'sd8192;\n",
+          "            below[k] = whole[k] < (k == 3 ? -16'sd8184 : -16'sd8192);\n")],
+}
+
+
+def replace_once(text, old, new, where):
+    if text.count(old) != 1:
+        sys.exit('apply_mutant.py: edit not found exactly once in %s' % where)
+    return text.replace(old, new)
+
+
+def main():
+    if len(sys.argv) < 4:
+        sys.exit('usage: apply_mutant.py NUMBER OUT_DIR RTL_FILE...')
+    number = sys.argv[1] if sys.argv[1] == 'none' else int(sys.argv[1])
+    out_dir = sys.argv[2]
+    files = sys.argv[3:]
+    if number not in MUTANTS:
+        sys.exit('apply_mutant.py: no edit for mutant %s' % number)
+    sources = {name: open(name).read() for name in files}
+    copies = {}
+
+    for edit in MUTANTS[number]:
+        if edit[0] == COPY:
+            _, path, module, name = edit
+            header = re.search(r'^module %s\b' % module, sources[path], re.M)
+            if not header:
+                sys.exit('apply_mutant.py: module %s not found in %s' % (module, path))
+            end = sources[path].index('endmodule', header.start()) + len('endmodule')
+            body = sources[path][header.start():end]
+            copies[name] = (path, 'module %s' % name + body[header.end() - header.start():])
+            continue
+        where, old, new = edit
+        if where in copies:
+            path, body = copies[where]
+            copies[where] = (path, replace_once(body, old, new, where))
+        elif where in sources:
+            sources[where] = replace_once(sources[where], old, new, where)
+        else:
+            sys.exit('apply_mutant.py: %s is not among the RTL files' % where)
+
+    for path, body in copies.values():
+        sources[path] += '\n' + body + '\n'
+    for name, text in sources.items():
+        target = os.path.join(out_dir, name)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        with open(target, 'w') as out:
+            out.write(text)
+
+
+if __name__ == '__main__':
+    main()
