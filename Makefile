@@ -237,8 +237,8 @@ signoff-run: gds views
 # ---------------------------------------------------------------------------
 # Mutant proofs: the RTL with one surviving mutant of the sign-off draw put in by hand, then
 # synthesized and checked against the RTL for equivalence. Only an equivalent verdict passes.
-# mutant-proof-none runs the same on the RTL as it is and must pass, and mutant-proof-28, a
-# mutant that the bench kills, must fail.
+# mutant-proof-none runs the same on the RTL as it is and must pass. Mutants 28 and 110 are
+# killed by the bench, so their proofs must not pass.
 
 MUTANT_PROOF_DIR ?= build/mutproof
 MUTANT_PROOFS ?= 18 93 95

@@ -50,7 +50,7 @@ MUTANTS = {
 
     # Lane 1's lower limit of LLR 3 at -8184 instead of -8192. The draw names no LLR, but the
     # words that test=limits reports wrong differ in bit 52 alone, which is LLR 3 of lane 1.
-    # The bench kills this one, so its proof must fail.
+    # The bench kills this one, so its proof must not pass.
     28: [(COPY, 'rtl/teq_llr_scale.sv', 'teq_llr_scale', 'teq_llr_scale_lane1'),
          ('rtl/menkar_teq.sv',
           "    teq_llr_scale #(\n"
@@ -62,6 +62,11 @@ MUTANTS = {
          ('teq_llr_scale_lane1',
           "            below[k] = whole[k] < -16'sd8192;\n",
           "            below[k] = whole[k] < (k == 3 ? -16'sd8184 : -16'sd8192);\n")],
+
+    # an unmapped address taken as mapped, killed by test=chain
+    110: [('rtl/teq_regfile.sv',
+           "    assign refused = !is_mapped\n",
+           "    assign refused = 1'b0\n")],
 }
 
 
