@@ -1,0 +1,181 @@
+Surviving mutants of the sign-off draw
+======================================
+
+Sign-off's mutant check draws 30 mutants over all of menkar_teq's RTL and 20
+more in its control logic, and runs the testbench's runs against each. The
+draw is pinned, so an ``--only mutants`` run repeats it exactly. The last whole
+sign-off run left five survivors. This record follows each of them to a test
+or a proof, or says why it still survives.
+
+============================ ========= ===================================================
+Survivor                     Draw      Change
+============================ ========= ===================================================
+18                           all       ``u_regfile.g_shadow_gate[3]``, the clock gate of
+                                       ``RADIUS3``, clocked by the inverted ``reg_clk``
+28                           all       ``teq_llr_scale.sv`` line 64, bit 3 of the lower
+                                       limit inverted in lane 1 (-8184 for -8192)
+93                           control   ``teq_noise_est.sv`` line 68, the enable of
+                                       ``block_parity`` stuck at 1
+94                           control   ``u_coef_sets.u_commit_req_sync.stage1_q`` without
+                                       its reset
+95                           control   ``teq_points.sv`` line 155, the ``3'd0`` match
+                                       inverted for ``c_r`` in ``u_points_pass2``
+============================ ========= ===================================================
+
+Before and after
+----------------
+
+Both figures come from ``signoff run signoff/menkar_teq.toml --only mutants
+-j 4``. The "before" run judged an export of commit 1464f34, whose bench has
+the nine runs up to ``chain``. The "after" run judged the working tree at
+commit 6b4b012, whose RTL, bench and cases are those of commit 4091358, which
+added the runs ``limits`` and ``carried``. Both runs drew the same mutants, proved
+mutants 19 and 29 equivalent and set mutant 100 aside as a RAM's idle pins,
+so each was redrawn.
+
+=================== ============== ================ =========================== ========
+Run                 All (bar 26)   Control (bar 14) Survivors                   Time
+=================== ============== ================ =========================== ========
+``mut_before``      28 of 30       17 of 20         18, 28, 93, 94, 95          649 s
+``mut_now``         29 of 30       18 of 20         18, 93, 95                  592 s
+=================== ============== ================ =========================== ========
+
+The time is the mutant check's own, on four cores beside other jobs. The whole
+command took 10 min 51 s and 9 min 53 s.
+
+Killed by the new runs
+----------------------
+
+Mutant 28 moves the scaler's lower limit of LLR 3 in lane 1 by eight steps.
+Only LLRs whose upper bits lie between -8192 and -8185 see it, and none of the
+earlier runs made one. ``test=limits`` drives both lanes to every value from
+-8196 to -8185 in each label bit, with reciprocals that put the limit on a
+rounding tie, and fails on 14 words (first at block 0, word 1: ``0208030c08600c3``
+for ``0218030c08600c3``).
+
+Mutant 94 leaves the first flop of the commit request's synchronizer on the
+``clk`` side without reset. It shows only when ``rst_n`` falls while a commit
+request is high. The flop then keeps the request through the reset, so the
+``clk`` side sees it a cycle early and the first block after the reset takes
+the new set instead of the cleared one. ``test=carried`` holds a commit
+through ``rst_n`` with the first pair on the first accepting edge, and stops
+at 20 errors from block 5, the first block after the reset.
+
+The three survivors
+-------------------
+
+Mutant 18 clocks the ``RADIUS3`` shadow register on the falling edge of
+``reg_clk`` in the middle of the decode cycle, where the real gate clocks it on
+the next rising edge. Both take the same ``wdata_q``, so the register only
+changes half a cycle early. Nothing samples it in that half cycle. The read
+path samples it on rising edges, and on the edge where the two differ the
+response register takes zero, because the request is the write itself. The
+``clk`` side copies the shadow bus only on a commit, and a commit cannot be
+decoded before the cycle after the write. A ``reg_rst_n`` pulse during a
+commit (review finding S2) does not open a gap either. After the pulse the
+register side refuses writes until its busy level, which resets to busy, has
+been sampled two edges after its reset synchronizer releases. By then the
+``clk`` side has been busy for several ``clk`` cycles. That argument needs ``clk`` to keep ticking
+at its period. With the clocks free to run at any ratio, the ``clk`` side
+could take the request and then stand still while the register side leaves
+reset and accepts a write, and a copy in the early half cycle would differ.
+
+Mutant 93 takes ``block_parity`` in every cycle, so the division of a block
+uses the parity of its last pair instead of its first. Pass 1 reads a block
+with the parity that ``p1_parity_q`` holds from the read's start to its end,
+and the next block cannot start its read before the last one ends, because
+blocks close at least 256 cycles apart and a block has at most 256 pairs. The
+first and last pair of a block therefore carry the same parity.
+
+Mutant 95 loads pass 2's ``c_r`` of a slot on product steps 1 to 6 instead of
+step 0. The value is the same, because ``slot_radius3`` changes only with a
+load of that slot, which restarts its computation. ``c_r`` thus reaches its
+value one cycle later than before, within the 16 cycles in which the slot is
+recomputed. The specification (section Coefficient sets) uses a slot at the
+earliest 260 cycles after its load, and a slot is loaded only while no block
+of it is in flight, so pass 2 never reads ``c_r`` in that cycle.
+
+No test can kill any of the three if this reasoning holds, so we tried to
+prove each with ``make mutant-proof-N``. It writes the hand edit into a copy of
+the RTL (``tests/mutants/apply_mutant.py``), synthesizes the copy and checks
+it for equivalence against the RTL at every output and memory pin, from both
+resets low together and with ``scan_en`` and ``test_mode`` at 0. We compared
+each hand edit with the draw's description and with the Yosys reading that
+sign-off simulates: 18 inverts the clock at the gate cell of index 3 alone, 93
+moves only ``block_parity`` out of the enable, and 95 changes only ``c_r`` in
+a copy of ``teq_points`` used by ``u_points_pass2``. All eleven bench runs
+pass on each edited copy, as they do on the drawn mutants.
+
+Proof runs
+----------
+
+The runs used four threads and, unless the table says otherwise, a budget of
+900 s, two or three at a time beside layout runs. The checker's own lines are kept with the tool files, in
+``tools/logs/mutant_proofs.txt``.
+
+=============================== ============================================ ==========
+Run                             Verdict of the equivalence checker           Wall time
+=============================== ============================================ ==========
+``make mutant-proof-none``      equivalent (exit 0), 107 outputs and 1,898   2 min 33 s
+                                memory pins compared
+``make mutant-proof-18``        no answer (exit 2), budget spent; it notes   15 min 28 s
+                                that the designs differ if the clocks do
+                                not tick in step at first
+``make mutant-proof-93``        no answer (exit 2), no relation between the  13 min 9 s
+                                registers found within the budget
+``make mutant-proof-95``        no answer (exit 2), the same                 13 min 9 s
+``make mutant-proof-28``        no answer (exit 2), no run found that        13 min 39 s
+                                reaches a difference
+``make mutant-proof-110``       not equivalent (exit 1), a difference at     2 min 46 s
+                                ``rsp_out_error`` after 18 frames
+93 with a budget of 1800 s      no answer (exit 2), as at 900 s              23 min 23 s
+18 with the reset in ticks      no answer (exit 2), no relation found        13 min 6 s
+=============================== ============================================ ==========
+
+The RTL as it is passes, so the job itself can prove this design. Mutants 28
+and 110 are killed by the bench, and neither passes. Mutant 110 (an unmapped
+register address accepted) is shallow, and the checker reports the difference
+at the chain's error output. Mutant 28 shows only for LLRs within eight
+values of the scaler's lower limit, which only a long run through the datapath
+brings to the scaler, and the checker found no such run within its budget. An answer of exit 2 thus says nothing either way, and we
+count it as no proof.
+
+Mutant 93 ended the same way with twice the budget (``MUTANT_BUDGET_S=1800``).
+In the runs of 93 and 95 the checker reports that its own traces made the mutated
+registers differ without any output showing it, which agrees with the
+reasoning above but proves nothing.
+
+Mutant 18's first run was cut short by the clocks. The checker noted that the
+designs differ if the two clocks do not tick in step at first, and that with
+two clocks the reset is not counted in ticks. We ran it once more by hand, on
+the same netlist, with a variant of the job that holds the reset for one tick
+of each clock (the last row). That run no longer stopped at the clocks, but it
+ended without an answer like 93 and 95. The variant is not committed, because
+it decided nothing.
+
+What still survives
+-------------------
+
+Mutants 18, 93 and 95 still survive, and none of them is proved. The reasons
+above say why no output can change under the specification's clocks and
+resets, but the checker did not confirm them. For 93 and 95 it would need an
+invariant that spans the scheduler and about 20 pipeline stages (93) or the
+896-cycle flight window of a slot (95), and for 18 a relation between the two
+clock periods, which the job does not state. The bars are met without them
+(29 of 30 and 18 of 20).
+
+We found one weakness of the design by this reasoning. The held shadow bus
+relies on the clock ratio during a ``reg_rst_n`` pulse, as described for
+mutant 18. Under the specified periods of 6.25 ns and 25 ns it cannot be
+reached, and the RTL's own ``shadow_held`` assertion would fail if it were.
+
+Coverage
+--------
+
+CI now runs coverage with the function checks. We ran ``signoff run
+signoff/menkar_teq.toml --only coverage -j 4 --out build/mut_cov`` on the same
+tree. It passed in 34 s (36 s for the whole command), with 1,231 of 1,233 lines
+(99.8%) and 430 of 436 branches (98.6%) reached. The two lines not reached are
+``teq_points.sv`` lines 47 and 48, where both slots are pending and the older
+one is chosen. Of the six branches not reached, five need ``test_mode`` high,
+which the bench holds at 0, and the sixth is that same choice.
