@@ -243,6 +243,7 @@ signoff-run: gds views
 MUTANT_PROOF_DIR ?= build/mutproof
 MUTANT_PROOFS ?= 18 93 95
 MUTANT_BUDGET_S ?= 900
+MUTANT_JOB ?= tools/mutant_equiv.yaml
 
 .PHONY: mutant-proofs
 mutant-proofs: $(foreach n,$(MUTANT_PROOFS),mutant-proof-$(n))
@@ -257,4 +258,4 @@ mutant-proof-%:
 	$(call synthesize,$(MUTANT_PROOF_DIR)/$*/synth/1_synth.v,$(FLOW_SDC),$(addprefix $(MUTANT_PROOF_DIR)/$*/mutated/,$(RTL_FILES)))
 	python3 tests/equiv/netlist_copy.py $(MUTANT_PROOF_DIR)/$*/synth/1_synth.v $(MUTANT_PROOF_DIR)/$*/in/netlist.v
 	$(call equivalence_reference,$(MUTANT_PROOF_DIR)/$*/in/ref.v,$(SLOW_LIBERTY),$(RTL_FILES))
-	$(call equivalence,$(MUTANT_PROOF_DIR)/$*,$(SLOW_LIBERTY),tools/mutant_equiv.yaml)
+	$(call equivalence,$(MUTANT_PROOF_DIR)/$*,$(SLOW_LIBERTY),$(MUTANT_JOB))
