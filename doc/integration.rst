@@ -42,13 +42,14 @@ obstructed on TopMetal2.
 Each Liberty view holds setup and hold arcs of every clocked input, late and
 early clock-to-output arcs of every output, the insertion delay of ``clk``
 and ``reg_clk``, the pin capacitances and limits, the die area
-(3,744,600 um2) and the leakage at its corner (116.4, 26.0 and 58.7 uW at slow,
+(3,744,600 um2) and the leakage at its corner (115.9, 25.9 and 58.5 uW at slow,
 typical and fast). The resets have setup arcs from their ``set_max_delay``
 bound only, and ``scan_en`` and ``test_mode`` have no arcs, because they are
 held by case analysis. ``make check-views`` compares every boundary arc with
 flat timing of the routed macro and fails beyond 5% (or 5 ps, where that is
-larger). On the committed views the largest difference was 1.9% (an output
-arc at the slow corner, the view earlier than flat timing).
+larger). On the committed views the largest difference was 2.1% (the early
+``cmd_out_req`` arc at the slow corner, the view 35.3 ps earlier than flat
+timing).
 
 The models write their clock-to-output arcs without on-chip variation and
 their setup and hold arcs with the 5% early and late derates of the
@@ -65,18 +66,19 @@ measured on the routed layout at each corner, and propagate the clocks.
 Because the arrival of ``clk`` moves by 0.7 ns between slow and typical, each
 file must be read with the Liberty view and SPEF of its own corner. Port
 slack under each delivered file agreed with the mode constraints to within
-0.9 ps at every port, mode and corner.
+1.2 ps at every port, mode and corner.
 
 ======= ========= ============= ============= =============
 Clock   Registers Slow (ns)     Typical (ns)  Fast (ns)
 ======= ========= ============= ============= =============
-clk     12,981    1.694 / 1.873 1.058 / 1.170 0.700 / 0.773
-reg_clk 322       1.039 / 1.149 0.653 / 0.722 0.436 / 0.482
+clk     12,981    1.688 / 1.866 1.055 / 1.166 0.699 / 0.772
+reg_clk 322       1.042 / 1.151 0.654 / 0.723 0.436 / 0.482
 ======= ========= ============= ============= =============
 
 The table gives the mean early and late clock arrival in both modes. The
 figures of this section are from the run record *Hand-off views of the final
-layout* (``runs/views.rst``).
+layout*, on the layout built from commit ``bd9a623`` with the views committed
+in ``e1d41cd``.
 
 Abutment
 --------
@@ -97,13 +99,14 @@ Power
 
 The supply pins are the vertical TopMetal1 straps of ``VDD`` and ``VSS``,
 4 um wide and 50.4 um apart for each net, 31 of each (run record *Hand-off
-views of the final layout*). The chip's TopMetal2
-straps are expected to cross them at a 100 um pitch, and sign-off feeds the
-grid at those crossings (``signoff/menkar_teq.power.toml``, written by ``make
-power-sources``). TopMetal2 is free over the whole macro. The static IR drop
-inside the macro, at the power of the testbench's workload run, is the macro's
-own share of the chip's 3% budget, and the chip adds the drop of its own grid.
-The README's results table gives the measured drop of the signed-off run.
+views of the final layout*, section Abstract, on the layout of ``bd9a623``).
+The chip's TopMetal2 straps are expected to cross them at a 100 um pitch, and
+sign-off feeds the grid at those crossings (``signoff/menkar_teq.power.toml``,
+written by ``make power-sources``). TopMetal2 is free over the whole macro. The
+static IR drop inside the macro, at the power of the testbench's workload run,
+is the macro's own share of the chip's 3% budget, and the chip adds the drop of
+its own grid. The README's results table gives the measured drop of the
+signed-off run.
 
 Resets and test
 ---------------

@@ -8,17 +8,20 @@ routed layout ``FLOW_OUT`` holds, and never reruns the flow. A final database
 older than an earlier stage of the flow is refused, because the flow is then
 being rerun.
 
-This record is of the final layout in ``build/flow``, made by ``make gds`` at
-commit ``a88d48d`` (1,580 x 2,370 um, ``6_final.odb`` with the MD5 sum
-``9f54342b2d34484aecde4ea20260e2dc``)::
+This record is of the final layout in ``build/flow``, built from commit
+``bd9a623``, which taps each memory's clock ahead of its own capture flops
+(1,580 x 2,370 um, ``6_final.odb`` with the MD5 sum
+``d5f04efa14db6717519bb7e6b021115c``). The views were written from it and
+committed in ``e1d41cd``, and then checked and built a second time::
 
-    make views check-views test-view-files test-views
-    make views VIEWS_OUT=build/views_second
-    make views-commit
+    make views views-commit
+    make check-views test-view-files test-views
+    make views VIEWS_OUT=build/views_second2
 
-The text views in ``views/`` were copied from ``build/views`` by the last
-command. A layout built again must go through ``make views views-commit``
-before sign-off, whose ``rebuilt`` check compares the two.
+The text views in ``views/`` were copied from ``build/views`` by
+``make views-commit``. A layout built again must go through
+``make views views-commit`` before sign-off, whose ``rebuilt`` check compares
+the two.
 
 Views
 -----
@@ -66,13 +69,13 @@ delay and taken from an output delay. A line such as::
 
 becomes, at the slow corner::
 
-    set_input_delay -clock clk -max 5.933 $sample_inputs
+    set_input_delay -clock clk -max 5.926 $sample_inputs
 
 ========= ========= ============= ============= =============
 Clock     Registers Slow (ns)     Typical (ns)  Fast (ns)
 ========= ========= ============= ============= =============
-clk       12,981    1.694 / 1.873 1.058 / 1.170 0.700 / 0.773
-reg_clk   322       1.039 / 1.149 0.653 / 0.722 0.436 / 0.482
+clk       12,981    1.688 / 1.866 1.055 / 1.166 0.699 / 0.772
+reg_clk   322       1.042 / 1.151 0.654 / 0.723 0.436 / 0.482
 ========= ========= ============= ============= =============
 
 The figures are the mean early and late arrival, from
@@ -89,38 +92,58 @@ Late for ``-max`` and early for ``-min`` is what the mode SDC's
 ``-reference_pin`` gives in the timer, where the reference is one register
 near the mean. ``make compare-sdc`` times every port of the macro under each
 delivered file and under the mode SDC it came from, and fails where a port's
-slack differs by more than 20 ps. To see what that choice is worth, we also
-wrote the typical files of both modes with the midpoint of early and late on
-both sides and compared them the same way::
+slack differs by more than 20 ps. On the current layout every port side passed
+in all six files, and the worst difference was 1.2 ps (``cmd_in_addr[0]`` at
+the fast corner, on both sides and in both modes). The figures are the slack
+under the delivered file less the slack under the mode SDC:
 
-    awk '...' build/views/sdc/arrival_MODE_typ.tsv > build/views_midpoint/arrival_MODE_typ.tsv   # early = late = midpoint
-    python3 flow/delivered_sdc.py write constraints/MODE.sdc build/views_midpoint/arrival_MODE_typ.tsv typ build/views_midpoint/menkar_teq_MODE_typ.sdc
-    python3 tests/views/sdc_compare.py build/views func:typ shift:typ --sdc func:typ=... --sdc shift:typ=... --work build/views_midpoint/compare
+====== ====== ================================ ================================
+Mode   Corner Max side, worst                  Min side, worst
+====== ====== ================================ ================================
+func   slow   ``in_data[14]`` -0.9 ps          ``cmd_in_addr[0]`` +1.0 ps
+func   typ    ``cmd_in_addr[4]`` +0.6 ps       ``rsp_out_rdata[4]`` +0.7 ps
+func   fast   ``cmd_in_addr[0]`` +1.2 ps       ``cmd_in_addr[0]`` -1.2 ps
+shift  slow   ``in_data[18]`` -0.9 ps          ``cmd_in_addr[0]`` +1.0 ps
+shift  typ    ``cmd_in_addr[0]`` +0.6 ps       ``cmd_in_wdata[3]`` -0.7 ps
+shift  fast   ``cmd_in_addr[0]`` +1.2 ps       ``cmd_in_addr[0]`` -1.2 ps
+====== ====== ================================ ================================
+
+To see what that choice is worth, we also wrote the typical files of both
+modes with the midpoint of early and late on both sides and compared them the
+same way::
+
+    awk '/^#/ {print; next} {m = ($2 + $3) / 2; printf "%s %.6f %.6f %s\n", $1, m, m, $4}' \
+        build/views/sdc/arrival_MODE_typ.tsv > build/views_midpoint2/arrival_MODE_typ.tsv
+    python3 flow/delivered_sdc.py write constraints/MODE.sdc build/views_midpoint2/arrival_MODE_typ.tsv typ build/views_midpoint2/menkar_teq_MODE_typ.sdc
+    python3 tests/views/sdc_compare.py build/views func:typ shift:typ --sdc func:typ=... --sdc shift:typ=... --work build/views_midpoint2/compare
 
 Over the two modes, the midpoint files failed 876 of the 880 port sides (all
-but the bounds of the two resets), and the delivered ones passed all of them. The figures below are the
-slack under the delivered file less the slack under the mode SDC, in ps, over
-the ports of each group, and the two modes agreed to within 0.5 ps:
+but the bounds of the two resets), and the delivered ones passed all of them.
+The figures below are the slack under the delivered file less the slack under
+the mode SDC, in ps, over the ports of each group, taken from the port slacks
+in ``build/views_midpoint2/compare`` and ``build/views/sdc_compare``. The two
+modes agreed port by port to within 0.6 ps:
 
 ======================= ====== ================ ================
 Ports                   Side   Midpoint         Late and early
 ======================= ====== ================ ================
-``clk`` inputs          max    +55.0 to +55.6   -0.5 to 0.0
+``clk`` inputs          max    +55.1 to +55.7   -0.4 to +0.2
 ``clk`` inputs          min    +55.8 to +55.9   -0.2 to -0.1
-``clk`` outputs         max    -55.6 to -55.0   -0.1 to +0.5
+``clk`` outputs         max    -55.7 to -55.1   -0.2 to +0.4
 ``clk`` outputs         min    -55.9 to -55.8   +0.1 to +0.2
-``reg_clk`` inputs      max    +34.7 to +34.8   -0.3 to -0.2
-``reg_clk`` inputs      min    +33.9 to +34.0   -0.1 to 0.0
-``reg_clk`` outputs     max    -34.8 to -34.7   +0.2 to +0.3
-``reg_clk`` outputs     min    -34.0 to -33.9   0.0 to +0.1
+``reg_clk`` inputs      max    +34.5 to +34.6   +0.5 to +0.6
+``reg_clk`` inputs      min    +34.3 to +34.4   -0.7 to -0.6
+``reg_clk`` outputs     max    -34.6 to -34.5   -0.6 to -0.5
+``reg_clk`` outputs     min    -34.4 to -34.3   +0.6 to +0.7
 ======================= ====== ================ ================
 
-The rows are the ``func`` mode at the typical corner. The midpoint offset is
-half the early-to-late spread of each clock (55.7 and 34.4 ps), and it would
+The rows are the ``func`` mode at the typical corner. The groups follow the
+delivered SDC (``clk`` takes the sample inputs, ``llr_*`` and scan chains 0 to
+6, ``reg_clk`` the register chain and scan chain 7). The midpoint offset is
+half the early-to-late spread of each clock (55.5 and 34.4 ps), and it would
 have timed the inputs more leniently than sign-off and the outputs more
-strictly. Across all six delivered files the worst difference was 0.9 ps
-(``llr_data[13]`` max at slow in ``func``, ``in_data[13]`` max at slow in
-``shift``).
+strictly. The same comparison on the earlier layout of commit ``a88d48d`` had
+also failed 876 of the 880 port sides, by half-spreads of 55.7 and 34.4 ps.
 
 Abstract
 --------
@@ -135,7 +158,7 @@ The LEF holds ``CLASS BLOCK`` and ``SIZE 1580 BY 2370`` and the following.
   straps of each net, 4 um wide, full height and 50.4 um apart, the first
   ``VSS`` strap at x = 20.68 um and the first ``VDD`` strap at 45.88 um.
 * Obstructions on Metal1 to Metal5 as the layout tool grows and merges the
-  drawn shapes (502, 1,952, 2,505, 5,078 and 5,554 rectangles), and on
+  drawn shapes (496, 1,979, 2,629, 5,024 and 5,533 rectangles), and on
   TopMetal1 exactly the 62 drawn straps.
 * Nothing at all on TopMetal2, which the layout does not use either, so the
   chip's grid is free to cross the macro.
@@ -146,7 +169,7 @@ between the straps close. ``flow/abstract.tcl`` also writes the drawn
 TopMetal1 shapes of the supply nets, and ``flow/abstract_post.py`` puts them
 in place of that block. It also replaces the tool's first line, which names
 the tool and its build, with one of our own. ``make check-lef`` on the tool's
-own abstract gave::
+own abstract (one of the bad inputs below) gave::
 
     FAIL  TopMetal1 as drawn: 1 obstructions, the widest 1541.2 um, against 62 drawn straps
 
@@ -178,9 +201,9 @@ writes them into the view with a first line of our own.
 ====== ================= ===================== ======================
 Corner Model area (um2)  View area (um2)       Leakage (uW)
 ====== ================= ===================== ======================
-slow   3,380,847         3,744,600             116.4
-typ    3,380,847         3,744,600             26.0
-fast   3,380,847         3,744,600             58.7
+slow   3,380,847         3,744,600             115.9
+typ    3,380,847         3,744,600             25.9
+fast   3,380,847         3,744,600             58.5
 ====== ================= ===================== ======================
 
 The fast corner leaks more than the typical one because the kit's fast cells
@@ -224,22 +247,22 @@ Results
 
 Every arc passed at every corner::
 
-    slow: 880 arcs compared, worst early rsp_out_rdata[13] from reg_clk rise -32.3 ps (1.9%, limit 84.3 ps)
-    typ: 880 arcs compared, worst early rsp_out_rdata[13] from reg_clk rise -18.4 ps (1.7%, limit 53.0 ps)
-    fast: 880 arcs compared, worst early rsp_out_rdata[13] from reg_clk rise -10.5 ps (1.5%, limit 35.3 ps)
+    slow: 880 arcs compared, worst early cmd_out_req from reg_clk rise -35.3 ps (2.1%, limit 82.2 ps)
+    typ: 880 arcs compared, worst early cmd_out_req from reg_clk rise -20.3 ps (2.0%, limit 51.9 ps)
+    fast: 880 arcs compared, worst early cmd_out_req from reg_clk rise -11.4 ps (1.6%, limit 34.7 ps)
     PASS liberty arcs: 2640 passed, 0 failed
 
 ====== ====== ============ ============ ================ ================
 Corner Arcs   Setup, worst Hold, worst  Late out, worst  Early out, worst
 ====== ====== ============ ============ ================ ================
-slow   880    +0.5 ps      +0.4 ps      -31.6 ps         -32.3 ps
-typ    880    +0.3 ps      -0.3 ps      -18.1 ps         -18.4 ps
-fast   880    +0.2 ps      -0.2 ps      -10.2 ps         -10.5 ps
+slow   880    +0.4 ps      +0.8 ps      -34.6 ps         -35.3 ps
+typ    880    +0.3 ps      +0.4 ps      -19.9 ps         -20.3 ps
+fast   880    +0.2 ps      -0.1 ps      -11.1 ps         -11.4 ps
 ====== ====== ============ ============ ================ ================
 
 Each corner has 212 setup, 208 hold, 230 late and 230 early arcs, and the
 differences are the view less flat timing. The clock-to-output arcs run up to
-1.9% under flat timing, so the chip sees each output slightly early. That is
+2.1% under flat timing, so the chip sees each output slightly early. That is
 inside the limit but on the optimistic side for the outside paths of
 ``llr_*`` and the chain.
 
@@ -268,7 +291,7 @@ Checks of the view files
 
 All passed::
 
-    PASS  func slow ports constrained: every port has a delay, a case value or a bound; bound only: reg_rst_n (slack 5.438 ns), rst_n (slack 5.295 ns)
+    PASS  func slow ports constrained: every port has a delay, a case value or a bound; bound only: reg_rst_n (slack 5.476 ns), rst_n (slack 5.395 ns)
     PASS delivered sdc: 24 passed, 0 failed
     PASS delivered sdc against the mode: 12 passed, 0 failed
     PASS abstract lef: 11 passed, 0 failed
@@ -280,9 +303,9 @@ slacks (ns):
 ====== ================ ================ ================= =================
 Corner ``func`` setup   ``func`` hold    ``shift`` setup   ``shift`` hold
 ====== ================ ================ ================= =================
-slow   0.524            0.190            2.706             0.220
-typ    1.280            0.109            3.989             0.123
-fast   1.528            0.054            4.751             0.060
+slow   0.457            0.141            3.578             0.212
+typ    1.389            0.071            4.525             0.118
+fast   1.603            0.028            5.087             0.057
 ====== ================ ================ ================= =================
 
 Bad inputs
@@ -298,7 +321,7 @@ must turn the item it breaks from PASS to FAIL, and all 16 did::
     PASS  fault set_output_delay of the chain outputs removed: func typ ports constrained went from PASS to FAIL, exit 1
     PASS  fault constraints/func.sdc as delivered: func typ stands alone went from PASS to FAIL, exit 1
     PASS  fault sample inputs' -max without the clock arrival: func typ budgets went from PASS to FAIL, exit 1
-    PASS  fault typ late scan_out[6] from clk rise 10% slower in a copy of the view: typ late scan_out[6] from clk rise went from PASS to FAIL, exit 1
+    PASS  fault typ late llr_data[8] from clk rise 10% slower in a copy of the view: typ late llr_data[8] from clk rise went from PASS to FAIL, exit 1
     PASS  fault the abstract as the layout tool writes it: TopMetal1 as drawn went from PASS to FAIL, header went from PASS to FAIL, exit 1
     PASS  fault in_data[3] without ANTENNAGATEAREA: antenna figures went from PASS to FAIL, exit 1
     PASS  fault an obstruction on TopMetal2: TopMetal2 free went from PASS to FAIL, obstruction layers went from PASS to FAIL, exit 1
@@ -322,42 +345,70 @@ just built, with Liberty figures within 1% or 0.5 ps, so no view may carry a
 date, a machine path or the tool's build. The tool's first lines of the LEF and
 Liberty files are replaced, the pin order's header does not name the DEF's
 folder, and the SDC header names only files of the project. The second build
-into ``build/views_second`` gave a manifest equal to the first in all 16
-files, the SPEF, the netlist and the GDS included.
+into ``build/views_second2`` gave a manifest equal to the first in all 16
+files, the SPEF, the netlist and the GDS included. The GDS view is a copy of
+the flow's merged GDS, which was not written again between the two builds
+(MD5 ``951cd0bed45c90e3253bd53fd2bd5565`` throughout), so its match shows only
+that the copy is faithful, not that the merge repeats.
 
 The configuration's ``[[rebuilt]]`` entries cover the LEF, the three Liberty
 views, the six SDCs and the pin order. On the committed set::
 
-    signoff run signoff/menkar_teq.toml --only rebuilt --out build/views_rebuilt
-    PASS  rebuilt      11 of 11 items passed, 1 s
+    signoff run signoff/menkar_teq.toml --only rebuilt --out build/views_rebuilt2
+    PASS  rebuilt      11 of 11 items passed, 2 s
 
-With one budget of the typical ``func`` SDC changed from 5.230 to 5.330 ns in
+With one budget of the typical ``func`` SDC changed from 5.226 to 5.326 ns in
 ``views/``, and then with one ``cell_rise`` entry of ``llr_valid`` in the
-typical Liberty view 2% higher, the same run failed, and both files were put
-back afterwards::
+typical Liberty view 2% higher, the same run (into
+``build/views_rebuilt2_bad``) failed. Both files were copied back from
+``build/views`` afterwards, and the run passed again::
 
-    fail views/menkar_teq_func_typ.sdc: differs from build/views/menkar_teq_func_typ.sdc
-    fail views/menkar_teq_typ.lib: 1 entries differ from build/views/menkar_teq_typ.lib: menkar_teq/llr_valid/timing/cell_rise/values (1.47374 against 1.44484)
+    FAIL  rebuilt      10 of 11 items passed, 2 s
+            fail views/menkar_teq_func_typ.sdc: differs from build/views/menkar_teq_func_typ.sdc
+    FAIL  rebuilt      10 of 11 items passed, 1 s
+            fail views/menkar_teq_typ.lib: 1 entries differ from build/views/menkar_teq_typ.lib: menkar_teq/llr_valid/timing/cell_rise/values (1.48442 against 1.45531)
 
 Timings
 -------
 
-All with four threads, on a machine shared with other runs:
+All with four threads, on a machine shared with other runs. A whole sign-off
+run of another build was on the machine at the same time, and the load stood
+at 15 to 22 on 15 cores, so these are not the times of an idle machine:
 
-========================= ==========
-Step                      Time
-========================= ==========
-``make views``, empty     75 s
-``make views``, second    97 s
-``make check-views``      181 s
-``make test-view-files``  9 min 14 s
-``make test-views``       14 min 25 s
-midpoint comparison       3 min 12 s
-``rebuilt`` check         2 s
-========================= ==========
+========================= ============== ==============
+Step                      Time           Measured by
+========================= ============== ==============
+``make views``, empty     2 min 8 s      file times
+``make views``, second    77 s           ``time``
+``make check-views``      5 min 14 s     file times
+``make test-view-files``  13 min 20 s    file times
+``make test-views``       18 min 19 s    file times
+midpoint comparison       4 min 7 s      ``time``
+``rebuilt`` check         2 s            sign-off
+========================= ============== ==============
 
-The second build ran beside the midpoint comparison. ``make test-views``
-includes ``make test-sdc-faults`` and ``tests/views/file_faults.py``.
+The three checks ran as one ``make`` call from 14:42:15 to 15:19:08 UTC,
+which printed no times of its own, so the split comes from the first and last
+files that each step wrote. The second build ran beside ``make test-views``.
+``make test-views`` includes ``make test-sdc-faults`` and
+``tests/views/file_faults.py``.
+
+Against the earlier layout
+--------------------------
+
+Moving the memory clock taps changed the views only a little. The figures of
+the ``a88d48d`` layout are from the earlier version of this record:
+
+======================================= ============== ==============
+Figure                                  ``a88d48d``    ``bd9a623``
+======================================= ============== ==============
+``clk`` mean late arrival, slow         1.873 ns       1.866 ns
+Worst arc difference                    1.9%, -32.3 ps 2.1%, -35.3 ps
+Worst delivered SDC against the mode    0.9 ps         1.2 ps
+``func`` setup slack, slow              0.524 ns       0.457 ns
+``func`` hold slack, fast               0.054 ns       0.028 ns
+Leakage, slow                           116.4 uW       115.9 uW
+======================================= ============== ==============
 
 Not checked
 -----------
@@ -371,5 +422,7 @@ Not checked
 * The shift mode in Liberty, for which no view is written.
 * The LEF's Metal1 to Metal5 obstructions against the GDS, beyond their
   layers and the die, and the netlist against the RTL.
+* That the flow's GDS merge gives the same file twice. Both view builds copied
+  the one merged GDS of the layout, which was not written again.
 * Any layout but the one named above. A layout built again needs the views
   written, checked and committed again.
