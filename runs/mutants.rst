@@ -153,16 +153,63 @@ of each clock (the last row). That run no longer stopped at the clocks, but it
 ended without an answer like 93 and 95. The variant is not committed, because
 it decided nothing.
 
+Power-up of the unreset registers
+---------------------------------
+
+For 93 and 95 the checker suggested that the proof might hold if what the
+registers without a reset hold were chosen after the reset. We did not take
+that setting. The checker counts it among the settings that let something off,
+and under it the checker may pick those values once it has seen the reset. A
+real device powers up before its reset, in any state, and the question here
+is whether the mutant and the RTL differ from the same power-up state, for
+every such state. A pass under that setting would not cover every one.
+
+The checker has a second setting that does fit the question. The registers
+that no reset sets power up alike in both designs, or as complements where
+the checker pairs a bit with the complement of its partner. Every such state
+is taken, and a register that the checker cannot pair must never show at a
+port. We ran it as a second job (``make mutant-proof-N
+MUTANT_JOB=tools/mutant_equiv_coupled.yaml``) on the unmutated RTL, on mutant
+110 and on 93 and 95, with a budget of 1800 s, four threads and two runs at a
+time beside layout runs.
+
+=============================== ============================================ ==========
+Run, second job                 Verdict of the equivalence checker           Wall time
+=============================== ============================================ ==========
+unmutated RTL                   equivalent (exit 0), 107 outputs and 1,898   3 min 43 s
+                                memory pins compared
+110                             not equivalent (exit 1), a difference at     2 min 23 s
+                                ``rsp_out_error`` after 18 frames
+93                              no answer (exit 2), no relation between the  23 min 49 s
+                                registers found in 1,393 s of search
+95                              no answer (exit 2), the same in 1,398 s      23 min 52 s
+=============================== ============================================ ==========
+
+The second job passes the RTL and finds mutant 110, so it can fail. It did not
+decide 93 or 95. Both ended as they had with the first job, with runs in
+which the mutated registers differ and no port shows it, and the checker no
+longer suggested another setting. Note that with two clocks the checker counts
+no clock edge while the resets are held, in either job, so the unreset
+registers leave the reset as they powered up. A pass would therefore not have
+covered a reset during which a clock runs and a mutant loads one of them.
+
+The checker has no setting that states the clock periods, which mutant 18
+needs. Its settings for two clocks say only which ticks the reset counts, or
+have both clocks timed against each other as related clocks, and ``clk``
+(6.25 ns) and ``reg_clk`` (25 ns) are asynchronous. Mutant 18 was therefore
+not run again.
+
 What still survives
 -------------------
 
 Mutants 18, 93 and 95 still survive, and none of them is proved. The reasons
 above say why no output can change under the specification's clocks and
-resets, but the checker did not confirm them. For 93 and 95 it would need an
-invariant that spans the scheduler and about 20 pipeline stages (93) or the
-896-cycle flight window of a slot (95), and for 18 a relation between the two
-clock periods, which the job does not state. The bars are met without them
-(29 of 30 and 18 of 20).
+resets, but the checker did not confirm them with either job. For 93 and 95 it
+would need an invariant that spans the scheduler and about 20 pipeline stages
+(93) or the 896-cycle flight window of a slot (95), and coupling the power-up
+of the unreset registers did not supply one. For 18 it would need a relation
+between the two clock periods, which it has no setting for. The bars are met
+without them (29 of 30 and 18 of 20).
 
 We found one weakness of the design by this reasoning. The held shadow bus
 relies on the clock ratio during a ``reg_rst_n`` pulse, as described for
