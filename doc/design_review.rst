@@ -142,3 +142,16 @@ results are in ``runs/``.
      - medium
      - Reciprocal registers selected by block parity.
      - ``test=noise`` (noise level changing between blocks)
+
+Closure changes
+---------------
+
+The closure work (record ``closure`` in ``runs/``) kept the plan's memory
+arrangement. An arrangement with L0 and L1 stacked at the west edge was judged
+at global route and rejected, so no changed memory floorplan needed a review.
+Two changes touch the findings above. The soft row's opening between T0 and
+T1 has its cell density capped at 30%, which leaves the channel that R7 placed
+west of the centre to the wires across it. Each memory's clock branch is now
+tapped ahead of its own capture flops rather than of the mean of all
+registers, which R11's capture flops depend on. ``make check-floorplan`` and
+``make check-insertion`` cover both, and passed on the layout of run S4.

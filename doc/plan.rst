@@ -426,7 +426,9 @@ The memories give read data 5.26 to 5.40 ns after the clock at the slow corner.
 With derating and uncertainty that leaves almost nothing of the 6.25 ns period,
 so every data output goes straight into a capture flop near its pin, and the
 memory clock pins are clocked about 0.5 ns ahead of those flops by their own
-branch of the tree. Muxing between banks happens in the next stage. The BIST
+branch of the tree. Each branch is tapped from the tree 0.45 ns ahead of the
+middle of its own capture flops' clock arrivals, and every capture flop must
+end up 0.3 to 0.7 ns behind its memory once routed. Muxing between banks happens in the next stage. The BIST
 pins are tied inactive, A_DLY is tied to 1, and the memory enable is held low
 in test mode.
 
@@ -503,6 +505,20 @@ the wall from 195 to 120 (record ``frozen_outline`` in ``runs/``).
 
 Macros keep a 10 um halo. Port registers sit within 50 um of their pins, and
 memory capture flops within 100 um of their data pins.
+
+The soft row's opening between T0 and T1 carries nearly every wire between the
+pass-2 band and the south half, so its rows are capped at 30% cell density.
+Without the cap the placer filled the opening with logic, and global routing
+overflowed there by over 500 tracks (record ``closure`` in ``runs/``).
+
+At ``LANES`` = 2 the placed design holds about 126,000 cells besides the
+memories, more than the 110,000 first estimated. The estimate left out two
+groups. Every scan flop of the kit has a reset pin, so each flop without a
+reset holds its pin with a tie cell (12,804 of them). The tree and timing
+repair add about 17,500 buffers. The closure layout (run S4 in
+``runs/signoff.rst``) has 81,263 logic gates, 13,303 flops, 12,804 tie
+cells, 23 clock gates, 3,106 clock-tree buffers, 16,209 repair buffers and
+288 hold buffers, 126,996 in all.
 
 Clock tree
 ----------

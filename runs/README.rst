@@ -31,12 +31,17 @@ Record                     Stage reached  WNS (ns) TNS (ns)  Hold (ns) Overflow 
 `band_padding`_, 3 sites   detailed route 0.223    0         -0.027    1,014 on 722 0   2.52 mm2, 69%
 `frozen_outline`_, 0.15    GDS            -0.128   -0.386    -0.030    904 on 728   0   2.53 mm2, 69%
 `frozen_outline`_, joint   GDS            0.085    0         0.035     1,050 on 743 0   2.59 mm2, 71%
+`closure`_, split          global route   -0.50    --        0.00      1,361 on 710 --  --
+`closure`_, stacked        global route   -0.40    --        -0.30     3,675 on 985 --  --
+`closure`_, soft cap 30%   global route   -0.96    --        -0.09     279 on 170   --  --
+`closure`_, soft cap 30%   GDS            0.142    0         0.050     279 on 170   0   2.54 mm2, 69%
 ========================== ============== ======== ========= ========= ============ === =============
 
 Overflow is the global router's count of tracks over capacity, and the gcell
 edges that carry it, after its last round. DRC is the detailed router's count
 of violations. The slack of the GDS rows is sign-off's own (``--only
-slack,electrical,clocks,crossings``); the others are the flow's. Slack at
+slack,electrical,clocks,crossings``, and ``--only slack`` for ``closure``);
+the others are the flow's. Slack at
 global route is on the global router's estimate, which reads hold far too low
 on the clock trees. The detailed-route row of ``band_padding`` is the gate's
 reading on nominal extraction, which stopped that run.
@@ -58,6 +63,7 @@ picture``.
 .. _register_band: register_band.rst
 .. _frozen_outline: frozen_outline.rst
 .. _band_padding: band_padding.rst
+.. _closure: closure.rst
 
 The cell counts of the first synthesis, by module, are in
 `first_synthesis <first_synthesis.rst>`_.

@@ -87,3 +87,65 @@ chains, ``check-reset-x`` 11 of 11, ``equiv`` equivalent (scan_en and
 test_mode at 0, glitches on clocks and resets not looked for), and the
 testbench's nine runs on the RTL, the synthesized netlist and the final
 netlist.
+
+S4: closure layout, from a clean checkout
+-----------------------------------------
+
+S4 is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit
+a542a53, with an empty build folder and an empty ``HOME``. It synthesized the
+RTL, built the layout to GDS (record ``closure``, with the memory clocks
+tapped ahead of their own capture flops), wrote the views, ran the whole
+sign-off and then the project's own checks on the same layout. The flow took
+8 min 50 s with the views, the sign-off run 49 min 41 s and the whole
+``make signoff`` 69 min 43 s. The routed database was the one
+built in the working tree from the same commit, byte for byte. ``--record``
+wrote ``runs/signoff.csv`` again::
+
+    PASS  rebuilt      11 of 11 items passed, 2 s
+    PASS  slack        39 of 39 items passed, 659 s
+    PASS  mutants      2 of 2 items passed, 864 s
+    PASS  gatesim      22 of 22 items passed, 865 s
+    PASS  ir           2 of 2 items passed, 2131 s
+    PASS  drc          3 of 3 items passed, 2789 s
+    PASS  rtl          7 of 7 items passed, 2978 s
+    SIGNOFF PASS menkar_teq: 30 passed; not applicable: frozen, levels, faults, record
+
+============================== ==================== ==================== =================
+Figure                         S3                   S4                   Limit
+============================== ==================== ==================== =================
+setup slack, slow, ``func``    +0.085 ns            +0.456 ns            0
+hold slack, fast, ``func``     +0.035 ns            +0.047 ns            0
+hold slack, fast, ``shift``    +0.098 ns            +0.047 ns            0
+``clk`` insertion, slow,       --                   2.057 ns             2.7 ns
+latest register
+``clk`` mean arrival, slow     1.82 ns              1.85 ns              --
+clock skew                     0.27 ns              0.29 ns              --
+IR drop, worst rail            0.063% (0.76 mV)     0.068% (0.82 mV)     3%
+power, workload                186 mW               183 mW               --
+placed instances               132,953              126,996              --
+utilization of the core        71%                  69.4%                --
+wire length                    5.55 m               5.41 m               --
+router violations, DRC         0, 0                 0, 0                 0
+mutants, all and control       28 of 30, 17 of 20   29 of 30, 18 of 20   26 and 14
+lines, branches covered        99.8%, 98.6%         99.8%, 98.6%         90%
+============================== ==================== ==================== =================
+
+The clock latency that sign-off reports (``clock_arrival_clk``) is the mean
+arrival at the registers that port budgets count from. The ``clk`` insertion
+delay against the 2.7 ns limit is the latest arrival at any register or memory
+clock pin at the slow corner on extracted wires, which ``make
+check-insertion`` measures. S3's record gave 1.38 ns for it from a check that
+left the wires out; with S3's own parasitics the same register reads 2.096 ns
+(record ``closure``).
+
+The worst setup path runs inside the lane-0 regenerator
+(``u_regen_lane0.x_diff_1`` to ``k3_lin_low_2``). The worst hold at the fast
+corner is a scan hop in the same unit, equal in both modes (0.047 ns), and at
+the slow corner a memory data input (0.149 ns).
+
+The project's own checks on the same layout all passed: ``check-floorplan``
+84 of 84, ``check-pinmatch`` 94 of 94 (worst chain pair 1.149 ns of
+24.81 ns), ``check-insertion`` 10 of 10 (memory leads 0.338 to 0.576 ns),
+``check-current`` 20 of 20 (worst 13.5% of the Metal1 limit), ``check-views``
+2,640 of 2,640 arcs (worst 2.1%), ``check-scan`` 8 of 8 chains, ``check-reset-x`` 11 of 11 on the RTL and on the synthesized netlist, ``equiv``
+equivalent (``scan_en`` and ``test_mode`` at 0) and ``make model`` (the cases written again from the model with no change, then 15 of 15 bench items).
