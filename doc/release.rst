@@ -1,0 +1,102 @@
+Release 1.0
+===========
+
+Release 1.0 hands ``menkar_teq`` to the chip that places four copies in an
+abutted east-west row. It is the layout of record ``closure`` in ``runs/``,
+built from a clean checkout by ``make signoff`` and signed off in run S4, and
+judged again with the release bars in run S5 (``runs/signoff.rst``). The
+notes for the chip team are in :doc:`integration`.
+
+Contents
+--------
+
+``make views`` writes every view into ``build/views`` from the routed layout,
+and ``make views-commit`` copies the text views into ``views/``. Sign-off's
+``rebuilt`` check requires the committed text views to equal the ones built
+from the layout under judgement, so the committed views belong to the signed
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - view
+     - kept in
+     - made and checked by
+   * - GDS (``menkar_teq.gds``)
+     - ``build/views``
+     - the flow's merged GDS; sign-off's ``drc`` and ``lvs`` judge the same file
+   * - LEF (``menkar_teq.lef``)
+     - ``views/``
+     - the layout tool's abstract with the TopMetal1 straps as drawn; ``make check-lef`` compares it with the routed DEF
+   * - Liberty at slow, typical and fast (``menkar_teq_CORNER.lib``)
+     - ``views/``
+     - a timing model of the routed macro at each corner, one session a corner; ``make check-views`` compares every boundary arc with flat timing, ``make check-lib`` the contents
+   * - netlist (``menkar_teq.v``)
+     - ``build/views``
+     - the final scan-inserted netlist without fill; ``make equiv`` proves the same database equal to the RTL
+   * - SPEF at three corners (``menkar_teq_CORNER.spef``)
+     - ``build/views``
+     - extraction of the routed macro, the capacitance scaled by 1.12 and 0.88 as sign-off scales it
+   * - SDC of ``func`` and ``shift`` at each corner (``menkar_teq_MODE_CORNER.sdc``)
+     - ``views/``
+     - the mode's constraints with the port budgets written as numbers from the measured clock arrival; ``make test-sdc`` and ``make compare-sdc``
+   * - pin order (``pin_order.csv``)
+     - ``views/``
+     - written from the routed DEF; ``make check-pinmatch`` checks the abutment pairs
+   * - manifest (``manifest.txt``)
+     - ``build/views``
+     - size and SHA-256 of every file above
+
+The netlist, the SPEF and the GDS are not committed because of their size.
+The clean checkout of run S4 built the same routed database byte for byte,
+and its manifest equals that of the working tree in every file but the GDS.
+The two GDS files have the same size and differ only in the date fields of
+the library and cell headers (2,904 bytes).
+
+Release checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - check
+     - result
+     - run
+   * - ``make signoff`` from a clean checkout
+     - SIGNOFF PASS with 30 checks passed, and every project check passed
+     - S4
+   * - ``signoff run signoff/menkar_teq.toml --release``
+     - recorded as run S5 in ``runs/signoff.rst``
+     - S5
+   * - ``make model`` (cases from the model, then every testbench run)
+     - the cases written again from the model with no change, then 15 of 15 bench items
+     - S4
+   * - ``make check-pinmatch``
+     - 94 of 94, worst chain pair 1.149 ns of 24.81 ns
+     - S4
+
+Known limits
+------------
+
+* The kit's extra DRC rules are not run (``[decks] extra_rules = false`` in
+  the sign-off configuration), because they take over an hour on a die of this
+  size. The main deck runs in full and finds nothing. Density was not checked.
+* The plan's ``LANES`` parameter is built only at its planned value of 2.
+* Three mutants of the sign-off draw survive the testbench (a shadow
+  register's clock gate on the inverted clock, a per-pair parity latch and a
+  ``teq_points`` reload step). Reasoning says that none can change an output
+  under the specified clocks, but the equivalence checker could not prove it
+  within 30 minutes (record ``mutants``).
+* The held shadow bus of the register file is safe during a ``reg_rst_n``
+  pulse only because of the ratio of the two clock periods (record
+  ``mutants``).
+* No Liberty view is written for the ``shift`` mode. The Liberty views'
+  minimum period, pulse width and insertion delay figures are not compared with
+  flat timing, and whether the insertion delay carries the derates was not
+  checked.
+* The Liberty clock-to-output arcs read up to 2.1% earlier than flat timing
+  (record ``views``), within the 5% that the arc check allows.
+* The delivered SDCs were compared with the mode constraints in our own timer,
+  not with a sign-off run of the chip.
