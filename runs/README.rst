@@ -35,12 +35,14 @@ Record                     Stage reached  WNS (ns) TNS (ns)  Hold (ns) Overflow 
 `closure`_, stacked        global route   -0.40    --        -0.30     3,675 on 985 --  --
 `closure`_, soft cap 30%   global route   -0.96    --        -0.09     279 on 170   --  --
 `closure`_, soft cap 30%   GDS            0.142    0         0.050     279 on 170   0   2.54 mm2, 69%
+`closure`_, S4             GDS            0.456    0         0.047     490 on 369   0   2.54 mm2, 69%
 ========================== ============== ======== ========= ========= ============ === =============
 
 Overflow is the global router's count of tracks over capacity, and the gcell
 edges that carry it, after its last round. DRC is the detailed router's count
 of violations. The slack of the GDS rows is sign-off's own (``--only
-slack,electrical,clocks,crossings``, and ``--only slack`` for ``closure``);
+slack,electrical,clocks,crossings``, ``--only slack`` for ``closure`` with the
+soft cap, and the whole run S4 for its row);
 the others are the flow's. Slack at
 global route is on the global router's estimate, which reads hold far too low
 on the clock trees. The detailed-route row of ``band_padding`` is the gate's
@@ -53,9 +55,8 @@ short.
 The gate that ``make route`` runs on every routed design, and the faults it was
 seen failing on, are in `flow_gate <flow_gate.rst>`_.
 
-``doc/layout.png`` is the routed layout of the last row (``frozen_outline``,
-joint repair), drawn from its final DEF by ``flow/picture.tcl`` through ``make
-picture``.
+``doc/layout.png`` is the routed layout of the last row (``closure``, S4),
+drawn from its final DEF by ``flow/picture.tcl`` through ``make picture``.
 
 .. _first_placement: first_placement.rst
 .. _first_route: first_route.rst

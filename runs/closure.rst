@@ -242,6 +242,14 @@ layouts were then routed in detail with no violation, and the capped one was
 kept for its overflow and its hold. The memory arrangement itself did not
 change.
 
+The signed-off layout of S4 differs from ``flow_c`` in the ECO's setup aim and
+the memory clock taps, and its global route ended with 490 tracks of overflow
+on 369 gcell edges, against 279 on 170. Summed from the congestion report by
+band and third of the width, the largest shares were the north band's west
+third (130), the soft row (218 over its whole width) and the register band's
+centre (54). We did not find the cause of the increase. Detailed routing was
+clean (0 violations), and sign-off's ``routing`` check passed.
+
 Figures that disagreed
 ----------------------
 
