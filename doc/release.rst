@@ -2,9 +2,10 @@ Release 1.0
 ===========
 
 Release 1.0 hands ``menkar_teq`` to the chip that places four copies in an
-abutted east-west row. It is the layout of record ``closure`` in ``runs/``,
-built from a clean checkout by ``make signoff`` and signed off in run S4, and
-judged again with the release bars in run S5 (``runs/signoff.rst``). The
+abutted east-west row. It is commit aff50a8, tagged ``release-1.0``, with the
+layout of record ``closure`` in ``runs/``. That layout was built from a clean
+checkout by ``make signoff`` and signed off in run S4, and judged again with
+the release bars in run S5 at the release commit (``runs/signoff.rst``). The
 notes for the chip team are in :doc:`integration`.
 
 Contents
@@ -68,14 +69,14 @@ Release checks
      - SIGNOFF PASS with 30 checks passed, and every project check passed
      - S4
    * - ``signoff run signoff/menkar_teq.toml --release``
-     - recorded as run S5 in ``runs/signoff.rst``
+     - SIGNOFF PASS, 31 checks passed, ``record`` within 2% of S4
      - S5
    * - ``make model`` (cases from the model, then every testbench run)
      - the cases written again from the model with no change, then 15 of 15 bench items
-     - S4
+     - S4, and again at aff50a8
    * - ``make check-pinmatch``
      - 94 of 94, worst chain pair 1.149 ns of 24.81 ns
-     - S4
+     - S4, and again at aff50a8
 
 Known limits
 ------------
@@ -84,6 +85,10 @@ Known limits
   the sign-off configuration), because they take over an hour on a die of this
   size. The main deck runs in full and finds nothing. Density was not checked.
 * The plan's ``LANES`` parameter is built only at its planned value of 2.
+* Sign-off's comparison of the final netlist with the RTL is not a full
+  proof: 2,610 of 41,905 compare points rest on 20,000 random cycles (run S5).
+  The project's own equivalence check (``make equiv``) proved the same layout
+  equal to the RTL with ``scan_en`` and ``test_mode`` at 0 (run S4).
 * Three mutants of the sign-off draw survive the testbench (a shadow
   register's clock gate on the inverted clock, a per-pair parity latch and a
   ``teq_points`` reload step). Reasoning says that none can change an output

@@ -149,3 +149,32 @@ The project's own checks on the same layout all passed: ``check-floorplan``
 ``check-current`` 20 of 20 (worst 13.5% of the Metal1 limit), ``check-views``
 2,640 of 2,640 arcs (worst 2.1%), ``check-scan`` 8 of 8 chains, ``check-reset-x`` 11 of 11 on the RTL and on the synthesized netlist, ``equiv``
 equivalent (``scan_en`` and ``test_mode`` at 0) and ``make model`` (the cases written again from the model with no change, then 15 of 15 bench items).
+
+S5: release run
+---------------
+
+S5 is ``signoff run signoff/menkar_teq.toml --release`` at commit aff50a8, the
+release commit, on the layout and views that S4 built in the same clone. The
+commits between a542a53 and aff50a8 change records, documents and the mutant
+proof jobs, and nothing that the flow or the views read. With ``--release``
+every check runs and nothing may stand in a pending list. The ``record`` check
+compared the run's figures with ``runs/signoff.csv`` as S4 wrote it. The run
+took 40 min 4 s::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      11 of 11 items passed, 2 s
+    PASS  slack        39 of 39 items passed, 511 s
+    PASS  mutants      2 of 2 items passed, 583 s
+    PASS  drc          3 of 3 items passed, 2177 s
+    PASS  rtl          7 of 7 items passed, 2369 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS menkar_teq: 31 passed; not applicable: frozen, levels, faults
+
+The same clone at aff50a8 also passed ``make model`` (the cases written again
+with no change, then 15 of 15 bench items) and ``make check-pinmatch`` (94 of
+94, worst chain pair 1.149 ns of 24.81 ns).
+
+Sign-off's notes name what it left out. The kit's extra DRC rules did not run
+and density was not checked. The memories are black boxes in DRC and LVS. The
+``rtl`` check compared with ``scan_en`` at 0, and 2,610 of its 41,905 compare
+points rest on 20,000 random cycles rather than on the proof.
