@@ -242,13 +242,17 @@ layouts were then routed in detail with no violation, and the capped one was
 kept for its overflow and its hold. The memory arrangement itself did not
 change.
 
-The signed-off layout of S4 differs from ``flow_c`` in the ECO's setup aim and
-the memory clock taps, and its global route ended with 490 tracks of overflow
-on 369 gcell edges, against 279 on 170. Summed from the congestion report by
-band and third of the width, the largest shares were the north band's west
-third (130), the soft row (218 over its whole width) and the register band's
-centre (54). We did not find the cause of the increase. Detailed routing was
-clean (0 violations), and sign-off's ``routing`` check passed.
+The signed-off layout of S4 ended global routing with 490 tracks of overflow
+on 369 gcell edges. The same flow with the old memory taps (commit 6b4b012)
+ended with 308 on 221, and ``flow_c`` with 279 on 170. The memory taps
+changed the timing that the tree stage's setup repair starts from, and the
+repair took another course from its second round on: it inserted 9,115
+buffers and removed 5,504, against 6,249 and 3,711, so about 1,070 more
+buffers stayed in. Summed from the congestion report by band and third of the
+width, the largest shares of S4's overflow were the north band's west third
+(130), the soft row (218 over its whole width) and the register band's centre
+(54). We did not show that the extra buffers are the whole cause. Detailed
+routing was clean (0 violations), and sign-off's ``routing`` check passed.
 
 Figures that disagreed
 ----------------------
