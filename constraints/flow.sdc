@@ -75,9 +75,7 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # clk and reg_clk crossings
 # The clocks are asynchronous: every crossing is a synchronizer's first stage or a held bus qualified by one, so it gets a bound of one clk period.
 set_max_delay 6.25 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-# The clocks are asynchronous: every crossing is a synchronizer's first stage or a held bus qualified by one, so it gets a bound of one clk period.
 set_max_delay 6.25 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # A held bus is stable while it is sampled and a synchronizer resolves a late edge, so hold between the asynchronous clocks is not checked.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
-# A held bus is stable while it is sampled and a synchronizer resolves a late edge, so hold between the asynchronous clocks is not checked.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

@@ -15,7 +15,6 @@ set_timing_derate -late 1.05 -net_delay
 # test controls
 # Shift mode holds every scan flop on its scan input and bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports scan_en]
-# Shift mode holds every scan flop on its scan input and bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads
@@ -63,9 +62,7 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # clk and reg_clk crossings
 # The tester runs the two clocks apart; no chain mixes them, and the functional crossings keep their bound of one clk period.
 set_max_delay 6.25 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-# The tester runs the two clocks apart; no chain mixes them, and the functional crossings keep their bound of one clk period.
 set_max_delay 6.25 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # Hold between the asynchronous clocks is not checked, as in functional mode.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
-# Hold between the asynchronous clocks is not checked, as in functional mode.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
