@@ -297,14 +297,15 @@ Registers are 16 bits wide. Bits not listed read as 0 and are ignored on write.
    * - 0x10
      - ``COMMIT``
      - RW
-     - write: bit 0 = 1 starts a commit. Read: [0] commit request, [1]
-       busy level of the ``clk`` side, as synchronized into ``reg_clk``.
+     - write: bit 0 = 1 starts a commit. Read: [0] commit request, as
+       written since the last ``reg_rst_n``, [1] a commit is in progress in
+       the crossing or on the ``clk`` side.
    * - 0x11
      - ``SNAPSHOT``
      - RW
      - write: bit 0 = 1 requests a status snapshot. Read: [0] snapshot
-       request, [1] acknowledge of the ``clk`` side, as synchronized into
-       ``reg_clk``.
+       request, as written since the last ``reg_rst_n``, [1] a snapshot is in
+       progress in the crossing or on the ``clk`` side.
    * - 0x18
      - ``STAT_RECIP``
      - RO, snapshot
@@ -341,21 +342,28 @@ datapath until a commit copies them into one of the two live sets inside the
 becomes the current one. A commit is a four-phase handshake between the
 domains:
 
-1. A good write of 1 to ``COMMIT`` raises the commit request (``COMMIT`` bit 0).
-2. The ``clk`` side sees the request, raises its busy level (``COMMIT`` bit 1)
-   and holds the commit pending.
+1. A good write of 1 to ``COMMIT`` raises the commit level of the register
+   side, which crosses to ``clk``, and sets ``COMMIT`` bits 0 and 1.
+2. The ``clk`` side sees the level, raises its busy level and holds the commit
+   pending.
 3. The ``clk`` side applies the commit and raises its acknowledge.
-4. The register side sees the acknowledge and drops the request.
-5. The ``clk`` side sees the request low and drops both the acknowledge and
+4. The register side sees the acknowledge and drops the commit level and
+   ``COMMIT`` bit 0.
+5. The ``clk`` side sees the level low and drops both the acknowledge and
    the busy level.
 
 A commit is in progress from the decode of the ``COMMIT`` write until the
-register side has seen the busy level and the acknowledge low again. During
-that time every shadow write and ``COMMIT`` write is refused, so the shadow
-registers hold still while the ``clk`` side may copy them. A read of
-``COMMIT`` that returns 0 shows that the commit has ended, and a shadow write or
-commit that reaches the copy after that read is accepted. A request that
-reaches the copy in the cycle after the ``COMMIT`` write is already refused.
+register side has seen the busy level and the acknowledge low again, and
+``COMMIT`` bit 1 is set for exactly that time. During it every shadow write and
+``COMMIT`` write is refused, so the shadow registers hold still while the
+``clk`` side may copy them. A read of ``COMMIT`` that returns 0 shows that the
+commit has ended, and a shadow write or commit that reaches the copy after that
+read is accepted. A request that reaches the copy in the cycle after the
+``COMMIT`` write is already refused.
+
+The handshake works by levels and never counts cycles of the other clock, so
+it holds for any ratio of the two clock frequencies. Its levels belong to both
+domains, and the section on resets gives what each reset does to them.
 
 When the commit applies
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -385,8 +393,9 @@ the first with the new values. This bound assumes that a block opens fewer than
 eight ``clk`` cycles after its first pair is at the pin.
 
 When no block has opened for 896 ``clk`` cycles and the ``clk`` side is out of
-reset, ``COMMIT`` reads 0 again at most eight reg_clk cycles after the serving
-copy sends the write's response.
+reset, ``COMMIT`` reads 0 again for every read decoded 7 ``clk`` periods plus 6
+``reg_clk`` periods or more after the serving copy sends the write's response.
+At the nominal clocks that is under eight ``reg_clk`` cycles.
 
 All live sets are zero after ``rst_n``. The controller must commit after every
 ``rst_n`` before the LLRs mean anything, and the shadow registers still hold
@@ -397,27 +406,32 @@ Status snapshot
 
 The status registers (0x18 to 0x1B) show a snapshot of the live status, taken
 on request, and not the live values. A good write of 1 to ``SNAPSHOT`` raises
-the snapshot request. The ``clk`` side copies the status into the snapshot
-registers as soon as it sees the request and raises its acknowledge. The
-register side then drops the request, and the ``clk`` side drops the
-acknowledge.
+the snapshot level of the register side and sets ``SNAPSHOT`` bits 0 and 1.
+The ``clk`` side copies the status into the snapshot registers as soon as it
+sees the level and raises its acknowledge. The register side then drops the
+level and bit 0, and the ``clk`` side drops the acknowledge.
 
 A snapshot is in progress from the decode of the ``SNAPSHOT`` write until the
-register side has seen the acknowledge low. During that time status reads and
-``SNAPSHOT`` writes are refused, so a status read never sees the snapshot
-registers change. A read of ``SNAPSHOT`` that returns 0 shows that the snapshot
-is ready to read. With the ``clk`` side out of reset this takes at most eight
-reg_clk cycles after the write's response.
+register side has seen the acknowledge low, and ``SNAPSHOT`` bit 1 is set for
+exactly that time. During it status reads and ``SNAPSHOT`` writes are refused,
+so a status read never sees the snapshot registers change. A read of
+``SNAPSHOT`` that returns 0 shows that the snapshot is ready to read. With the
+``clk`` side out of reset this holds for every read decoded 6 ``clk`` periods
+plus 6 ``reg_clk`` periods or more after the write's response.
 
 Resets
 ------
 
 Both resets are asserted asynchronously and released through a two-flop
 reset synchronizer in their own clock. A reset of one domain leaves the other
-running. The shadow registers and the snapshot registers are cleared only while
-both ``rst_n`` and ``reg_rst_n`` are low together, so a reset of one domain
-never changes a value that the other domain may be copying. At power-up the
-testbench must assert both resets together, or these registers start unknown.
+running. The shadow registers, the snapshot registers, the commit and snapshot
+levels of the register side with the synchronizers that bring the ``clk``
+side's levels into ``reg_clk``, and the two acknowledges of the ``clk`` side
+are cleared only while both ``rst_n`` and ``reg_rst_n`` are low together. We
+call this the held reset. A reset of one domain therefore never changes a value
+that the other domain may be copying, and never withdraws a handshake level that
+the other side may already have seen. At power-up the testbench must assert both
+resets together, or these registers start unknown.
 The two pins are combined in one gate ahead of the reset synchronizers of these
 registers, so one reset must not be released within 1 ns of the other being
 asserted. Such a crossing can pulse the combined reset and leave the held
@@ -438,9 +452,18 @@ registers partly cleared.
      - cleared
      - kept
      - cleared
-   * - busy level and acknowledges of the ``clk`` side
+   * - commit and snapshot levels of the register side, and its synchronized
+       copies of the ``clk`` side's levels
+     - kept
      - kept
      - cleared
+   * - busy level and pending commit of the ``clk`` side
+     - kept
+     - cleared
+     - cleared
+   * - commit and snapshot acknowledges of the ``clk`` side
+     - kept
+     - kept
      - cleared
    * - shadow registers
      - kept
@@ -468,8 +491,9 @@ east of it.
 
 While ``rst_n`` or its release is active, ``in_valid`` is ignored and
 ``llr_valid`` is low. The register port keeps working. Shadow writes, reads and
-status reads of the held snapshot are answered as usual, and a commit or
-snapshot request waits until the ``clk`` side leaves reset.
+status reads of the held snapshot are answered as usual, unless a commit or
+snapshot is in progress, and a new commit or snapshot waits until the ``clk``
+side leaves reset.
 
 First transfer after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -495,41 +519,74 @@ example at the falling edge, so that the count is exact.
      - ``rst_n``
      - low until the first block leaves
 
-After ``reg_rst_n`` the register side does not know whether the ``clk`` side is
-still busy with a commit, so its copy of the busy level starts at 1 and the
-port refuses shadow writes and commits until the true level has been sampled.
-The sampling finishes at edge 4, before a request taken at edge 3 is decoded,
-so with the ``clk`` side idle the request at edge 3 is accepted whatever it is.
-With a commit still pending on the ``clk`` side, a shadow write or commit at
-edge 3 is refused, and so are all later ones until ``COMMIT`` reads 0.
+``reg_rst_n`` alone leaves the commit and snapshot levels of the register side
+and its synchronized copies of the ``clk`` side's levels as they were, so the
+register side knows after the reset exactly what it knew before. With no commit
+or snapshot in progress, the request at edge 3 is accepted whatever it is. With
+a commit in progress, in the crossing or on the ``clk`` side, a shadow write or
+commit at edge 3 is refused, and so are all later ones until ``COMMIT`` reads 0.
+A snapshot in progress refuses status reads and ``SNAPSHOT`` writes in the same
+way.
 
 A reset during a commit
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A commit pending on the ``clk`` side can wait up to three block periods. A
-reset of either domain during that wait has a defined outcome.
+reset of either domain at any phase of the handshake has a defined outcome.
 
-* ``reg_rst_n`` alone, commit already seen by the ``clk`` side (``COMMIT`` bit
-  1 read as 1). The commit completes with the shadow values held, which the
-  reset does not change. ``COMMIT`` reads 2 after the reset until it has
-  completed and the busy level has fallen, and shadow writes and commits are
-  refused until then.
-* ``reg_rst_n`` alone, commit still inside the synchronizer (the reset comes
-  within a few ``clk`` cycles of the ``COMMIT`` write). The commit may or may
-  not complete. If it completes, it uses the held shadow values, which are the
-  same values that the controller wrote. The controller should commit again
-  once ``COMMIT`` reads 0.
-* ``rst_n`` alone. The pending commit is lost with the live sets, which are
-  cleared. If the commit request is still high when the ``clk`` side leaves
-  reset, the ``clk`` side takes it as a new commit and loads the held shadow
-  values as soon as it is pending, because both sets are free after the
-  reset. If the register side had
-  already seen the acknowledge, nothing is loaded. Either way the controller
-  must commit after the reset.
+* ``reg_rst_n`` alone, at any phase. The commit level is kept, so the commit
+  always completes, with the shadow values that the controller wrote. Shadow
+  writes and commits are refused until it has completed. After the reset
+  ``COMMIT`` reads 2 until the busy level and the acknowledge have fallen, and
+  then 0. The controller need not commit again.
+* ``rst_n`` alone, before the ``clk`` side has applied the commit. The live
+  sets are cleared. The commit level is still high when the ``clk`` side leaves
+  reset, so the ``clk`` side takes it as a new commit and loads the held shadow
+  values as soon as it is pending, because both sets are free after the reset.
+* ``rst_n`` alone, after the ``clk`` side has applied the commit (its
+  acknowledge is up). The live sets are cleared and the commit is not applied
+  again. The acknowledge is kept through the reset, and falls once the ``clk``
+  side has seen the commit level low, which the register side drops as usual.
+  The controller must commit again to use the set.
 
-A snapshot behaves in the same way. After ``reg_rst_n`` alone it may or may not
-complete. After ``rst_n`` alone with the request still high it is taken again,
-from the status as it stands after the reset.
+``rst_n`` clears the live sets in every case, so the controller commits after
+it before the LLRs mean anything.
+
+A snapshot behaves in the same way. After ``reg_rst_n`` alone it always
+completes. After ``rst_n`` alone, a snapshot not yet taken is taken once the
+``clk`` side leaves reset, from the status as it stands then, and a snapshot
+already taken is not taken again.
+
+Both resets together end every handshake. The levels, acknowledges, shadow
+registers and snapshot registers are cleared, and ``COMMIT`` and ``SNAPSHOT``
+read 0 once the register side's held reset is released.
+
+A stopped clk
+~~~~~~~~~~~~~
+
+The chip may stop ``clk`` of a copy whose carrier is idle, for any time, while
+``reg_clk`` keeps running and the controller programs the copy for its next
+carrier. Nothing on the ``clk`` side moves while its clock is stopped, so the
+register port behaves as follows.
+
+* With no commit in progress, shadow writes and reads are answered as usual.
+* A ``COMMIT`` write is accepted, and the commit then stays in progress until
+  ``clk`` runs again: ``COMMIT`` reads 3, or 2 after a ``reg_rst_n``, and shadow
+  writes and commits are refused. Once ``clk`` runs, the commit applies at once,
+  since no block is open, and ``COMMIT`` reads 0 within the bound given above.
+* A ``SNAPSHOT`` write is accepted in the same way, and status reads are refused
+  until ``clk`` runs and the snapshot is taken.
+* Status reads with no snapshot in progress return the last snapshot.
+* ``reg_rst_n`` while ``clk`` is stopped changes none of this, since the levels
+  are kept.
+* ``rst_n`` asserted while ``clk`` is stopped clears the busy level and the live
+  sets at once. The rest of the ``clk`` side's reset, and the handshake, wait for
+  ``clk``.
+
+``clk`` may stop and start at any phase of a handshake. A stopped or slow
+``clk`` only delays the handshake, and it never lets the register side accept a
+shadow write or status read while a copy on the ``clk`` side can still
+happen.
 
 Where requests meet
 -------------------
@@ -562,6 +619,12 @@ Where requests meet
      - refused with an error response
    * - status read while a snapshot is in progress
      - refused with an error response
+   * - shadow write, ``COMMIT`` write or status read in the first accepting
+       cycle after ``reg_rst_n`` alone, commit or snapshot in progress
+     - refused with an error response, as at any other time in the handshake
+   * - shadow write or ``COMMIT`` write while ``clk`` is stopped, commit in
+       progress
+     - refused with an error response, until ``clk`` runs and the commit ends
    * - ``SNAPSHOT`` write while a snapshot is in progress
      - refused with an error response
    * - request to a copy in reset or in its reset release
