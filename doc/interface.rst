@@ -352,9 +352,10 @@ domains:
 5. The ``clk`` side sees the level low and drops both the acknowledge and
    the busy level.
 
-A commit is in progress from the decode of the ``COMMIT`` write until the
-register side has seen the busy level and the acknowledge low again, and
-``COMMIT`` bit 1 is set for exactly that time. During it every shadow write and
+A commit is in progress from the decode of the ``COMMIT`` write for as long as
+the register side's commit level is high or its synchronized copy of the busy
+level or of the acknowledge is high, and ``COMMIT`` bit 1 is set for exactly
+that time. During it every shadow write and
 ``COMMIT`` write is refused, so the shadow registers hold still while the
 ``clk`` side may copy them. A read of ``COMMIT`` that returns 0 shows that the
 commit has ended, and a shadow write or commit that reaches the copy after that
@@ -364,6 +365,11 @@ read is accepted. A request that reaches the copy in the cycle after the
 The handshake works by levels and never counts cycles of the other clock, so
 it holds for any ratio of the two clock frequencies. Its levels belong to both
 domains, and the section on resets gives what each reset does to them.
+
+The ``clk`` side's synchronizers of the two register-side levels restart from 0
+with ``rst_n``. For the first two ``clk`` edges after its reset is released the
+``clk`` side ignores them, so that a 0 left by the reset is never taken as a
+level that has fallen.
 
 When the commit applies
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -385,17 +391,21 @@ idle.
 The exact opening at which a commit becomes pending cannot be known to the
 cycle, because the request crosses into ``clk`` through a synchronizer. Take
 edge W as the reg_clk edge at which the serving copy's west register takes the
-``COMMIT`` write. A block whose first pair enters at the ``in_valid`` pin at or
-before edge W is not affected by the commit. The commit is pending at every
-block opening whose first pair enters 75 ns (12 ``clk`` cycles) or more after
-edge W. For an opening between the two, a testbench must accept either block as
-the first with the new values. This bound assumes that a block opens fewer than
-eight ``clk`` cycles after its first pair is at the pin.
+``COMMIT`` write, and T\ :sub:`reg` and T\ :sub:`clk` as the two clock periods.
+The commit level rises at W + 2 T\ :sub:`reg`, and the commit is pending between
+2 and 3 T\ :sub:`clk` after that. A block whose first pair enters at the
+``in_valid`` pin at or before W + 2 T\ :sub:`reg` - 6 T\ :sub:`clk` is not
+affected by the commit. The commit is pending at every block opening whose first
+pair enters at W + 2 T\ :sub:`reg` + 4 T\ :sub:`clk` or later. At the nominal
+clocks these are W + 12.5 ns and W + 75 ns. For an opening between the two, a
+testbench must accept either block as the first with the new values. These
+bounds assume that a block opens fewer than eight ``clk`` cycles after its first
+pair is at the pin.
 
 When no block has opened for 896 ``clk`` cycles and the ``clk`` side is out of
-reset, ``COMMIT`` reads 0 again for every read decoded 7 ``clk`` periods plus 6
-``reg_clk`` periods or more after the serving copy sends the write's response.
-At the nominal clocks that is under eight ``reg_clk`` cycles.
+reset, ``COMMIT`` reads 0 again for every read decoded 7 T\ :sub:`clk` + 6
+T\ :sub:`reg` or more after the serving copy sends the write's response. At the
+nominal clocks that is under eight ``reg_clk`` cycles.
 
 All live sets are zero after ``rst_n``. The controller must commit after every
 ``rst_n`` before the LLRs mean anything, and the shadow registers still hold
@@ -411,13 +421,13 @@ The ``clk`` side copies the status into the snapshot registers as soon as it
 sees the level and raises its acknowledge. The register side then drops the
 level and bit 0, and the ``clk`` side drops the acknowledge.
 
-A snapshot is in progress from the decode of the ``SNAPSHOT`` write until the
-register side has seen the acknowledge low, and ``SNAPSHOT`` bit 1 is set for
-exactly that time. During it status reads and ``SNAPSHOT`` writes are refused,
+A snapshot is in progress from the decode of the ``SNAPSHOT`` write for as long
+as the register side's snapshot level or its synchronized copy of the
+acknowledge is high, and ``SNAPSHOT`` bit 1 is set for exactly that time. During it status reads and ``SNAPSHOT`` writes are refused,
 so a status read never sees the snapshot registers change. A read of
 ``SNAPSHOT`` that returns 0 shows that the snapshot is ready to read. With the
-``clk`` side out of reset this holds for every read decoded 6 ``clk`` periods
-plus 6 ``reg_clk`` periods or more after the write's response.
+``clk`` side out of reset this holds for every read decoded 6 T\ :sub:`clk` + 6
+T\ :sub:`reg` or more after the write's response.
 
 Resets
 ------
@@ -522,7 +532,8 @@ example at the falling edge, so that the count is exact.
 ``reg_rst_n`` alone leaves the commit and snapshot levels of the register side
 and its synchronized copies of the ``clk`` side's levels as they were, so the
 register side knows after the reset exactly what it knew before. With no commit
-or snapshot in progress, the request at edge 3 is accepted whatever it is. With
+or snapshot in progress, the request at edge 3 is taken and answered like any
+other. With
 a commit in progress, in the crossing or on the ``clk`` side, a shadow write or
 commit at edge 3 is refused, and so are all later ones until ``COMMIT`` reads 0.
 A snapshot in progress refuses status reads and ``SNAPSHOT`` writes in the same
@@ -572,8 +583,11 @@ register port behaves as follows.
 * With no commit in progress, shadow writes and reads are answered as usual.
 * A ``COMMIT`` write is accepted, and the commit then stays in progress until
   ``clk`` runs again: ``COMMIT`` reads 3, or 2 after a ``reg_rst_n``, and shadow
-  writes and commits are refused. Once ``clk`` runs, the commit applies at once,
-  since no block is open, and ``COMMIT`` reads 0 within the bound given above.
+  writes and commits are refused. Once ``clk`` runs, the commit applies by the
+  rules above, which count ``clk`` cycles only. When no block opened in the 896
+  ``clk`` cycles before the stop it applies at once, and ``COMMIT`` reads 0
+  within the bound given above. When one did, it applies once those cycles have
+  run, or at the next opening.
 * A ``SNAPSHOT`` write is accepted in the same way, and status reads are refused
   until ``clk`` runs and the snapshot is taken.
 * Status reads with no snapshot in progress return the last snapshot.
@@ -587,6 +601,31 @@ register port behaves as follows.
 ``clk`` only delays the handshake, and it never lets the register side accept a
 shadow write or status read while a copy on the ``clk`` side can still
 happen.
+
+A reset asserted at a clock edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The resets are asserted asynchronously, and the held registers are not reset by
+a reset of one domain, so a reset asserted within a setup time of the edge that
+would load a held register leaves that register's load undefined.
+
+* ``reg_rst_n`` asserted in the cycle in which a shadow write is decoded
+  leaves that shadow register undefined, and the write gets no response. The
+  controller writes it again.
+* ``reg_rst_n`` asserted in the cycle in which a ``COMMIT`` or ``SNAPSHOT``
+  write is decoded may or may not start the commit or snapshot, and the write
+  gets no response. ``COMMIT`` and ``SNAPSHOT`` bit 1 show which, and either
+  way the handshake then runs as usual.
+* ``rst_n`` asserted at the edge at which the ``clk`` side applies a commit
+  leaves the acknowledge either up or not, so either of the two ``rst_n``
+  outcomes above can follow. The live sets are cleared in both.
+* ``rst_n`` asserted at the edge at which the ``clk`` side takes a snapshot
+  leaves the snapshot registers undefined until the next snapshot, because the
+  status that they copy is cleared by the same reset. The controller takes a
+  new snapshot after ``rst_n``.
+
+A reset asserted at any other time has the outcomes given in the sections
+above.
 
 Where requests meet
 -------------------
@@ -619,9 +658,12 @@ Where requests meet
      - refused with an error response
    * - status read while a snapshot is in progress
      - refused with an error response
-   * - shadow write, ``COMMIT`` write or status read in the first accepting
-       cycle after ``reg_rst_n`` alone, commit or snapshot in progress
-     - refused with an error response, as at any other time in the handshake
+   * - shadow write or ``COMMIT`` write in the first accepting cycle after
+       ``reg_rst_n`` alone, commit in progress
+     - refused with an error response, as at any other time in the commit
+   * - status read or ``SNAPSHOT`` write in the first accepting cycle after
+       ``reg_rst_n`` alone, snapshot in progress
+     - refused with an error response, as at any other time in the snapshot
    * - shadow write or ``COMMIT`` write while ``clk`` is stopped, commit in
        progress
      - refused with an error response, until ``clk`` runs and the commit ends
