@@ -75,7 +75,8 @@
       "+test=slow_resets",
       "+test=nominal_resets",
       "+test=slow_traffic",
-      "+test=acknowledged_reset"
+      "+test=acknowledged_reset",
+      "+test=reset_after_apply"
     ]
   },
   "spec": "doc/plan.rst",

@@ -74,6 +74,88 @@
                  if (rsp_out_rdata !== dropped[15:0])
                      fail($sformatf("STAT_DROPS reads %0d, but %0d blocks are missing",
                                     rsp_out_rdata, dropped));
+--- a/tests/cases/README.rst
++++ b/tests/cases/README.rst
+@@ -12,9 +12,11 @@
+    * - file
+      - content
+    * - ``NAME.info.hex``
+-     - lengths, limits and the expected drop range, 32 bits a line
++     - lengths, limits and the expected drop range, 32 bits a line, and in
++       word 14 the ``clk`` period in ps where a case sets its own
+    * - ``NAME.stim.hex``
+-     - one line per ``clk`` cycle: rst_n low (bit 52), ``llr_ready`` (49),
++     - one line per ``clk`` cycle: ``clk`` stops after this cycle (bit 53,
++       for the time in ps in bits 31 to 0), rst_n low (52), ``llr_ready`` (49),
+        ``in_valid`` (48) and ``in_data``
+    * - ``NAME.ops.hex``
+      - register operations in order, with their expected responses
+@@ -108,6 +110,48 @@
+      - 8
+      - 1832
+      - 183 / 2 of 5120
++   * - ``stopped_commit``
++     - reg_rst_n while clk is stopped with a commit in the crossing, stops swept over the synchronizer, refusals until the commit completes
++     - 8080
++     - 8
++     - 128
++     - 8 / 0 of 160
++   * - ``stopped_snapshot``
++     - reg_rst_n while clk is stopped with a snapshot in the crossing, stops swept over the synchronizer, then a commit and a snapshot accepted while clk is stopped
++     - 8880
++     - 9
++     - 144
++     - 40 / 0 of 1280
++   * - ``slow_resets``
++     - clk at 100 ns: reg_rst_n right after the write, while the register reads 3, while it reads 2 and just after it reads 0, for a commit and a snapshot
++     - 6000
++     - 5
++     - 80
++     - 3 / 0 of 160
++   * - ``nominal_resets``
++     - each reset alone in mid-traffic with transfers on edge 3, a commit and a snapshot written while rst_n is low, rst_n during a clk stop with a commit in the crossing and with a snapshot before and after the clk side takes it
++     - 10234
++     - 10
++     - 1728
++     - 244 / 4 of 7680
++   * - ``slow_traffic``
++     - as nominal_resets, with clk at 100 ns
++     - 9438
++     - 10
++     - 1728
++     - 158 / 2 of 5120
++   * - ``acknowledged_reset``
++     - rst_n while clk is stopped with the commit applied and its acknowledge up, after the same stop without a reset
++     - 6020
++     - 4
++     - 64
++     - 4 / 0 of 160
++   * - ``reset_after_apply``
++     - rst_n just after the clk side applies a commit, with the commit level still high when the clk side leaves reset
++     - 4200
++     - 3
++     - 48
++     - 4 / 1 of 160
+ 
+ What the cases leave out
+ ------------------------
+@@ -127,4 +171,15 @@
+ 
+ ``reg_clk`` keeps one phase against ``clk`` in every run except
+ ``resets`` with ``+domain=reg``, where its period is 25.13 ns so that the
+-phase drifts. Scan and ``test_mode`` are held at 0 throughout.
++phase drifts, ``slow_resets`` and ``slow_traffic``, where ``clk`` runs at
++100 ns, and the runs with ``clk`` stops. A stop holds ``clk`` low after a
++falling edge, so the phase after it differs. Scan and ``test_mode`` are
++held at 0 throughout.
++
++The stops that catch a request inside the ``clk`` side's synchronizer are
++swept from 8 to 20 cycles after the write in ``stopped_commit`` and
++``stopped_snapshot``, since where the synchronizer ends cannot be seen at
++the ports. The stops that hold an acknowledge up were found by trial, and a
++read while ``clk`` is stopped confirms each. With ``clk`` at 100 ns a
++commit or snapshot may end before edge 3 after a ``reg_rst_n`` that follows
++its first read, so there the checks accept a refusal or the new value.
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
 @@ -35,7 +35,6 @@
@@ -192,7 +274,7 @@
          with open(path + '.info.hex', 'w') as out:
              out.write(header)
              for value in info:
-@@ -1344,8 +1373,437 @@
+@@ -1344,8 +1373,472 @@
                    'on the first accepting edge')
  
  
@@ -210,6 +292,7 @@
 +
 +
 +STOP_OFFSETS = list(range(8, 22, 2))
++RESET_AFTER_APPLY = 20
 +
 +
 +def stopped_commit():
@@ -624,14 +707,48 @@
 +                  'after the same stop without a reset')
 +
 +
++def reset_after_apply():
++    """rst_n a few cycles after the clk side applies a commit, before the register side has seen
++    the acknowledge, with clk running at its nominal period.
++
++    The clk side leaves reset while the commit level is still high, so its restarted synchronizer
++    must not be taken as a fallen level: the acknowledge stays up and the commit is not applied
++    again. The offset after the COMMIT write was found by trial, past the apply edge at which either
++    outcome is allowed.
++    """
++    case = Case('reset_after_apply', 3600, seed=118)
++    base = fitted('apsk32_34', case.transponder)
++    bring_up(case, base, 560)
++    case.carrier(720, 736)
++
++    # the committed set would show in the block after the reset if it were applied again
++    coef_set = radii_set(base, 1)
++    write_radii(case, coef_set)
++    at = 1800
++    case.extend(at + 2400)
++    origin = case.rst_pulse(at + RESET_AFTER_APPLY, 2)
++    case.commit(at, acknowledged=True)
++    case.wait_commit_done(tries=40)
++    case.carrier(origin + 300, origin + 316)
++
++    # a new commit after rst_n
++    at = clear_commit_time(case, origin + 1200)
++    case.commit(at)
++    case.wait_commit_done()
++    case.carrier(at + 300, at + 316)
++    case.finish()
++    return case, ('rst_n just after the clk side applies a commit, with the commit level still '
++                  'high when the clk side leaves reset')
++
++
  BUILDERS = [workload, duty, commits, resets_clk, resets_reg, stall, noise, corners, chain,
 -            limits, carried]
 +            limits, carried, stopped_commit, stopped_snapshot, slow_resets, nominal_resets,
-+            slow_traffic, acknowledged_reset]
++            slow_traffic, acknowledged_reset, reset_after_apply]
  
  
  def write_readme(summaries):
-@@ -1364,9 +1822,11 @@
+@@ -1364,9 +1857,11 @@
          '   * - file',
          '     - content',
          '   * - ``NAME.info.hex``',
@@ -645,7 +762,7 @@
          '       ``in_valid`` (48) and ``in_data``',
          '   * - ``NAME.ops.hex``',
          '     - register operations in order, with their expected responses',
-@@ -1424,7 +1884,18 @@
+@@ -1424,7 +1919,18 @@
          '',
          '``reg_clk`` keeps one phase against ``clk`` in every run except',
          '``resets`` with ``+domain=reg``, where its period is 25.13 ns so that the',
@@ -665,79 +782,3 @@
      ]
      with open(os.path.join(CASE_DIR, 'README.rst'), 'w') as out:
          out.write('\n'.join(lines) + '\n')
---- a/tests/cases/README.rst
-+++ b/tests/cases/README.rst
-@@ -12,9 +12,11 @@
-    * - file
-      - content
-    * - ``NAME.info.hex``
--     - lengths, limits and the expected drop range, 32 bits a line
-+     - lengths, limits and the expected drop range, 32 bits a line, and in
-+       word 14 the ``clk`` period in ps where a case sets its own
-    * - ``NAME.stim.hex``
--     - one line per ``clk`` cycle: rst_n low (bit 52), ``llr_ready`` (49),
-+     - one line per ``clk`` cycle: ``clk`` stops after this cycle (bit 53,
-+       for the time in ps in bits 31 to 0), rst_n low (52), ``llr_ready`` (49),
-        ``in_valid`` (48) and ``in_data``
-    * - ``NAME.ops.hex``
-      - register operations in order, with their expected responses
-@@ -108,6 +110,42 @@
-      - 8
-      - 1832
-      - 183 / 2 of 5120
-+   * - ``stopped_commit``
-+     - reg_rst_n while clk is stopped with a commit in the crossing, stops swept over the synchronizer, refusals until the commit completes
-+     - 8080
-+     - 8
-+     - 128
-+     - 8 / 0 of 160
-+   * - ``stopped_snapshot``
-+     - reg_rst_n while clk is stopped with a snapshot in the crossing, stops swept over the synchronizer, then a commit and a snapshot accepted while clk is stopped
-+     - 8880
-+     - 9
-+     - 144
-+     - 40 / 0 of 1280
-+   * - ``slow_resets``
-+     - clk at 100 ns: reg_rst_n right after the write, while the register reads 3, while it reads 2 and just after it reads 0, for a commit and a snapshot
-+     - 6000
-+     - 5
-+     - 80
-+     - 3 / 0 of 160
-+   * - ``nominal_resets``
-+     - each reset alone in mid-traffic with transfers on edge 3, a commit and a snapshot written while rst_n is low, rst_n during a clk stop with a commit in the crossing and with a snapshot before and after the clk side takes it
-+     - 10234
-+     - 10
-+     - 1728
-+     - 244 / 4 of 7680
-+   * - ``slow_traffic``
-+     - as nominal_resets, with clk at 100 ns
-+     - 9438
-+     - 10
-+     - 1728
-+     - 158 / 2 of 5120
-+   * - ``acknowledged_reset``
-+     - rst_n while clk is stopped with the commit applied and its acknowledge up, after the same stop without a reset
-+     - 6020
-+     - 4
-+     - 64
-+     - 4 / 0 of 160
- 
- What the cases leave out
- ------------------------
-@@ -127,4 +165,15 @@
- 
- ``reg_clk`` keeps one phase against ``clk`` in every run except
- ``resets`` with ``+domain=reg``, where its period is 25.13 ns so that the
--phase drifts. Scan and ``test_mode`` are held at 0 throughout.
-+phase drifts, ``slow_resets`` and ``slow_traffic``, where ``clk`` runs at
-+100 ns, and the runs with ``clk`` stops. A stop holds ``clk`` low after a
-+falling edge, so the phase after it differs. Scan and ``test_mode`` are
-+held at 0 throughout.
-+
-+The stops that catch a request inside the ``clk`` side's synchronizer are
-+swept from 8 to 20 cycles after the write in ``stopped_commit`` and
-+``stopped_snapshot``, since where the synchronizer ends cannot be seen at
-+the ports. The stops that hold an acknowledge up were found by trial, and a
-+read while ``clk`` is stopped confirms each. With ``clk`` at 100 ns a
-+commit or snapshot may end before edge 3 after a ``reg_rst_n`` that follows
-+its first read, so there the checks accept a refusal or the new value.
