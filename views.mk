@@ -13,13 +13,16 @@ SPEF_SCALE.fast := 0.88
 # The mean clock arrival moves by more than half a nanosecond between the slow and the typical corner, so every
 # mode has delivered constraints at each corner.
 VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(TOP)_$(mode)_$(corner).sdc))
-VIEW_LIB := $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib)
+# The functional Liberty views keep the names they were handed off with, and the shift views carry the mode.
+view_name = $(TOP)_$(if $(filter func,$(1)),,$(1)_)$(2)
+VIEW_LIB := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_name,$(mode),$(corner)).lib))
 VIEW_FILES := $(TOP).lef $(TOP).v $(TOP).gds pin_order.csv $(VIEW_LIB) $(VIEW_SDC) \
 	$(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef)
 # the text views that the chip reads, committed in views/
 COMMITTED_VIEWS := $(TOP).lef $(VIEW_LIB) $(VIEW_SDC) pin_order.csv
 
-.PHONY: views check-views test-views views-commit test-sdc compare-sdc test-sdc-faults check-lef check-lib test-view-files
+.PHONY: views check-views test-views views-commit test-sdc compare-sdc test-sdc-faults check-lef check-lib test-view-files \
+	compare-abstract
 views: $(VIEWS_OUT)/manifest.txt
 
 $(VIEWS_OUT)/logs $(VIEWS_OUT)/raw $(VIEWS_OUT)/sdc:
@@ -46,11 +49,16 @@ $(VIEWS_OUT)/$(TOP)_typ.spef $(VIEWS_OUT)/$(TOP).v $(VIEWS_OUT)/$(TOP).lef &: $(
 $(VIEWS_OUT)/$(TOP)_slow.spef $(VIEWS_OUT)/$(TOP)_fast.spef: $(VIEWS_OUT)/$(TOP)_%.spef: $(VIEWS_OUT)/$(TOP)_typ.spef flow/spef_corner.py
 	python3 flow/spef_corner.py $< $@ $(SPEF_SCALE.$*)
 
-# timing views, one session each
-$(VIEWS_OUT)/$(TOP)_%.lib: $(VIEWS_OUT)/$(TOP)_%.spef $(LAYOUT_STAMP) flow/timing_view.tcl flow/liberty_post.py \
-		constraints/func_views.sdc constraints/func.sdc
-	VIEWS_OUT=$(VIEWS_OUT) VIEW_CORNER=$* $(call layout_view,flow/timing_view.tcl,$(VIEWS_OUT)/logs/timing_view_$*.log)
-	python3 flow/liberty_post.py $(VIEWS_OUT)/raw/$(TOP)_$*.lib $(VIEWS_OUT)/raw/$(TOP)_$*.cell $(TOP) $* $@
+# timing views, one session for each mode and corner
+define timing_view
+$(VIEWS_OUT)/$(call view_name,$(1),$(2)).lib: $(VIEWS_OUT)/$(TOP)_$(2).spef $(LAYOUT_STAMP) flow/timing_view.tcl \
+		flow/liberty_post.py constraints/$(1)_views.sdc constraints/$(1).sdc
+	VIEWS_OUT=$(VIEWS_OUT) VIEW_MODE=$(1) VIEW_CORNER=$(2) \
+		$$(call layout_view,flow/timing_view.tcl,$(VIEWS_OUT)/logs/timing_view_$(if $(filter func,$(1)),,$(1)_)$(2).log)
+	python3 flow/liberty_post.py $(VIEWS_OUT)/raw/$(call view_name,$(1),$(2)).lib \
+		$(VIEWS_OUT)/raw/$(call view_name,$(1),$(2)).cell $(TOP) $(1) $(2) $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))
 
 # Delivered constraints: the mode's clocks, case analysis, drivers and loads set the tree's arrival, which is
 # measured at each corner and written into the port budgets as numbers.
@@ -89,9 +97,10 @@ views-commit: views
 	mkdir -p views
 	cp $(addprefix $(VIEWS_OUT)/,$(COMMITTED_VIEWS)) views/
 
-# each view's boundary arcs against flat timing of the routed macro
+# each view's boundary arcs against flat timing of the routed macro in the view's mode
 check-views: views
 	python3 checks/liberty_arcs.py $(VIEWS_OUT) --work $(VIEWS_OUT)/check
+	python3 checks/liberty_arcs.py $(VIEWS_OUT) --mode shift --work $(VIEWS_OUT)/check_shift
 
 # Checks of the view files themselves: the delivered constraints read in the timer and timed against the mode
 # SDCs, the abstract against the DEF, and the contents of the Liberty views.
@@ -110,12 +119,22 @@ check-lef: views
 check-lib: views
 	python3 tests/views/liberty_check.py $(VIEWS_OUT)/$(TOP).lef $(addprefix $(VIEWS_OUT)/,$(VIEW_LIB))
 
-# bad copies of the delivered constraints, each of which the SDC test must refuse
-SDC_TEST ?= build/sdctest
+# Bad copies of the delivered constraints, each of which the SDC test must refuse. They are kept with the views, so
+# that two view folders can be tested side by side.
+SDC_TEST ?= $(VIEWS_OUT)/faults
 test-sdc-faults: views
 	python3 tests/views/sdc_faults.py $(VIEWS_OUT) $(SDC_TEST)
 
-# the arc check on a copy of the typical view with one arc 10% off, and the file checks on bad copies
+# the arc check on a copy of each mode's typical view with one arc 10% off, and the file checks on bad copies
 test-views: views test-sdc-faults
-	python3 tests/checks/test_liberty_arcs.py $(VIEWS_OUT)
+	python3 tests/checks/test_liberty_arcs.py $(VIEWS_OUT) func $(SDC_TEST)/arcs
+	python3 tests/checks/test_liberty_arcs.py $(VIEWS_OUT) shift $(SDC_TEST)/arcs
 	python3 tests/views/file_faults.py $(VIEWS_OUT) $(FLOW_OUT)/6_final.def $(SDC_TEST)/files
+
+# The abstract and the pin order of two view folders, such as two layouts of one floorplan, must be the same.
+VIEWS_A ?= build/views
+compare-abstract:
+	@test -n "$(VIEWS_B)" || { echo "compare-abstract: give VIEWS_B, the view folder to compare with $(VIEWS_A)"; false; }
+	diff $(VIEWS_A)/$(TOP).lef $(VIEWS_B)/$(TOP).lef
+	diff $(VIEWS_A)/pin_order.csv $(VIEWS_B)/pin_order.csv
+	@echo "compare-abstract: $(VIEWS_A) and $(VIEWS_B) have the same abstract and pin order"

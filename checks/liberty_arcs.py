@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Boundary arcs of the macro's Liberty views against flat timing of the routed macro, corner by corner."""
+"""Boundary arcs of the macro's Liberty views of one mode against flat timing of the routed macro, corner by corner."""
 
 import argparse
 import os
@@ -39,6 +39,11 @@ CHECKS = {"setup_rising": "setup", "hold_rising": "hold"}
 OUTPUTS = {"rising_edge"}
 NOT_COMPARED = {"min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path"}
 TIMEOUT_S = 3600
+
+
+def view_name(mode, corner):
+    """The functional views keep the names they were handed off with, and the others carry the mode."""
+    return f"{TOP}_{corner}" if mode == "func" else f"{TOP}_{mode}_{corner}"
 
 
 def kit_liberty(corner):
@@ -357,10 +362,12 @@ def compare(corner, arcs, figures, verdict):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("views", help="folder of the hand-off views")
+    parser.add_argument("--mode", default="func", choices=["func", "shift"],
+                        help="the views of this mode, timed flat with constraints/MODE_views.sdc")
     parser.add_argument("--corners", default="slow,typ,fast")
     parser.add_argument("--view", action="append", default=[], metavar="CORNER=LIB",
                         help="time this Liberty file in place of the corner's view")
-    parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints", "func_views.sdc"))
+    parser.add_argument("--sdc", help="the constraints of the flat timing (default: constraints/MODE_views.sdc)")
     parser.add_argument("--work", help="folder for the flat timing reports (default: a temporary one)")
     arguments = parser.parse_args()
 
@@ -370,55 +377,61 @@ def main():
         if unknown or not corners:
             raise InputError(f"corners must be among {', '.join(CORNERS)}: {arguments.corners}")
         replaced = dict(entry.split("=", 1) for entry in arguments.view)
+        sdc = arguments.sdc or os.path.join(ROOT, "constraints", f"{arguments.mode}_views.sdc")
+        prefix = "" if arguments.mode == "func" else f"{arguments.mode} "
         folder = arguments.work or tempfile.mkdtemp(prefix="liberty_arcs_")
         os.makedirs(folder, exist_ok=True)
 
         netlist = os.path.join(arguments.views, f"{TOP}.v")
         started = {}
         for corner in corners:
-            inputs = {"netlist": netlist, "sdc": arguments.sdc,
+            inputs = {"netlist": netlist, "sdc": sdc,
                       "spef": os.path.join(arguments.views, f"{TOP}_{corner}.spef"),
-                      "view": replaced.get(corner, os.path.join(arguments.views, f"{TOP}_{corner}.lib")),
+                      "view": replaced.get(corner, os.path.join(arguments.views, f"{view_name(arguments.mode, corner)}.lib")),
                       "liberty": kit_liberty(corner)}
             for path in [inputs["netlist"], inputs["sdc"], inputs["spef"], inputs["view"]] + inputs["liberty"]:
                 if not os.path.isfile(path):
                     raise InputError(f"{corner}: missing {path}")
             library = parse_liberty(inputs["view"])
+            named = library.arguments[0] if library.arguments else ""
+            if corner not in replaced and named != view_name(arguments.mode, corner):
+                raise InputError(f"{inputs['view']}: the library is named '{named}', not {view_name(arguments.mode, corner)}")
             slew, load = representative(library)
             arcs, skipped = view_arcs(library, slew, load, verdict)
             started[corner] = (inputs, slew, load, arcs, skipped, flat_timing(corner, inputs, slew, load, folder))
 
         summary = []
         for corner, (inputs, slew, load, arcs, skipped, (process, report, log)) in started.items():
+            item = prefix + corner
             try:
                 process.wait(timeout=TIMEOUT_S)
             except subprocess.TimeoutExpired:
                 process.kill()
-                verdict.fail(f"{corner} flat timing", f"no result within {TIMEOUT_S} s (see {log})")
+                verdict.fail(f"{item} flat timing", f"no result within {TIMEOUT_S} s (see {log})")
                 continue
             if process.returncode != 0 or errors_in(log):
-                verdict.fail(f"{corner} flat timing", f"sta exited {process.returncode}: "
+                verdict.fail(f"{item} flat timing", f"sta exited {process.returncode}: "
                              f"{'; '.join(errors_in(log)[:3]) or 'see ' + log}")
                 continue
             figures, unannotated = read_flat(report, log)
             for driver in unannotated:
-                verdict.fail(f"{corner} parasitics of {driver}", "a driver with loads and no parasitics in the SPEF")
-            verdict.info(f"{corner}: {os.path.relpath(inputs['view'], ROOT)} at a slew of {slew * 1000:.1f} ps "
+                verdict.fail(f"{item} parasitics of {driver}", "a driver with loads and no parasitics in the SPEF")
+            verdict.info(f"{item}: {os.path.relpath(inputs['view'], ROOT)} at a slew of {slew * 1000:.1f} ps "
                          f"and a load of {load * 1000:.1f} fF")
-            compared, worst, by_kind = compare(corner, arcs, figures, verdict)
+            compared, worst, by_kind = compare(item, arcs, figures, verdict)
             not_compared = ", ".join(f"{count} {kind}" for kind, count in sorted(skipped.items())) or "none"
             if worst:
                 key, difference, allowed, share = worst
-                summary.append(f"{corner}: {compared} arcs compared, worst {label(key)} {difference * 1000:+.1f} ps "
+                summary.append(f"{item}: {compared} arcs compared, worst {label(key)} {difference * 1000:+.1f} ps "
                                f"({share:.1f}%, limit {allowed * 1000:.1f} ps); not compared: {not_compared}")
-                summary.append(f"{corner} largest difference by kind: " + ", ".join(
+                summary.append(f"{item} largest difference by kind: " + ", ".join(
                     f"{kind} {count} arcs {largest * 1000:+.1f} ps" for kind, (count, largest) in sorted(by_kind.items())))
             else:
-                verdict.fail(f"{corner} arcs", "no arc was compared")
+                verdict.fail(f"{item} arcs", "no arc was compared")
         for line in summary:
             verdict.info(line)
 
-    run("liberty arcs", body)
+    run("liberty arcs" if arguments.mode == "func" else f"liberty arcs, {arguments.mode} mode", body)
 
 
 if __name__ == "__main__":

@@ -20,6 +20,8 @@ View                             Contents
 ``menkar_teq_CORNER.lib``        timing model at the slow (1.08 V, 125 C),
                                  typical (1.2 V, 25 C) or fast (1.32 V, -40 C)
                                  corner
+``menkar_teq_shift_CORNER.lib``  timing model of the ``shift`` mode at that
+                                 corner
 ``menkar_teq_MODE_CORNER.sdc``   constraints of the ``func`` or ``shift`` mode
                                  at that corner
 ``pin_order.csv``                signal pins by edge, written from the routed DEF
@@ -50,6 +52,20 @@ flat timing of the routed macro and fails beyond 5% (or 5 ps, where that is
 larger). On the committed views the largest difference was 2.1% (the early
 ``cmd_out_req`` arc at the slow corner, the view 35.3 ps earlier than flat
 timing).
+
+The ``shift`` views are written the same way from ``constraints/shift.sdc``
+(``scan_en`` and ``test_mode`` at 1, both clocks at 40 ns), for the chip's
+scan timing. They have the same ports and arcs as the functional views, and
+their library names carry the mode (``menkar_teq_shift_slow`` and so on), so
+that a top-level run may load both modes. ``make check-views`` compares them
+with flat timing in the ``shift`` mode against the same limit. On the layout
+of ``bd9a623`` the largest difference was again 2.1% (the early
+``cmd_out_req`` arc at the slow corner). The shift views differ from the
+functional ones in the resets' setup arcs, which are 0.6 to 3.0 ns larger
+because in ``shift`` the resets reach the registers through the
+synchronizers' bypass. Every other arc agreed with the functional view within
+0.3 ps at the check's table point (run record *Hand-off views of the final
+layout*, section Shift-mode Liberty views).
 
 The models write their clock-to-output arcs without on-chip variation and
 their setup and hold arcs with the 5% early and late derates of the

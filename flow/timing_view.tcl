@@ -1,7 +1,8 @@
-# Liberty view of the final layout at one corner
+# Liberty view of the final layout in one mode at one corner
 source [file join [file dirname [info script]] setup.tcl]
 set views $env(VIEWS_OUT)
 set corner $env(VIEW_CORNER)
+set mode $env(VIEW_MODE)
 
 # Each corner has a session of its own, because with several corners loaded the fast view takes the slow
 # corner's clock-to-output.
@@ -16,17 +17,24 @@ foreach memory $memories {
     read_liberty [memory_view $memory lib $memory_corner]
 }
 
+# The functional views keep the names they were handed off with.
+if {$mode eq "func"} {
+    set name ${top}_$corner
+} else {
+    set name ${top}_${mode}_$corner
+}
+
 read_db $build/6_final.odb
 read_spef $views/${top}_$corner.spef
 
 # The outside drivers stay out, because the model would count the clock pin's driver into every arc.
 set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. constraints func_views.sdc]
+read_sdc [file join [file dirname [info script]] .. constraints ${mode}_views.sdc]
 set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
-write_timing_model -library_name ${top}_$corner $views/raw/${top}_$corner.lib
+write_timing_model -library_name $name $views/raw/$name.lib
 
 # The model gives no leakage and an area short of the die, so the die area and the leakage go beside it.
 with_output_to_variable power { report_power -digits 6 }
@@ -36,7 +44,7 @@ if {![regexp -line {^Total\s+\S+\s+\S+\s+(\S+)\s+\S+} $power -> leakage]} {
 set die [[ord::get_db_block] getDieArea]
 set microns [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
 set area [expr {[$die dx] / $microns * [$die dy] / $microns}]
-set cell [open $views/raw/${top}_$corner.cell w]
+set cell [open $views/raw/$name.cell w]
 puts $cell "area_um2 $area"
 puts $cell "leakage_w $leakage"
 close $cell

@@ -1,8 +1,8 @@
 Hand-off views of the final layout
 ==================================
 
-The chip takes ``menkar_teq`` as an abstract, three Liberty views, a netlist,
-SPEF, delivered constraints for the ``func`` and ``shift`` modes, the GDS and
+The chip takes ``menkar_teq`` as an abstract, Liberty views and delivered
+constraints for the ``func`` and ``shift`` modes, a netlist, SPEF, the GDS and
 the pin order. ``make views`` writes them into ``build/views`` from whatever
 routed layout ``FLOW_OUT`` holds, and never reruns the flow. A final database
 older than an earlier stage of the flow is refused, because the flow is then
@@ -26,22 +26,24 @@ the two.
 Views
 -----
 
-============================== ===============================================================
-File                           Source
-============================== ===============================================================
-``menkar_teq.lef``             abstract of the final database, TopMetal1 obstruction as drawn
-``menkar_teq_CORNER.lib``      timing model of the final database at that corner, with the
-                               die area and the corner's leakage
-``menkar_teq_MODE_CORNER.sdc`` ``constraints/MODE.sdc`` with the port budgets written as
-                               numbers from the clock arrival measured at that corner
-``pin_order.csv``              signal pins by edge, written from the routed DEF
-``menkar_teq_typ.spef``        extraction of the final database with the flow's rules
-``menkar_teq_slow.spef``       the typical file with every capacitance 12% higher
-``menkar_teq_fast.spef``       the typical file with every capacitance 12% lower
-``menkar_teq.v``               netlist of the final database, scan chains in, fill cells out
-``menkar_teq.gds``             the flow's merged GDS, cells and memories included
-``manifest.txt``               size and SHA-256 of each of the files above
-============================== ===============================================================
+=============================== ===============================================================
+File                            Source
+=============================== ===============================================================
+``menkar_teq.lef``              abstract of the final database, TopMetal1 obstruction as drawn
+``menkar_teq_CORNER.lib``       timing model of the final database at that corner, with the
+                                die area and the corner's leakage
+``menkar_teq_shift_CORNER.lib`` the same in the ``shift`` mode, from
+                                ``constraints/shift_views.sdc``
+``menkar_teq_MODE_CORNER.sdc``  ``constraints/MODE.sdc`` with the port budgets written as
+                                numbers from the clock arrival measured at that corner
+``pin_order.csv``               signal pins by edge, written from the routed DEF
+``menkar_teq_typ.spef``         extraction of the final database with the flow's rules
+``menkar_teq_slow.spef``        the typical file with every capacitance 12% higher
+``menkar_teq_fast.spef``        the typical file with every capacitance 12% lower
+``menkar_teq.v``                netlist of the final database, scan chains in, fill cells out
+``menkar_teq.gds``              the flow's merged GDS, cells and memories included
+``manifest.txt``                size and SHA-256 of each of the files above
+=============================== ===============================================================
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
 (1.32 V, -40 C, memories at -55 C). We extract the parasitics ourselves rather
@@ -410,6 +412,115 @@ Worst delivered SDC against the mode    0.9 ps         1.2 ps
 Leakage, slow                           116.4 uW       115.9 uW
 ======================================= ============== ==============
 
+Shift-mode Liberty views
+------------------------
+
+The chip's scan timing takes the macro's ``shift`` arcs, so the views also
+hold a model of that mode at each corner, ``menkar_teq_shift_CORNER.lib``.
+``flow/timing_view.tcl`` writes it as the functional one, in a session of its
+own for each corner, from ``constraints/shift_views.sdc``: the shift
+constraints without the outside drivers, with ``scan_en`` and ``test_mode``
+at 1 and both clocks at 40 ns. The library names carry the mode, so the
+functional views keep their names and a top-level run may load both. The die
+area and the leakage go in as for the functional views.
+
+These figures are from the same layout of ``bd9a623``, built again with the
+shift views into an empty ``build/views``::
+
+    make views check-views test-view-files test-views
+    make views check-views FLOW_OUT=build/eco/flow VIEWS_OUT=build/eco/views
+    make compare-abstract VIEWS_B=build/eco/views
+
+The functional Liberty views, the abstract and the pin order came out equal
+byte for byte to those in ``views/``. The six delivered SDCs did not: each
+lacks three comment lines of the committed file, because the constraints'
+repeated comments were merged after the views were committed. Their commands
+and figures are unchanged, and ``make views-commit`` brings them in line.
+``make views-commit`` now copies the three shift views with the others, and
+the configuration's ``[[rebuilt]]`` entry for ``views/menkar_teq_*.lib`` takes
+them in once they are committed. Sign-off was not run on them.
+
+The shift views have the same ports and arcs as the functional ones. At the
+arc check's table point they differ only in the resets' setup arcs, because
+in ``shift`` the resets reach every register through the synchronizers'
+bypass. Every other arc agreed with the functional view within 0.3 ps. The
+figures are functional / shift, in ns:
+
+============================ ================ ================ ================
+Setup arc                    Slow             Typical          Fast
+============================ ================ ================ ================
+``rst_n`` to ``clk``         -0.503 / 2.489   -0.328 / 1.532   -0.225 / 0.974
+``rst_n`` to ``reg_clk``     0.093 / 1.932    0.040 / 1.173    0.014 / 0.740
+``reg_rst_n`` to ``clk``     -0.660 / 0.937   -0.422 / 0.553   -0.286 / 0.329
+``reg_rst_n`` to ``reg_clk`` -0.065 / 2.497   -0.053 / 1.546   -0.047 / 0.981
+============================ ================ ================ ================
+
+The scan inputs have the same arcs in both modes, and the functional inputs
+keep theirs in ``shift``: the timer keeps the scan flops' checks on both the
+data and the scan input whichever value ``scan_en`` holds. The chip's scan
+timing therefore also sees the functional inputs' arcs, as in the functional
+views.
+
+``make check-views`` times the routed macro flat with
+``constraints/shift_views.sdc`` and compares the shift views as the
+functional ones. Every arc passed at every corner::
+
+    shift slow: 880 arcs compared, worst early cmd_out_req from reg_clk rise -35.3 ps (2.1%, limit 82.2 ps)
+    shift typ: 880 arcs compared, worst early cmd_out_req from reg_clk rise -20.2 ps (2.0%, limit 51.9 ps)
+    shift fast: 880 arcs compared, worst early cmd_out_req from reg_clk rise -11.4 ps (1.6%, limit 34.7 ps)
+    PASS liberty arcs, shift mode: 2640 passed, 0 failed
+
+====== ====== ============ ============ ================ ================
+Corner Arcs   Setup, worst Hold, worst  Late out, worst  Early out, worst
+====== ====== ============ ============ ================ ================
+slow   880    -0.6 ps      +0.8 ps      -34.6 ps         -35.3 ps
+typ    880    +0.4 ps      +0.4 ps      -19.9 ps         -20.2 ps
+fast   880    +0.2 ps      -0.1 ps      -11.1 ps         -11.4 ps
+====== ====== ============ ============ ================ ================
+
+The functional views gave the figures of Results above again, and
+``make check-lib`` passed all 58 items of the six views.
+
+``make test-views`` runs the arc check in each mode on a copy of that mode's
+typical view with one clock-to-output table 10% slower, and in ``shift`` also
+on the functional typical view in its place. ``tests/views/file_faults.py``
+has three more bad copies of the typical shift view. All 21 faults of
+``make test-views`` turned their items from PASS to FAIL, the 16 listed under
+Bad inputs and these five::
+
+    PASS  fault shift typ late llr_data[8] from clk rise 10% slower in a copy of the view: shift typ late llr_data[8] from clk rise went from PASS to FAIL, exit 1
+    PASS  fault the functional typ view in place of the shift view: shift typ setup rst_n to clk rise went from PASS to FAIL, shift typ setup reg_rst_n to reg_clk rise went from PASS to FAIL, exit 1
+    PASS  fault the typical shift model as the layout tool writes it: shift typ header went from PASS to FAIL, shift typ area went from PASS to FAIL, shift typ leakage went from PASS to FAIL, exit 1
+    PASS  fault the typical shift view with the functional view's header: shift typ header went from PASS to FAIL, exit 1
+    PASS  fault scan_in[0] without its hold arc in the shift view: shift typ arcs went from PASS to FAIL, exit 1
+
+With the functional view in place of the shift view, all four reset arcs
+failed, by 0.97 to 1.86 ns, and every other arc passed.
+
+On a machine shared with a sign-off run, ``make views`` into an empty folder
+took 1 min 32 s, ``make check-views`` 6 min 51 s for both modes,
+``make test-view-files`` 12 min 58 s and ``make test-views`` 26 min 23 s.
+
+A second layout folder
+----------------------
+
+``FLOW_OUT`` and ``VIEWS_OUT`` name the layout and the views, and no view
+script names ``build/flow``. The bad copies of ``make test-views`` go into
+``VIEWS_OUT/faults``, so two view folders can be tested side by side. With a
+copy of the four final files (``6_final.odb``, ``.def``, ``.gds`` and
+``.v``) in ``build/eco/flow``, ``make views check-views`` into
+``build/eco/views`` read that folder in every session and gave a manifest
+equal to that of ``build/views`` in all 19 files. Its ``make check-views``
+passed in both modes with flat timing reports equal to those of
+``build/views``. The folder held the same layout, so this shows that the
+folders are followed, not how a changed layout fares.
+
+``make compare-abstract VIEWS_A=... VIEWS_B=...`` runs ``diff`` on the LEF
+and on the pin order of two view folders and fails on any difference. It
+passed on the two folders above, and failed on a copy with one shape of
+``llr_valid`` 0.5 um off in the LEF and on a copy with two lines of the pin
+order swapped.
+
 Not checked
 -----------
 
@@ -419,10 +530,12 @@ Not checked
 * The Liberty views' minimum period, minimum pulse width and insertion delay
   figures, which ``make check-views`` lists as not compared, and whether the
   insertion delay carries the derates.
-* The shift mode in Liberty, for which no view is written.
 * The LEF's Metal1 to Metal5 obstructions against the GDS, beyond their
   layers and the die, and the netlist against the RTL.
 * That the flow's GDS merge gives the same file twice. Both view builds copied
   the one merged GDS of the layout, which was not written again.
+* The shift views in sign-off's ``rebuilt`` check, which was not run. They
+  are in ``views/`` only after ``make views-commit``.
+* ``make test-view-files`` and ``make test-views`` on a second view folder.
 * Any layout but the one named above. A layout built again needs the views
   written, checked and committed again.

@@ -12,9 +12,9 @@ sys.path.insert(0, CHECKS)
 
 
 class Faults:
-    def __init__(self, check):
+    def __init__(self, check, work=WORK):
         self.check = check
-        self.folder = os.path.join(WORK, check)
+        self.folder = os.path.join(work, check)
         os.makedirs(self.folder, exist_ok=True)
         self.missed = 0
         self.caught = 0

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""The views check on a copy of the typical view with one clock-to-output arc 10% slower."""
+"""The views check on a copy of one mode's typical view with one clock-to-output arc 10% slower, and for the shift
+mode on the functional view."""
 
 import os
 import re
@@ -7,7 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from faults import CHECKS, ROOT, Faults, require  # noqa: E402
+from faults import CHECKS, ROOT, WORK, Faults, require  # noqa: E402
 
 CORNER = "typ"
 SCALE = 1.10
@@ -50,17 +51,26 @@ def scale_arc(source, target, port, clock):
 
 
 def main():
+    if len(sys.argv) > 4:
+        sys.exit("usage: test_liberty_arcs.py [VIEWS [MODE [WORK]]]")
     views = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "build", "views")
-    view = require(os.path.join(views, f"menkar_teq_{CORNER}.lib"))
-    faults = Faults("liberty_arcs")
+    mode = sys.argv[2] if len(sys.argv) > 2 else "func"
+    work = sys.argv[3] if len(sys.argv) > 3 else WORK
+    if mode == "func":
+        name, item = f"menkar_teq_{CORNER}", CORNER
+    else:
+        name, item = f"menkar_teq_{mode}_{CORNER}", f"{mode} {CORNER}"
+    view = require(os.path.join(views, f"{name}.lib"))
+    faults = Faults("liberty_arcs" if mode == "func" else f"liberty_arcs_{mode}", work)
     check = os.path.join(CHECKS, "liberty_arcs.py")
+    mode_arguments = ["--mode", mode, "--corners", CORNER]
 
-    _, baseline, log = faults.run([check, views, "--corners", CORNER, "--work", faults.path("real")], "real")
+    _, baseline, log = faults.run([check, views] + mode_arguments + ["--work", faults.path("real")], "real")
 
     # the late rising arc of an output that agrees best with flat timing, so that 10% must show
     best = None
     for line in open(log):
-        match = re.match(rf"PASS  ({CORNER} late (\S+) from (\S+) rise): view (\S+) ns, .*\((\S+)%\)", line)
+        match = re.match(rf"PASS  ({item} late (\S+) from (\S+) rise): view (\S+) ns, .*\((\S+)%\)", line)
         if match and float(match.group(4)) > 0.5:
             share = float(match.group(5))
             if best is None or share < best[0]:
@@ -68,13 +78,21 @@ def main():
     if best is None:
         print(f"FAIL  input: no passing late output arc in {os.path.relpath(log, ROOT)}")
         sys.exit(1)
-    _, item, port, clock = best
+    _, arc, port, clock = best
 
-    copy = faults.path(f"menkar_teq_{CORNER}_scaled.lib")
+    copy = faults.path(f"{name}_scaled.lib")
     scale_arc(view, copy, port, clock)
-    faults.expect(f"{item} 10% slower in a copy of the view", baseline,
-                  [check, views, "--corners", CORNER, "--view", f"{CORNER}={copy}", "--work", faults.path("scaled")],
-                  [item])
+    faults.expect(f"{arc} 10% slower in a copy of the view", baseline,
+                  [check, views] + mode_arguments + ["--view", f"{CORNER}={copy}", "--work", faults.path("scaled")],
+                  [arc])
+
+    # In shift mode the resets reach the registers through the synchronizers' bypass, so their bounds differ most
+    # from the functional view's.
+    if mode != "func":
+        functional = require(os.path.join(views, f"menkar_teq_{CORNER}.lib"))
+        faults.expect(f"the functional {CORNER} view in place of the {mode} view", baseline,
+                      [check, views] + mode_arguments + ["--view", f"{CORNER}={functional}", "--work", faults.path("functional")],
+                      [f"{item} setup rst_n to clk rise", f"{item} setup reg_rst_n to reg_clk rise"])
     faults.finish()
 
 

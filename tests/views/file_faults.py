@@ -37,6 +37,8 @@ def main():
     raw_lef = faults.require(os.path.join(views, "raw", f"{TOP}.lef"))
     typ = faults.require(os.path.join(views, f"{TOP}_typ.lib"))
     raw_typ = faults.require(os.path.join(views, "raw", f"{TOP}_typ.lib"))
+    shift_typ = faults.require(os.path.join(views, f"{TOP}_shift_typ.lib"))
+    raw_shift_typ = faults.require(os.path.join(views, "raw", f"{TOP}_shift_typ.lib"))
 
     # abstract
     test = Faults("view files", work)
@@ -84,6 +86,20 @@ def main():
     test.expect("llr_valid without max_capacitance", baseline, [liberty_check, lef, no_limit], ["typ limits"])
     no_leakage = copy_with(typ, test.path("no_leakage.lib"), "    cell_leakage_power :", "    cell_leakage_power_unused :")
     test.expect("no cell_leakage_power", baseline, [liberty_check, lef, no_leakage], ["typ leakage"])
+
+    # Liberty, shift mode
+    _, baseline, _ = test.run([liberty_check, lef, shift_typ], "shift lib real")
+    test.expect("the typical shift model as the layout tool writes it", baseline, [liberty_check, lef, raw_shift_typ],
+                ["shift typ header", "shift typ area", "shift typ leakage"])
+    functional_header = copy_with(shift_typ, test.path("shift_functional_header.lib"),
+                                  f"/* {TOP} in shift mode at the typ corner,", f"/* {TOP} at the typ corner,")
+    test.expect("the typical shift view with the functional view's header", baseline,
+                [liberty_check, lef, functional_header], ["shift typ header"])
+    text = open(shift_typ).read()
+    no_scan_hold = test.path("shift_no_hold.lib")
+    open(no_scan_hold, "w").write(drop_group(text, 'pin("scan_in[0]") {', "timing", "timing_type : hold_rising;"))
+    test.expect("scan_in[0] without its hold arc in the shift view", baseline, [liberty_check, lef, no_scan_hold],
+                ["shift typ arcs"])
     test.finish()
 
 
