@@ -20,7 +20,7 @@ foreach master [lsort -unique [lmap inst [$block getInsts] { $inst getMaster }]]
 puts "left out of the netlist: $fill"
 write_verilog -remove_cells $fill $views/$top.v
 
-write_abstract_lef $views/raw/$top.lef
+write_abstract_lef -bloat_occupied_layers $views/raw/$top.lef
 
 # The abstract grows the TopMetal1 straps until they merge into one block from the first strap to the last, which
 # is not what is drawn there. flow/abstract_post.py puts the drawn straps in its place.
