@@ -11,6 +11,7 @@ export FLOW_OUT FLOW_SDC
 include flow/config.mk
 include tools/tools.mk
 include ci.mk
+include eco.mk
 
 FLOW_COMMON := flow/setup.tcl flow/config.mk $(FLOW_SDC)
 
