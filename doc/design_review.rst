@@ -155,3 +155,85 @@ west of the centre to the wires across it. Each memory's clock branch is now
 tapped ahead of its own capture flops rather than of the mean of all
 registers, which R11's capture flops depend on. ``make check-floorplan`` and
 ``make check-insertion`` cover both, and passed on the layout of run S4.
+
+Handshake change for release 1.1
+--------------------------------
+
+Release 1.0 trusted one sample of the ``clk`` side's busy level after
+``reg_rst_n``. With ``clk`` stopped or slower than ``reg_clk``, a commit or
+snapshot request still inside the ``clk`` side's synchronizer could then be
+copied after the register side had started to accept shadow writes or status
+reads again. The fix keeps the handshake levels through a one-domain reset
+(:doc:`interface`, Resets). Its specification was reviewed before any RTL was
+written, by a reviewer who had only the requirements and the changed
+specification and worked each reset and a stopped ``clk`` through every phase
+of both handshakes at two clock ratios. The findings and their fixes follow.
+The runs are those of the ECO's testbench patch (``eco/testbench.patch``),
+which fail on release 1.0's RTL and pass on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - H1
+     - After ``rst_n`` the ``clk`` side's synchronizers restart from 0. With
+       the commit acknowledge kept, that 0 was read as the commit level having
+       fallen, the acknowledge dropped, and the still-high level was taken as a
+       second commit that copied the shadow bus again while the register side
+       accepted writes.
+     - high
+     - The ``clk`` side ignores its synchronizers of the register-side levels
+       for two edges after its reset is released.
+     - ``test=reset_after_apply`` (it also fails with that wait removed from
+       the patched RTL), ``test=acknowledged_reset``
+   * - H2
+     - "In progress" ended when the synchronized busy level and acknowledge
+       were low, which ``rst_n`` with ``clk`` stopped can give while the
+       commit level is still high, so ``COMMIT`` read 1 and a shadow write was
+       accepted before the commit was taken again.
+     - high
+     - In progress is the register side's level or either synchronized level,
+       and bit 1 of ``COMMIT`` and ``SNAPSHOT`` is exactly that.
+     - ``test=nominal_resets`` and ``test=slow_traffic`` (``rst_n`` during a
+       ``clk`` stop with the commit in the crossing)
+   * - H3
+     - A reset asserted within a setup time of the edge that loads a held
+       register (a shadow write's decode, the commit apply, the snapshot
+       copy) leaves that register's load undefined.
+     - medium
+     - No change of logic. The specification states the outcome of each
+       case (:doc:`interface`, A reset asserted at a clock edge).
+     - none, a metastable load is not simulated
+   * - H4
+     - A commit accepted while ``clk`` was stopped was said to apply at once
+       when ``clk`` ran again, although a block opened less than 896 cycles
+       before the stop keeps its set busy.
+     - medium
+     - The rules count ``clk`` cycles only, and the specification says so.
+     - ``test=stopped_snapshot`` (commit accepted while ``clk`` is stopped)
+   * - H5
+     - The window in which a commit becomes pending was given as 75 ns, which
+       holds only at the nominal clocks.
+     - medium
+     - The window is given in periods of both clocks.
+     - ``test=slow_resets``, ``test=slow_traffic`` (``clk`` at 100 ns)
+   * - H6
+     - Two rows of "Where requests meet" read as if a status read were refused
+       during a commit, and "accepted whatever it is" contradicted the
+       refusal of unmapped addresses.
+     - low
+     - Rows split per handshake, and the wording fixed.
+     - ``test=nominal_resets`` (access on the first accepting edge)
+   * - H7
+     - The fault of release 1.0 itself: ``reg_rst_n`` with a commit or
+       snapshot in the crossing and ``clk`` stopped or slow.
+     - high
+     - Levels and synchronizers on the held reset, acknowledges kept through
+       ``rst_n`` alone.
+     - ``test=stopped_commit``, ``test=stopped_snapshot``,
+       ``test=slow_resets``
