@@ -55,7 +55,7 @@
     ],
     "inc": [],
     "data": [
-      "build/eco/src/tests/cases"
+      "tests/cases"
     ],
     "seconds": 5,
     "plusargs": [
@@ -69,14 +69,7 @@
       "+test=corners",
       "+test=chain",
       "+test=limits",
-      "+test=carried",
-      "+test=stopped_commit",
-      "+test=stopped_snapshot",
-      "+test=slow_resets",
-      "+test=nominal_resets",
-      "+test=slow_traffic",
-      "+test=acknowledged_reset",
-      "+test=reset_after_apply"
+      "+test=carried"
     ]
   },
   "spec": "doc/plan.rst",

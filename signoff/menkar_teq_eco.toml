@@ -175,6 +175,13 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "in shift test_mode bypasses the reset synchronizers, so the tester drives every register's reset from the pins"
 
+# The handshake runs of the ECO's testbench patch. The bench holds twelve runs at most, and release 1.0's eleven
+# stay as they are, so the new runs form a second bench of the same testbench.
+[[extra_bench]]
+top = "menkar_teq_tb"
+files = ["build/eco/src/tb/menkar_teq_tb.sv"]
+plusargs = ["+test=stopped_commit", "+test=stopped_snapshot", "+test=slow_resets", "+test=nominal_resets", "+test=slow_traffic", "+test=acknowledged_reset", "+test=reset_after_apply"]
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
