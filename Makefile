@@ -220,20 +220,24 @@ model: cases
 	signoff run signoff/$(TOP).toml --only bench --out build/model
 
 # ---------------------------------------------------------------------------
-# Sign-off: the layout from the committed files, the whole sign-off run, then the project's own
-# checks on the same layout. They run with -k, so a failed sign-off still shows every other miss.
+# Sign-off: release 1.0's layout and the functional ECO on it from the committed files, the whole
+# sign-off run of each, then the project's own checks on the ECO'd layout. They run with -k, so a
+# failed sign-off still shows every other miss.
 
-SIGNOFF_CHECKS := check-floorplan check-pinmatch check-insertion check-current check-views \
-	check-scan check-reset-x equiv model
+SIGNOFF_CHECKS := check-floorplan eco-check-floorplan eco-check-pinmatch eco-check-insertion eco-check-current \
+	eco-check-views eco-check-scan eco-check-reset-x eco-equiv eco-model
 
-.PHONY: signoff signoff-run
+.PHONY: signoff signoff-run signoff-eco-run
 signoff:
-	$(MAKE) -k signoff-run $(SIGNOFF_CHECKS)
+	$(MAKE) -k signoff-run signoff-eco-run $(SIGNOFF_CHECKS)
 
-# The views are built first, because sign-off compares the committed ones with them.
 SIGNOFF_ARGS ?=
-signoff-run: gds views
+signoff-run: gds
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)
+
+# The ECO's views are built first, because its sign-off compares the committed ones with them.
+signoff-eco-run: eco eco-views
+	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_ARGS)
 
 # ---------------------------------------------------------------------------
 # Mutant proofs: the RTL with one surviving mutant of the sign-off draw put in by hand, then

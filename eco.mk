@@ -8,7 +8,8 @@ ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_START := $(FLOW_OUT)/6_final.odb
 ECO_LAYOUT_COMMON := flow/setup.tcl flow/config.mk $(FLOW_SDC)
 
-.PHONY: eco eco-src eco-synth eco-cones eco-figures eco-equiv eco-check-scan
+.PHONY: eco eco-src eco-synth eco-cones eco-figures eco-equiv eco-check-scan eco-check-floorplan eco-check-pinmatch \
+	eco-check-insertion eco-check-current eco-check-reset-x eco-views eco-check-views eco-model
 
 # The project's checks reach the ECO's layout through FLOW_OUT (eco-equiv, eco-check-scan), and the
 # 1.0 rules then stand for that folder, so these rules are left out.
@@ -102,5 +103,36 @@ eco-equiv: $(ECO_FLOW)/6_final.odb
 
 eco-check-scan: $(ECO_FLOW)/6_final.odb
 	$(MAKE) check-scan FLOW_OUT=$(ECO_FLOW) SIMCHECKS=$(ECO_OUT)/simchecks
+
+# The floorplan and scan targets on the ECO'd layout, with the starting utilization of 1.0's floorplan. The
+# register band's limit belongs to placement, which the ECO did not redo, so make check-floorplan judges it.
+eco-check-floorplan:
+	python3 checks/floorplan.py $(ECO_FLOW)/6_final.def --floorplan $(CHECK_FLOORPLAN_DEF) --routed
+
+eco-check-pinmatch:
+	$(MAKE) check-pinmatch CHECK_FINAL_DEF=$(ECO_FLOW)/6_final.def CHECKS_OUT=$(ECO_OUT)/checks
+
+eco-check-insertion:
+	$(MAKE) check-insertion FLOW_OUT=$(ECO_FLOW) CHECKS_OUT=$(ECO_OUT)/checks
+
+# with the drop of the ECO's own sign-off run
+eco-check-current:
+	$(MAKE) check-current FLOW_OUT=$(ECO_FLOW) SIGNOFF_IR=build/signoff/$(TOP)-eco/ir
+
+eco-check-reset-x:
+	$(MAKE) check-reset-x FLOW_OUT=$(ECO_FLOW) SIMCHECKS=$(ECO_OUT)/simchecks RTL_FILES="$(ECO_RTL_FILES)"
+
+# hand-off views of the ECO'd layout
+eco-views: eco
+	$(MAKE) views FLOW_OUT=$(ECO_FLOW) VIEWS_OUT=$(ECO_OUT)/views
+
+eco-check-views: eco-views
+	$(MAKE) check-views FLOW_OUT=$(ECO_FLOW) VIEWS_OUT=$(ECO_OUT)/views
+
+# The patched generator must write 1.0's cases unchanged, and every run of the patched testbench then compares
+# the patched RTL's LLR stream with its cases.
+eco-model: eco-src
+	for file in tests/cases/*.hex; do cmp $$file $(ECO_SRC)/$$file || exit 1; done
+	signoff run signoff/$(TOP)_eco.toml --only bench --out $(ECO_OUT)/model
 
 endif

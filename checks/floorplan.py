@@ -247,7 +247,7 @@ def overlap(a0, a1, b0, b1):
     return max(0.0, min(a1, b1) - max(a0, b0))
 
 
-def check_bands(design, verdict):
+def check_bands(design, verdict, routed=False):
     edges = band_edges()
     if abs(sum(height for _, height in BANDS) - (design.die[3] - design.die[1])) > 0.01:
         verdict.fail("bands", f"the bands add up to {sum(h for _, h in BANDS)} um, not the die height")
@@ -271,7 +271,9 @@ def check_bands(design, verdict):
             continue
         share = 100 * cell_area[band] / site_area[band]
         text = f"{share:.1f}% of {site_area[band] / 1e6:.3f} mm2 of rows from {bottom:g} to {top:g} um"
-        if band == "register":
+        if band == "register" and routed:
+            verdict.info(f"band register: {text}, its limit of {REGISTER_BAND_LIMIT:g}% is judged on the placed DEF")
+        elif band == "register":
             verdict.item("register band utilization", share <= REGISTER_BAND_LIMIT, f"{text}, limit {REGISTER_BAND_LIMIT:g}%")
         else:
             verdict.info(f"band {band}: {text}")
@@ -641,6 +643,10 @@ def check_flow_layers(flow_folder, design, verdict):
                  ", ".join(f"{count} wires on {layer}" for layer, count in sorted(layers.items())) or "no supply wires")
 
 
+# Repair strings up to ten buffers on the longest scan hops of the routed layout.
+MAX_REPEATERS = 32
+
+
 def trace_chain(design, netlist, index):
     """Scan flops from scan_in[index] to scan_out[index], following SCD and Q through buffers."""
     start = design.ports.get(f"scan_in[{index}]")
@@ -671,7 +677,7 @@ def trace_chain(design, netlist, index):
 def scan_targets(design, netlist, net, end_name, depth=0):
     targets = []
     reaches_end = False
-    if net is None or depth > 8:
+    if net is None or depth > MAX_REPEATERS:
         return targets, reaches_end
     for instance, pin in netlist.loads(net):
         if instance == "PIN":
@@ -728,6 +734,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("--floorplan", help="floorplan DEF after the scan swap (default: 2_floorplan.def beside the placed DEF)")
+    parser.add_argument("--routed", action="store_true",
+                        help="a routed DEF, whose repair cells the placement targets do not count")
     parser.add_argument("--flow", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"),
                         help="folder of the flow's scripts")
     options = parser.parse_args()
@@ -745,7 +753,7 @@ def main():
         check_outline(design, verdict)
         check_placed(design, verdict)
         check_utilization(floorplan, verdict)
-        check_bands(design, verdict)
+        check_bands(design, verdict, options.routed)
         check_memories(design, verdict)
         check_halos(design, verdict)
         check_pins(design, verdict)
