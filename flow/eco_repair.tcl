@@ -91,12 +91,36 @@ foreach inst [$block getInsts] {
 set_route_adjustments
 global_route -start_incremental
 
+# The new cones reuse nets of the start, which can take a driver past the Liberty fanout limit of 8.
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_eco_electrical_before.rpt
+repair_design
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_eco_electrical_after.rpt
+
+# Repair sizes a driver of the start now and then in spite of dont_touch. Such a cell gets its own master back.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict exists $new_cells $name]} continue
+    set master [lindex [dict get $before $name] 0]
+    if {[[$inst getMaster] getName] ne $master} {
+        puts "eco: $name sized to [[$inst getMaster] getName] by repair, set back to $master"
+        $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+}
+
 # Only ends that miss are repaired, so that paths of 1.0 that meet the margins get no new cells. Setup aims at no
 # loss rather than ECO_SETUP_MARGIN, since the cells of the start are held.
 repair_timing -hold -hold_margin $env(ECO_HOLD_MARGIN) -hold_missed_only
 repair_timing -setup -setup_margin 0
+# Repair can shift a cell of the start by a site or two, which goes back before legalisation.
 foreach inst $locked {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict exists $new_cells $name]} continue
+    set place [lindex [dict get $before $name] 1]
+    if {[$inst getLocation] ne $place} {
+        puts "eco: $name shifted by repair to [$inst getLocation], set back to $place"
+        $inst setLocation {*}$place
+    }
+    if {[$inst getPlacementStatus] eq "PLACED" && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
     }
 }
@@ -131,6 +155,10 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
         dict set touched [$net getName] $net
     }
+}
+foreach name [lrange $moved_start 0 4] {
+    set inst [$block findInst $name]
+    puts "eco: $name was [dict get $before $name], now [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]"
 }
 if {[llength $moved_start]} {
     error "eco: [llength $moved_start] cells of the start resized or moved, first [lrange $moved_start 0 4]"

@@ -52,7 +52,7 @@ reason = "functional ECO of the commit and snapshot handshakes on release 1.0: f
 # The ECO's own size, set from its edit list before the sign-off run (runs/eco.rst)
 [[goal]]
 figure = "cells_added"
-max = 150
+max = 200
 
 [[goal]]
 figure = "cells_removed"
@@ -68,7 +68,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 600
+max = 750
 
 [[mode]]
 name = "func"
