@@ -392,7 +392,12 @@ ports is in :doc:`interface`.
 Every signal between the domains is a level through a two-flop synchronizer, or
 a held bus qualified by one. The held buses are the shadow registers and the
 status snapshot. Each is bounded by a 6.25 ns maximum delay, and no crossing is
-cut.
+cut. The held buses, the register side's handshake levels with its
+synchronizers of the ``clk`` side's levels, and the ``clk`` side's
+acknowledges are cleared only while both resets are low, so a reset of one
+domain never withdraws a level that the other side may have seen. The
+handshakes count no cycles of the other clock and hold at any ratio of the
+two clocks and with ``clk`` stopped.
 
 Scan is full scan with eight chains, chains 0 to 6 in ``clk`` and chain 7 in
 ``reg_clk``, so no chain mixes clocks. Clock gates are ``sg13g2_slgcp_1`` behind
