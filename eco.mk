@@ -129,10 +129,11 @@ eco-views: eco
 eco-check-views: eco-views
 	$(MAKE) check-views FLOW_OUT=$(ECO_FLOW) VIEWS_OUT=$(ECO_OUT)/views
 
-# The patched generator must write 1.0's cases unchanged, and every run of the patched testbench then compares
-# the patched RTL's LLR stream with its cases.
+# The patched generator must write the committed cases unchanged, and every run of the patched testbench then
+# compares the patched RTL's LLR stream with its cases. The handshake runs form the extra bench, which sign-off
+# runs in its coverage check and not in bench.
 eco-model: eco-src
 	for file in tests/cases/*.hex; do cmp $$file $(ECO_SRC)/$$file || exit 1; done
-	signoff run signoff/$(TOP)_eco.toml --only bench --out $(ECO_OUT)/model
+	signoff run signoff/$(TOP)_eco.toml --only bench,coverage --out $(ECO_OUT)/model
 
 endif
