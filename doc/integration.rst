@@ -11,6 +11,8 @@ Views
 ``make views`` builds the hand-off views from the routed layout into
 ``build/views``, and ``make views-commit`` copies the text views into
 ``views/``. Sign-off requires the committed text views to equal a fresh build.
+The committed views are those of release 1.1, which ``make eco-views`` builds
+from the ECO'd layout into ``build/eco/views``.
 
 ================================ ================================================
 View                             Contents
@@ -37,9 +39,14 @@ The LEF is a ``CLASS BLOCK`` of 1,580 x 2,370 um. Its 225 signal pins lie on
 Metal3 and Metal4 with the shapes of the routed DEF, the inputs with
 ``ANTENNAGATEAREA`` and the outputs with ``ANTENNADIFFAREA``. ``VDD`` and
 ``VSS`` are the full-height TopMetal1 straps described under Power. The
-obstructions cover Metal1 to Metal5 and, on TopMetal1, exactly the drawn
-straps, so the 21.2 um gaps between them stay open. Nothing is drawn or
-obstructed on TopMetal2.
+obstructions cover Metal1 to Metal5 with one rectangle each over the whole
+die, and on TopMetal1 exactly the drawn straps, so the 21.2 um gaps between
+them stay open. Nothing is drawn or obstructed on TopMetal2. In release 1.0
+the Metal1 to Metal5 obstructions followed the routed wires and left gaps in
+which a chip router could pass through the macro, where an ECO of the macro
+may later route. Release 1.1 closes them, and its LEF is otherwise byte for
+byte that of release 1.0. A top-level route to the pins under the full
+obstructions was not tried here.
 
 Each Liberty view holds setup and hold arcs of every clocked input, late and
 early clock-to-output arcs of every output, the insertion delay of ``clk``
@@ -105,6 +112,14 @@ Each ``cmd_out_*`` pin sits at the same height and on the same layer
 ``cmd_in_*`` and ``rsp_out_*`` go to the chip's controller. The east copy's
 ``rsp_in_*`` must be tied low, and its ``cmd_out_*`` left open. Copy k of the
 row (counting from 0 at the west) is reached with hop count k.
+
+From release 1.1 the chip may stop ``clk`` of a copy whose carrier is idle
+and program that copy through the chain while it is stopped. Shadow writes
+are accepted, a ``COMMIT`` or ``SNAPSHOT`` write then stays in progress until
+``clk`` runs, and ``reg_rst_n`` may pulse at any time without breaking a
+handshake (:doc:`interface`, A stopped clk). A controller written for release
+1.0 works unchanged, except that ``COMMIT`` and ``SNAPSHOT`` bit 1 now covers
+the whole handshake, so a poll for 0 waits the same time.
 
 The chain registers sit within 50 um of their pins. In the abutted row the
 path from one copy's east register to the next copy's west register is the sum

@@ -226,3 +226,33 @@ tree. It passed in 34 s (36 s for the whole command), with 1,231 of 1,233 lines
 ``teq_points.sv`` lines 47 and 48, where both slots are pending and the older
 one is chosen. Of the six branches not reached, five need ``test_mode`` high,
 which the bench holds at 0, and the sixth is that same choice.
+
+Release 1.1
+-----------
+
+The ECO changes the RTL of ``teq_regfile`` and ``teq_coef_sets``, so its
+configuration draws its mutants from the patched RTL, with the eleven runs and
+the seven handshake runs of the extra bench. On the patched RTL with the
+patched testbench the bars are met (2 of 2 items), and four mutants survive:
+18, 93 and 95 as in release 1.0, and a new one, mutant 3, which inverts the
+condition ``ack_q && !commit_req_sync`` under which ``busy_q`` falls.
+
+Mutant 3 changes only when the busy level falls. With the fix, the register
+side refuses while its own commit level, the synchronized busy level or the
+synchronized acknowledge is high, and the level or the acknowledge is high
+whenever the busy level is, so the busy level alone never decides a refusal
+or a ``COMMIT`` read. Inside the ``clk`` side, the mutant lets the busy level
+fall while a commit is pending, so that a commit applied in such a cycle keeps
+``pending_q`` high and copies the same held shadow values into the free set
+once more. Both sets then hold the committed values, and every block uses the
+same set as without the mutant. We found no run that tells the two apart, and
+no proof was attempted, so it stays a survivor with this reasoning.
+
+The weakness that the reasoning for mutant 18 found in release 1.0, the held
+shadow bus relying on the clock ratio during a ``reg_rst_n`` pulse, is the
+fault that the ECO fixes (record ``eco``). On the patched RTL a ``reg_rst_n``
+pulse keeps the commit level, so the register side refuses every shadow write
+from the ``COMMIT`` write until the commit has ended, at any clock ratio, and a
+copy can never fall in the half cycle in which mutant 18's register is early.
+Mutant 18 still survives, as expected from that argument, which no longer
+needs the clocks' ratio. It is not proved.
