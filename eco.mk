@@ -9,7 +9,7 @@ ECO_START := $(FLOW_OUT)/6_final.odb
 ECO_LAYOUT_COMMON := flow/setup.tcl flow/config.mk $(FLOW_SDC)
 
 .PHONY: eco eco-src eco-synth eco-cones eco-figures eco-equiv eco-check-scan eco-check-floorplan eco-check-pinmatch \
-	eco-check-insertion eco-check-current eco-check-reset-x eco-views eco-check-views eco-model
+	eco-check-insertion eco-check-current eco-check-reset-x eco-views eco-check-views eco-model eco-picture
 
 # The project's checks reach the ECO's layout through FLOW_OUT (eco-equiv, eco-check-scan), and the
 # 1.0 rules then stand for that folder, so these rules are left out.
@@ -121,6 +121,12 @@ eco-check-current:
 
 eco-check-reset-x:
 	$(MAKE) check-reset-x FLOW_OUT=$(ECO_FLOW) SIMCHECKS=$(ECO_OUT)/simchecks RTL_FILES="$(ECO_RTL_FILES)"
+
+# the README's picture, from the ECO'd layout
+eco-picture: $(ECO_FLOW)/6_final.def flow/picture.tcl flow/setup.tcl
+	FLOW_OUT=$(ECO_FLOW) PICTURE_DEF=$< PICTURE_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen \
+		openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(ECO_FLOW)/logs/picture.log 2>&1 \
+		|| { tail -20 $(ECO_FLOW)/logs/picture.log; false; }
 
 # hand-off views of the ECO'd layout
 eco-views: eco

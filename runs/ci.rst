@@ -44,3 +44,20 @@ routed database as the working tree, byte for byte (``5_eco.odb``).
 (1) The clone was not beside the project's usual checkout, so sign-off found
 no locked files to compare and reported ``lock`` as not applicable. The lock
 check is run in full by every whole sign-off run (``runs/signoff.rst``).
+
+Release 1.1
+-----------
+
+CI now also runs the ECO's configuration on the patched RTL (lock, design,
+bench, coverage and mutants, with the seven handshake runs of its extra
+bench in coverage and mutants) and ``make eco-equiv``, which builds the ECO on
+the routed layout through its repair, routing and gate and proves the ECO'd
+netlist equal to the patched RTL. We ran ``.ci/run`` on a fresh clone of
+commit e35d006 in ``/work``, beside the locked files, with ``env -i`` and an
+empty ``HOME``, at a lower priority (``nice -n 10``) while the whole ``make
+signoff`` of run S7 went on beside it. It passed in 1,348 s (22 min 28 s):
+both configurations' function checks passed (mutants in 739 s and 883 s),
+``lock`` compared the locked files and passed, the ECO's netlist was
+equivalent to the patched RTL, and early sign-off and the floorplan check
+passed. We did not time its steps one by one this time, and did not repeat it
+on an idle machine.
