@@ -1,5 +1,86 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional ECO. The commit and snapshot
+handshakes between the two clock domains now hold at any ratio of the two
+clocks, with ``clk`` stopped for any time, and with either reset at any moment
+of a commit or snapshot (:doc:`interface`, Resets). The change was made as a
+block team makes a change after a release: the RTL and testbench change is a
+patch in ``eco/``, and ``make eco`` brings it into release 1.0's routed
+database as a scripted stage, with its own sign-off configuration
+(``signoff/menkar_teq_eco.toml``) that includes the same locked limits and
+keeps ports, pins, pin order, outline, placement and clock tree of 1.0. The
+record is ``eco`` in ``runs/``.
+
+What the chip team sees change:
+
+* ``COMMIT`` and ``SNAPSHOT`` bit 1 is set for the whole handshake, and a
+  ``reg_rst_n`` alone no longer ends a commit or snapshot that has started.
+* Liberty views of the ``shift`` mode at the three corners
+  (``menkar_teq_shift_CORNER.lib``), for the chip's scan timing.
+* The LEF's obstructions cover Metal1 to Metal5 over the whole die. Pins,
+  size and the TopMetal1 straps are byte for byte those of release 1.0, and the
+  pin order is unchanged.
+* The Liberty views and delivered SDCs move by a few picoseconds.
+
+Release 1.0's layout is still built by ``make gds`` on this branch, because
+``rtl/`` and the 1.0 flow did not change. Its views and notes are those of
+the tag ``release-1.0`` (``git checkout release-1.0``, then ``make signoff``).
+
+The views of release 1.1 are made and checked as those of release 1.0 below,
+from the ECO'd layout in ``build/eco/flow`` by ``make eco-views``, and the
+committed text views in ``views/`` are release 1.1's. The six Liberty views
+(two modes, three corners) are each written in a session of their own.
+
+Release 1.1 checks
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - check
+     - result
+     - run
+   * - ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of e35d006
+     - SIGNOFF PASS for the ECO's configuration (32 checks, ``frozen``,
+       ``goals``, ``rebuilt`` and ``record`` among them) and for release 1.0's
+       (30 checks), and every project check passed on the ECO'd layout
+     - S7
+   * - the seven handshake runs
+     - fail on release 1.0's RTL, pass on the patched RTL
+     - record ``eco``
+   * - LEF and pin order against release 1.0
+     - pin order unchanged; LEF unchanged above its obstructions, which now
+       cover Metal1 to Metal5 (``make compare-abstract`` between the views of
+       the 1.0 and the ECO'd layout shows no difference)
+     - record ``eco``
+   * - ``make eco-check-views``
+     - 2,640 arcs in each mode, worst 2.1% (``cmd_out_req``, early, slow)
+     - S7
+   * - CI from a clean clone, empty ``HOME``
+     - passed in 22 min 28 s beside S7
+     - ``runs/ci.rst``
+
+Release 1.1 known limits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Four mutants of the ECO's draw survive the testbench, none proved (record
+  ``mutants``).
+* The handshake runs form an extra bench, which sign-off runs in coverage and
+  mutants but not on the netlists, and not at a release. ``make eco-model``
+  runs them on the patched RTL.
+* A reset asserted within a setup time of the edge that loads a held register
+  leaves that load undefined, as the specification states; not simulated.
+* No chip-level route to the pins under the full obstructions was tried.
+* The kit's extra DRC rules and density were not run, as for release 1.0.
+* The plan's ``LANES`` parameter is built only at 2.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 hands ``menkar_teq`` to the chip that places four copies in an
 abutted east-west row. It is commit aff50a8, tagged ``release-1.0``, with the
@@ -9,7 +90,7 @@ the release bars in run S5 at the release commit (``runs/signoff.rst``). The
 notes for the chip team are in :doc:`integration`.
 
 Contents
---------
+~~~~~~~~
 
 ``make views`` writes every view into ``build/views`` from the routed layout,
 and ``make views-commit`` copies the text views into ``views/``. Sign-off's
@@ -56,7 +137,7 @@ The two GDS files have the same size and differ only in the date fields of
 the library and cell headers (2,904 bytes).
 
 Release checks
---------------
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +160,7 @@ Release checks
      - S4, and again at aff50a8
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * The kit's extra DRC rules are not run (``[decks] extra_rules = false`` in
   the sign-off configuration), because they take over an hour on a die of this

@@ -36,13 +36,15 @@ Record                     Stage reached  WNS (ns) TNS (ns)  Hold (ns) Overflow 
 `closure`_, soft cap 30%   global route   -0.96    --        -0.09     279 on 170   --  --
 `closure`_, soft cap 30%   GDS            0.142    0         0.050     279 on 170   0   2.54 mm2, 69%
 `closure`_, S4             GDS            0.456    0         0.047     490 on 369   0   2.54 mm2, 69%
+`eco`_, first, S6          GDS            0.457    0         0.046     (3)          0   2.54 mm2, 69%
+`eco`_, repaired, S7       GDS            0.458    0         0.046     42 on 42 (3) 0   2.54 mm2, 69%
 ========================== ============== ======== ========= ========= ============ === =============
 
 Overflow is the global router's count of tracks over capacity, and the gcell
 edges that carry it, after its last round. DRC is the detailed router's count
 of violations. The slack of the GDS rows is sign-off's own (``--only
 slack,electrical,clocks,crossings``, ``--only slack`` for ``closure`` with the
-soft cap, and the whole run S4 for its row);
+soft cap, and the whole runs S4, S6 and S7 for their rows);
 the others are the flow's. Slack at
 global route is on the global router's estimate, which reads hold far too low
 on the clock trees. The detailed-route row of ``band_padding`` is the gate's
@@ -50,13 +52,15 @@ reading on nominal extraction, which stopped that run.
 
 (1) The detailed route was stopped after nine minutes with 172 to 430
 violations from pass to pass. (2) Detailed placement failed, 5,008 sites
-short.
+short. (3) The ECO routes only the nets that it touched, by incremental global
+routing on release 1.0's routed database; S7's row is that route's overflow,
+and S6's was not kept.
 
 The gate that ``make route`` runs on every routed design, and the faults it was
 seen failing on, are in `flow_gate <flow_gate.rst>`_.
 
-``doc/layout.png`` is the routed layout of the last row (``closure``, S4),
-drawn from its final DEF by ``flow/picture.tcl`` through ``make picture``.
+``doc/layout.png`` is the routed layout of the last row (``eco``, S7), drawn
+from its final DEF by ``flow/picture.tcl`` through ``make eco-picture``.
 
 .. _first_placement: first_placement.rst
 .. _first_route: first_route.rst
@@ -65,10 +69,12 @@ drawn from its final DEF by ``flow/picture.tcl`` through ``make picture``.
 .. _frozen_outline: frozen_outline.rst
 .. _band_padding: band_padding.rst
 .. _closure: closure.rst
+.. _eco: eco.rst
 
 The cell counts of the first synthesis, by module, are in
 `first_synthesis <first_synthesis.rst>`_.
 
-The whole sign-off runs S1 to S3, and the project's checks on the signed-off
-layout, are in `signoff <signoff.rst>`_. ``signoff.csv`` holds S3's figures,
-written by ``signoff run --record``.
+The whole sign-off runs S1 to S7, and the project's checks on the signed-off
+layouts, are in `signoff <signoff.rst>`_. ``signoff.csv`` holds S4's figures of
+the release 1.0 configuration and S6's of the ECO's, written by ``signoff run
+--record``.

@@ -178,3 +178,63 @@ Sign-off's notes name what it left out. The kit's extra DRC rules did not run
 and density was not checked. The memories are black boxes in DRC and LVS. The
 ``rtl`` check compared with ``scan_en`` at 0, and 2,610 of its 41,905 compare
 points rest on 20,000 random cycles rather than on the proof.
+
+S6: first whole run of the ECO
+------------------------------
+
+S6 is ``signoff run signoff/menkar_teq_eco.toml --record`` in the working tree
+at commit 22838e2, on the first ECO'd layout (``build/eco``, before the repair
+buffers of record ``eco``). It took 49 min 8 s and failed six checks::
+
+    FAIL  design       13 of 14 items passed, 5 s
+            fail bench/runs: 18 runs (at most 12)
+    FAIL  bench        15 of 22 items passed, 21 s
+            fail run/test=stopped_commit: BENCH FAIL: case files of stopped_commit missing or stale
+    FAIL  electrical   13 of 19 items passed, 408 s
+            fail fanout/func/slow_1p08V_125C: 5 pins over; worst load_slew139265/X 12 (at most 8)
+    FAIL  gatesim      29 of 36 items passed, 624 s
+    PASS  frozen       7 of 7 items passed, 1092 s
+    PASS  drc          3 of 3 items passed, 2782 s
+    PASS  rtl          7 of 7 items passed, 2902 s
+    SIGNOFF FAIL menkar_teq-eco (not signed off): 25 passed; failed: design, bench, coverage, mutants, gatesim, electrical
+
+The bench holds twelve runs at most, so the seven handshake runs moved to an
+extra bench of the same testbench, which sign-off runs in its coverage and
+mutants checks. The testbench reads its cases from ``tests/cases``, where the
+new cases now stand. The fanout came from the ECO's reuse of start nets, and
+the ECO's repair stage now runs ``repair_design`` (record ``eco``). A run of
+``electrical`` and ``slack`` alone on the repaired layout passed 19 of 19 and
+39 of 39. The 25 checks that passed include ``frozen`` (ports, pins, pin
+order, outline, placement and clock tree of 1.0, with the 128 removed gates
+and four new flops excepted), ``goals``, ``drc``, ``lvs``, ``rtl`` and ``ir``.
+``--record`` wrote the ``menkar_teq-eco`` rows of ``runs/signoff.csv``.
+
+S7: release 1.1 from a clean checkout
+-------------------------------------
+
+S7 is ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of commit
+e35d006 in ``/work``, beside the locked files, with its build folder under
+``/var/cache``. It built release 1.0's layout (the same ``5_eco.odb`` and
+``6_final.odb`` as every earlier build), ran the whole sign-off of
+``signoff/menkar_teq.toml`` on it, built the ECO and its views, ran the whole
+sign-off of ``signoff/menkar_teq_eco.toml`` on the ECO'd layout, and then every
+project check on the ECO'd layout (record ``eco``). It took 109 min 15 s, with
+CI running beside it for 22 minutes::
+
+    SIGNOFF PASS menkar_teq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  rebuilt      14 of 14 items passed, 3 s
+    PASS  slack        39 of 39 items passed, 368 s
+    PASS  mutants      2 of 2 items passed, 546 s
+    PASS  frozen       7 of 7 items passed, 976 s
+    PASS  drc          3 of 3 items passed, 2452 s
+    PASS  rtl          7 of 7 items passed, 2707 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS menkar_teq-eco: 32 passed; not applicable: levels, faults
+
+With ``--release`` nothing may stand in a pending list, and the extra bench
+does not count. The ``record`` check compared the 1.0 configuration with S4's
+rows and the ECO's with S6's, within 2%. The notes are those of S5: the kit's
+extra DRC rules and density were not run, and sign-off's RTL comparison left
+2,609 of 41,917 compare points on random cycles (2,610 of 41,905 for 1.0).
+The figures of both layouts are in the before-and-after table of record
+``eco``.
