@@ -152,6 +152,29 @@ netlist, ``eco-equiv`` equivalent to the patched RTL, and ``eco-model`` (the
 committed cases as the patched generator writes them, then the bench and the
 coverage runs with the extra bench).
 
+Views of release 1.1
+--------------------
+
+``make eco-views`` writes the views of the ECO'd layout into
+``build/eco/views``, and ``views/`` holds its text views. The pin order is
+byte for byte that of release 1.0 (``views/pin_order.csv`` at aff50a8). The
+LEF's obstructions now cover Metal1 to Metal5 in full, a change of
+``flow/abstract.tcl`` made in this release so that a change of the macro's
+wiring no longer changes its abstract. Everything above the obstructions (the
+header, macro, size and all 227 pins) is byte for byte release 1.0's LEF, and
+with the new abstract the LEF of release 1.0's layout and that of the ECO'd
+layout are the same file::
+
+    $ make compare-abstract VIEWS_A=build/views VIEWS_B=build/eco/views
+    diff build/views/menkar_teq.lef build/eco/views/menkar_teq.lef
+    diff build/views/pin_order.csv build/eco/views/pin_order.csv
+    compare-abstract: build/views and build/eco/views have the same abstract and pin order
+
+The Liberty views of both modes at three corners passed ``make
+eco-check-views`` in S7 (880 arcs a view, worst 2.1%, early ``cmd_out_req`` at
+slow), and sign-off's ``rebuilt`` found the committed views equal to S7's
+(14 of 14). The delivered SDCs moved by 1 or 2 ps with the four new sinks.
+
 Before and after
 ----------------
 
