@@ -11,11 +11,10 @@ export FLOW_OUT FLOW_SDC
 include flow/config.mk
 include tools/tools.mk
 include ci.mk
-include eco.mk
 
 FLOW_COMMON := flow/setup.tcl flow/config.mk $(FLOW_SDC)
 
-.PHONY: synth synth-report floorplan place cts global-route route eco gds early clean versions power-sources picture
+.PHONY: synth synth-report floorplan place cts global-route route gds early clean versions power-sources picture
 synth: $(FLOW_OUT)/1_synth.v
 synth-report: $(SYNTH_REPORT)/by_module.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
@@ -215,29 +214,25 @@ include views.mk
 cases:
 	python3 tests/gen_cases.py
 
+# The bench's twelve runs and the extra bench's six: sign-off runs the extra bench in its coverage check.
 model: cases
 	git diff --exit-code --stat -- tests/cases
-	signoff run signoff/$(TOP).toml --only bench --out build/model
+	signoff run signoff/$(TOP).toml --only bench,coverage --out build/model
 
 # ---------------------------------------------------------------------------
-# Sign-off: release 1.0's layout and the functional ECO on it from the committed files, the whole
-# sign-off run of each, then the project's own checks on the ECO'd layout. They run with -k, so a
-# failed sign-off still shows every other miss.
+# Sign-off: the layout and its views from the committed files, the whole sign-off run, then the project's own
+# checks on the layout. They run with -k, so a failed sign-off still shows every other miss.
 
-SIGNOFF_CHECKS := check-floorplan eco-check-floorplan eco-check-pinmatch eco-check-insertion eco-check-current \
-	eco-check-views eco-check-scan eco-check-reset-x eco-equiv eco-model
+SIGNOFF_CHECKS := check-floorplan check-pinmatch check-insertion check-current check-views check-scan \
+	check-reset-x equiv model
 
-.PHONY: signoff signoff-run signoff-eco-run
+.PHONY: signoff signoff-run
 signoff:
-	$(MAKE) -k signoff-run signoff-eco-run $(SIGNOFF_CHECKS)
+	$(MAKE) -k signoff-run $(SIGNOFF_CHECKS)
 
 SIGNOFF_ARGS ?=
 signoff-run: gds
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)
-
-# The ECO's views are built first, because its sign-off compares the committed ones with them.
-signoff-eco-run: eco eco-views
-	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_ARGS)
 
 # ---------------------------------------------------------------------------
 # Mutant proofs: the RTL with one surviving mutant of the sign-off draw put in by hand, then

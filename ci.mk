@@ -3,9 +3,9 @@
 CI_OUT ?= build/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-flow ci-early ci-equiv ci-floorplan ci-eco-function ci-eco
+.PHONY: ci ci-function ci-flow ci-early ci-equiv ci-floorplan
 
-ci: ci-function ci-flow ci-early ci-equiv ci-floorplan ci-eco-function ci-eco
+ci: ci-function ci-flow ci-early ci-equiv ci-floorplan
 
 # testbench, design rules, coverage and mutants on the RTL
 ci-function:
@@ -26,12 +26,3 @@ ci-equiv: ci-flow
 # floorplan and scan targets on the placed design
 ci-floorplan: ci-flow
 	$(MAKE) check-floorplan
-
-# the patched design's testbench, coverage and mutants
-ci-eco-function:
-	$(MAKE) eco-src
-	signoff run signoff/$(TOP)_eco.toml -j 6 --only $(CI_CHECKS) --out $(CI_OUT)/eco_function
-
-# the functional ECO on the routed layout through its routing and gate, then its netlist against the patched RTL
-ci-eco: ci-flow
-	$(MAKE) eco-equiv

@@ -69,7 +69,8 @@
       "+test=corners",
       "+test=chain",
       "+test=limits",
-      "+test=carried"
+      "+test=carried",
+      "+test=stopped_commit"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2,7 +2,9 @@
 // A commit seen on the synchronized request is held pending and then copies the shadow bus into the
 // slot that is not current, which becomes current. That happens at a block opening once no block of
 // the older set is in flight, or at once when the datapath is idle. A snapshot request copies the
-// live status into registers that the register side reads.
+// live status into registers that the register side reads. The acknowledges are kept through rst_n
+// alone, so the register side, which may already have seen one, never finds both levels low while a
+// request that it has withdrawn can still be taken.
 
 module teq_coef_sets (
     input  logic                   clk,
@@ -71,8 +73,21 @@ module teq_coef_sets (
     );
 
     // register-side levels
+    // The synchronizers restart with rst_n and read 0 until primed is set, so a level that falls in that
+    // time is not a real one.
     logic commit_req_sync;
     logic snap_req_sync;
+    logic primed;
+
+    teq_sync #(
+        .WIDTH       (1),
+        .RESET_VALUE (1'b0)
+    ) u_primed (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (1'b1),
+        .q     (primed)
+    );
 
     teq_sync #(
         .WIDTH       (1),
@@ -134,23 +149,35 @@ module teq_coef_sets (
     end
 
     // commit handshake
+    // An acknowledge still up after rst_n means that the commit was applied before the reset, so it is
+    // not taken again, and the acknowledge falls once the request is seen low.
     logic busy_q;
     logic ack_q;
+    logic take;
+
+    assign take = commit_req_sync && !ack_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             busy_q    <= 1'b0;
-            ack_q     <= 1'b0;
             pending_q <= 1'b0;
         end else if (!busy_q) begin
-            busy_q    <= commit_req_sync;
-            pending_q <= commit_req_sync;
+            busy_q    <= take;
+            pending_q <= take;
         end else if (apply) begin
             pending_q <= 1'b0;
-            ack_q     <= 1'b1;
         end else if (ack_q && !commit_req_sync) begin
             busy_q <= 1'b0;
-            ack_q  <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk or negedge held_rst_n) begin
+        if (!held_rst_n) begin
+            ack_q <= 1'b0;
+        end else if (apply) begin
+            ack_q <= 1'b1;
+        end else if (ack_q && primed && !commit_req_sync) begin
+            ack_q <= 1'b0;
         end
     end
 
@@ -242,12 +269,12 @@ module teq_coef_sets (
 
     assign snap_take = snap_req_sync && !snap_ack_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge held_rst_n) begin
+        if (!held_rst_n) begin
             snap_ack_q <= 1'b0;
         end else if (snap_take) begin
             snap_ack_q <= 1'b1;
-        end else if (!snap_req_sync) begin
+        end else if (primed && !snap_req_sync) begin
             snap_ack_q <= 1'b0;
         end
     end

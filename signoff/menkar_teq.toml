@@ -92,18 +92,18 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x
 # clock domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regfile.commit_req_q", "u_regfile.snap_req_q", "u_coef_sets.busy_q", "u_coef_sets.ack_q", "u_coef_sets.snap_ack_q"]
+from = ["u_regfile.commit_level_q", "u_regfile.snap_level_q", "u_coef_sets.busy_q", "u_coef_sets.ack_q", "u_coef_sets.snap_ack_q"]
 reason = "the levels of the commit and snapshot handshakes, each into a two-flop synchronizer on the other clock"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regfile.mod_q", "u_regfile.g_radius*", "u_regfile.g_coef*"]
-reason = "the shadow bus is held from a commit until its acknowledge falls, and the clk side copies it only on the synchronized request"
+reason = "the shadow bus is held from a commit until the busy level and acknowledge fall, and the clk side copies it only on the synchronized commit level"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_coef_sets.snap_recip_q", "u_coef_sets.snap_blocks_q", "u_coef_sets.snap_drops_q", "u_coef_sets.snap_errors_q"]
-reason = "the status snapshot is copied on the synchronized request and read on reg_clk only after the synchronized acknowledge"
+reason = "the status snapshot is copied on the synchronized snapshot level and read on reg_clk only after the synchronized acknowledge has fallen"
 
 [[crossing]]
 scheme = "reset"
@@ -116,6 +116,13 @@ scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "in shift test_mode bypasses the reset synchronizers, so the tester drives every register's reset from the pins"
+
+# The handshake runs of the testbench beyond the bench's twelve: the bench holds twelve runs at most, so the
+# other six runs of the same testbench form a second bench.
+[[extra_bench]]
+top = "menkar_teq_tb"
+files = ["tb/menkar_teq_tb.sv"]
+plusargs = ["+test=stopped_snapshot", "+test=slow_resets", "+test=nominal_resets", "+test=slow_traffic", "+test=acknowledged_reset", "+test=reset_after_apply"]
 
 # scan
 [[inserted]]
@@ -131,8 +138,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 registers = ["u_demap_pass1_lane*.valid_pipe*", "u_demap_pass2_lane*.valid_pipe*", "u_soft_map_lane*.valid_pipe*", "u_llr_scale_lane*.valid_pipe*", "demap1_valid*", "demap2_valid*", "soft_valid*", "scale_valid*"]
 reason = "equal valid pipelines of the two lanes are merged by synthesis and renamed; proved equal by the equivalence check"
 
-# The views in views/ are release 1.1's, written from the ECO'd layout, so signoff/menkar_teq_eco.toml judges
-# them. Release 1.0's views stand at the tag release-1.0.
+# The views in views/ are release 1.1's, written from the ECO'd layout at the tag release-1.1, where that
+# release's configuration judges them. Release 1.0's views stand at the tag release-1.0.
 
 # The kit's extra DRC rules take over an hour on this 3.7 mm2 die and are left out at a release of
 # this size too; the main deck runs in full.

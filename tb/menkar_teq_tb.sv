@@ -21,6 +21,7 @@ module menkar_teq_tb;
     localparam int EXPECT_LOST = 2;
     localparam int EXPECT_DROPS = 3;
     localparam int EXPECT_READ = 4;
+    localparam int EXPECT_EITHER = 5;
 
     localparam int ACCEPT_EDGE = 3;
 
@@ -52,6 +53,8 @@ module menkar_teq_tb;
     int    drops_max;
     real   reg_period_ns;
     real   reg_phase_ns;
+    bit    clk_hold = 1'b0;
+    real   clk_hold_ns = 0.0;
 
     int errors = 0;
     int cycle = -1000;
@@ -167,6 +170,8 @@ module menkar_teq_tb;
         drops_max = int'(info[11]);
         reg_period_ns = real'(info[12]) / 1000.0;
         reg_phase_ns = real'(info[13]) / 1000.0;
+        if (info[14] != 0)
+            period_ns = real'(info[14]) / 1000.0;
         if (n_cycles > MAX_CYCLES || n_ops > MAX_OPS || n_blocks > MAX_BLOCKS
                 || n_words > MAX_WORDS || required_words == 0) begin
             $display("BENCH FAIL: case %s does not fit the bench", case_name);
@@ -183,9 +188,16 @@ module menkar_teq_tb;
 
     // clocks
 
+    // A stop holds clk low after its falling edge, so no edge is ever short.
     initial begin
         #1;
-        forever #(period_ns / 2.0) clk = ~clk;
+        forever begin
+            #(period_ns / 2.0) clk = ~clk;
+            if (!clk && clk_hold) begin
+                #(clk_hold_ns);
+                clk_hold = 1'b0;
+            end
+        end
     end
 
     initial begin
@@ -238,6 +250,10 @@ module menkar_teq_tb;
             logic [55:0] next;
             cycle++;
             monitor_llr();
+            if (stim_at(cycle)[53]) begin
+                clk_hold = 1'b1;
+                clk_hold_ns = real'(stim_at(cycle)[31:0]) / 1000.0;
+            end
             next = stim_at(cycle + 1);
             in_valid <= next[48];
             in_data <= next[47:0];
@@ -406,10 +422,16 @@ module menkar_teq_tb;
             fail($sformatf("no response to register operation %0d", expect_op[reg_edge]));
         end else begin
             seen_rdata[reg_edge] = rsp_out_rdata;
-            if (rsp_out_error !== expect_error[reg_edge])
+            if (kind != EXPECT_EITHER && rsp_out_error !== expect_error[reg_edge])
                 fail($sformatf("register operation %0d: error %0b, expected %0b",
                                expect_op[reg_edge], rsp_out_error, expect_error[reg_edge]));
-            if (kind == EXPECT_DROPS) begin
+
+            // a refusal or the expected value, where the timing leaves both open
+            if (kind == EXPECT_EITHER && rsp_out_error) begin
+                if (rsp_out_rdata !== '0)
+                    fail($sformatf("register operation %0d: refused with rdata %h",
+                                   expect_op[reg_edge], rsp_out_rdata));
+            end else if (kind == EXPECT_DROPS) begin
                 if (rsp_out_rdata !== dropped[15:0])
                     fail($sformatf("STAT_DROPS reads %0d, but %0d blocks are missing",
                                    rsp_out_rdata, dropped));
