@@ -205,6 +205,7 @@ test-checks:
 	python3 tests/checks/test_current.py $(CHECK_FINAL_DEF) --ir $(SIGNOFF_IR)
 
 include views.mk
+include abstract_route.mk
 
 # ---------------------------------------------------------------------------
 # Model comparison: the cases come from the reference model, and every testbench run compares
