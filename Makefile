@@ -206,6 +206,7 @@ test-checks:
 
 include views.mk
 include abstract_route.mk
+include recovery.mk
 
 # ---------------------------------------------------------------------------
 # Model comparison: the cases come from the reference model, and every testbench run compares
