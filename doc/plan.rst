@@ -402,7 +402,178 @@ two clocks and with ``clk`` stopped.
 Scan is full scan with eight chains, chains 0 to 6 in ``clk`` and chain 7 in
 ``reg_clk``, so no chain mixes clocks. Clock gates are ``sg13g2_slgcp_1`` behind
 a wrapper whose test enable is ``scan_en``. Each lane's pass-1 and pass-2
-pipelines are gated while their pass is idle.
+pipelines are gated while their pass is idle. The live coefficient slots, the
+shadow registers, the status snapshot and the groups listed under Clock gating
+are clocked only in the cycles in which they load.
+
+Clock gating
+------------
+
+A flop on the free-running ``clk`` costs about 6.8 uW at 160 MHz whether its
+data changes or not, and about 0.7 uW behind a closed clock gate. Register
+groups that load in few cycles are therefore clocked through a gate each: the
+point tables, which change only after a commit, the registers that load once per
+block, the noise divider, and the entries of the FIFO's skid buffer. A gate
+costs about as much as one flop on ``clk``, so groups under 8 bits or with an
+enable that is high in more than about 60% of the cycles stay on ``clk``.
+
+Each gate's enable is the condition under which its group loaded through a
+hold mux before, and the hold mux is gone. The registers therefore take the
+same values cycle by cycle as on ``clk`` with an enable, and keep their names
+and resets. The multiplier stage of the point tables is the one
+exception, described below.
+
+.. list-table:: Gated register groups on ``clk``
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - bits
+     - enable
+     - open
+   * - ``teq_points``, each pass
+     - ``a45``, ``b_c15``, ``b_s15``, ``b_c45``, ``c_r``, ``c_c22``,
+       ``c_s22``, ``c_c45``, ``r2_squared``
+     - 220
+     - ``product_valid``
+     - 7 cycles after each slot load
+   * - ``teq_points``, each pass
+     - ``busy``, ``slot``, ``step``, ``product_slot``, ``product_step``,
+       ``product_high``, ``product_low``, ``square_high``, ``square_cross``,
+       ``square_low``
+     - 70
+     - ``issue``
+     - 7 cycles after each slot load
+   * - ``teq_noise_est``
+     - ``block_count``, ``block_parity``
+     - 10
+     - ``pair_valid`` and ``pair_first``
+     - first pair of a block
+   * - ``teq_noise_est``
+     - ``dividing``, ``step``, ``parity``, ``divisor``, ``remainder``,
+       ``quotient``
+     - 88
+     - ``closing`` or ``dividing``
+     - 2 to 16 cycles from the close of a block's error sum
+   * - ``teq_noise_est``
+     - ``recip``, ``stat_recip``
+     - 42
+     - ``finish``
+     - last divider step
+   * - ``teq_soft_buf``
+     - ``next_q``
+     - 32
+     - ``write_valid`` and ``write_first``
+     - first soft write of a block
+   * - ``teq_llr_fifo``, one gate per entry
+     - ``queue_q``
+     - 6 x 60
+     - a push into that entry
+     - once every six words
+   * - ``teq_llr_fifo``
+     - ``stage_data_q``
+     - 60
+     - ``word`` and not ``write_ptr_q[0]``
+     - every even word
+   * - ``teq_llr_fifo``
+     - ``accept_q``, ``claim_q``
+     - 12
+     - ``start_q``
+     - one cycle after a pass-2 start
+   * - ``teq_llr_fifo``
+     - ``drops_q``, ``drop_error_q``
+     - 17
+     - ``drop_q``
+     - dropped block
+   * - ``teq_sched``, one gate per parity
+     - ``ctx_count_q``, ``ctx_tag_q``, ``ctx_bank_q``, ``ctx_soft_bank_q``
+     - 2 x 14
+     - ``closing`` with that parity
+     - block close
+   * - ``teq_sched``, one gate per parity
+     - ``ctx_wait_q``
+     - 2 x 9
+     - ``closing`` with that parity, or that context pending with a nonzero
+       wait
+     - block close to pass-2 start, 285 cycles
+   * - ``teq_sched``
+     - ``last_count_q``
+     - 9
+     - ``closing``
+     - block close
+   * - ``teq_sched``
+     - ``p1_count_q``, ``p1_tag_q``, ``p1_parity_q``, ``p1_bank_q``,
+       ``p1_soft_bank_q``
+     - 15
+     - ``pass1_start_q``
+     - pass-1 start
+   * - ``teq_sched``
+     - ``p2_count_q``, ``p2_tag_q``, ``p2_parity_q``, ``p2_bank_q``,
+       ``p2_soft_bank_q``, ``p2_follow_q``
+     - 16
+     - ``fire`` of either parity
+     - pass-2 start
+   * - ``teq_sched``
+     - ``blocks_q``
+     - 16
+     - ``opened_q``
+     - one cycle after a block opens
+
+That is 25 gates on 1,303 flops. In the workload run these groups took about
+8.5 mW on ``clk``. With their enables' duty in that run the gates should save
+about 7.2 mW of it, less the clock power of the gates themselves.
+
+The multiplier stage of the point tables had no enable. On ``clk`` it loads in
+each cycle, and while the sequencer is idle it loads the products of
+slot 0, step 0. Behind its gate it loads only while ``issue`` is high and holds
+the last step's products in between. The tables take the stage only under
+``product_valid``, which is ``issue`` one cycle later, so the tables and the
+outputs are unchanged, but these 65 registers differ from the ungated design
+while the sequencer is idle, and are unknown after ``rst_n`` until the first
+slot load.
+
+Some groups with an enable stay on ``clk``. The output port and skid registers,
+the soft window registers, the error sum ``total``, and the scheduler's and
+FIFO's pointers and counters load in at least half of the cycles on a
+continuous carrier, so a gate would save little there. A gate's enable also has
+less time than a flop's data input, because the gate sees the clock earlier.
+That rules out the port registers, whose enable comes from ``llr_ready``, and
+the FIFO's read pointers, whose enable is the fetch decision at the end of a
+long path. The memory request registers and the capture flops keep the clock
+they are timed against (see Memories).
+
+All gates take ``scan_en`` as their test enable, like the existing gates, so in
+shift they are all open and each flop shifts on each edge. In capture the gates
+follow their functional enables.
+
+Each enable has a term from a register with an asynchronous reset that holds
+it at 0: ``product_valid`` and the sequencer's ``busy`` and ``pending`` in the
+point tables, ``pair_valid``, ``closing`` and ``dividing`` in the noise
+estimate, the soft map's valid, the scaler's valid, ``capture_words_q``,
+``start_q`` and ``drop_q`` in the FIFO, and ``open_q``, ``ctx_pending_q``,
+``pass1_start_q`` and ``opened_q`` in the scheduler. The enables are
+therefore 0 while ``rst_n`` or its release is active and in the first cycle
+after the release, and no gated group loads before it would on ``clk``. Gated
+registers with a reset are cleared through it without a clock, also with
+``clk`` stopped, like the live sets. Those without a reset (the skid buffer
+entries, the staging word, the divider's operands, the block count and the
+multiplier stage) are not read before their first load after a reset, as
+before.
+
+Events of neighbouring blocks that fall in one cycle open separate gates. Take
+a continuous carrier and count the scheduler's cycles from the opening of block
+n in cycle t. The block closes in cycle t+255, when the context gates of its
+parity and the gate of ``last_count_q`` open. In t+256 pass 1 starts, which
+opens the gate of the pass-1 context, and block n+1 opens. The block counter's
+gate opens in t+257. The divider's gate opens in the cycle in which the block's
+error sum is complete (``closing``) and stays open while ``dividing`` is high,
+2 to 16 cycles in all. The reciprocal's gate opens only in the divider's last
+cycle, and only the reciprocal of the block's parity changes there, so pass 2
+keeps reading the other one undisturbed.
+
+With ``clk`` stopped no gate passes an edge. When ``clk`` starts again, the
+first edge reaches a group only if its enable is high in that cycle, which is
+when the group would have loaded on ``clk``.
 
 Memories
 --------
