@@ -237,3 +237,121 @@ which fail on release 1.0's RTL and pass on the patched RTL.
        ``rst_n`` alone.
      - ``test=stopped_commit``, ``test=stopped_snapshot``,
        ``test=slow_resets``
+
+Clock gating for release 1.2
+----------------------------
+
+The clock-gating section of the plan (:doc:`plan`, Clock gating) was given to
+a fresh reviewer with the requirements alone, before its RTL was accepted. The
+reviewer was asked to break it in scan shift, in each reset alone and the first
+cycle after it, at block boundaries and with ``clk`` stopped. Most findings
+were gaps in the text rather than in the design. The compare run named below
+is the side-by-side simulation of the ungated and the gated RTL on the same
+inputs, over all eighteen testbench runs, which compares every output and
+every gated register in each cycle (the multiplier stage only where the tables
+read it) and found no difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - One gate loads both reciprocals on ``finish``. With the hold mux gone,
+       the other parity's reciprocal would take the new quotient while the
+       previous block's pass 2 still reads it.
+     - high
+     - None in the RTL, which writes only ``recip[parity]`` under the gate,
+       so the other entry keeps its enable. The text now says that selects
+       within a group stay as per-register enables.
+     - ``test=noise`` (a different noise level in each block, compared with
+       the model word by word), compare run
+   * - G2
+     - The nine table registers share one gate, so each would load in all
+       seven steps, and the slot in use could be overwritten.
+     - high
+     - None in the RTL, which loads only the entry of ``product_step`` and
+       ``product_slot``. Text as G1.
+     - ``test=commits``, ``test=carried``, compare run
+   * - G3
+     - The sequencer's ``busy``, ``slot`` and ``step`` sit behind ``issue``;
+       if the start of a computation were outside ``issue``, the tables would
+       never reload.
+     - medium
+     - None in the RTL: these registers loaded only under ``issue`` before
+       too. The text says so.
+     - ``test=commits`` (commits from idle and back to back), compare run
+   * - G4
+     - The multiplier stage differs from the ungated design in 130 flops, not
+       65, and stays unknown after ``rst_n`` until the first commit.
+     - low
+     - Text corrected. The tables read the stage only under
+       ``product_valid``.
+     - ``make check-reset-x`` (no unknown output after reset, RTL and
+       netlist), compare run
+   * - G5
+     - A status register behind a gate would lose a clear that is not in its
+       enable.
+     - low
+     - None needed: ``drops_q``, ``drop_error_q``, ``blocks_q`` and
+       ``stat_recip`` change only on their event or on ``rst_n``. The text
+       says so.
+     - compare run
+   * - G6
+     - A late ``scan_en`` at a gate's latch would cost gated flops the first
+       shift edge, or let them capture with their enable at 0.
+     - medium
+     - The latch's setup and hold to the gate's own clock are timed in both
+       modes at every corner.
+     - sign-off ``slack`` in ``shift`` and ``func``, ``make check-scan``
+   * - G7
+     - A gate's enable has less time than a flop's data, by the tree below
+       the gate, and the gate adds to the insertion delay.
+     - medium
+     - Enables are registers or a small decode of registers. Timing is
+       repaired and judged with the gates in place.
+     - sign-off ``slack``, ``make check-insertion``
+   * - G8
+     - ``reg_rst_n`` alone was not covered by the text.
+     - low
+     - No enable reads a ``reg_clk`` register, and commits reach the tables
+       only through the ``clk`` side's apply. Text added.
+     - ``test=resets +domain=reg``, ``test=slow_resets``
+   * - G9
+     - Every term of each enable must be 0 and known during ``rst_n`` and in
+       the first cycle after it.
+     - medium
+     - Each enable has a term from a register that ``rst_n`` clears, as the
+       text lists.
+     - ``make check-reset-x``; a four-state run found all 48 gate enable
+       pins known at every edge while the resets were held
+   * - G10
+     - The divider's window against pass 2 was not restated.
+     - low
+     - Gating moves no event, so the window is that of the plan's noise
+       section. Text added.
+     - ``test=noise``, ``test=duty``
+   * - G11
+     - Short blocks and events of neighbouring blocks in one cycle were
+       argued only for a continuous carrier.
+     - low
+     - None in the RTL; the compare run covers the testbench's short and
+       gapped blocks.
+     - ``test=duty``, ``test=limits``, compare run
+   * - G12
+     - Figures and rules in the text disagreed (gates kept at about 50%
+       duty, the saving, the naming of skid registers).
+     - low
+     - Figures restated, with the gates' own clock power.
+     - none
+   * - G13
+     - A gate modelled with a nonblocking assignment would make RTL and
+       netlist simulation disagree.
+     - low
+     - None needed: the wrapper instantiates the kit's gate cell, whose model
+       is a latch and an AND.
+     - sign-off ``gatesim`` (the bench on the final netlist)

@@ -418,10 +418,17 @@ costs about as much as one flop on ``clk``, so groups under 8 bits or with an
 enable that is high in more than about 60% of the cycles stay on ``clk``.
 
 Each gate's enable is the condition under which its group loaded through a
-hold mux before, and the hold mux is gone. The registers therefore take the
-same values cycle by cycle as on ``clk`` with an enable, and keep their names
-and resets. The multiplier stage of the point tables is the one
-exception, described below.
+hold mux before, and that hold mux is gone. Where only part of a group loads
+in a cycle, the select stays as a per-register enable behind the gate: the
+tables load only the entry of ``product_step`` and ``product_slot``, and the
+reciprocal only the entry of the divider's parity, so the other block's
+reciprocal is never disturbed while its pass 2 reads it. The registers
+therefore take the same values cycle by cycle as on ``clk`` with an enable,
+and keep their names and resets. The multiplier stage of the point tables is
+the one exception, described below. No enable reads a ``reg_clk`` register.
+Commits reach the point tables only through the ``clk`` side's apply
+(``slot_load``), so ``reg_rst_n`` alone acts on the gated groups exactly as it
+did on ``clk``.
 
 .. list-table:: Gated register groups on ``clk``
    :header-rows: 1
@@ -521,16 +528,20 @@ exception, described below.
 
 That is 25 gates on 1,303 flops. In the workload run these groups took about
 8.5 mW on ``clk``. With their enables' duty in that run the gates should save
-about 7.2 mW of it, less the clock power of the gates themselves.
+about 7.2 mW of it, including the gates' own clock power of about 0.2 mW. The
+point tables' share assumes no commit during the run.
 
 The multiplier stage of the point tables had no enable. On ``clk`` it loads in
 each cycle, and while the sequencer is idle it loads the products of
 slot 0, step 0. Behind its gate it loads only while ``issue`` is high and holds
-the last step's products in between. The tables take the stage only under
-``product_valid``, which is ``issue`` one cycle later, so the tables and the
-outputs are unchanged, but these 65 registers differ from the ungated design
-while the sequencer is idle, and are unknown after ``rst_n`` until the first
-slot load.
+the last step's products in between. The sequencer's ``busy``, ``slot`` and
+``step`` loaded only under ``issue`` before too. The tables take the stage only
+under ``product_valid``, which is ``issue`` one cycle later, so the tables and
+the outputs are unchanged. The stage's 65 registers in each pass (130 in all)
+differ from the ungated design while the sequencer is idle, and are unknown
+after ``rst_n`` until the first slot load, which the first commit after
+``rst_n`` starts. The side-by-side run of the ungated and gated RTL therefore compares
+them only in the cycles in which the tables read them.
 
 Some groups with an enable stay on ``clk``. The output port and skid registers,
 the soft window registers, the error sum ``total``, and the scheduler's and
@@ -544,7 +555,10 @@ they are timed against (see Memories).
 
 All gates take ``scan_en`` as their test enable, like the existing gates, so in
 shift they are all open and each flop shifts on each edge. In capture the gates
-follow their functional enables.
+follow their functional enables, so a gated flop whose enable is 0 holds its
+value, as the hold mux made it do before. The gate's latch times ``scan_en``
+and the functional enable against the gate's own clock, which is earlier than
+its flops' clock, and sign-off times both in each mode and corner.
 
 Each enable has a term from a register with an asynchronous reset that holds
 it at 0: ``product_valid`` and the sequencer's ``busy`` and ``pending`` in the
@@ -560,7 +574,10 @@ entries, the staging word, the divider's operands, the block count and the
 multiplier stage) are not read before their first load after a reset, as
 before.
 
-Events of neighbouring blocks that fall in one cycle open separate gates. Take
+The status registers behind gates (``drops_q``, ``drop_error_q``,
+``blocks_q``, ``stat_recip``) change only on their enable's event or on
+``rst_n``, and no register access clears them. Events of neighbouring blocks
+that fall in one cycle open separate gates. Take
 a continuous carrier and count the scheduler's cycles from the opening of block
 n in cycle t. The block closes in cycle t+255, when the context gates of its
 parity and the gate of ``last_count_q`` open. In t+256 pass 1 starts, which
@@ -569,7 +586,9 @@ gate opens in t+257. The divider's gate opens in the cycle in which the block's
 error sum is complete (``closing``) and stays open while ``dividing`` is high,
 2 to 16 cycles in all. The reciprocal's gate opens only in the divider's last
 cycle, and only the reciprocal of the block's parity changes there, so pass 2
-keeps reading the other one undisturbed.
+keeps reading the other one undisturbed. Gating moves none of these events,
+so the divider's window against pass 2 is the one given in Noise variance and
+reciprocal, also for short blocks.
 
 With ``clk`` stopped no gate passes an edge. When ``clk`` starts again, the
 first edge reaches a group only if its enable is high in that cycle, which is
