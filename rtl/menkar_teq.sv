@@ -268,6 +268,7 @@ module menkar_teq (
     teq_sched u_sched (
         .clk                (clk),
         .rst_n              (core_rst_n),
+        .scan_en            (scan_en),
         .sample_valid       (sample_valid),
         .block_open         (block_open),
         .block_active       (block_active),
@@ -367,6 +368,7 @@ module menkar_teq (
     teq_points u_points_pass1 (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .slot_load    (slot_load),
         .slot_radius1 (slot_radius1),
         .slot_radius2 (slot_radius2),
@@ -385,6 +387,7 @@ module menkar_teq (
     teq_points u_points_pass2 (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .slot_load    (slot_load),
         .slot_radius1 (slot_radius1),
         .slot_radius2 (slot_radius2),
@@ -556,6 +559,7 @@ module menkar_teq (
     teq_noise_est u_noise_est (
         .clk            (clk),
         .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
         .in_valid       (demap1_valid[0]),
         .in_error0      (demap1_error[0]),
         .in_error1      (demap1_error[1]),
@@ -584,6 +588,7 @@ module menkar_teq (
         .clk           (clk),
         .rst_n         (core_rst_n),
         .test_mode     (test_mode),
+        .scan_en       (scan_en),
         .write_valid   (soft_valid[0]),
         .write_bank    (soft_side[0][12:11]),
         .write_addr    (soft_side[0][10:3]),
@@ -791,6 +796,7 @@ module menkar_teq (
         .clk             (clk),
         .rst_n           (core_rst_n),
         .test_mode       (test_mode),
+        .scan_en         (scan_en),
         .start           (pass2_start),
         .start_parity    (pass2_start_parity),
         .start_count     (pass2_start_count),

@@ -8,6 +8,7 @@ module teq_llr_fifo (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        test_mode,
+    input  logic        scan_en,
 
     // block accept at pass-2 start
     input  logic        start,
@@ -66,25 +67,53 @@ module teq_llr_fifo (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            accept_q     <= 2'b00;
-            claim_q      <= 10'd0;
-            total_q      <= 10'd0;
-            drop_q       <= 1'b0;
-            drops_q      <= 16'd0;
-            drop_error_q <= 1'b0;
+            total_q <= 10'd0;
+            drop_q  <= 1'b0;
         end else begin
             total_q <= claim_q - read_ptr_q;
+            drop_q  <= start_q && !accept_now;
+        end
+    end
+
+    // accept decision, clocked in the cycle after a pass-2 start
+    logic accept_clk;
+
+    teq_clock_gate u_accept_gate (
+        .clk         (clk),
+        .enable      (start_q),
+        .test_enable (scan_en),
+        .gated_clk   (accept_clk)
+    );
+
+    always_ff @(posedge accept_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            accept_q <= 2'b00;
+            claim_q  <= 10'd0;
+        end else begin
             if (accept_now) begin
                 claim_q <= claim_q + 10'(start_count_q);
             end
-            if (start_q) begin
-                accept_q[start_parity_q] <= accept_now;
-            end
-            drop_q <= start_q && !accept_now;
-            if (drop_q) begin
-                drops_q      <= drops_q + 16'd1;
-                drop_error_q <= 1'b1;
-            end
+            accept_q[start_parity_q] <= accept_now;
+        end
+    end
+
+    // drop count
+    logic drop_clk;
+
+    teq_clock_gate u_drop_gate (
+        .clk         (clk),
+        .enable      (drop_q),
+        .test_enable (scan_en),
+        .gated_clk   (drop_clk)
+    );
+
+    always_ff @(posedge drop_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drops_q      <= 16'd0;
+            drop_error_q <= 1'b0;
+        end else begin
+            drops_q      <= drops_q + 16'd1;
+            drop_error_q <= 1'b1;
         end
     end
 
@@ -124,10 +153,17 @@ module teq_llr_fifo (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (word && !write_ptr_q[0]) begin
-            stage_data_q <= in_data;
-        end
+    logic stage_clk;
+
+    teq_clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (word && !write_ptr_q[0]),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+        stage_data_q <= in_data;
     end
 
     // read fetch
@@ -238,7 +274,9 @@ module teq_llr_fifo (
     end
 
     // skid buffer
+    /* verilator lint_off MULTIDRIVEN */
     logic [QUEUE_DEPTH-1:0][59:0] queue_q;
+    /* verilator lint_on MULTIDRIVEN */
     logic [2:0]                   queue_write_q;
     logic [2:0]                   queue_read_q;
     logic [3:0]                   queue_count_q;
@@ -250,14 +288,24 @@ module teq_llr_fifo (
     assign push_first       = request_odd_q[2] ? capture_q[1][59:0] : capture_q[0][59:0];
     assign queue_write_next = (queue_write_q == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_write_q + 3'd1;
 
-    always_ff @(posedge clk) begin
-        for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-            if ((push_words != 2'd0) && (queue_write_q == 3'(entry))) begin
-                queue_q[entry] <= push_first;
-            end
-            if ((push_words == 2'd2) && (queue_write_next == 3'(entry))) begin
-                queue_q[entry] <= capture_q[1][59:0];
-            end
+    // one clock gate per entry
+    for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+        logic takes_first;
+        logic takes_second;
+        logic entry_clk;
+
+        assign takes_first  = (push_words != 2'd0) && (queue_write_q == 3'(entry));
+        assign takes_second = (push_words == 2'd2) && (queue_write_next == 3'(entry));
+
+        teq_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (takes_first || takes_second),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            queue_q[entry] <= takes_second ? capture_q[1][59:0] : push_first;
         end
     end
 

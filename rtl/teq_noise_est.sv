@@ -6,6 +6,7 @@
 module teq_noise_est (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_en,
     input  logic             in_valid,
     input  logic [24:0]      in_error0,
     input  logic [24:0]      in_error1,
@@ -49,6 +50,7 @@ module teq_noise_est (
     // Block sum, at most 512 errors below 2^25. The count and parity are kept from the
     // first pair, and closing marks the cycle in which the sum is complete.
     logic [33:0] total;
+    logic        block_clk;
     logic [8:0]  block_count;
     logic        block_parity;
     logic        closing;
@@ -65,15 +67,25 @@ module teq_noise_est (
         if (pair_valid) begin
             total <= (pair_first ? 34'd0 : total) + {8'd0, pair_error};
         end
-        if (pair_valid && pair_first) begin
-            block_count <= pair_count;
-            block_parity <= pair_parity;
-        end
+    end
+
+    teq_clock_gate u_block_gate (
+        .clk         (clk),
+        .enable      (pair_valid && pair_first),
+        .test_enable (scan_en),
+        .gated_clk   (block_clk)
+    );
+
+    always_ff @(posedge block_clk) begin
+        block_count <= pair_count;
+        block_parity <= pair_parity;
     end
 
     // Restoring division. Step 0 checks whether the quotient reaches 2^14, which is also
     // the case for a zero sum. Steps 1 to 14 give quotient bits 13 down to 0, starting from
-    // count * 2^15 since the lower 14 bits of the dividend are zero.
+    // count * 2^15 since the lower 14 bits of the dividend are zero. The divider is clocked
+    // only from the close of the sum to its last step.
+    logic        divider_clk;
     logic        dividing;
     logic [3:0]  step;
     logic        parity;
@@ -92,26 +104,33 @@ module teq_noise_est (
         result = (step == 4'd0) ? RECIP_MAX : {quotient, fits};
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    teq_clock_gate u_divider_gate (
+        .clk         (clk),
+        .enable      (closing || dividing),
+        .test_enable (scan_en),
+        .gated_clk   (divider_clk)
+    );
+
+    always_ff @(posedge divider_clk or negedge rst_n) begin
         if (!rst_n) begin
             dividing <= 1'b0;
             step <= 4'd0;
         end else if (closing) begin
             dividing <= 1'b1;
             step <= 4'd0;
-        end else if (dividing) begin
+        end else begin
             dividing <= !finish;
             step <= step + 4'd1;
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge divider_clk) begin
         if (closing) begin
             parity <= block_parity;
             divisor <= total;
             remainder <= {11'd0, block_count, 15'd0};
             quotient <= '0;
-        end else if (dividing) begin
+        end else begin
             if (step != 4'd0 && fits) begin
                 remainder <= trial - {1'b0, divisor};
             end else if (step != 4'd0) begin
@@ -122,19 +141,32 @@ module teq_noise_est (
     end
 
     // reciprocals and status
+    logic recip_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            recip <= '0;
             out_done <= 1'b0;
-            stat_recip <= '0;
             stat_saturated <= 1'b0;
         end else begin
             out_done <= finish;
             stat_saturated <= finish && step == 4'd0;
-            if (finish) begin
-                recip[parity] <= result;
-                stat_recip <= result;
-            end
+        end
+    end
+
+    teq_clock_gate u_recip_gate (
+        .clk         (clk),
+        .enable      (finish),
+        .test_enable (scan_en),
+        .gated_clk   (recip_clk)
+    );
+
+    always_ff @(posedge recip_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            recip <= '0;
+            stat_recip <= '0;
+        end else begin
+            recip[parity] <= result;
+            stat_recip <= result;
         end
     end
 

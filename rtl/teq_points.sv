@@ -3,9 +3,12 @@
 // the slot's seven rounded products of a radius and a cosine or sine, one per cycle, while a
 // small squarer forms r2 squared. A load of the slot being computed starts it over, and the
 // slot that has waited longer goes first, so each slot is valid 16 cycles after its last load.
+// The sequencer's step, the multiplier stage and the tables are clocked only while a slot is
+// being computed.
 module teq_points (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_en,
     input  logic [1:0]       slot_load,
     input  logic [1:0][10:0] slot_radius1,
     input  logic [1:0][10:0] slot_radius2,
@@ -57,9 +60,6 @@ module teq_points (
         if (!rst_n) begin
             pending <= 2'b00;
             older <= 1'b0;
-            busy <= 1'b0;
-            slot <= 1'b0;
-            step <= 3'd0;
         end else begin
             for (int s = 0; s < 2; s++) begin
                 if (slot_load[s]) begin
@@ -73,11 +73,28 @@ module teq_points (
             end else if (slot_load != 2'b00) begin
                 older <= 1'b0;
             end
-            if (issue) begin
-                busy <= issue_step != LAST_STEP && !slot_load[issue_slot];
-                slot <= issue_slot;
-                step <= issue_step + 3'd1;
-            end
+        end
+    end
+
+    // The step counter and the multiplier stage below are clocked only while a step issues.
+    logic issue_clk;
+
+    teq_clock_gate u_issue_gate (
+        .clk         (clk),
+        .enable      (issue),
+        .test_enable (scan_en),
+        .gated_clk   (issue_clk)
+    );
+
+    always_ff @(posedge issue_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            busy <= 1'b0;
+            slot <= 1'b0;
+            step <= 3'd0;
+        end else begin
+            busy <= issue_step != LAST_STEP && !slot_load[issue_slot];
+            slot <= issue_slot;
+            step <= issue_step + 3'd1;
         end
     end
 
@@ -103,6 +120,8 @@ module teq_points (
     end
 
     // half-word products
+    // The stage holds the last step's products between computations. The tables take it only
+    // under product_valid, so nothing reads the held values.
     logic        product_valid;
     logic        product_slot;
     logic [2:0]  product_step;
@@ -120,7 +139,7 @@ module teq_points (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge issue_clk) begin
         product_slot <= issue_slot;
         product_step <= issue_step;
         product_high <= radius * factor[11:6];
@@ -139,7 +158,17 @@ module teq_points (
         square = {square_high, 12'd0} + {4'd0, square_cross, 7'd0} + {10'd0, square_low};
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // tables
+    logic table_clk;
+
+    teq_clock_gate u_table_gate (
+        .clk         (clk),
+        .enable      (product_valid),
+        .test_enable (scan_en),
+        .gated_clk   (table_clk)
+    );
+
+    always_ff @(posedge table_clk or negedge rst_n) begin
         if (!rst_n) begin
             a45 <= '0;
             b_c15 <= '0;
@@ -150,7 +179,7 @@ module teq_points (
             c_s22 <= '0;
             c_c45 <= '0;
             r2_squared <= '0;
-        end else if (product_valid) begin
+        end else begin
             case (product_step)
                 3'd0: begin
                     a45[product_slot] <= rounded;

@@ -6,6 +6,7 @@
 module teq_sched (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // sample stream
     input  logic        sample_valid,
@@ -147,6 +148,7 @@ module teq_sched (
     // The gap counts cycles from the close of the last block. A block that opens within that block's
     // pair count marks it, so its pass 2 takes the new block's first symbol as the last neighbour.
     logic [8:0] gap_q;
+    logic       close_clk;
     logic [8:0] last_count_q;
     logic       follows;
 
@@ -154,56 +156,105 @@ module teq_sched (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            gap_q        <= GAP_MAX;
-            last_count_q <= 9'd0;
+            gap_q <= GAP_MAX;
         end else if (closing) begin
-            gap_q        <= 9'd0;
-            last_count_q <= close_count;
+            gap_q <= 9'd0;
         end else if (gap_q != GAP_MAX) begin
             gap_q <= gap_q + 9'd1;
         end
     end
 
+    teq_clock_gate u_close_gate (
+        .clk         (clk),
+        .enable      (closing),
+        .test_enable (scan_en),
+        .gated_clk   (close_clk)
+    );
+
+    always_ff @(posedge close_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_count_q <= 9'd0;
+        end else begin
+            last_count_q <= close_count;
+        end
+    end
+
     // closed blocks, by parity
     // A block waits here from its close to its pass-2 start, 285 cycles, so at most two are held.
+    // Each parity's half of these is clocked by gates of its own, at the close and while it waits.
+    /* verilator lint_off MULTIDRIVEN */
     logic [1:0][8:0] ctx_count_q;
     logic [1:0]      ctx_tag_q;
     logic [1:0][1:0] ctx_bank_q;
     logic [1:0][1:0] ctx_soft_bank_q;
+    logic [1:0][8:0] ctx_wait_q;
+    /* verilator lint_on MULTIDRIVEN */
     logic [1:0]      ctx_follow_q;
     logic [1:0]      ctx_pending_q;
-    logic [1:0][8:0] ctx_wait_q;
     logic [1:0]      fire;
 
     for (genvar slot = 0; slot < 2; slot++) begin : g_ctx
+        logic stores;
+        logic counts;
+        logic store_clk;
+        logic wait_clk;
+
+        assign stores     = closing && (parity == 1'(slot));
+        assign counts     = ctx_pending_q[slot] && !fire[slot];
         assign fire[slot] = ctx_pending_q[slot] && (ctx_wait_q[slot] == 9'd0);
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                ctx_count_q[slot]     <= 9'd0;
-                ctx_tag_q[slot]       <= 1'b0;
-                ctx_bank_q[slot]      <= 2'd0;
-                ctx_soft_bank_q[slot] <= 2'd0;
-                ctx_follow_q[slot]    <= 1'b0;
-                ctx_pending_q[slot]   <= 1'b0;
-                ctx_wait_q[slot]      <= 9'd0;
-            end else if (closing && (parity == 1'(slot))) begin
-                ctx_count_q[slot]     <= close_count;
-                ctx_tag_q[slot]       <= tag_q;
-                ctx_bank_q[slot]      <= bank_q;
-                ctx_soft_bank_q[slot] <= soft_bank_q;
-                ctx_follow_q[slot]    <= 1'b0;
-                ctx_pending_q[slot]   <= 1'b1;
-                ctx_wait_q[slot]      <= PASS2_WAIT;
+                ctx_follow_q[slot]  <= 1'b0;
+                ctx_pending_q[slot] <= 1'b0;
+            end else if (stores) begin
+                ctx_follow_q[slot]  <= 1'b0;
+                ctx_pending_q[slot] <= 1'b1;
             end else begin
                 if (follows && (parity == 1'(slot))) begin
                     ctx_follow_q[slot] <= 1'b1;
                 end
                 if (fire[slot]) begin
                     ctx_pending_q[slot] <= 1'b0;
-                end else if (ctx_pending_q[slot]) begin
-                    ctx_wait_q[slot] <= ctx_wait_q[slot] - 9'd1;
                 end
+            end
+        end
+
+        teq_clock_gate u_store_gate (
+            .clk         (clk),
+            .enable      (stores),
+            .test_enable (scan_en),
+            .gated_clk   (store_clk)
+        );
+
+        always_ff @(posedge store_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                ctx_count_q[slot]     <= 9'd0;
+                ctx_tag_q[slot]       <= 1'b0;
+                ctx_bank_q[slot]      <= 2'd0;
+                ctx_soft_bank_q[slot] <= 2'd0;
+            end else begin
+                ctx_count_q[slot]     <= close_count;
+                ctx_tag_q[slot]       <= tag_q;
+                ctx_bank_q[slot]      <= bank_q;
+                ctx_soft_bank_q[slot] <= soft_bank_q;
+            end
+        end
+
+        teq_clock_gate u_wait_gate (
+            .clk         (clk),
+            .enable      (stores || counts),
+            .test_enable (scan_en),
+            .gated_clk   (wait_clk)
+        );
+
+        always_ff @(posedge wait_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                ctx_wait_q[slot] <= 9'd0;
+            end else if (stores) begin
+                ctx_wait_q[slot] <= PASS2_WAIT;
+            end else begin
+                ctx_wait_q[slot] <= ctx_wait_q[slot] - 9'd1;
             end
         end
     end
@@ -234,26 +285,42 @@ module teq_sched (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            p1_read_q      <= 1'b0;
-            p1_addr_q      <= 8'd0;
-            p1_count_q     <= 9'd0;
-            p1_tag_q       <= 1'b0;
-            p1_parity_q    <= 1'b0;
-            p1_bank_q      <= 2'd0;
-            p1_soft_bank_q <= 2'd0;
+            p1_read_q <= 1'b0;
+            p1_addr_q <= 8'd0;
         end else if (pass1_start_q) begin
-            p1_read_q      <= 1'b1;
-            p1_addr_q      <= 8'd0;
-            p1_count_q     <= ctx_count_q[pass1_start_parity_q];
-            p1_tag_q       <= ctx_tag_q[pass1_start_parity_q];
-            p1_parity_q    <= pass1_start_parity_q;
-            p1_bank_q      <= ctx_bank_q[pass1_start_parity_q];
-            p1_soft_bank_q <= ctx_soft_bank_q[pass1_start_parity_q];
+            p1_read_q <= 1'b1;
+            p1_addr_q <= 8'd0;
         end else if (p1_read_q) begin
             p1_addr_q <= p1_addr_q + 8'd1;
             if (p1_last) begin
                 p1_read_q <= 1'b0;
             end
+        end
+    end
+
+    // block context of pass 1, clocked at its start
+    logic p1_clk;
+
+    teq_clock_gate u_p1_gate (
+        .clk         (clk),
+        .enable      (pass1_start_q),
+        .test_enable (scan_en),
+        .gated_clk   (p1_clk)
+    );
+
+    always_ff @(posedge p1_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            p1_count_q     <= 9'd0;
+            p1_tag_q       <= 1'b0;
+            p1_parity_q    <= 1'b0;
+            p1_bank_q      <= 2'd0;
+            p1_soft_bank_q <= 2'd0;
+        end else begin
+            p1_count_q     <= ctx_count_q[pass1_start_parity_q];
+            p1_tag_q       <= ctx_tag_q[pass1_start_parity_q];
+            p1_parity_q    <= pass1_start_parity_q;
+            p1_bank_q      <= ctx_bank_q[pass1_start_parity_q];
+            p1_soft_bank_q <= ctx_soft_bank_q[pass1_start_parity_q];
         end
     end
 
@@ -287,28 +354,44 @@ module teq_sched (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            p2_read_q      <= 1'b0;
-            p2_addr_q      <= 9'd0;
+            p2_read_q <= 1'b0;
+            p2_addr_q <= 9'd0;
+        end else if (fire != 2'b00) begin
+            p2_read_q <= 1'b1;
+            p2_addr_q <= 9'd0;
+        end else if (p2_read_q) begin
+            p2_addr_q <= p2_addr_q + 9'd1;
+            if (p2_pseudo) begin
+                p2_read_q <= 1'b0;
+            end
+        end
+    end
+
+    // block context of pass 2, clocked at its start
+    logic p2_clk;
+
+    teq_clock_gate u_p2_gate (
+        .clk         (clk),
+        .enable      (fire != 2'b00),
+        .test_enable (scan_en),
+        .gated_clk   (p2_clk)
+    );
+
+    always_ff @(posedge p2_clk or negedge rst_n) begin
+        if (!rst_n) begin
             p2_count_q     <= 9'd0;
             p2_tag_q       <= 1'b0;
             p2_parity_q    <= 1'b0;
             p2_bank_q      <= 2'd0;
             p2_soft_bank_q <= 2'd0;
             p2_follow_q    <= 1'b0;
-        end else if (fire != 2'b00) begin
-            p2_read_q      <= 1'b1;
-            p2_addr_q      <= 9'd0;
+        end else begin
             p2_count_q     <= ctx_count_q[fire_parity];
             p2_tag_q       <= ctx_tag_q[fire_parity];
             p2_parity_q    <= fire_parity;
             p2_bank_q      <= ctx_bank_q[fire_parity];
             p2_soft_bank_q <= ctx_soft_bank_q[fire_parity];
             p2_follow_q    <= ctx_follow_q[fire_parity];
-        end else if (p2_read_q) begin
-            p2_addr_q <= p2_addr_q + 9'd1;
-            if (p2_pseudo) begin
-                p2_read_q <= 1'b0;
-            end
         end
     end
 
@@ -382,22 +465,34 @@ module teq_sched (
 
     // status
     logic        opened_q;
+    logic        blocks_clk;
     logic [15:0] blocks_q;
     logic        saturated_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             opened_q    <= 1'b0;
-            blocks_q    <= 16'd0;
             saturated_q <= 1'b0;
         end else begin
             opened_q <= opening;
-            if (opened_q) begin
-                blocks_q <= blocks_q + 16'd1;
-            end
             if (recip_saturated) begin
                 saturated_q <= 1'b1;
             end
+        end
+    end
+
+    teq_clock_gate u_blocks_gate (
+        .clk         (clk),
+        .enable      (opened_q),
+        .test_enable (scan_en),
+        .gated_clk   (blocks_clk)
+    );
+
+    always_ff @(posedge blocks_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            blocks_q <= 16'd0;
+        end else begin
+            blocks_q <= blocks_q + 16'd1;
         end
     end
 

@@ -8,6 +8,7 @@ module teq_soft_buf (
     input  logic                  clk,
     input  logic                  rst_n,
     input  logic                  test_mode,
+    input  logic                  scan_en,
 
     // pass-1 writes
     input  logic                  write_valid,
@@ -98,12 +99,20 @@ module teq_soft_buf (
     // next-symbol edge registers
     // The first soft symbol of every block is kept by block parity, so that block n+2 cannot
     // overwrite the one that block n still needs.
+    logic             next_clk;
     logic [1:0][15:0] next_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    teq_clock_gate u_next_gate (
+        .clk         (clk),
+        .enable      (write_valid && write_first),
+        .test_enable (scan_en),
+        .gated_clk   (next_clk)
+    );
+
+    always_ff @(posedge next_clk or negedge rst_n) begin
         if (!rst_n) begin
             next_q <= '0;
-        end else if (write_valid && write_first) begin
+        end else begin
             next_q[write_parity] <= write_data[15:0];
         end
     end
