@@ -246,10 +246,11 @@ a fresh reviewer with the requirements alone, before its RTL was accepted. The
 reviewer was asked to break it in scan shift, in each reset alone and the first
 cycle after it, at block boundaries and with ``clk`` stopped. Most findings
 were gaps in the text rather than in the design. The compare run named below
-is the side-by-side simulation of the ungated and the gated RTL on the same
-inputs, over all eighteen testbench runs, which compares every output and
+was a side-by-side simulation of the ungated and the gated RTL on the same
+inputs, over all eighteen testbench runs, which compared every output and
 every gated register in each cycle (the multiplier stage only where the tables
-read it) and found no difference.
+read it) and found no difference. It was run once on the RTL of this change
+and is not kept as a project check.
 
 .. list-table::
    :header-rows: 1
