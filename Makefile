@@ -47,7 +47,7 @@ $(FLOW_OUT)/2_floorplan.odb $(FLOW_OUT)/2_floorplan.def &: $(FLOW_OUT)/2_2_scan.
 	$(call layout,flow/pdn.tcl,2_3_pdn)
 
 # placement, scan chains, repair
-$(FLOW_OUT)/3_place.odb $(FLOW_OUT)/3_place.def &: $(FLOW_OUT)/2_floorplan.odb flow/place.tcl flow/anchor.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+$(FLOW_OUT)/3_place.odb $(FLOW_OUT)/3_place.def &: $(FLOW_OUT)/2_floorplan.odb flow/place.tcl flow/anchor.tcl flow/scan_stitch.tcl flow/fanout_tree.tcl $(FLOW_COMMON)
 	$(call layout,flow/place.tcl,3_place)
 
 # clock trees and timing repair
@@ -223,17 +223,18 @@ model: cases
 
 # ---------------------------------------------------------------------------
 # Sign-off: the layout and its views from the committed files, the whole sign-off run, then the project's own
-# checks on the layout. They run with -k, so a failed sign-off still shows every other miss.
+# checks on the layout and the route to its abstract. They run with -k, so a failed sign-off still shows every other miss.
 
 SIGNOFF_CHECKS := check-floorplan check-pinmatch check-insertion check-current check-views check-scan \
-	check-reset-x equiv model
+	check-reset-x equiv model check-abstract-route
 
 .PHONY: signoff signoff-run
 signoff:
 	$(MAKE) -k signoff-run $(SIGNOFF_CHECKS)
 
+# The views are built first, because sign-off compares the committed ones with them.
 SIGNOFF_ARGS ?=
-signoff-run: gds
+signoff-run: gds views
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)
 
 # ---------------------------------------------------------------------------

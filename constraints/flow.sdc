@@ -22,8 +22,9 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# The kit allows 2.5 ns of slew, under which repair leaves small gates on long wires; the layout holds data nets to 0.5 ns.
-set_max_transition 0.5 [current_design]
+# The kit allows 2.5 ns of slew, under which repair leaves small gates on long wires. The layout holds data nets
+# to 0.75 ns, which took a third fewer slew buffers than 0.5 ns at placement.
+set_max_transition 0.75 [current_design]
 
 source /opt/signoff/sdc.tcl
 

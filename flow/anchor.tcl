@@ -1,4 +1,4 @@
-# Port registers within 50 um of their pins, memory capture flops within 100 um of their DOUT pins
+# Port registers within 50 um of their pins, memory capture and launch flops within 100 um of their data pins
 #
 # These flops are packed into free sites next to their pins and stay fixed there for the rest of the
 # flow, so their logic is placed round them and later legalisation cannot push them away. A fence per pin would hold them as well but splits the edge rows into
@@ -127,6 +127,28 @@ proc anchor_targets {port_patterns} {
                 lappend targets [list $inst $x $y $capture_limit]
             }
         }
+
+        # The registers that drive the data and address pins of one memory alone go on the same side, so that
+        # the placer cannot pull them across the memory row after their other loads.
+        foreach iterm [$memory getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {![string match A_DIN* $pin] && ![string match A_ADDR* $pin]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            lassign [box_centre [$iterm getBBox]] x y
+            set y [expr {$y < $middle_y ? [$box yMin] - $halo : [$box yMax] + $halo}]
+            foreach inst [register_before $net 0] {
+                dict lappend launch $inst [list [$memory getName] $x $y]
+            }
+        }
+    }
+    if {[info exists launch]} {
+        dict for {inst places} $launch {
+            if {[dict exists $seen $inst] || [llength [lsort -unique [lmap place $places {lindex $place 0}]]] != 1} continue
+            dict set seen $inst 1
+            lassign [lindex $places 0] memory x y
+            lappend targets [list $inst $x $y $capture_limit]
+        }
     }
     return $targets
 }
@@ -140,6 +162,18 @@ proc free_rows {} {
         lappend rows [list $row [$box yMin] [$box xMin] [$box xMax] [$site getWidth] [$row getOrient]]
     }
     return $rows
+}
+
+# x intervals of hard placement blockages that overlap a row
+proc blocked_intervals {y_min y_max} {
+    set intervals {}
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
+        set box [$blockage getBBox]
+        if {[$box yMax] <= $y_min || [$box yMin] >= $y_max} continue
+        lappend intervals [list [$box xMin] [$box xMax]]
+    }
+    return $intervals
 }
 
 proc nearest_free_x {taken x_min x_max width site_width target} {
@@ -188,7 +222,7 @@ proc anchor_registers {port_patterns} {
             if {$dy > $limit} continue
             if {$best ne "" && $dy >= [lindex $best 0]} continue
             set key [$id getName],$x_min
-            if {![info exists taken($key)]} { set taken($key) {} }
+            if {![info exists taken($key)]} { set taken($key) [blocked_intervals $row_y [expr {$row_y + $height}]] }
             set found [nearest_free_x $taken($key) $x_min $x_max $width $site_width $x]
             if {$found eq ""} continue
             lassign $found free_x dx

@@ -11,7 +11,13 @@ export SOFT_CHANNEL_DENSITY ?= 30
 
 # placement
 export PLACE_DENSITY ?= 0.70
+# cells swell where global routes crowd
+export PLACE_ROUTABILITY ?= 1
 export BAND_PADDING ?= 3
+# shared ties and the scan enable's leaf buffers: loads a cell, by the kit's fanout limit, and their
+# greatest spread in um
+export GROUP_FANOUT ?= 8
+export GROUP_SPAN ?= 100
 
 # clock tree stage: repair margins over the estimated wires
 # On the routed layout, hold on the 1,000 worst endpoints read at most 0.06 ns worse once extracted (0.041 ns at
@@ -24,3 +30,5 @@ export CTS_HOLD_MARGIN ?= 0.05
 # differed by 0.010 ns in setup and 0.005 ns in hold on the same layout.
 export ECO_SETUP_MARGIN ?= 0.6
 export ECO_HOLD_MARGIN ?= 0.02
+# repair rounds at most, each with its incremental route
+export ECO_ROUNDS ?= 2

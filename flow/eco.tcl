@@ -30,73 +30,91 @@ report_corner_slack "before repair"
 report_checks -corner fast -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3 > $reports/5_eco_hold_before.rpt
 report_checks -corner slow -path_delay max -group_path_count 20 -format full_clock_expanded -digits 3 > $reports/5_eco_setup_before.rpt
 
-# cells and places before the repair
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+# One round: repair on the extracted wires, legalise the new and resized cells, and route again the nets
+# whose pins changed.
+proc eco_round {} {
+    global block reports env
+    # cells and places before the repair
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+
+    # Only new and resized cells may move: the rest are locked through legalisation.
+    remove_fillers
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend locked $inst
+        }
+    }
+    set_route_adjustments
+    global_route -start_incremental
+
+    repair_timing -hold -hold_margin $env(ECO_HOLD_MARGIN)
+    repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN)
+
+    # Hold buffers in front of memory pins can break the pins' own slew limit, which repair_timing leaves.
+    repair_design
+    foreach inst $locked {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    # nets whose pins were added, resized or moved lose their wires and are routed again
+    set touched {}
+    set added 0
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {![dict exists $before $name]} {
+            incr added
+        } elseif {[dict get $before $name] eq $now} {
+            continue
+        } else {
+            incr changed
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    puts "eco: $added cells added, $changed resized or moved, [dict size $touched] nets to route again"
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
+
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement
+    detailed_route -output_drc $reports/5_eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+    check_antennas
 }
 
-# Only new and resized cells may move: the rest are locked through legalisation.
-remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend locked $inst
-    }
-}
-set_route_adjustments
-global_route -start_incremental
-
-repair_timing -hold -hold_margin $env(ECO_HOLD_MARGIN)
-repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN)
-foreach inst $locked {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst $locked {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
+# A round's new wires can cost some of what it repaired, so a second round runs while either check misses.
+set rounds 0
+while {1} {
+    eco_round
+    incr rounds
+    read_extracted 5_eco_after
+    report_corner_slack "after round $rounds"
+    set missed [expr {[worst_slack -corner slow -max] < 0 || [worst_slack -corner fast -min] < 0 || [worst_slack -corner slow -min] < 0}]
+    if {!$missed || $rounds >= $env(ECO_ROUNDS)} break
 }
 
-# nets whose pins were added, resized or moved lose their wires and are routed again
-set touched {}
-set added 0
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {![dict exists $before $name]} {
-        incr added
-    } elseif {[dict get $before $name] eq $now} {
-        continue
-    } else {
-        incr changed
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        dict set touched [$net getName] $net
-    }
-}
-puts "eco: $added cells added, $changed resized or moved, [dict size $touched] nets to route again"
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
-
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
-detailed_route -output_drc $reports/5_eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
-check_antennas
-
-read_extracted 5_eco_after
 report_corner_slack "after repair"
 report_design_area
 

@@ -2,9 +2,11 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] anchor.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] fanout_tree.tcl]
 read_stage 2_floorplan
 
 set density $env(PLACE_DENSITY)
+set routability [expr {$env(PLACE_ROUTABILITY) ? "-routability_driven" : ""}]
 set reports $build/reports
 file mkdir $reports
 
@@ -14,7 +16,7 @@ anchor_registers {in_* llr_* cmd_* rsp_*}
 # The placer's own buffering strings long chains of repeaters on high-fanout reset and enable nets, so it
 # leaves the netlist alone and repair_design builds those trees afterwards.
 # first placement, for the chain order
-global_placement -timing_driven -density $density -keep_resize_below_overflow 0
+global_placement -timing_driven {*}$routability -density $density -keep_resize_below_overflow 0
 stitch_scan_chains
 
 # The register band, between sample row B and the soft row, is held near half full so that the chain
@@ -35,15 +37,23 @@ puts "register band: [llength $band_cells] cells padded by $env(BAND_PADDING) si
 set_placement_padding -instances $band_cells -left $env(BAND_PADDING) -right $env(BAND_PADDING)
 
 # placement with the chains in
-global_placement -incremental -timing_driven -density $density -keep_resize_below_overflow 0
+global_placement -incremental -timing_driven {*}$routability -density $density -keep_resize_below_overflow 0
 set_placement_padding -instances $band_cells -left 0 -right 0
 
 # repair
 estimate_parasitics -placement
+
+# Repair strings the scan enable's 13,000 loads into chains of repeaters that can miss its budget by more
+# than a nanosecond, so it gets a balanced tree first.
+build_buffer_tree scan_en {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} $env(GROUP_FANOUT) $env(GROUP_SPAN)
 buffer_ports
+
+# Every flop without a reset holds its reset pin through a tie, so neighbours share ties, before repair can
+# buffer the single tie net that synthesis leaves.
+share_tie_cells sg13g2_tielo L_LO $env(GROUP_FANOUT) $env(GROUP_SPAN)
+share_tie_cells sg13g2_tiehi L_HI $env(GROUP_FANOUT) $env(GROUP_SPAN)
+global_connect
 repair_design
-repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
-repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
 detailed_placement
 check_placement -verbose
