@@ -256,3 +256,33 @@ from the ``COMMIT`` write until the commit has ended, at any clock ratio, and a
 copy can never fall in the half cycle in which mutant 18's register is early.
 Mutant 18 still survives, as expected from that argument, which no longer
 needs the clocks' ratio. It is not proved.
+
+Release 1.2
+-----------
+
+Release 1.2 puts 25 register groups of five units behind clock gates (record
+``recovery``), so the draw was made again on the gated RTL with the locked
+testbench, its twelve bench runs and six extra-bench runs: ``signoff run
+signoff/menkar_teq.toml -j 6 --only mutants``. The bars are met: 29 of 30 in
+all (96.7%) and 19 of 20 in control logic (95.0%). Two mutants survive, and
+both are release 1.1's in new places:
+
+============================ ========= ===================================================
+Survivor                     Draw      Change
+============================ ========= ===================================================
+3                            all       ``teq_coef_sets.sv`` line 169, ``ack_q &&
+                                       !commit_req_sync`` inverted where ``busy_q``
+                                       falls (release 1.1's mutant 3)
+95                           control   ``teq_points.sv`` line 184, the ``3'd0`` match
+                                       inverted for ``c_r`` in ``u_points_pass2``
+                                       (release 1.0's mutant 95, moved from line 155)
+============================ ========= ===================================================
+
+The reasoning above for both still holds, and neither is proved. The draw no
+longer holds release 1.0's mutants 18 and 93, because the gated RTL changes
+what the draw picks. Its slots 18 and 93 now hold ``u_busy_sync.stage1_q``
+without reset, which the check proved equivalent and redrew, and the enable of
+``ctx_wait_q`` stuck at 1, which ``test=limits`` kills. The new gates' enables
+were drawn too: ``u_stage_gate`` stuck at 0, the entry enables of
+``g_queue`` and the load of ``next_q`` were all killed. One mutant of a gate's
+test enable pin was set aside by the check's scan-mode rule.
