@@ -45,8 +45,14 @@ them stay open. Nothing is drawn or obstructed on TopMetal2. In release 1.0
 the Metal1 to Metal5 obstructions followed the routed wires and left gaps in
 which a chip router could pass through the macro, where an ECO of the macro
 may later route. Release 1.1 closes them, and its LEF is otherwise byte for
-byte that of release 1.0. A top-level route to the pins under the full
-obstructions was not tried here.
+byte that of release 1.0. ``make check-abstract-route`` routes four abutted
+copies of the committed LEF, every south and north signal pin to the top's
+edge and the chain pins pin to pin, with OpenROAD's detailed router. It routes
+clean (762 nets, no violation): every pin touches the outline, and the router
+reaches it from outside the macro through the pin's edge, so the obstructions
+stay whole. A pin moved inside the outline could not be reached, as the
+check's planted fault shows, so the obstructions hold only while every pin
+touches the outline.
 
 Each Liberty view holds setup and hold arcs of every clocked input, late and
 early clock-to-output arcs of every output, the insertion delay of ``clk``

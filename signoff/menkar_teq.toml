@@ -138,8 +138,36 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 registers = ["u_demap_pass1_lane*.valid_pipe*", "u_demap_pass2_lane*.valid_pipe*", "u_soft_map_lane*.valid_pipe*", "u_llr_scale_lane*.valid_pipe*", "demap1_valid*", "demap2_valid*", "soft_valid*", "scale_valid*"]
 reason = "equal valid pipelines of the two lanes are merged by synthesis and renamed; proved equal by the equivalence check"
 
-# The views in views/ are release 1.1's, written from the ECO'd layout at the tag release-1.1, where that
-# release's configuration judges them. Release 1.0's views stand at the tag release-1.0.
+# Release 1.2's targets, set from release 1.1's run S7 on the same workload, corner and method
+# (runs/recovery.rst): power and cell area 5% lower, and the placed instances near the planned size.
+[[goal]]
+figure = "power_mw"
+max = 173.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1820000
+
+[[goal]]
+figure = "placed_cells"
+max = 114000
+
+# hand-off views: the text views in views/ must equal those that make views writes from the layout
+[[rebuilt]]
+committed = "views/menkar_teq.lef"
+built = "build/views/menkar_teq.lef"
+
+[[rebuilt]]
+committed = "views/menkar_teq_*.lib"
+built = "build/views/menkar_teq_*.lib"
+
+[[rebuilt]]
+committed = "views/menkar_teq_*.sdc"
+built = "build/views/menkar_teq_*.sdc"
+
+[[rebuilt]]
+committed = "views/pin_order.csv"
+built = "build/views/pin_order.csv"
 
 # The kit's extra DRC rules take over an hour on this 3.7 mm2 die and are left out at a release of
 # this size too; the main deck runs in full.
