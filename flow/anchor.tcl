@@ -246,3 +246,50 @@ proc anchor_registers {port_patterns} {
               [llength $anchored] [ord::dbu_to_microns $worst]]
     return $anchored
 }
+
+# Registers that an input port reaches through logic, up to the first register on each path
+proc registers_in_cone {net} {
+    set found {}
+    set seen {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[is_register $inst]} {
+                    dict set found $inst 1
+                } elseif {![[$inst getMaster] isBlock] && ![[$inst getMaster] isSequential]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal]} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return [dict keys $found]
+}
+
+# The registers that a ready input reaches go into its band, at the pin's x, where placement left them
+# outside; detailed placement then finds them sites there.
+proc hold_ready_registers {port y_min y_max} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    lassign [box_centre [$bterm getBBox]] x y
+    set moved 0
+    foreach inst [registers_in_cone [$bterm getNet]] {
+        if {[$inst getPlacementStatus] in {FIRM LOCKED}} continue
+        set box [$inst getBBox]
+        if {[$box yMin] >= $y_min && [$box yMax] <= $y_max} continue
+        set height [[$inst getMaster] getHeight]
+        $inst setLocation $x [expr {($y_min + $y_max - $height) / 2}]
+        incr moved
+    }
+    puts "ready cone of $port: $moved registers moved into the band"
+}

@@ -40,6 +40,11 @@ set_placement_padding -instances $band_cells -left $env(BAND_PADDING) -right $en
 global_placement -incremental -timing_driven {*}$routability -density $density -keep_resize_below_overflow 0
 set_placement_padding -instances $band_cells -left 0 -right 0
 
+# llr_ready may reach only the output stage's registers in the north band, which placement that swells cells
+# for routing can leave short of it.
+set north_bottom [expr {[[[memory_instance RM_IHPSG13_1P_256x64_c2_bm_bist 1] getBBox] yMax] + [ord::microns_to_dbu $env(MACRO_HALO)]}]
+hold_ready_registers llr_ready $north_bottom [[[ord::get_db_block] getCoreArea] yMax]
+
 # repair
 estimate_parasitics -placement
 
