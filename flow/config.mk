@@ -26,9 +26,10 @@ export CTS_SETUP_MARGIN ?= 0.15
 export CTS_HOLD_MARGIN ?= 0.05
 
 # post-route ECO: repair margins over the extracted wires
-# Setup aims at a tenth of the clk period, which took 105 resized or added cells. The ECO's reading and sign-off's
-# differed by 0.010 ns in setup and 0.005 ns in hold on the same layout.
+# Setup aims at a tenth of the clk period, which took 105 resized or added cells. On release 1.2's layout the
+# ECO's fast-corner hold read up to 0.064 ns higher than sign-off's on scan hops into the gated pass-2 trees
+# (0.051 ns against -0.013 ns), so hold aims at 0.1 ns.
 export ECO_SETUP_MARGIN ?= 0.6
-export ECO_HOLD_MARGIN ?= 0.02
+export ECO_HOLD_MARGIN ?= 0.1
 # repair rounds at most, each with its incremental route
 export ECO_ROUNDS ?= 2
