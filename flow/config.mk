@@ -28,9 +28,9 @@ export CTS_HOLD_MARGIN ?= 0.05
 # post-route ECO: repair margins over the extracted wires
 # Setup aims at a tenth of the clk period, which took 105 resized or added cells. On release 1.2's layout the
 # ECO's fast-corner hold read up to 0.064 ns higher than sign-off's on scan hops into the gated pass-2 trees
-# (0.051 ns against -0.013 ns), so hold aims at 0.08 ns. An aim of 0.1 ns took 2,570 hold buffers, where 73
-# register endpoints of the trial flow_c2 lay below 0.08 ns and 232 below 0.1 ns.
+# (0.051 ns against -0.013 ns), so hold aims at 0.075 ns. Aims of 0.1 and 0.08 ns took 2,570 and 1,817 hold
+# buffers, and the second left the cell area 384 um2 over its goal.
 export ECO_SETUP_MARGIN ?= 0.6
-export ECO_HOLD_MARGIN ?= 0.08
+export ECO_HOLD_MARGIN ?= 0.075
 # repair rounds at most, each with its incremental route
 export ECO_ROUNDS ?= 2
