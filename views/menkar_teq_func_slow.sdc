@@ -3,7 +3,7 @@
 # the mean clock arrival at the registers, late for -max and early for -min, which
 # flow/clock_arrival.tcl measured on the routed layout at this corner with propagated clocks:
 #   clk: 1.684 ns early, 1.861 ns late over 12983 registers
-#   reg_clk: 1.052 ns early, 1.162 ns late over 324 registers
+#   reg_clk: 1.051 ns early, 1.162 ns late over 324 registers
 
 # clocks
 create_clock -name clk -period 6.25 [get_ports clk]
@@ -44,21 +44,21 @@ set_output_delay -clock clk -min -1.684 $llr_outputs
 set chain_inputs [get_ports {cmd_in_* rsp_in_*}]
 set chain_outputs [get_ports {cmd_out_* rsp_out_*}]
 set_input_delay -clock reg_clk -max 11.162 $chain_inputs
-set_input_delay -clock reg_clk -min 1.052 $chain_inputs
+set_input_delay -clock reg_clk -min 1.051 $chain_inputs
 set_output_delay -clock reg_clk -max 8.838 $chain_outputs
-set_output_delay -clock reg_clk -min -1.052 $chain_outputs
+set_output_delay -clock reg_clk -min -1.051 $chain_outputs
 
 # scan ports, chains 0 to 6 on clk and chain 7 on reg_clk
 set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk -max 3.423 $clk_scan_in
+set_input_delay -clock clk -max 3.424 $clk_scan_in
 set_input_delay -clock clk -min 1.684 $clk_scan_in
-set_output_delay -clock clk -max -0.298 $clk_scan_out
+set_output_delay -clock clk -max -0.299 $clk_scan_out
 set_output_delay -clock clk -min -1.684 $clk_scan_out
 set_input_delay -clock reg_clk -max 7.412 [get_ports {scan_in[7]}]
-set_input_delay -clock reg_clk -min 1.052 [get_ports {scan_in[7]}]
+set_input_delay -clock reg_clk -min 1.051 [get_ports {scan_in[7]}]
 set_output_delay -clock reg_clk -max 5.088 [get_ports {scan_out[7]}]
-set_output_delay -clock reg_clk -min -1.052 [get_ports {scan_out[7]}]
+set_output_delay -clock reg_clk -min -1.051 [get_ports {scan_out[7]}]
 
 # resets
 # Both resets are asserted asynchronously and released through reset synchronizers, so their paths get a bound in place of a clocked check.

@@ -3,7 +3,7 @@
 # the mean clock arrival at the registers, late for -max and early for -min, which
 # flow/clock_arrival.tcl measured on the routed layout at this corner with propagated clocks:
 #   clk: 1.684 ns early, 1.861 ns late over 12983 registers
-#   reg_clk: 1.052 ns early, 1.162 ns late over 324 registers
+#   reg_clk: 1.051 ns early, 1.162 ns late over 324 registers
 
 # clocks
 create_clock -name clk -period 40.0 [get_ports clk]
@@ -36,9 +36,9 @@ set_input_delay -clock clk -min 1.684 $clk_scan_in
 set_output_delay -clock clk -max 8.139 $clk_scan_out
 set_output_delay -clock clk -min -1.684 $clk_scan_out
 set_input_delay -clock reg_clk -max 11.162 [get_ports {scan_in[7]}]
-set_input_delay -clock reg_clk -min 1.052 [get_ports {scan_in[7]}]
+set_input_delay -clock reg_clk -min 1.051 [get_ports {scan_in[7]}]
 set_output_delay -clock reg_clk -max 8.838 [get_ports {scan_out[7]}]
-set_output_delay -clock reg_clk -min -1.052 [get_ports {scan_out[7]}]
+set_output_delay -clock reg_clk -min -1.051 [get_ports {scan_out[7]}]
 
 # functional ports at their functional budgets
 set sample_inputs [get_ports {in_valid in_data[*]}]
@@ -52,9 +52,9 @@ set_output_delay -clock clk -min -1.684 $llr_outputs
 set chain_inputs [get_ports {cmd_in_* rsp_in_*}]
 set chain_outputs [get_ports {cmd_out_* rsp_out_*}]
 set_input_delay -clock reg_clk -max 11.162 $chain_inputs
-set_input_delay -clock reg_clk -min 1.052 $chain_inputs
+set_input_delay -clock reg_clk -min 1.051 $chain_inputs
 set_output_delay -clock reg_clk -max 8.838 $chain_outputs
-set_output_delay -clock reg_clk -min -1.052 $chain_outputs
+set_output_delay -clock reg_clk -min -1.051 $chain_outputs
 
 # resets
 # Both resets are asynchronous; in shift they reach every register through the bypass and get a bound in place of a clocked check.
