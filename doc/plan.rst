@@ -699,21 +699,26 @@ the wall from 195 to 120 (record ``frozen_outline`` in ``runs/``).
      - output registers and their ``llr_ready`` enables, scan-out pins
 
 Macros keep a 10 um halo. Port registers sit within 50 um of their pins, and
-memory capture flops within 100 um of their data pins.
+memory capture flops within 100 um of their data pins. So do the registers
+that drive the data or address pins of one memory alone, which otherwise
+strayed across the LLR rows into the north band.
 
 The soft row's opening between T0 and T1 carries nearly every wire between the
 pass-2 band and the south half, so its rows are capped at 30% cell density.
 Without the cap the placer filled the opening with logic, and global routing
 overflowed there by over 500 tracks (record ``closure`` in ``runs/``).
 
-At ``LANES`` = 2 the placed design holds about 126,000 cells besides the
-memories, more than the 110,000 first estimated. The estimate left out two
-groups. Every scan flop of the kit has a reset pin, so each flop without a
-reset holds its pin with a tie cell (12,804 of them). The tree and timing
-repair add about 17,500 buffers. The closure layout (run S4 in
-``runs/signoff.rst``) has 81,263 logic gates, 13,303 flops, 12,804 tie
-cells, 23 clock gates, 3,106 clock-tree buffers, 16,209 repair buffers and
-288 hold buffers, 126,996 in all.
+At ``LANES`` = 2 the placed design holds about 112,600 cells besides the
+memories, against the 110,000 first estimated. Every scan flop of the kit has
+a reset pin, so each flop without a reset holds its pin with a tie. Ties are
+shared by up to eight neighbouring pins within 100 um, the kit's fanout limit,
+which takes 1,733 ties for the 12,806 constant pins. The scan enable gets a
+balanced tree of 2,003 buffers before repair, and data nets are held to
+0.75 ns of slew. The layout of release 1.2 has 83,172 logic gates, 13,307
+flops, 1,733 ties, 48 clock gates, 3,421 clock-tree buffers, 10,393 repair
+buffers and 484 hold buffers, 112,558 in all. Release 1.1's had 126,996, with
+a tie for each constant pin and 16,209 repair buffers (record ``recovery`` in
+``runs/``).
 
 Clock tree
 ----------
