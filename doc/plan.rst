@@ -708,7 +708,7 @@ pass-2 band and the south half, so its rows are capped at 30% cell density.
 Without the cap the placer filled the opening with logic, and global routing
 overflowed there by over 500 tracks (record ``closure`` in ``runs/``).
 
-At ``LANES`` = 2 the placed design holds about 112,600 cells besides the
+At ``LANES`` = 2 the placed design holds about 113,700 cells besides the
 memories, against the 110,000 first estimated. Every scan flop of the kit has
 a reset pin, so each flop without a reset holds its pin with a tie. Ties are
 shared by up to eight neighbouring pins within 100 um, the kit's fanout limit,
@@ -716,7 +716,7 @@ which takes 1,733 ties for the 12,806 constant pins. The scan enable gets a
 balanced tree of 2,003 buffers before repair, and data nets are held to
 0.75 ns of slew. The layout of release 1.2 has 83,172 logic gates, 13,307
 flops, 1,733 ties, 48 clock gates, 3,421 clock-tree buffers, 10,393 repair
-buffers and 484 hold buffers, 112,558 in all. Release 1.1's had 126,996, with
+buffers and 1,612 hold buffers, 113,686 in all. Release 1.1's had 126,996, with
 a tie for each constant pin and 16,209 repair buffers (record ``recovery`` in
 ``runs/``).
 
