@@ -38,6 +38,11 @@ Record                     Stage reached  WNS (ns) TNS (ns)  Hold (ns) Overflow 
 `closure`_, S4             GDS            0.456    0         0.047     490 on 369   0   2.54 mm2, 69%
 `eco`_, first, S6          GDS            0.457    0         0.046     (3)          0   2.54 mm2, 69%
 `eco`_, repaired, S7       GDS            0.458    0         0.046     42 on 42 (3) 0   2.54 mm2, 69%
+`recovery`_, folded RTL    global route   (4)      --        --        1,451 on 848 --  --
+`recovery`_, launch anchor global route   -1.81    -46.44    -0.99     487 on 238   --  --
+`recovery`_, gated RTL     GDS            0.402    0         0.024     1,116 on 699 0   --
+`recovery`_, ``flow_c2``   GDS            0.400    0         0.015     343 on 192   0   2.43 mm2, 67%
+`recovery`_, S8            GDS            0.432    0         0.071     292 on 168   0   2.44 mm2, 67%
 ========================== ============== ======== ========= ========= ============ === =============
 
 Overflow is the global router's count of tracks over capacity, and the gcell
@@ -55,12 +60,16 @@ violations from pass to pass. (2) Detailed placement failed, 5,008 sites
 short. (3) The ECO routes only the nets that it touched, by incremental global
 routing on release 1.0's routed database; S7's row is that route's overflow,
 and S6's was not kept.
+(4) Global routing stopped with an error at that overflow, before its timing
+report; the tree stage had read -1.61 ns on the scan enable's chain. The
+``recovery`` rows of the gated RTL and ``flow_c2`` are sign-off's ``--only
+power,electrical,slack`` on their GDS, and S8's is the whole run.
 
 The gate that ``make route`` runs on every routed design, and the faults it was
 seen failing on, are in `flow_gate <flow_gate.rst>`_.
 
-``doc/layout.png`` is the routed layout of the last row (``eco``, S7), drawn
-from its final DEF by ``flow/picture.tcl`` through ``make eco-picture``.
+``doc/layout.png`` is the routed layout of the last row (``recovery``, S8),
+drawn from its final DEF by ``flow/picture.tcl`` through ``make picture``.
 
 .. _first_placement: first_placement.rst
 .. _first_route: first_route.rst
@@ -70,11 +79,12 @@ from its final DEF by ``flow/picture.tcl`` through ``make eco-picture``.
 .. _band_padding: band_padding.rst
 .. _closure: closure.rst
 .. _eco: eco.rst
+.. _recovery: recovery.rst
 
 The cell counts of the first synthesis, by module, are in
 `first_synthesis <first_synthesis.rst>`_.
 
-The whole sign-off runs S1 to S7, and the project's checks on the signed-off
-layouts, are in `signoff <signoff.rst>`_. ``signoff.csv`` holds S4's figures of
-the release 1.0 configuration and S6's of the ECO's, written by ``signoff run
---record``.
+The whole sign-off runs S1 to S9, and the project's checks on the signed-off
+layouts, are in `signoff <signoff.rst>`_. ``signoff.csv`` holds S8's figures of
+release 1.2 and S6's of the ECO configuration of release 1.1, written by
+``signoff run --record``.

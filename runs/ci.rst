@@ -61,3 +61,18 @@ both configurations' function checks passed (mutants in 739 s and 883 s),
 equivalent to the patched RTL, and early sign-off and the floorplan check
 passed. We did not time its steps one by one this time, and did not repeat it
 on an idle machine.
+
+Release 1.2
+-----------
+
+The ECO's configuration left with the fold of release 1.1, so CI runs the
+design's own configuration alone again: lock, design, bench (twelve runs),
+coverage (with the six extra-bench runs) and mutants on the RTL, beside the
+flow through detailed routing and its gate, then early sign-off, the
+equivalence proof and the floorplan check. We ran ``.ci/run`` on a fresh clone
+of commit d53830e in ``/work``, beside the locked files, with ``env -i`` and an
+empty ``HOME``, while the whole ``make signoff`` of run S9 went on beside it.
+It passed in 890 s (14 min 50 s): ``lock`` compared the locked files and
+passed, the mutants took 756 s, the last netlist was equivalent to the RTL, and
+the floorplan check passed 84 of 84. We did not time its steps one by one, and
+did not repeat it on an idle machine.

@@ -238,3 +238,29 @@ extra DRC rules and density were not run, and sign-off's RTL comparison left
 2,609 of 41,917 compare points on random cycles (2,610 of 41,905 for 1.0).
 The figures of both layouts are in the before-and-after table of record
 ``eco``.
+
+S8: release 1.2, recorded
+-------------------------
+
+S8 is ``make signoff-run SIGNOFF_ARGS=--record`` in the working tree at
+commit 11348ce, on the layout and views that ``make gds views`` built there
+(record ``recovery``). It took 48 min 41 s and renewed the ``menkar_teq`` rows
+of ``runs/signoff.csv``::
+
+    PASS  rebuilt      14 of 14 items passed, 5 s
+    PASS  electrical   19 of 19 items passed, 456 s
+    PASS  slack        39 of 39 items passed, 467 s
+    PASS  power        4 of 4 items passed, 1093 s
+    PASS  drc          3 of 3 items passed, 2628 s
+    PASS  rtl          7 of 7 items passed, 2878 s
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS menkar_teq: 30 passed; not applicable: frozen, levels, faults, record
+
+Its figures: power 172.57 mW, cell area 1,818,746 um2, setup +0.432 ns, hold
++0.071 ns, 98,366 synthesized cells. Sign-off's RTL comparison left 2,611 of
+41,917 compare points on random cycles. Two earlier whole runs of release
+1.2's layouts were stopped: the first when ``make check-floorplan`` failed on
+its layout (a register of the output stage outside the north band), the second
+after its ``slack`` check failed hold at the fast corner by 0.013 ns with the
+ECO's hold aim at 0.02 ns (record ``recovery``).
