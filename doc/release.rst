@@ -1,6 +1,86 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 has release 1.1's function and ports, and recovers area and power
+that release 1.1's layout spent (record ``recovery`` in ``runs/``). Its RTL
+is release 1.1's folded into ``rtl/`` with 25 clock gates on register groups
+that load in few cycles (:doc:`plan`, Clock gating). Its layout is built from
+scratch by the main flow, with shared ties, a balanced scan-enable tree, the
+memories' launch registers anchored at their pins, placement that swells
+cells where routes crowd, 0.75 ns of data slew, and a post-route ECO that
+repairs hold to 0.075 ns in up to two rounds. The testbench is release 1.1's,
+now locked.
+
+What the chip team sees change:
+
+* The outline, pins, pin order, LEF obstructions and TopMetal1 straps are
+  those of release 1.1. The LEF differs only in its antenna figures.
+* Power at the workload drops from 182.7 mW to 172.6 mW, and the cell area
+  from 1,920,036 to 1,818,746 um2.
+* The Liberty views and delivered SDCs move with the new layout's timing.
+
+Release 1.2 checks
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - check
+     - result
+     - run
+   * - ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout (see
+       the README on the fast-forward)
+     - SIGNOFF PASS, 31 checks passed (``goals`` 9 of 9, ``record`` 18 of 18
+       against S8, ``rebuilt`` 14 of 14), and every project check passed
+     - S9
+   * - ``signoff run --record``
+     - SIGNOFF PASS, 30 checks; ``runs/signoff.csv`` renewed
+     - S8
+   * - release 1.2 goals
+     - power 172.57 mW (at most 173.5), cell area 1,818,746 um2 (at most
+       1,820,000), 113,686 placed cells (at most 114,000); ties 1,733 (1,500,
+       pending)
+     - S9, record ``recovery``
+   * - ``make check-views``
+     - 2,640 arcs in each mode, worst 2.6% (``rsp_out_rdata[11]``, early,
+       slow)
+     - S9
+   * - ``make check-abstract-route`` and ``make test-abstract-route``
+     - 762 nets routed clean on four abutted copies; the planted buried pin
+       fails the check
+     - S9
+   * - ``make check-pinmatch``
+     - 94 of 94, pin order unchanged, worst chain pair 1.316 ns of 24.81 ns
+     - S9
+   * - releases 1.0 and 1.1 from their tags
+     - a clone at ``release-1.1`` ran ``make eco`` and built 1.0's and the
+       ECO's final databases byte for byte as handed over
+     - this release
+   * - CI from a clean clone, empty ``HOME``
+     - passed in 14 min 50 s beside S9
+     - ``runs/ci.rst``
+
+Release 1.2 known limits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The tie cells number 1,733 against the target of 1,500. The kit's fanout
+  limit of 8 allows no fewer than 1,602 ties for the 12,806 constant pins
+  (131 low and 1,471 high), so the target cannot be met within it (record
+  ``recovery``).
+* The ECO's fast hold read up to 0.064 ns above sign-off's on scan hops into
+  gated trees; the cause was not found, and the ECO aims 0.075 ns to cover it.
+* Margins to the size and area goals are thin: 314 placed cells and
+  1,254 um2.
+* Two mutants of the draw on the gated RTL survive, none proved (record
+  ``mutants``).
+* The six extra-bench runs are not run on the netlists, and not at a release.
+* The kit's extra DRC rules and density were not run, as for releases 1.0 and
+  1.1. The plan's ``LANES`` parameter is built only at 2.
+
 Release 1.1
 -----------
 

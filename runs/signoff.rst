@@ -264,3 +264,35 @@ Its figures: power 172.57 mW, cell area 1,818,746 um2, setup +0.432 ns, hold
 its layout (a register of the output stage outside the north band), the second
 after its ``slack`` check failed hold at the fast corner by 0.013 ns with the
 ECO's hold aim at 0.02 ns (record ``recovery``).
+
+S9: release 1.2 from a clean checkout
+-------------------------------------
+
+S9 is ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone in ``/work``,
+beside the locked files, with its build folder under ``/var/cache``. The clone
+was made at commit 11348ce and built the layout and views there (``make gds
+views``, 13 min 21 s, the same ``6_final.def`` as S8's, byte for byte). It was
+then fast-forwarded to commit d53830e, whose later commits change only
+``runs/signoff.csv``, records and documents, so ``make signoff`` built nothing
+again, ran the whole sign-off with the release bars, and then every project
+check on the layout. CI ran beside it::
+
+    PASS  rebuilt      14 of 14 items passed, 4 s
+    PASS  slack        39 of 39 items passed, 524 s
+    PASS  power        4 of 4 items passed, 1398 s
+    PASS  ir           2 of 2 items passed, 2116 s
+    PASS  drc          3 of 3 items passed, 2688 s
+    PASS  rtl          7 of 7 items passed, 2970 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS menkar_teq: 31 passed; not applicable: frozen, levels, faults
+
+Its figures equal S8's (power 172.57 mW, setup +0.432 ns, hold +0.071 ns), and
+``record`` compared them with S8's rows within 2%. The notes are those of
+earlier releases: the kit's extra DRC rules and density were not run, and
+sign-off's RTL comparison left 2,611 of 41,917 compare points on random
+cycles. The project checks all passed: floorplan 84 of 84, pin match 94 of 94,
+insertion 10 of 10, current density 20 of 20, Liberty arcs 2,640 of 2,640 in
+each mode, scan 8 of 8, four-state reset 11 of 11 on the RTL and the netlist,
+the final netlist equivalent to the RTL, the model's bench and coverage, and
+the abstract route 6 of 6. The whole ``make signoff`` took 65 min 2 s.
