@@ -710,6 +710,52 @@ therefore changes the output from a block boundary on, never inside a block.
 those blocks never leave, and the first word after the reset is that of the
 first pair taken after it, 585 cycles later with ``llr_ready`` high.
 
+One-lane macro
+--------------
+
+``menkar_teq_one_lane`` is the same core at one lane, a macro of its own with
+its own cell name. It has every port of ``menkar_teq`` with the same name,
+direction, clock, edge and budget, and the same register map, resets, modes
+and scan chains. Only the two data ports narrow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - clock
+     - edge
+     - description
+   * - ``in_valid``
+     - in
+     - ``clk``
+     - south
+     - a symbol is present on ``in_data``
+   * - ``in_data[23:0]``
+     - in
+     - ``clk``
+     - south
+     - one sample, {Q[11:0], I[11:0]}
+   * - ``llr_valid``
+     - out
+     - ``clk``
+     - north
+     - an LLR word is present on ``llr_data``
+   * - ``llr_data[29:0]``
+     - out
+     - ``clk``
+     - north
+     - LLRs of one symbol, label bit k at [6k+5:6k]
+
+A symbol is taken in every ``clk`` cycle in which ``in_valid`` is high, and
+one LLR word leaves for each symbol, in arrival order. Everything said above of
+pairs holds for symbols: blocks close 256 cycles after their first symbol and
+hold at most 256 symbols, a block leaves whole, the FIFO holds 512 words, and
+with ``llr_ready`` high the first symbol of a block is on ``llr_data`` 585
+cycles after it was on ``in_data``. ``STAT_RECIP`` holds the same reciprocal
+as the two-lane macro for the same carrier, because both are formed from the
+block's symbol count.
+
 Scan
 ----
 

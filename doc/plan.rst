@@ -47,6 +47,71 @@ Throughput is two symbols per cycle, 320 Msymbol/s at 160 MHz. Every unit
 takes one pair per cycle and never stalls. The only back-pressure is
 ``llr_ready``, which the output FIFO absorbs.
 
+Lane count
+----------
+
+The core takes the lane count as the parameter ``LANES``, 1 or 2. Every width,
+copy count and memory word follows from it, and the per-lane units are one
+generate loop over the lanes. ``menkar_teq`` is the core at ``LANES`` = 2, the
+product of the four-copy row and the design of record. ``menkar_teq_one_lane``
+is a macro of its own for carriers up to 160 Msymbol/s: its top instantiates
+the core with ``LANES`` = 1 and adds nothing else. Everything on this page holds
+at both sizes, with a pair read as one symbol at one lane, except where this
+section says otherwise.
+
+At one lane a symbol arrives per cycle with ``in_valid``, so throughput is one
+symbol per cycle (160 Msymbol/s). A block still opens at the first symbol after
+the previous block closed and closes 256 cycles later, so it holds at most 256
+symbols, one per address. The three-period schedule, the bank rotation, the
+latency items and the 512-word LLR FIFO are unchanged, so a symbol's latency
+is the same 585 cycles against the 600-cycle bound. The block's symbol count n
+is c at one lane and 2c at two lanes, where c is the count of cycles with
+``in_valid`` in the block.
+
+The Volterra window of a symbol is the symbol before it and the symbol after it
+on the carrier. At two lanes these cross between lanes as Windows and block
+edges describes. At one lane both neighbours are in the same lane, the previous
+and next addresses of the block, and the block edges are handled exactly as at
+two lanes (the last soft symbol of the previous block before the first, the
+first soft symbol of the next block after the last when that block opened no
+later than c cycles after the close, else zero).
+
+The noise reciprocal is written with n, so the same carrier gives the same
+reciprocal and the same LLRs at both sizes. For example, a variance of 24,000
+per symbol over a full block gives S = 24,000 n and R = 11,184 at either size.
+
+.. list-table:: Sizes that follow from ``LANES``
+   :header-rows: 1
+
+   * - item
+     - ``LANES`` = 2 (``menkar_teq``)
+     - ``LANES`` = 1 (``menkar_teq_one_lane``)
+   * - ``in_data``
+     - 48 bits, lane 0 in [23:0]
+     - 24 bits, {Q[11:0], I[11:0]}
+   * - ``llr_data``
+     - 60 bits, lane 0 in [29:0]
+     - 30 bits
+   * - sample bank word, macro
+     - 48 bits, 256x48
+     - 24 bits, 256x32 with [31:24] written as zero
+   * - soft bank word, macro
+     - 32 bits, 256x32
+     - 16 bits, 256x16
+   * - LLR bank word, macro
+     - 60 bits, 256x64 with [63:60] zero
+     - 30 bits, 256x32 with [31:30] zero
+   * - demappers, soft maps, regenerators, scalers
+     - two of each
+     - one of each
+   * - symbols per cycle
+     - 2
+     - 1
+
+Unused memory bits are written as zero and never read into logic. The ports
+other than ``in_data`` and ``llr_data``, the register map, the clocks, resets,
+modes, scan chains and port budgets are the same at both sizes.
+
 Number formats
 --------------
 
@@ -193,13 +258,15 @@ about 100, and a sample halfway between two points maps to zero.
 Noise variance and reciprocal
 -----------------------------
 
-Pass 1 sums the decision errors of both lanes over the block, giving S for a
-block of c pairs. The variance per complex symbol is S / 2c, and LLRs are
-divided by it. To need only one division per block we form the reciprocal
+Pass 1 sums the decision errors of every lane over the block, giving S for a
+block of n symbols (n = 2c for c pairs at two lanes). The variance per complex
+symbol is S / n, and LLRs are divided by it. To need only one division per
+block we form the reciprocal
 
-R = min(floor(c 2^29 / S), 16383), and R = 16383 when S = 0,
+R = min(floor(n 2^28 / S), 16383), and R = 16383 when S = 0,
 
-with a sequential divider after pass 1's last error. R is kept in one of two
+with a sequential divider after pass 1's last error. At two lanes this is
+min(floor(c 2^29 / S), 16383), the form of releases 1.0 to 1.2. R is kept in one of two
 registers selected by the block's parity (block number mod 2), because the next
 block's reciprocal is formed while pass 2 still scales the current one. Pass 2
 selects by parity and never by the coefficient set tag, since consecutive
@@ -257,7 +324,7 @@ Each output word carries one pair: ``llr_data[29:0]`` for lane 0 and
 
 sat6(round17(sat14(round10(L)) R)),
 
-which is L / (S / 2c) with one fraction bit. The six-bit range is -32 to 31.
+which is L / (S / n) with one fraction bit. The six-bit range is -32 to 31.
 
 Schedule
 --------
