@@ -356,3 +356,146 @@ and is not kept as a project check.
      - None needed: the wrapper instantiates the kit's gate cell, whose model
        is a latch and an AND.
      - sign-off ``gatesim`` (the bench on the final netlist)
+
+One-lane derivative for release 1.3
+-----------------------------------
+
+The plan of the one-lane derivative was reviewed before its RTL was written,
+in two readings by reviewers with no part in it. The first had the
+requirements, the plan and the derivative's limits, and found D1 to D4. The
+second had the requirements and only the new text (:doc:`plan`, Lane count,
+with the sections it changes, and :doc:`interface`, One-lane macro), and was
+asked to break it at block boundaries, with partial blocks, in each reset
+alone, at commits, in a stall, in scan shift and against the latency bound. Its
+findings are L1 to L11. Several of them asked for facts that the rest of the
+plan already gives, and these rows name the section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - test or run
+   * - D1
+     - The two-lane reciprocal, min(floor(c 2^29 / S), 16383) with c pairs,
+       fed with a one-lane block's symbol count gave twice the reciprocal. At
+       a variance of 24,000 per symbol a block of 256 symbols got 22,369,
+       which saturates, against 11,184 at two lanes.
+     - high
+     - R = min(floor(n 2^28 / S), 16383) with n the block's symbol count at
+       both sizes, which at two lanes is the old form. The model takes the
+       lane count.
+     - the case generator's check that the same variance gives the same R at
+       both sizes; ``test=noise`` at each size; ``make equiv-release`` at two
+       lanes
+   * - D2
+     - The requirements hold one design at full size with no reduced
+       stand-in, and the two-lane macro was never too large to build.
+     - medium
+     - None to the derivative. The two-lane macro is the design of record and
+       was signed off at full size first. The derivative is the other size
+       that the requirements accept, released after it with its own
+       sign-off, and stands in for none of its figures.
+     - each macro's own whole sign-off run; the README and release notes keep
+       the figures of the two macros apart
+   * - D3
+     - A lane parameter written with generate blocks renames the per-lane
+       instances that the sign-off configuration, the checks and the mutant
+       script name, so sign-off would fail on names that match nothing
+       while equivalence still passes.
+     - medium
+     - Release 1.2's names are kept where the parameter allows, and every
+       name-based reference changes with the RTL. The refactor is accepted on
+       a whole two-lane sign-off run and every project check.
+     - the two-lane ``make signoff`` with ``--release`` at release 1.3
+   * - D4
+     - Sign-off allows 1.5 times the planned cells, so the one-lane ceiling of
+       120,000 would pass an elaboration that kept both lanes.
+     - low
+     - None to the limit. Both lanes kept would show in the port widths, the
+       memories, the model comparison and the equivalence proof, and the
+       first synthesis is compared with the estimate of about 52,000 cells.
+     - ``runs/one_lane.rst``, first synthesis against the estimate
+   * - L1
+     - A block with an odd word count would leave its last word in the FIFO's
+       pair staging, waiting for a partner, past the latency bound.
+     - high
+     - None in the RTL, which already writes a lone even word by itself and
+       reads one word when only one is stored. Text added to Output FIFO.
+     - ``test=duty`` and ``test=limits`` at each size, whose blocks of odd
+       counts are compared word by word and timed against the bound
+   * - L2
+     - The text did not say when the previous-symbol edge register loads. Loaded
+       at pass 1's soft write, a block's first symbol would get its own
+       block's last symbol.
+     - medium
+     - None in the RTL, where pass 2 loads it with each symbol it reads. Text
+       added to Windows and block edges, including that it holds across a gap
+       of any length, as the model does.
+     - ``test=duty``, ``test=workload`` (gaps between bursts) at each size
+   * - L3
+     - Equal LLRs at both sizes on the same carrier hold only where the blocks
+       hold the same symbols. At one symbol every 7 cycles the first block
+       holds 37 symbols at one lane and 38 at two.
+     - medium
+     - Text narrowed to the reciprocal and the LLR scale. Each size is
+       compared with the model at its own size.
+     - the model comparison of every bench run at each size
+   * - L4
+     - The same scan chains cannot hold at both sizes, since the one-lane
+       macro has fewer flops.
+     - medium
+     - Text says the scan ports and chain count are the same and each macro's
+       chain lengths come from its own stitching.
+     - ``make check-scan`` on each macro's final netlist
+   * - L5
+     - A second hardened macro departs from "one design", and the text gave no
+       footprint or pin order for it.
+     - medium
+     - As D2. The one-lane outline is derived in Floorplan from its own first
+       synthesis, and its pin order is written from its own layout.
+     - as D2; ``make check-floorplan`` and ``make check-pinmatch`` on the
+       one-lane macro
+   * - L6
+     - On a continuous carrier the latency after a stall of ``llr_ready``
+       stays above 585 cycles until a gap in ``in_valid``, and a long stall
+       drops a block.
+     - medium
+     - None in the RTL. This is the two-lane macro's behaviour too. Text added
+       to Lane count: 585 cycles is the figure without back-pressure, and the
+       drop rule is that of Output FIFO.
+     - ``test=stall`` at each size
+   * - L7
+     - The extract did not say which boundary a commit takes effect at or how
+       many sets are live.
+     - medium
+     - None. Coefficient sets gives it: a set tag on every symbol, two slots,
+       and a commit waits for a free slot at a block opening.
+     - ``test=commits``, ``test=corners`` at each size
+   * - L8
+     - "Two of each" demappers did not follow, since each lane has a pass-1
+       and a pass-2 demapper.
+     - low
+     - The size table now lists the per-lane units as a set.
+     - none
+   * - L9
+     - "Soft units are 1/16 of sample units" reads backwards against the
+       example.
+     - low
+     - Reworded in Regenerator and cancellation.
+     - none
+   * - L10
+     - The extract did not give the LLR field order or the unused field of a
+       16APSK word.
+     - low
+     - None. The interface document gives both (label bit 0 in the low field,
+       zero in the fifth field for 16APSK).
+     - the model comparison of ``test=corners`` and ``test=workload``
+   * - L11
+     - The extract did not give the reset values of the status registers.
+     - low
+     - None. The register map gives them.
+     - ``test=resets +domain=clk``, ``test=resets +domain=reg`` at each size

@@ -753,8 +753,8 @@ pairs holds for symbols: blocks close 256 cycles after their first symbol and
 hold at most 256 symbols, a block leaves whole, the FIFO holds 512 words, and
 with ``llr_ready`` high the first symbol of a block is on ``llr_data`` 585
 cycles after it was on ``in_data``. ``STAT_RECIP`` holds the same reciprocal
-as the two-lane macro for the same carrier, because both are formed from the
-block's symbol count.
+as the two-lane macro for a carrier of the same variance, because both are
+formed from the block's symbol count.
 
 Scan
 ----

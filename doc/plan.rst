@@ -76,9 +76,15 @@ two lanes (the last soft symbol of the previous block before the first, the
 first soft symbol of the next block after the last when that block opened no
 later than c cycles after the close, else zero).
 
-The noise reciprocal is written with n, so the same carrier gives the same
-reciprocal and the same LLRs at both sizes. For example, a variance of 24,000
-per symbol over a full block gives S = 24,000 n and R = 11,184 at either size.
+The noise reciprocal is written with n, so it depends only on the block's mean
+error per symbol, and a carrier of a given variance gets the same reciprocal and
+the same LLR scale at both sizes. For example, a variance of 24,000 per symbol
+gives S = 24,000 n and R = 11,184 at either size. The LLRs themselves are equal
+word for word only where the blocks hold the same symbols and take the same
+edge decisions. On a gapped carrier the block boundaries differ between the
+sizes (at one symbol every 7 cycles a one-lane block holds 37 symbols and a
+two-lane block 38), and each size is compared with the reference model at its
+own size.
 
 .. list-table:: Sizes that follow from ``LANES``
    :header-rows: 1
@@ -101,16 +107,26 @@ per symbol over a full block gives S = 24,000 n and R = 11,184 at either size.
    * - LLR bank word, macro
      - 60 bits, 256x64 with [63:60] zero
      - 30 bits, 256x32 with [31:30] zero
-   * - demappers, soft maps, regenerators, scalers
-     - two of each
-     - one of each
+   * - per-lane units (pass-1 and pass-2 demapper, soft map, regenerator,
+       scaler, the two pipeline clock gates)
+     - two sets
+     - one set
    * - symbols per cycle
      - 2
      - 1
 
 Unused memory bits are written as zero and never read into logic. The ports
 other than ``in_data`` and ``llr_data``, the register map, the clocks, resets,
-modes, scan chains and port budgets are the same at both sizes.
+modes, the scan ports and chain count, and the port budgets are the same at both
+sizes. The chains of the one-lane macro are shorter, and each macro's chain
+lengths come from its own scan stitching.
+
+On a continuous carrier the FIFO drains exactly as fast as words arrive, at
+either size, so after a stall of ``llr_ready`` every later word waits longer by
+the stall until a gap in ``in_valid`` lets the FIFO empty. The 585-cycle figure
+is the latency without back-pressure, and a stall long enough to leave less
+than 256 words of room at a pass-2 start drops that block whole, as Output FIFO
+describes.
 
 Number formats
 --------------
@@ -288,8 +304,8 @@ is formed once per symbol, as (I^2+Q^2) I and (I^2+Q^2) Q, each rounded by 11
 and saturated to 12 bits. Each complex product uses three real
 multiplications, (a+jb)(c+jd) = (c(a+b) - b(c+d)) + j(c(a+b) + a(d-c)). The
 sum of the six products is exact and is rounded once, by 6 bits, into sample
-units, because soft units are 1/16 of sample units and coefficients carry 10
-fraction bits. The equalized sample is z = sat12(y - e).
+units, because a soft value is the sample value divided by 16 and coefficients
+carry 10 fraction bits. The equalized sample is z = sat12(y - e).
 
 For example h_0 = 1024 (1.0) on a soft symbol of 100 gives 1024 x 100 / 64 =
 1600 in sample units, the symbol itself.
@@ -302,7 +318,8 @@ pair and lane 1 of its own pair, and lane 1's are lane 0 of its own pair and
 lane 0 of the next pair. At the block's edges:
 
 * The symbol before the block's first symbol is the last soft symbol of the
-  block before, kept in a register (zero after ``rst_n``).
+  block before, kept in a register that pass 2 loads as it reads each symbol
+  (zero after ``rst_n``). This holds after a gap of any length.
 * The symbol after the block's last symbol is the first soft symbol of the
   next block when that block opened no later than c cycles after this one
   closed, where c is this block's pair count. Otherwise it is zero. On a
@@ -416,10 +433,13 @@ loaded.
 Output FIFO
 -----------
 
-The two 256x64 LLR banks form one FIFO of 512 words, word i in bank i mod 2.
-Writes are staged in pairs and written to both banks in one cycle, and reads
-fetch a pair in another cycle, so the banks sustain one word in and one word
-out per cycle. When pass 2 of a block starts, the block is accepted only if
+The two LLR banks (256x64 at two lanes, 256x32 at one) form one FIFO of 512
+words, word i in bank i mod 2. Writes are staged in pairs and written to both
+banks in one cycle, and reads fetch a pair in another cycle, so the banks
+sustain one word in and one word out per cycle. An even word left alone at the
+end of a block (a block with an odd word count) is written by itself in the
+next cycle, and the read side fetches a single word when only one is stored, so
+no word waits for a partner. When pass 2 of a block starts, the block is accepted only if
 512 minus the stored words minus the words that already accepted blocks have
 still to write is at least 256. Otherwise pass 2 still runs, so the edge
 registers stay right, but its words are discarded, the drop count increments
