@@ -29,6 +29,15 @@ netlist_from_db = NETLIST_DB=$(1) NETLIST_OUT=$(2) laypnr -threads 4 -no_splash 
 simulate = poppy sim -DFUNCTIONAL -nospecify --top $(1) --seed 1 --threads 4 $(3) > $(2) 2>&1; \
 	status=$$?; tail -20 $(2); exit $$status
 
+# $(call simulate_random,TOP,LOG,PART,SEED,SOURCES): as simulate, with every instance of the module PART, its
+# memories too, started from a random two-state state drawn from SEED, on one thread, so that runs go side by side
+# under make -j. The log appears only once the run has ended, and the exit status goes to LOG.exit, because an
+# assertion that fires before reset makes it 1 and the log is judged instead.
+SIM_TIMEOUT_S ?= 600
+simulate_random = timeout $(SIM_TIMEOUT_S) poppy sim -DFUNCTIONAL -nospecify --top $(1) --seed $(4) --threads 1 \
+	--two-state=random:$(4) --two-state-module $(3) $(5) > $(2).partial 2>&1; \
+	echo $$? > $(2).exit; mv $(2).partial $(2)
+
 # $(call equivalence_reference,REFERENCE,LIBERTY,RTL_FILES): the RTL as golden design, without the scan outputs
 equivalence_reference = gatesyn ref --top $(TOP) $(foreach lib,$(2),--lib $(lib)) --remove-port scan_out \
 	--findings $(1).findings -o $(1) $(3) > $(1).log 2>&1 || { tail -20 $(1).log; false; }
