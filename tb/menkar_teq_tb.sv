@@ -25,6 +25,11 @@ module menkar_teq_tb;
 
     localparam int ACCEPT_EDGE = 3;
 
+    // Both resets are high for this long after power-up, a whole number of periods of the clocks
+    // that the cases set (6.25, 25 and 100 ns), so that every later event keeps its phase against
+    // both clocks; the 25.13 ns reg_clk of resets with +domain=reg drifts anyway.
+    localparam real POWER_UP_NS = 200.0;
+
     localparam int REQUIRED = 1;
     localparam int DROPPABLE = 2;
     localparam int CUT = 4;
@@ -54,6 +59,7 @@ module menkar_teq_tb;
     real   reg_period_ns;
     real   reg_phase_ns;
     bit    clk_hold = 1'b0;
+    bit    reset_asserted = 1'b0;
     real   clk_hold_ns = 0.0;
 
     int errors = 0;
@@ -70,8 +76,8 @@ module menkar_teq_tb;
     // ports
     logic        clk = 1'b0;
     logic        reg_clk = 1'b0;
-    logic        rst_n;
-    logic        reg_rst_n;
+    logic        rst_n = 1'b1;
+    logic        reg_rst_n = 1'b1;
     logic        in_valid = 1'b0;
     logic [47:0] in_data = '0;
     logic        llr_valid;
@@ -206,11 +212,27 @@ module menkar_teq_tb;
         forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
     end
 
-    // Both resets go low together first, which also clears the held buses,
-    // and are released at falling edges so that the accepting edge is exact.
+    // Both resets start high and fall together once each clock has risen twice, so that every
+    // reset synchronizer shows 1 before its output falls. A register with an asynchronous reset
+    // clears on the reset's level in silicon but only on its falling edge in a simulation, so a
+    // reset net that starts low would leave registers whose clock is gated off during the reset
+    // in their power-up state. Nothing is judged before the resets fall. Going low together
+    // also clears the held buses, and the resets are released at falling edges so that the
+    // accepting edge is exact.
     initial begin
+        fork
+            repeat (2) @(posedge clk);
+            repeat (2) @(posedge reg_clk);
+        join
+        if ($realtime > POWER_UP_NS) begin
+            $display("BENCH FAIL: clocks too slow for the power-up phase of %0.1f ns", POWER_UP_NS);
+            $fatal(1, "power-up phase too short");
+        end
+        #(POWER_UP_NS - $realtime);
         rst_n = 1'b0;
         reg_rst_n = 1'b0;
+        reset_asserted = 1'b1;
+        $display("power-up reset: rst_n and reg_rst_n asserted together at %0.1f ns", $realtime);
         #2;
         repeat (6) @(posedge reg_clk);
         @(negedge reg_clk);
@@ -386,7 +408,9 @@ module menkar_teq_tb;
 
     always @(posedge reg_clk) begin
         reg_edge++;
-        if (reg_rst_n) begin
+        if (!reset_asserted) begin
+            // power-up phase: the outputs show the power-up state
+        end else if (reg_rst_n) begin
             if ($isunknown({rsp_out_ack, cmd_out_req}))
                 fail("rsp_out_ack or cmd_out_req is unknown");
             check_response();
