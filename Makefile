@@ -5,6 +5,8 @@ FLOW_OUT ?= build/flow
 FLOW_SDC ?= constraints/flow.sdc
 SYNTH_REPORT ?= build/synth
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"] or []))')
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 RTL_FILES ?= $(or $(DESIGN_FILES),$(wildcard rtl/*.sv))
 export FLOW_OUT FLOW_SDC
 
@@ -146,7 +148,7 @@ RESET_X_NETLIST = $(if $(RESET_X_FAULT),$(RESET_X_FOLDER)/fault/1_synth.v,$(FLOW
 check-reset-x: check-reset-x-rtl check-reset-x-synth
 
 reset-x-fault:
-	python3 tests/reset_x/drop_reset.py $(RESET_X_FAULT) $(RESET_X_FOLDER)/fault $(FLOW_OUT)/1_synth.v $(RTL_FILES)
+	python3 tests/reset_x/drop_reset.py $(RESET_X_FAULT) $(RESET_X_FOLDER)/fault --netlist $(FLOW_OUT)/1_synth.v $(RTL_FILES)
 
 check-reset-x-rtl: $(if $(RESET_X_FAULT),reset-x-fault)
 	mkdir -p $(RESET_X_FOLDER)
@@ -217,9 +219,46 @@ cases:
 	python3 tests/gen_cases.py
 
 # The bench's twelve runs and the extra bench's six: sign-off runs the extra bench in its coverage check.
+# Then the same eighteen runs from random power-up states.
 model: cases
 	git diff --exit-code --stat -- tests/cases
 	signoff run signoff/$(TOP).toml --only bench,coverage --out build/model
+	$(MAKE) powerup
+
+# ---------------------------------------------------------------------------
+# Power-up check: the bench's twelve runs and the extra bench's six, each from a random power-up state of every
+# register and memory of the design for every seed of POWERUP_SEEDS, side by side in POWERUP_JOBS runs. A run passes
+# on its last line BENCH PASS with no BENCH FAIL and no error after the bench's power-up reset
+# (tests/powerup/powerup.py). Memories are first seen to start from drawn words. A bad input, to see it fail:
+# POWERUP_FAULT=u_coef_sets.snap_blocks_q runs a copy of the RTL without that register's reset.
+
+POWERUP_DIR ?= build/powerup
+POWERUP_SEEDS ?= 1 2
+POWERUP_JOBS ?= 4
+POWERUP_FAULT ?=
+POWERUP_RUNS := $(shell python3 tests/powerup/powerup.py names)
+POWERUP_LOGS := $(foreach seed,$(POWERUP_SEEDS),$(foreach run,$(POWERUP_RUNS),$(POWERUP_DIR)/$(run).s$(seed).log))
+POWERUP_RTL = $(if $(POWERUP_FAULT),$$(cat $(POWERUP_DIR)/fault/rtl.f),$(RTL_FILES))
+
+.PHONY: powerup powerup-runs
+powerup:
+	rm -rf $(POWERUP_DIR)
+	mkdir -p $(POWERUP_DIR)
+	$(if $(POWERUP_FAULT),python3 tests/reset_x/drop_reset.py $(POWERUP_FAULT) $(POWERUP_DIR)/fault $(RTL_FILES))
+	printf '%s\n' $(BENCH_FILES) $(POWERUP_RTL) $(KIT_MODELS) > $(POWERUP_DIR)/sources.f
+	$(call simulate_random,memory_start_tb,$(POWERUP_DIR)/memory_start.log,powerup_memories,$(firstword $(POWERUP_SEEDS)),\
+		tests/powerup/memory_start_tb.sv $(filter %/teq_sram.sv,$(RTL_FILES)) $(KIT_MODELS))
+	@grep -q '^memory_start: 3 passed, 0 failed' $(POWERUP_DIR)/memory_start.log \
+		|| { tail -5 $(POWERUP_DIR)/memory_start.log; echo "powerup: memories do not start from drawn words"; false; }
+	$(MAKE) --no-print-directory -j $(POWERUP_JOBS) powerup-runs
+	python3 tests/powerup/powerup.py check $(POWERUP_DIR) $(POWERUP_SEEDS)
+
+powerup-runs: $(POWERUP_LOGS)
+
+# NAME.sSEED.log: run NAME from the power-up state of SEED
+$(POWERUP_DIR)/%.log:
+	$(call simulate_random,$(BENCH_TOP),$@,$(TOP),$(patsubst .s%,%,$(suffix $*)),\
+		-f $(POWERUP_DIR)/sources.f $$(python3 tests/powerup/powerup.py plusargs $(basename $*)))
 
 # ---------------------------------------------------------------------------
 # Sign-off: the layout and its views from the committed files, the whole sign-off run, then the project's own

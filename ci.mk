@@ -3,9 +3,9 @@
 CI_OUT ?= build/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-flow ci-early ci-equiv ci-floorplan
+.PHONY: ci ci-function ci-flow ci-early ci-equiv ci-floorplan ci-powerup
 
-ci: ci-function ci-flow ci-early ci-equiv ci-floorplan
+ci: ci-function ci-flow ci-early ci-equiv ci-floorplan ci-powerup
 
 # testbench, design rules, coverage and mutants on the RTL
 ci-function:
@@ -26,3 +26,7 @@ ci-equiv: ci-flow
 # floorplan and scan targets on the placed design
 ci-floorplan: ci-flow
 	$(MAKE) check-floorplan
+
+# every bench run from random power-up states of the RTL and its memories
+ci-powerup:
+	$(MAKE) powerup

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Copies of the RTL and of the synthesized netlist with the reset of one register removed, to see the reset check fail."""
+"""Copies of the RTL and, with --netlist, of the synthesized netlist with the reset of one register removed, to see the
+reset check (RTL and netlist) or the power-up check (RTL alone) fail."""
 
 import argparse
 import os
@@ -59,7 +60,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("register", help="hierarchical name, such as u_llr_fifo.written_q")
     parser.add_argument("folder")
-    parser.add_argument("netlist")
+    parser.add_argument("--netlist", help="the synthesized netlist, of which a copy is made too")
     parser.add_argument("rtl_files", nargs="+")
     args = parser.parse_args()
 
@@ -69,7 +70,8 @@ def main():
             raise FaultError(f"{args.register} names no instance")
         os.makedirs(args.folder, exist_ok=True)
         rtl_files = drop_in_rtl(instance, register, args.rtl_files, args.folder)
-        drop_in_netlist(args.register, args.netlist, os.path.join(args.folder, os.path.basename(args.netlist)))
+        if args.netlist:
+            drop_in_netlist(args.register, args.netlist, os.path.join(args.folder, os.path.basename(args.netlist)))
     except (FaultError, OSError) as error:
         print(f"drop reset: FAIL {error}")
         return 1
