@@ -356,3 +356,38 @@ and is not kept as a project check.
      - None needed: the wrapper instantiates the kit's gate cell, whose model
        is a latch and an AND.
      - sign-off ``gatesim`` (the bench on the final netlist)
+
+Power-up check
+--------------
+
+Release 1.2's side-by-side run, with every register started from a random
+power-up state, failed ``nominal_resets`` and ``slow_traffic``. The finding
+below followed it up (``runs/powerup.rst``). Its fix is in the testbench and
+in the text, not in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - test or run
+   * - P1
+     - The testbench drove its uninitialized resets low at time 0. From a
+       random start a reset synchronizer that powered up low gave its reset
+       net no falling edge, and a simulation clears an asynchronous reset only
+       on the edge, so registers behind clock gates shut during the reset kept
+       their power-up state. The status snapshot of ``teq_coef_sets`` did so
+       whenever the ``clk`` side's held reset powered up low, and the first
+       status read of both runs returned it; with the ``clk`` reset low every
+       run failed. In silicon the level clears them.
+     - medium
+     - None in the RTL. The testbench starts both resets high and lowers them
+       together 200 ns after power-up, once each clock has risen twice, and
+       judges nothing before. The specification says how a simulation must
+       apply the resets (:doc:`interface`, Resets).
+     - ``make powerup`` (eighteen runs from random power-up states, two
+       seeds, in ``make model`` and CI), which fails with
+       ``POWERUP_FAULT=u_coef_sets.snap_blocks_q``

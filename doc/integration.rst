@@ -150,6 +150,9 @@ Resets and test
 
 Both resets must be asserted together at power-up, and one must not be
 released within 1 ns of the other being asserted (see :doc:`interface`).
+A chip simulation that starts the macro's RTL from a random state must give
+both resets a falling edge after each clock has risen twice, or registers
+behind shut clock gates keep their power-up state (:doc:`interface`, Resets).
 In test, ``test_mode`` bypasses the reset synchronizers and holds the memories
 disabled, and ``scan_en`` opens every clock gate. The eight scan chains run
 from ``scan_in[k]`` to ``scan_out[k]``, chains 0 to 6 on ``clk`` and chain 7 on

@@ -442,6 +442,15 @@ call this the held reset. A reset of one domain therefore never changes a value
 that the other domain may be copying, and never withdraws a handshake level that
 the other side may already have seen. At power-up the testbench must assert both
 resets together, or these registers start unknown.
+Every reset clears its registers on its level, so in silicon a reset that is
+low from power-up clears them too. A simulation clears them only on the
+reset's falling edge. A simulation that starts the macro from a random state
+must therefore start both resets high and lower them together once each clock
+has risen twice, as the testbench does. A reset net that is low from the start
+leaves the registers whose clock gate is shut during the reset in their
+power-up state: the status snapshot, which the status registers then read
+before any snapshot, and on the ``clk`` side the live sets, the status
+counters and the pass-2 pipeline.
 The two pins are combined in one gate ahead of the reset synchronizers of these
 registers, so one reset must not be released within 1 ns of the other being
 asserted. Such a crossing can pulse the combined reset and leave the held

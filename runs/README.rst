@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is a run of the layout flow at full size. The rows down to
+Each row is a run of the layout flow at full size, but for the last, which
+is the power-up check on the RTL. The rows down to
 ``register_band`` ran on the first outline of 1,680 x 2,520 um, and the rows
 after it on the frozen outline of 1,580 x 2,370 um. Slack is at the slow corner
 for setup and the fast corner for hold, with scan flops, clock gates, 5%
@@ -43,6 +44,7 @@ Record                     Stage reached  WNS (ns) TNS (ns)  Hold (ns) Overflow 
 `recovery`_, gated RTL     GDS            0.402    0         0.024     1,116 on 699 0   --
 `recovery`_, ``flow_c2``   GDS            0.400    0         0.015     343 on 192   0   2.43 mm2, 67%
 `recovery`_, S8            GDS            0.432    0         0.071     292 on 168   0   2.44 mm2, 67%
+`powerup`_                 RTL simulation --       --        --        (5)          --  --
 ========================== ============== ======== ========= ========= ============ === =============
 
 Overflow is the global router's count of tracks over capacity, and the gcell
@@ -64,6 +66,10 @@ and S6's was not kept.
 report; the tree stage had read -1.61 ns on the scan enable's chain. The
 ``recovery`` rows of the gated RTL and ``flow_c2`` are sign-off's ``--only
 power,electrical,slack`` on their GDS, and S8's is the whole run.
+(5) ``make powerup``, the bench's eighteen runs from random power-up states of
+the RTL and its memories on two seeds: 36 of 36 pass on the testbench whose
+resets now fall together after power-up. On release 1.2's testbench each run
+failed on 18 to 30 of 40 seeds.
 
 The gate that ``make route`` runs on every routed design, and the faults it was
 seen failing on, are in `flow_gate <flow_gate.rst>`_.
@@ -80,6 +86,7 @@ drawn from its final DEF by ``flow/picture.tcl`` through ``make picture``.
 .. _closure: closure.rst
 .. _eco: eco.rst
 .. _recovery: recovery.rst
+.. _powerup: powerup.rst
 
 The cell counts of the first synthesis, by module, are in
 `first_synthesis <first_synthesis.rst>`_.
