@@ -61,3 +61,6 @@ VIEWS_THREADS ?= 4
 
 # $(call layout_view,SCRIPT,LOG): one session on the final database
 layout_view = laypnr -threads $(VIEWS_THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -20 $(2); false; }
+
+# the simulator's own notes, which the power-up check reads as known lines
+export SIMULATOR_LINES := tools/simulator_lines.txt
