@@ -27,9 +27,8 @@ cell and memory models, every one of the eighteen runs (the twelve of
 ``design.json`` and the six of the extra bench), each with ``+period_ns=6.25``
 last, as sign-off adds it.
 
-* Poppy 2026-12-14, ``poppy sim -DFUNCTIONAL -nospecify --top menkar_teq_tb
-  --seed N --threads 1 --two-state=random:N --two-state-module menkar_teq``:
-  the bench in four states, every instance of ``menkar_teq`` in two states
+* The project's simulator (``tools/README.rst`` gives its version and the
+  command, ``simulate_random`` in ``tools/tools.mk``): the bench in four states, every instance of ``menkar_teq`` in two states
   from values drawn from seed N, its nine memories too (see below). Release
   1.2's bench on seeds 1 to 40, the mended bench on seeds 1 to 16.
 * Verilator 5.046 as sign-off builds the bench (``--binary --timing
@@ -167,7 +166,7 @@ verdict; after is the mended bench, counted as ``make powerup`` counts (BENCH
 PASS last, no BENCH FAIL, no error after the power-up reset).
 
 ======================= ============== ============= ================= ================
-Run                     Poppy before   Poppy after   Verilator before  Verilator after
+Run                     Sim. before    Sim. after    Verilator before  Verilator after
                         (seeds 1-40)   (seeds 1-16)  (seeds 1-8)       (seeds 1-8)
 ======================= ============== ============= ================= ================
 ``workload``            16             16            0                 8
@@ -270,7 +269,7 @@ What was not checked
 
 * Only the RTL. The netlists are judged from random starts by sign-off's
   ``gatesim``, on the bench's twelve runs only.
-* The check runs two seeds. Its runs covered 16 seeds in poppy and 8 in
+* The check runs two seeds. Its runs covered 16 seeds in the project's simulator and 8 in
   Verilator once; a register whose power-up value matters only on rare
   values would need more.
 * Nothing is judged in the 200 ns before the first reset, where the outputs

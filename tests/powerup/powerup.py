@@ -28,7 +28,6 @@ MARK = "power-up reset:"
 
 # Lines of a passing or failing run, besides the marker and the errors.
 KNOWN = [re.compile(pattern) for pattern in (
-    r"poppy: note: .*",
     r"case \w+: \d+ cycles, \d+ register operations, \d+ blocks, \d+ words",
     r"block \d+ dropped \(clk cycle -?\d+\)",
     r"\d+ LLR words compared, \d+ blocks dropped, largest latency -?\d+ cycles",
@@ -40,6 +39,11 @@ KNOWN = [re.compile(pattern) for pattern in (
 ERROR = re.compile(r"ERROR: .*")
 DESIGN_ERROR = re.compile(r"ERROR: (\S+\.sv):(\d+): .*")
 WHERE = re.compile(r"\s+Time: \d+\s+Scope: \S+")
+# The simulator's own notes, which the tool folder lists, one pattern a line.
+TOOL_LINES = os.environ.get("SIMULATOR_LINES", "")
+if TOOL_LINES:
+    with open(TOOL_LINES) as handle:
+        KNOWN += [re.compile(line.rstrip("\n")) for line in handle if line.strip() and not line.startswith("#")]
 EXIT_CODES = (0, 1)  # 1 after an $error, which the lines then judge
 
 
