@@ -14,6 +14,12 @@ proc read_extracted {name} {
         exec python3 [file join $flow_dir spef_corner.py] $build/${name}_nominal.spef $build/${name}_$corner.spef $scale
         read_spef -corner $corner $build/${name}_$corner.spef
     }
+
+    # port budgets on the extracted tree, and the wires again behind the SDC's loads
+    read_constraints
+    foreach {corner scale} $corner_capacitance_scale {
+        read_spef -corner $corner $build/${name}_$corner.spef
+    }
 }
 
 proc report_corner_slack {label} {

@@ -179,6 +179,12 @@ foreach {corner scale} $corner_scales {
     read_spef -corner $corner $build/5_gate_$corner.spef
 }
 
+# port budgets on the extracted tree, as in the ECO
+read_constraints
+foreach {corner scale} $corner_scales {
+    read_spef -corner $corner $build/5_gate_$corner.spef
+}
+
 # Items are named as sign-off names them, after the corners' Liberty.
 set corner_labels {slow slow_1p08V_125C fast fast_1p32V_m40C}
 foreach {corner label} $corner_labels {

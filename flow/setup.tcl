@@ -54,22 +54,70 @@ proc read_libraries {} {
     set_dont_use {sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_sighold sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_* sg13g2_dfrbp_*}
 }
 
-# Stages behind the clock tree read the SDC with propagated clocks, so that port budgets follow the tree.
 proc read_stage {stage {tree_built 0}} {
     global build
     read_libraries
     read_db $build/$stage.odb
+    set_cut_resistance
     set ::clock_tree_built $tree_built
+    read_constraints
+    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+}
+
+# Stages behind the clock tree read the SDC with propagated clocks, so that port budgets follow the tree.
+# Each port's budget counts from the register nearest the mean clock arrival, picked as the SDC is read, so a
+# stage that times extracted wires reads the SDC again once they are in.
+proc read_constraints {} {
     read_timing
-    if {$tree_built} {
+    if {$::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }
-    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+}
+
+# Databases written before the platform's via lines were kept out hold a tenth of the LEF's via resistance, and
+# extraction takes the vias from the database, so every stage sets them from the technology LEF again.
+proc set_cut_resistance {} {
+    global platform
+    set stream [open $platform/lef/sg13g2_tech.lef]
+    set lines [split [read $stream] "\n"]
+    close $stream
+    set layer ""
+    set type ""
+    set found {}
+    foreach line $lines {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            LAYER {
+                if {[string match LAYER* $line]} {
+                    set layer [lindex $words 1]
+                    set type ""
+                }
+            }
+            TYPE {
+                set type [lindex $words 1]
+            }
+            RESISTANCE {
+                if {$layer ne "" && $type eq "CUT"} {
+                    dict set found $layer [lindex $words 1]
+                }
+            }
+            END {
+                if {[lindex $words 1] eq $layer} {
+                    set layer ""
+                }
+            }
+        }
+    }
+    if {![dict size $found]} {
+        error "cut resistance: no cut layer with a resistance in the technology LEF"
+    }
+    dict for {name ohms} $found {
+        [[ord::get_db_tech] findLayer $name] setResistance $ohms
+    }
 }
 
 # The timer only warns about a name that matches nothing and drops the constraint, so such a warning stops the stage.
 proc read_timing {} {
-    global platform
     utl::redirectStringBegin
     set failed [catch {read_sdc $::env(FLOW_SDC)} result]
     set messages [utl::redirectStringEnd]
@@ -81,13 +129,15 @@ proc read_timing {} {
     if {[llength $unmatched]} {
         error "constraints: [llength $unmatched] names match nothing, first [lindex $unmatched 0]"
     }
-    source $platform/setRC.tcl
     set_corner_rc
 }
 
 # Sign-off extracts one nominal set of parasitics and scales every capacitance by 1.12 for slow and 0.88 for
 # fast, with the vias at the technology LEF's resistance. The estimates take the platform's wire values the same
 # way, so that repair sees each corner as sign-off will.
+# The platform's setRC.tcl is applied one corner at a time and never sourced as it stands, because its via lines
+# without a corner write their 2 ohms into the database's cut layers, where the LEF has 20 and the extraction
+# reads them. The estimates keep the platform's 2 ohms, on which placement and the tree were tuned.
 set corner_capacitance_scale {slow 1.12 fast 0.88}
 
 proc set_corner_rc {} {
@@ -104,17 +154,12 @@ proc set_corner_rc {} {
                 error "corner RC: unexpected line in setRC.tcl, '$line'"
             }
             set words [lrange $line 1 end]
-            if {[lsearch -exact $words -via] >= 0} continue
             set index [lsearch -exact $words -capacitance]
             if {$index >= 0} {
                 incr index
                 lset words $index [expr {[lindex $words $index] * $scale}]
             }
             $command {*}$words -corner $corner
-        }
-        foreach layer [[ord::get_db_tech] getLayers] {
-            if {[$layer getType] ne "CUT" || [$layer getResistance] <= 0} continue
-            set_layer_rc -via [$layer getName] -resistance [expr {[$layer getResistance] / [sta::resistance_ui_sta 1.0]}] -corner $corner
         }
     }
 }
