@@ -88,6 +88,13 @@ GDS_LAYOUTS := $(subst $(space),$(comma),$(PLATFORM)/gds/sg13g2_stdcell.gds $(fo
 $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.def flow/gds_merge.py
 	$(PYTHON_EXE) flow/gds_merge.py $< $@ $(PLATFORM)/sg13g2.lyt $(GDS_LEFS) $(GDS_LAYOUTS) $(TOP) > $(FLOW_OUT)/logs/6_gds.log 2>&1 || { tail -20 $(FLOW_OUT)/logs/6_gds.log; false; }
 
+# fast hold and slow setup of the final layout at every endpoint, as the ECO reads them, against a sign-off run's folder
+HOLD_SIGNOFF ?= build/signoff/$(TOP)
+.PHONY: hold-correlation
+hold-correlation: $(FLOW_OUT)/6_final.odb flow/hold_readings.tcl flow/hold_compare.py flow/spef_corner.py $(FLOW_COMMON)
+	READ_STAGE=6_final READ_OUT=$(FLOW_OUT)/hold_readings $(call layout,flow/hold_readings.tcl,hold_readings)
+	python3 flow/hold_compare.py $(FLOW_OUT)/hold_readings $(HOLD_SIGNOFF)
+
 # layout picture of the routed macro, drawn by OpenROAD's own viewer without a display
 picture: doc/layout.png
 
