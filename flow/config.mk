@@ -26,11 +26,11 @@ export CTS_SETUP_MARGIN ?= 0.15
 export CTS_HOLD_MARGIN ?= 0.05
 
 # post-route ECO: repair margins over the extracted wires
-# Setup aims at a tenth of the clk period, which took 105 resized or added cells. On release 1.2's layout the
-# ECO's fast-corner hold read up to 0.064 ns higher than sign-off's on scan hops into the gated pass-2 trees
-# (0.051 ns against -0.013 ns), so hold aims at 0.075 ns. Aims of 0.1 and 0.08 ns took 2,570 and 1,817 hold
-# buffers, and the second left the cell area 384 um2 over its goal.
+# Setup aims at a tenth of the clk period. Hold aims at 0.02 ns, the largest amount by which the ECO's fast hold
+# was seen above sign-off's (0.013 ns, on the 1,000 worst endpoints of three layouts) plus 0.007 ns, as derived
+# in runs/hold_correlation.rst. Release 1.2 aimed at 0.075 ns to cover extraction with vias at a tenth of their
+# resistance. With the vias mended, 0.075 ns took 2,133 hold cells on the routed layout where 0.02 ns took 963.
 export ECO_SETUP_MARGIN ?= 0.6
-export ECO_HOLD_MARGIN ?= 0.075
+export ECO_HOLD_MARGIN ?= 0.02
 # repair rounds at most, each with its incremental route
 export ECO_ROUNDS ?= 2
