@@ -43,14 +43,15 @@ Record                     Stage reached  WNS (ns) TNS (ns)  Hold (ns) Overflow 
 `recovery`_, gated RTL     GDS            0.402    0         0.024     1,116 on 699 0   --
 `recovery`_, ``flow_c2``   GDS            0.400    0         0.015     343 on 192   0   2.43 mm2, 67%
 `recovery`_, S8            GDS            0.432    0         0.071     292 on 168   0   2.44 mm2, 67%
+`hold_correlation`_, 0.02  GDS            0.107    0         0.033     269 on 152   0   2.44 mm2, 67%
 ========================== ============== ======== ========= ========= ============ === =============
 
 Overflow is the global router's count of tracks over capacity, and the gcell
 edges that carry it, after its last round. DRC is the detailed router's count
 of violations. The slack of the GDS rows is sign-off's own (``--only
 slack,electrical,clocks,crossings``, ``--only slack`` for ``closure`` with the
-soft cap, and the whole runs S4, S6 and S7 for their rows);
-the others are the flow's. Slack at
+soft cap, ``--only slack,electrical`` for ``hold_correlation``, and the whole
+runs S4, S6 and S7 for their rows); the others are the flow's. Slack at
 global route is on the global router's estimate, which reads hold far too low
 on the clock trees. The detailed-route row of ``band_padding`` is the gate's
 reading on nominal extraction, which stopped that run.
@@ -68,7 +69,7 @@ power,electrical,slack`` on their GDS, and S8's is the whole run.
 The gate that ``make route`` runs on every routed design, and the faults it was
 seen failing on, are in `flow_gate <flow_gate.rst>`_.
 
-``doc/layout.png`` is the routed layout of the last row (``recovery``, S8),
+``doc/layout.png`` is the routed layout of the row ``recovery``, S8,
 drawn from its final DEF by ``flow/picture.tcl`` through ``make picture``.
 
 .. _first_placement: first_placement.rst
@@ -80,6 +81,7 @@ drawn from its final DEF by ``flow/picture.tcl`` through ``make picture``.
 .. _closure: closure.rst
 .. _eco: eco.rst
 .. _recovery: recovery.rst
+.. _hold_correlation: hold_correlation.rst
 
 The cell counts of the first synthesis, by module, are in
 `first_synthesis <first_synthesis.rst>`_.
