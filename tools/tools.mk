@@ -4,11 +4,11 @@
 THREADS ?= 8
 
 # $(call synthesize,NETLIST,SDC,RTL_FILES)
-synthesize = THREADS=$(THREADS) gatesyn tools/synth.tcl $(TOP) $(1) $(2) $(dir $(1))reports $(3) \
+synthesize = MEMORIES="$(MEMORIES)" THREADS=$(THREADS) gatesyn tools/synth.tcl $(TOP) $(1) $(2) $(dir $(1))reports $(3) \
 	> $(dir $(1))logs/1_synth.log 2>&1 || { tail -20 $(dir $(1))logs/1_synth.log; false; }
 
 # $(call synthesize_by_module,NETLIST,SDC,RTL_FILES): the same with modules kept, for cell counts by module
-synthesize_by_module = BY_MODULE=1 THREADS=$(THREADS) gatesyn tools/synth.tcl $(TOP) $(1) $(2) $(dir $(1))reports $(3) \
+synthesize_by_module = BY_MODULE=1 MEMORIES="$(MEMORIES)" THREADS=$(THREADS) gatesyn tools/synth.tcl $(TOP) $(1) $(2) $(dir $(1))reports $(3) \
 	> $(dir $(1))synth_by_module.log 2>&1 || { tail -20 $(dir $(1))synth_by_module.log; false; }
 
 # $(call layout,SCRIPT,LOG)
