@@ -1,50 +1,53 @@
-// Menkar-TEQ: two-lane nonlinear turbo equalizer for 16APSK and 32APSK carriers, one flat macro.
-// Pairs are buffered in 256-cycle blocks; pass 1 demaps each block into soft symbols and a noise
+// Menkar-TEQ: nonlinear turbo equalizer for 16APSK and 32APSK carriers, one flat macro, with LANES
+// symbols per cycle (two in menkar_teq itself, one in menkar_teq_one_lane).
+// Symbols are buffered in 256-cycle blocks; pass 1 demaps each block into soft symbols and a noise
 // reciprocal, pass 2 regenerates the distortion from the soft symbols, cancels it and demaps again,
 // and the scaled LLRs leave through a 512-word FIFO. Coefficients arrive over the register chain.
 
-module menkar_teq (
-    input  logic        clk,
-    input  logic        reg_clk,
-    input  logic        rst_n,
-    input  logic        reg_rst_n,
+module menkar_teq #(
+    parameter int LANES = 2
+) (
+    input  logic                clk,
+    input  logic                reg_clk,
+    input  logic                rst_n,
+    input  logic                reg_rst_n,
 
     // sample input
-    input  logic        in_valid,
-    input  logic [47:0] in_data,
+    input  logic                in_valid,
+    input  logic [24*LANES-1:0] in_data,
 
     // LLR output
-    output logic        llr_valid,
-    output logic [59:0] llr_data,
-    input  logic        llr_ready,
+    output logic                llr_valid,
+    output logic [30*LANES-1:0] llr_data,
+    input  logic                llr_ready,
 
     // register chain, west to east
-    input  logic        cmd_in_req,
-    input  logic        cmd_in_write,
-    input  logic [1:0]  cmd_in_hop,
-    input  logic [7:0]  cmd_in_addr,
-    input  logic [15:0] cmd_in_wdata,
-    output logic        cmd_out_req,
-    output logic        cmd_out_write,
-    output logic [1:0]  cmd_out_hop,
-    output logic [7:0]  cmd_out_addr,
-    output logic [15:0] cmd_out_wdata,
+    input  logic                cmd_in_req,
+    input  logic                cmd_in_write,
+    input  logic [1:0]          cmd_in_hop,
+    input  logic [7:0]          cmd_in_addr,
+    input  logic [15:0]         cmd_in_wdata,
+    output logic                cmd_out_req,
+    output logic                cmd_out_write,
+    output logic [1:0]          cmd_out_hop,
+    output logic [7:0]          cmd_out_addr,
+    output logic [15:0]         cmd_out_wdata,
 
     // register chain responses, east to west
-    input  logic        rsp_in_ack,
-    input  logic        rsp_in_error,
-    input  logic [15:0] rsp_in_rdata,
-    output logic        rsp_out_ack,
-    output logic        rsp_out_error,
-    output logic [15:0] rsp_out_rdata,
+    input  logic                rsp_in_ack,
+    input  logic                rsp_in_error,
+    input  logic [15:0]         rsp_in_rdata,
+    output logic                rsp_out_ack,
+    output logic                rsp_out_error,
+    output logic [15:0]         rsp_out_rdata,
 
     // test
-    input  logic        scan_en,
-    input  logic        test_mode,
+    input  logic                scan_en,
+    input  logic                test_mode,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  logic [7:0]  scan_in,
+    input  logic [7:0]          scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output logic [7:0]  scan_out
+    output logic [7:0]          scan_out
 );
 
     // Scan chains are stitched in the layout flow, which drives these pins.
@@ -221,10 +224,12 @@ module menkar_teq (
     );
 
     // sample input
-    logic        sample_valid;
-    logic [47:0] sample_data;
+    logic                sample_valid;
+    logic [24*LANES-1:0] sample_data;
 
-    teq_input u_input (
+    teq_input #(
+        .LANES (LANES)
+    ) u_input (
         .clk          (clk),
         .rst_n        (core_rst_n),
         .in_valid     (in_valid),
@@ -312,16 +317,17 @@ module menkar_teq (
     localparam int PASS1_SIDE = 13;
 
     logic                  pass1_valid;
-    logic [47:0]           pass1_data;
+    logic [24*LANES-1:0]   pass1_data;
     logic [PASS1_SIDE:0]   pass1_read_side;
     logic [PASS1_SIDE:0]   pass1_side;
     logic                  pass2_sample_valid;
-    logic [47:0]           pass2_sample_data;
+    logic [24*LANES-1:0]   pass2_sample_data;
 
     assign pass1_read_side = {pass1_tag, pass1_soft_bank, pass1_addr, pass1_parity, pass1_first,
                               pass1_last};
 
     teq_sample_buf #(
+        .LANES            (LANES),
         .PASS1_SIDE_WIDTH (PASS1_SIDE + 1)
     ) u_sample_buf (
         .clk            (clk),
@@ -403,152 +409,39 @@ module menkar_teq (
         .r2_squared   (pass2_r2_squared)
     );
 
-    // pipeline clock gates
-    logic [1:0] pass1_clk;
-    logic [1:0] pass2_clk;
+    // per-lane results
+    logic [LANES-1:0]            pass1_clk;
+    logic [LANES-1:0]            pass2_clk;
+    logic [LANES-1:0]            demap1_valid;
+    logic [LANES-1:0][4:0][25:0] demap1_llr;
+    logic [LANES-1:0][11:0]      demap1_near_i;
+    logic [LANES-1:0][11:0]      demap1_near_q;
+    logic [LANES-1:0][24:0]      demap1_error;
+    logic [LANES-1:0]            demap1_mod;
+    logic [LANES-1:0][12:0]      demap1_side;
+    logic [LANES-1:0][7:0]       soft_i;
+    logic [LANES-1:0][7:0]       soft_q;
+    logic [LANES-1:0][15:0]      soft_word;
+    logic [LANES-1:0]            regen_valid;
+    logic [LANES-1:0][11:0]      regen_z_i;
+    logic [LANES-1:0][11:0]      regen_z_q;
+    logic [LANES-1:0]            regen_tag;
+    logic [LANES-1:0][2:0]       regen_side;
+    logic [LANES-1:0]            demap2_valid;
+    logic [LANES-1:0][4:0][25:0] demap2_llr;
+    logic [LANES-1:0][2:0]       demap2_side;
+    logic [LANES-1:0][4:0][5:0]  scale_llr;
 
-    teq_clock_gate u_pass1_gate_lane0 (
-        .clk         (clk),
-        .enable      (pass1_clock_enable),
-        .test_enable (scan_en),
-        .gated_clk   (pass1_clk[0])
-    );
-
-    teq_clock_gate u_pass1_gate_lane1 (
-        .clk         (clk),
-        .enable      (pass1_clock_enable),
-        .test_enable (scan_en),
-        .gated_clk   (pass1_clk[1])
-    );
-
-    teq_clock_gate u_pass2_gate_lane0 (
-        .clk         (clk),
-        .enable      (pass2_clock_enable),
-        .test_enable (scan_en),
-        .gated_clk   (pass2_clk[0])
-    );
-
-    teq_clock_gate u_pass2_gate_lane1 (
-        .clk         (clk),
-        .enable      (pass2_clock_enable),
-        .test_enable (scan_en),
-        .gated_clk   (pass2_clk[1])
-    );
-
-    // pass 1: demap and soft map, per lane
-    logic [1:0]            demap1_valid;
-    logic [1:0][4:0][25:0] demap1_llr;
-    logic [1:0][11:0]      demap1_near_i;
-    logic [1:0][11:0]      demap1_near_q;
-    logic [1:0][24:0]      demap1_error;
-    logic [1:0]            demap1_mod;
-    logic [1:0][12:0]      demap1_side;
-    logic [1:0][7:0]       soft_i;
-    logic [1:0][7:0]       soft_q;
-
-    // The lanes run in step, so the soft banks take lane 0's valid and side band. The set tag is
-    // not needed after the pass-1 demappers.
+    // The lanes run in step, so the noise estimate and the soft banks take the valid and side band
+    // of lane 0's pass 1, and the FIFO the valid and parity of lane 0's scaler. The set tag is not
+    // needed after the pass-1 demappers.
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [1:0]            demap1_tag;
-    logic [1:0]            soft_valid;
-    logic [1:0][12:0]      soft_side;
+    logic [LANES-1:0]            demap1_tag;
+    logic [LANES-1:0]            soft_valid;
+    logic [LANES-1:0][12:0]      soft_side;
+    logic [LANES-1:0]            scale_valid;
+    logic [LANES-1:0][2:0]       scale_side;
     /* verilator lint_on UNUSEDSIGNAL */
-
-    teq_demap #(
-        .NEAREST    (1),
-        .SIDE_WIDTH (PASS1_SIDE)
-    ) u_demap_pass1_lane0 (
-        .clk        (pass1_clk[0]),
-        .rst_n      (core_rst_n),
-        .in_valid   (pass1_valid),
-        .in_i       (pass1_data[11:0]),
-        .in_q       (pass1_data[23:12]),
-        .in_tag     (pass1_side[PASS1_SIDE]),
-        .in_side    (pass1_side[PASS1_SIDE-1:0]),
-        .slot_mod   (slot_mod),
-        .a45        (pass1_a45),
-        .b_c15      (pass1_b_c15),
-        .b_s15      (pass1_b_s15),
-        .b_c45      (pass1_b_c45),
-        .c_r        (pass1_c_r),
-        .c_c22      (pass1_c_c22),
-        .c_s22      (pass1_c_s22),
-        .c_c45      (pass1_c_c45),
-        .r2_squared (pass1_r2_squared),
-        .out_valid  (demap1_valid[0]),
-        .out_llr    (demap1_llr[0]),
-        .out_near_i (demap1_near_i[0]),
-        .out_near_q (demap1_near_q[0]),
-        .out_error  (demap1_error[0]),
-        .out_mod    (demap1_mod[0]),
-        .out_tag    (demap1_tag[0]),
-        .out_side   (demap1_side[0])
-    );
-
-    teq_soft_map #(
-        .SIDE_WIDTH (PASS1_SIDE)
-    ) u_soft_map_lane0 (
-        .clk        (pass1_clk[0]),
-        .rst_n      (core_rst_n),
-        .in_valid   (demap1_valid[0]),
-        .in_llr     (demap1_llr[0]),
-        .in_near_i  (demap1_near_i[0]),
-        .in_near_q  (demap1_near_q[0]),
-        .in_mod     (demap1_mod[0]),
-        .in_side    (demap1_side[0]),
-        .out_valid  (soft_valid[0]),
-        .out_soft_i (soft_i[0]),
-        .out_soft_q (soft_q[0]),
-        .out_side   (soft_side[0])
-    );
-
-    teq_demap #(
-        .NEAREST    (1),
-        .SIDE_WIDTH (PASS1_SIDE)
-    ) u_demap_pass1_lane1 (
-        .clk        (pass1_clk[1]),
-        .rst_n      (core_rst_n),
-        .in_valid   (pass1_valid),
-        .in_i       (pass1_data[35:24]),
-        .in_q       (pass1_data[47:36]),
-        .in_tag     (pass1_side[PASS1_SIDE]),
-        .in_side    (pass1_side[PASS1_SIDE-1:0]),
-        .slot_mod   (slot_mod),
-        .a45        (pass1_a45),
-        .b_c15      (pass1_b_c15),
-        .b_s15      (pass1_b_s15),
-        .b_c45      (pass1_b_c45),
-        .c_r        (pass1_c_r),
-        .c_c22      (pass1_c_c22),
-        .c_s22      (pass1_c_s22),
-        .c_c45      (pass1_c_c45),
-        .r2_squared (pass1_r2_squared),
-        .out_valid  (demap1_valid[1]),
-        .out_llr    (demap1_llr[1]),
-        .out_near_i (demap1_near_i[1]),
-        .out_near_q (demap1_near_q[1]),
-        .out_error  (demap1_error[1]),
-        .out_mod    (demap1_mod[1]),
-        .out_tag    (demap1_tag[1]),
-        .out_side   (demap1_side[1])
-    );
-
-    teq_soft_map #(
-        .SIDE_WIDTH (PASS1_SIDE)
-    ) u_soft_map_lane1 (
-        .clk        (pass1_clk[1]),
-        .rst_n      (core_rst_n),
-        .in_valid   (demap1_valid[1]),
-        .in_llr     (demap1_llr[1]),
-        .in_near_i  (demap1_near_i[1]),
-        .in_near_q  (demap1_near_q[1]),
-        .in_mod     (demap1_mod[1]),
-        .in_side    (demap1_side[1]),
-        .out_valid  (soft_valid[1]),
-        .out_soft_i (soft_i[1]),
-        .out_soft_q (soft_q[1]),
-        .out_side   (soft_side[1])
-    );
 
     // noise reciprocal
     logic [1:0][13:0] recip;
@@ -556,13 +449,14 @@ module menkar_teq (
     logic             recip_done;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    teq_noise_est u_noise_est (
+    teq_noise_est #(
+        .LANES (LANES)
+    ) u_noise_est (
         .clk            (clk),
         .rst_n          (core_rst_n),
         .scan_en        (scan_en),
         .in_valid       (demap1_valid[0]),
-        .in_error0      (demap1_error[0]),
-        .in_error1      (demap1_error[1]),
+        .in_error       (demap1_error),
         .in_first       (demap1_side[0][1]),
         .in_last        (demap1_side[0][0]),
         .in_parity      (demap1_side[0][2]),
@@ -574,17 +468,19 @@ module menkar_teq (
     );
 
     // soft banks and pass-2 windows
-    logic                  window_valid;
-    logic                  window_tag;
-    logic                  window_parity;
-    logic                  window_first;
-    logic                  window_last;
-    logic [1:0][2:0][7:0]  window_x_i;
-    logic [1:0][2:0][7:0]  window_x_q;
-    logic [1:0][2:0][11:0] window_c_i;
-    logic [1:0][2:0][11:0] window_c_q;
+    logic                        window_valid;
+    logic                        window_tag;
+    logic                        window_parity;
+    logic                        window_first;
+    logic                        window_last;
+    logic [LANES-1:0][2:0][7:0]  window_x_i;
+    logic [LANES-1:0][2:0][7:0]  window_x_q;
+    logic [LANES-1:0][2:0][11:0] window_c_i;
+    logic [LANES-1:0][2:0][11:0] window_c_q;
 
-    teq_soft_buf u_soft_buf (
+    teq_soft_buf #(
+        .LANES (LANES)
+    ) u_soft_buf (
         .clk           (clk),
         .rst_n         (core_rst_n),
         .test_mode     (test_mode),
@@ -592,7 +488,7 @@ module menkar_teq (
         .write_valid   (soft_valid[0]),
         .write_bank    (soft_side[0][12:11]),
         .write_addr    (soft_side[0][10:3]),
-        .write_data    ({soft_q[1], soft_i[1], soft_q[0], soft_i[0]}),
+        .write_data    (soft_word),
         .write_first   (soft_side[0][1]),
         .write_parity  (soft_side[0][2]),
         .read          (pass2_read),
@@ -623,176 +519,158 @@ module menkar_teq (
         end
     end
 
-    // pass 2: regenerate, demap, scale, per lane
-    // Pass-2 side band: {parity, first, last}.
-    logic [1:0]            regen_valid;
-    logic [1:0][11:0]      regen_z_i;
-    logic [1:0][11:0]      regen_z_q;
-    logic [1:0]            regen_tag;
-    logic [1:0][2:0]       regen_side;
-    logic [1:0]            demap2_valid;
-    logic [1:0][4:0][25:0] demap2_llr;
-    logic [1:0][2:0]       demap2_side;
-    logic [1:0][4:0][5:0]  scale_llr;
+    // lanes
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+        // pipeline clock gates
+        teq_clock_gate u_pass1_gate (
+            .clk         (clk),
+            .enable      (pass1_clock_enable),
+            .test_enable (scan_en),
+            .gated_clk   (pass1_clk[lane])
+        );
 
-    // The FIFO takes lane 0's valid and parity.
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [1:0]            scale_valid;
-    logic [1:0][2:0]       scale_side;
-    /* verilator lint_on UNUSEDSIGNAL */
+        teq_clock_gate u_pass2_gate (
+            .clk         (clk),
+            .enable      (pass2_clock_enable),
+            .test_enable (scan_en),
+            .gated_clk   (pass2_clk[lane])
+        );
 
-    teq_regen #(
-        .SIDE_WIDTH (3)
-    ) u_regen_lane0 (
-        .clk        (pass2_clk[0]),
-        .rst_n      (core_rst_n),
-        .in_valid   (window_valid),
-        .in_tag     (window_tag),
-        .in_x_i     (window_x_i[0]),
-        .in_x_q     (window_x_q[0]),
-        .in_c_i     (window_c_i[0]),
-        .in_c_q     (window_c_q[0]),
-        .in_y_i     (pass2_sample_data[11:0]),
-        .in_y_q     (pass2_sample_data[23:12]),
-        .slot_lin_i (slot_lin_i),
-        .slot_lin_q (slot_lin_q),
-        .slot_cub_i (slot_cub_i),
-        .slot_cub_q (slot_cub_q),
-        .in_side    ({window_parity, window_first, window_last}),
-        .out_valid  (regen_valid[0]),
-        .out_z_i    (regen_z_i[0]),
-        .out_z_q    (regen_z_q[0]),
-        .out_tag    (regen_tag[0]),
-        .out_side   (regen_side[0])
-    );
+        // pass 1: demap and soft map
+        teq_demap #(
+            .NEAREST    (1),
+            .SIDE_WIDTH (PASS1_SIDE)
+        ) u_demap_pass1 (
+            .clk        (pass1_clk[lane]),
+            .rst_n      (core_rst_n),
+            .in_valid   (pass1_valid),
+            .in_i       (pass1_data[24*lane +: 12]),
+            .in_q       (pass1_data[24*lane+12 +: 12]),
+            .in_tag     (pass1_side[PASS1_SIDE]),
+            .in_side    (pass1_side[PASS1_SIDE-1:0]),
+            .slot_mod   (slot_mod),
+            .a45        (pass1_a45),
+            .b_c15      (pass1_b_c15),
+            .b_s15      (pass1_b_s15),
+            .b_c45      (pass1_b_c45),
+            .c_r        (pass1_c_r),
+            .c_c22      (pass1_c_c22),
+            .c_s22      (pass1_c_s22),
+            .c_c45      (pass1_c_c45),
+            .r2_squared (pass1_r2_squared),
+            .out_valid  (demap1_valid[lane]),
+            .out_llr    (demap1_llr[lane]),
+            .out_near_i (demap1_near_i[lane]),
+            .out_near_q (demap1_near_q[lane]),
+            .out_error  (demap1_error[lane]),
+            .out_mod    (demap1_mod[lane]),
+            .out_tag    (demap1_tag[lane]),
+            .out_side   (demap1_side[lane])
+        );
 
-    teq_demap #(
-        .NEAREST    (0),
-        .SIDE_WIDTH (3)
-    ) u_demap_pass2_lane0 (
-        .clk        (pass2_clk[0]),
-        .rst_n      (core_rst_n),
-        .in_valid   (regen_valid[0]),
-        .in_i       (regen_z_i[0]),
-        .in_q       (regen_z_q[0]),
-        .in_tag     (regen_tag[0]),
-        .in_side    (regen_side[0]),
-        .slot_mod   (slot_mod),
-        .a45        (pass2_a45),
-        .b_c15      (pass2_b_c15),
-        .b_s15      (pass2_b_s15),
-        .b_c45      (pass2_b_c45),
-        .c_r        (pass2_c_r),
-        .c_c22      (pass2_c_c22),
-        .c_s22      (pass2_c_s22),
-        .c_c45      (pass2_c_c45),
-        .r2_squared (pass2_r2_squared),
-        .out_valid  (demap2_valid[0]),
-        .out_llr    (demap2_llr[0]),
-        /* verilator lint_off PINCONNECTEMPTY */
-        .out_near_i (),
-        .out_near_q (),
-        .out_error  (),
-        .out_mod    (),
-        .out_tag    (),
-        /* verilator lint_on PINCONNECTEMPTY */
-        .out_side   (demap2_side[0])
-    );
+        teq_soft_map #(
+            .SIDE_WIDTH (PASS1_SIDE)
+        ) u_soft_map (
+            .clk        (pass1_clk[lane]),
+            .rst_n      (core_rst_n),
+            .in_valid   (demap1_valid[lane]),
+            .in_llr     (demap1_llr[lane]),
+            .in_near_i  (demap1_near_i[lane]),
+            .in_near_q  (demap1_near_q[lane]),
+            .in_mod     (demap1_mod[lane]),
+            .in_side    (demap1_side[lane]),
+            .out_valid  (soft_valid[lane]),
+            .out_soft_i (soft_i[lane]),
+            .out_soft_q (soft_q[lane]),
+            .out_side   (soft_side[lane])
+        );
 
-    teq_llr_scale #(
-        .SIDE_WIDTH (3)
-    ) u_llr_scale_lane0 (
-        .clk       (pass2_clk[0]),
-        .rst_n     (core_rst_n),
-        .in_valid  (demap2_valid[0]),
-        .in_llr    (demap2_llr[0]),
-        .in_parity (demap2_side[0][2]),
-        .recip     (recip),
-        .in_side   (demap2_side[0]),
-        .out_valid (scale_valid[0]),
-        .out_llr   (scale_llr[0]),
-        .out_side  (scale_side[0])
-    );
+        assign soft_word[lane] = {soft_q[lane], soft_i[lane]};
 
-    teq_regen #(
-        .SIDE_WIDTH (3)
-    ) u_regen_lane1 (
-        .clk        (pass2_clk[1]),
-        .rst_n      (core_rst_n),
-        .in_valid   (window_valid),
-        .in_tag     (window_tag),
-        .in_x_i     (window_x_i[1]),
-        .in_x_q     (window_x_q[1]),
-        .in_c_i     (window_c_i[1]),
-        .in_c_q     (window_c_q[1]),
-        .in_y_i     (pass2_sample_data[35:24]),
-        .in_y_q     (pass2_sample_data[47:36]),
-        .slot_lin_i (slot_lin_i),
-        .slot_lin_q (slot_lin_q),
-        .slot_cub_i (slot_cub_i),
-        .slot_cub_q (slot_cub_q),
-        .in_side    ({window_parity, window_first, window_last}),
-        .out_valid  (regen_valid[1]),
-        .out_z_i    (regen_z_i[1]),
-        .out_z_q    (regen_z_q[1]),
-        .out_tag    (regen_tag[1]),
-        .out_side   (regen_side[1])
-    );
+        // pass 2: regenerate, demap, scale
+        // Pass-2 side band: {parity, first, last}.
+        teq_regen #(
+            .SIDE_WIDTH (3)
+        ) u_regen (
+            .clk        (pass2_clk[lane]),
+            .rst_n      (core_rst_n),
+            .in_valid   (window_valid),
+            .in_tag     (window_tag),
+            .in_x_i     (window_x_i[lane]),
+            .in_x_q     (window_x_q[lane]),
+            .in_c_i     (window_c_i[lane]),
+            .in_c_q     (window_c_q[lane]),
+            .in_y_i     (pass2_sample_data[24*lane +: 12]),
+            .in_y_q     (pass2_sample_data[24*lane+12 +: 12]),
+            .slot_lin_i (slot_lin_i),
+            .slot_lin_q (slot_lin_q),
+            .slot_cub_i (slot_cub_i),
+            .slot_cub_q (slot_cub_q),
+            .in_side    ({window_parity, window_first, window_last}),
+            .out_valid  (regen_valid[lane]),
+            .out_z_i    (regen_z_i[lane]),
+            .out_z_q    (regen_z_q[lane]),
+            .out_tag    (regen_tag[lane]),
+            .out_side   (regen_side[lane])
+        );
 
-    teq_demap #(
-        .NEAREST    (0),
-        .SIDE_WIDTH (3)
-    ) u_demap_pass2_lane1 (
-        .clk        (pass2_clk[1]),
-        .rst_n      (core_rst_n),
-        .in_valid   (regen_valid[1]),
-        .in_i       (regen_z_i[1]),
-        .in_q       (regen_z_q[1]),
-        .in_tag     (regen_tag[1]),
-        .in_side    (regen_side[1]),
-        .slot_mod   (slot_mod),
-        .a45        (pass2_a45),
-        .b_c15      (pass2_b_c15),
-        .b_s15      (pass2_b_s15),
-        .b_c45      (pass2_b_c45),
-        .c_r        (pass2_c_r),
-        .c_c22      (pass2_c_c22),
-        .c_s22      (pass2_c_s22),
-        .c_c45      (pass2_c_c45),
-        .r2_squared (pass2_r2_squared),
-        .out_valid  (demap2_valid[1]),
-        .out_llr    (demap2_llr[1]),
-        /* verilator lint_off PINCONNECTEMPTY */
-        .out_near_i (),
-        .out_near_q (),
-        .out_error  (),
-        .out_mod    (),
-        .out_tag    (),
-        /* verilator lint_on PINCONNECTEMPTY */
-        .out_side   (demap2_side[1])
-    );
+        teq_demap #(
+            .NEAREST    (0),
+            .SIDE_WIDTH (3)
+        ) u_demap_pass2 (
+            .clk        (pass2_clk[lane]),
+            .rst_n      (core_rst_n),
+            .in_valid   (regen_valid[lane]),
+            .in_i       (regen_z_i[lane]),
+            .in_q       (regen_z_q[lane]),
+            .in_tag     (regen_tag[lane]),
+            .in_side    (regen_side[lane]),
+            .slot_mod   (slot_mod),
+            .a45        (pass2_a45),
+            .b_c15      (pass2_b_c15),
+            .b_s15      (pass2_b_s15),
+            .b_c45      (pass2_b_c45),
+            .c_r        (pass2_c_r),
+            .c_c22      (pass2_c_c22),
+            .c_s22      (pass2_c_s22),
+            .c_c45      (pass2_c_c45),
+            .r2_squared (pass2_r2_squared),
+            .out_valid  (demap2_valid[lane]),
+            .out_llr    (demap2_llr[lane]),
+            /* verilator lint_off PINCONNECTEMPTY */
+            .out_near_i (),
+            .out_near_q (),
+            .out_error  (),
+            .out_mod    (),
+            .out_tag    (),
+            /* verilator lint_on PINCONNECTEMPTY */
+            .out_side   (demap2_side[lane])
+        );
 
-    teq_llr_scale #(
-        .SIDE_WIDTH (3)
-    ) u_llr_scale_lane1 (
-        .clk       (pass2_clk[1]),
-        .rst_n     (core_rst_n),
-        .in_valid  (demap2_valid[1]),
-        .in_llr    (demap2_llr[1]),
-        .in_parity (demap2_side[1][2]),
-        .recip     (recip),
-        .in_side   (demap2_side[1]),
-        .out_valid (scale_valid[1]),
-        .out_llr   (scale_llr[1]),
-        .out_side  (scale_side[1])
-    );
+        teq_llr_scale #(
+            .SIDE_WIDTH (3)
+        ) u_llr_scale (
+            .clk       (pass2_clk[lane]),
+            .rst_n     (core_rst_n),
+            .in_valid  (demap2_valid[lane]),
+            .in_llr    (demap2_llr[lane]),
+            .in_parity (demap2_side[lane][2]),
+            .recip     (recip),
+            .in_side   (demap2_side[lane]),
+            .out_valid (scale_valid[lane]),
+            .out_llr   (scale_llr[lane]),
+            .out_side  (scale_side[lane])
+        );
+    end
 
     // LLR FIFO and port registers
-    logic        fifo_valid;
-    logic [59:0] fifo_data;
-    logic        fifo_take;
+    logic                fifo_valid;
+    logic [30*LANES-1:0] fifo_data;
+    logic                fifo_take;
 
-    teq_llr_fifo u_llr_fifo (
+    teq_llr_fifo #(
+        .LANES (LANES)
+    ) u_llr_fifo (
         .clk             (clk),
         .rst_n           (core_rst_n),
         .test_mode       (test_mode),
@@ -802,7 +680,7 @@ module menkar_teq (
         .start_count     (pass2_start_count),
         .in_valid        (scale_valid[0]),
         .in_parity       (scale_side[0][2]),
-        .in_data         ({scale_llr[1], scale_llr[0]}),
+        .in_data         (scale_llr),
         .out_valid       (fifo_valid),
         .out_data        (fifo_data),
         .out_take        (fifo_take),
@@ -810,7 +688,9 @@ module menkar_teq (
         .stat_drop_error (stat_drop_error)
     );
 
-    teq_output u_output (
+    teq_output #(
+        .LANES (LANES)
+    ) u_output (
         .clk        (clk),
         .rst_n      (core_rst_n),
         .fifo_valid (fifo_valid),

@@ -1,19 +1,21 @@
 // Sample port registers and the first stage toward the sample banks
 
-module teq_input (
-    input  logic        clk,
-    input  logic        rst_n,
-    input  logic        in_valid,
-    input  logic [47:0] in_data,
-    output logic        sample_valid,
-    output logic [47:0] sample_data
+module teq_input #(
+    parameter int LANES = 2
+) (
+    input  logic                clk,
+    input  logic                rst_n,
+    input  logic                in_valid,
+    input  logic [24*LANES-1:0] in_data,
+    output logic                sample_valid,
+    output logic [24*LANES-1:0] sample_data
 );
 
     // port registers
     // The valid register is held in reset by the synchronized reset, so that in_valid is ignored
     // while rst_n or its release is active.
-    logic        port_valid_q;
-    logic [47:0] port_data_q;
+    logic                port_valid_q;
+    logic [24*LANES-1:0] port_data_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -28,8 +30,8 @@ module teq_input (
     end
 
     // transport stage
-    logic        sample_valid_q;
-    logic [47:0] sample_data_q;
+    logic                sample_valid_q;
+    logic [24*LANES-1:0] sample_data_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

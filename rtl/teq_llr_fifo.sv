@@ -1,35 +1,39 @@
-// LLR FIFO: two 256x64 memories form one 512-word FIFO, word i in bank i mod 2. An even word waits
+// LLR FIFO: two memories of 256 LLR words (30 bits a lane) form one 512-word FIFO, word i in bank
+// i mod 2. An even word waits
 // in a staging register for its odd partner and both are written in one cycle; an even word left
 // alone at the end of a block is written by itself. Reads fetch a pair in cycles without a write
 // and fill a six-word skid buffer toward the port registers. A block is accepted at its pass-2 start
 // only when the words stored and reserved leave room for 256 more; otherwise all of it is dropped.
 
-module teq_llr_fifo (
-    input  logic        clk,
-    input  logic        rst_n,
-    input  logic        test_mode,
-    input  logic        scan_en,
+module teq_llr_fifo #(
+    parameter int LANES = 2
+) (
+    input  logic                clk,
+    input  logic                rst_n,
+    input  logic                test_mode,
+    input  logic                scan_en,
 
     // block accept at pass-2 start
-    input  logic        start,
-    input  logic        start_parity,
-    input  logic [8:0]  start_count,
+    input  logic                start,
+    input  logic                start_parity,
+    input  logic [8:0]          start_count,
 
     // words from pass 2
-    input  logic        in_valid,
-    input  logic        in_parity,
-    input  logic [59:0] in_data,
+    input  logic                in_valid,
+    input  logic                in_parity,
+    input  logic [30*LANES-1:0] in_data,
 
     // skid buffer to the port registers
-    output logic        out_valid,
-    output logic [59:0] out_data,
-    input  logic        out_take,
+    output logic                out_valid,
+    output logic [30*LANES-1:0] out_data,
+    input  logic                out_take,
 
     // status
-    output logic [15:0] stat_drops,
-    output logic        stat_drop_error
+    output logic [15:0]         stat_drops,
+    output logic                stat_drop_error
 );
 
+    localparam int         WORD = 30 * LANES;
     localparam int         QUEUE_DEPTH = 6;
     localparam logic [9:0] ACCEPT_LIMIT = 10'd256;
 
@@ -121,14 +125,14 @@ module teq_llr_fifo (
     assign stat_drop_error = drop_error_q;
 
     // write staging
-    logic [9:0]  write_ptr_q;
-    logic [9:0]  written_q;
-    logic        stage_valid_q;
-    logic [59:0] stage_data_q;
-    logic        word;
-    logic        pair_write;
-    logic        flush;
-    logic        write_next;
+    logic [9:0]      write_ptr_q;
+    logic [9:0]      written_q;
+    logic            stage_valid_q;
+    logic [WORD-1:0] stage_data_q;
+    logic            word;
+    logic            pair_write;
+    logic            flush;
+    logic            write_next;
 
     assign word       = in_valid && accept_q[in_parity];
     assign pair_write = word && write_ptr_q[0];
@@ -217,14 +221,14 @@ module teq_llr_fifo (
     end
 
     // banks
-    logic [1:0]       bank_read_q;
-    logic [1:0]       bank_write_q;
-    logic [1:0][7:0]  bank_addr_q;
-    logic [1:0][63:0] bank_din_q;
-    logic [1:0][63:0] bank_dout;
-    logic [1:0][63:0] capture_q;
-    logic [1:0]       read_select;
-    logic [1:0]       write_select;
+    logic [1:0]           bank_read_q;
+    logic [1:0]           bank_write_q;
+    logic [1:0][7:0]      bank_addr_q;
+    logic [1:0][WORD-1:0] bank_din_q;
+    logic [1:0][WORD-1:0] bank_dout;
+    logic [1:0][WORD-1:0] capture_q;
+    logic [1:0]           read_select;
+    logic [1:0]           write_select;
 
     assign read_select[0]  = (fetch_words != 2'd0) && !read_ptr_q[0];
     assign read_select[1]  = (fetch_words == 2'd2) || ((fetch_words != 2'd0) && read_ptr_q[0]);
@@ -232,8 +236,8 @@ module teq_llr_fifo (
     assign write_select[1] = pair_write;
 
     always_ff @(posedge clk) begin
-        bank_din_q[0] <= {4'd0, stage_data_q};
-        bank_din_q[1] <= {4'd0, in_data};
+        bank_din_q[0] <= stage_data_q;
+        bank_din_q[1] <= in_data;
     end
 
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank
@@ -256,7 +260,7 @@ module teq_llr_fifo (
         end
 
         teq_sram #(
-            .WIDTH (64)
+            .WIDTH (WORD)
         ) u_sram (
             .clk        (clk),
             .test_mode  (test_mode),
@@ -275,17 +279,17 @@ module teq_llr_fifo (
 
     // skid buffer
     /* verilator lint_off MULTIDRIVEN */
-    logic [QUEUE_DEPTH-1:0][59:0] queue_q;
+    logic [QUEUE_DEPTH-1:0][WORD-1:0] queue_q;
     /* verilator lint_on MULTIDRIVEN */
-    logic [2:0]                   queue_write_q;
-    logic [2:0]                   queue_read_q;
-    logic [3:0]                   queue_count_q;
-    logic [2:0]                   queue_write_next;
-    logic [59:0]                  push_first;
-    logic [1:0]                   push_words;
+    logic [2:0]                       queue_write_q;
+    logic [2:0]                       queue_read_q;
+    logic [3:0]                       queue_count_q;
+    logic [2:0]                       queue_write_next;
+    logic [WORD-1:0]                  push_first;
+    logic [1:0]                       push_words;
 
     assign push_words       = capture_words_q;
-    assign push_first       = request_odd_q[2] ? capture_q[1][59:0] : capture_q[0][59:0];
+    assign push_first       = request_odd_q[2] ? capture_q[1] : capture_q[0];
     assign queue_write_next = (queue_write_q == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_write_q + 3'd1;
 
     // one clock gate per entry
@@ -305,7 +309,7 @@ module teq_llr_fifo (
         );
 
         always_ff @(posedge entry_clk) begin
-            queue_q[entry] <= takes_second ? capture_q[1][59:0] : push_first;
+            queue_q[entry] <= takes_second ? capture_q[1] : push_first;
         end
     end
 
@@ -329,7 +333,7 @@ module teq_llr_fifo (
     end
 
     always_comb begin
-        out_data = 60'd0;
+        out_data = '0;
         for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
             if (queue_read_q == 3'(entry)) begin
                 out_data = queue_q[entry];

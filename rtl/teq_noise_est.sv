@@ -1,35 +1,49 @@
 // Noise reciprocal of a block from the decision errors of pass 1. The squared errors of
-// both lanes are summed over the block, and when its last pair has passed a restoring
-// divider forms count * 2^29 / sum, one quotient bit per cycle, limited to 16383. The
-// result is held in the register of the block's parity until the next block of that
-// parity is done, so the scaler of the block in pass 2 can still read it.
-module teq_noise_est (
-    input  logic             clk,
-    input  logic             rst_n,
-    input  logic             scan_en,
-    input  logic             in_valid,
-    input  logic [24:0]      in_error0,
-    input  logic [24:0]      in_error1,
-    input  logic             in_first,
-    input  logic             in_last,
-    input  logic             in_parity,
-    input  logic [8:0]       in_count,
-    output logic [1:0][13:0] recip,
-    output logic             out_done,
-    output logic [13:0]      stat_recip,
-    output logic             stat_saturated
+// every lane are summed over the block, and when its last pair has passed a restoring
+// divider forms n * 2^28 / sum, with n the block's symbol count, one quotient bit per
+// cycle, limited to 16383. The result is held in the register of the block's parity until
+// the next block of that parity is done, so the scaler of the block in pass 2 can still
+// read it.
+module teq_noise_est #(
+    parameter int LANES = 2
+) (
+    input  logic                   clk,
+    input  logic                   rst_n,
+    input  logic                   scan_en,
+    input  logic                   in_valid,
+    input  logic [LANES-1:0][24:0] in_error,
+    input  logic                   in_first,
+    input  logic                   in_last,
+    input  logic                   in_parity,
+    input  logic [8:0]             in_count,
+    output logic [1:0][13:0]       recip,
+    output logic                   out_done,
+    output logic [13:0]            stat_recip,
+    output logic                   stat_saturated
 );
 
     localparam logic [13:0] RECIP_MAX = 14'd16383;
     localparam logic [3:0] LAST_STEP = 4'd14;
 
+    // A pair's errors and a block's sum, at most 256 pairs of LANES errors below 2^25.
+    localparam int PAIR_WIDTH = 25 + $clog2(LANES);
+    localparam int TOTAL_WIDTH = PAIR_WIDTH + 8;
+
     // pair sum
-    logic        pair_valid;
-    logic        pair_first;
-    logic        pair_last;
-    logic        pair_parity;
-    logic [8:0]  pair_count;
-    logic [25:0] pair_error;
+    logic                  pair_valid;
+    logic                  pair_first;
+    logic                  pair_last;
+    logic                  pair_parity;
+    logic [8:0]            pair_count;
+    logic [PAIR_WIDTH-1:0] pair_error;
+    logic [PAIR_WIDTH-1:0] lane_sum;
+
+    always_comb begin
+        lane_sum = '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            lane_sum = lane_sum + PAIR_WIDTH'(in_error[lane]);
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -44,16 +58,16 @@ module teq_noise_est (
         pair_last <= in_last;
         pair_parity <= in_parity;
         pair_count <= in_count;
-        pair_error <= {1'b0, in_error0} + {1'b0, in_error1};
+        pair_error <= lane_sum;
     end
 
-    // Block sum, at most 512 errors below 2^25. The count and parity are kept from the
-    // first pair, and closing marks the cycle in which the sum is complete.
-    logic [33:0] total;
-    logic        block_clk;
-    logic [8:0]  block_count;
-    logic        block_parity;
-    logic        closing;
+    // Block sum. The count and parity are kept from the first pair, and closing marks the
+    // cycle in which the sum is complete.
+    logic [TOTAL_WIDTH-1:0] total;
+    logic                   block_clk;
+    logic [8:0]             block_count;
+    logic                   block_parity;
+    logic                   closing;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -65,7 +79,7 @@ module teq_noise_est (
 
     always_ff @(posedge clk) begin
         if (pair_valid) begin
-            total <= (pair_first ? 34'd0 : total) + {8'd0, pair_error};
+            total <= (pair_first ? '0 : total) + TOTAL_WIDTH'(pair_error);
         end
     end
 
@@ -83,22 +97,25 @@ module teq_noise_est (
 
     // Restoring division. Step 0 checks whether the quotient reaches 2^14, which is also
     // the case for a zero sum. Steps 1 to 14 give quotient bits 13 down to 0, starting from
-    // count * 2^15 since the lower 14 bits of the dividend are zero. The divider is clocked
-    // only from the close of the sum to its last step.
-    logic        divider_clk;
-    logic        dividing;
-    logic [3:0]  step;
-    logic        parity;
-    logic [33:0] divisor;
-    logic [34:0] remainder;
-    logic [12:0] quotient;
-    logic [34:0] trial;
-    logic        fits;
-    logic        finish;
-    logic [13:0] result;
+    // n * 2^14 since the lower 14 bits of the dividend are zero. At two lanes n * 2^28 is
+    // count * 2^29. The divider is clocked only from the close of the sum to its last step.
+    logic                   divider_clk;
+    logic                   dividing;
+    logic [3:0]             step;
+    logic                   parity;
+    logic [TOTAL_WIDTH-1:0] divisor;
+    logic [TOTAL_WIDTH:0]   remainder;
+    logic [12:0]            quotient;
+    logic [TOTAL_WIDTH:0]   trial;
+    logic                   fits;
+    logic                   finish;
+    logic [13:0]            result;
+    logic [9:0]             block_symbols;
+
+    assign block_symbols = 10'(block_count) * 10'(LANES);
 
     always_comb begin
-        trial = (step == 4'd0) ? remainder : {remainder[33:0], 1'b0};
+        trial = (step == 4'd0) ? remainder : {remainder[TOTAL_WIDTH-1:0], 1'b0};
         fits = trial >= {1'b0, divisor};
         finish = dividing && (step == LAST_STEP || (step == 4'd0 && fits));
         result = (step == 4'd0) ? RECIP_MAX : {quotient, fits};
@@ -128,7 +145,7 @@ module teq_noise_est (
         if (closing) begin
             parity <= block_parity;
             divisor <= total;
-            remainder <= {11'd0, block_count, 15'd0};
+            remainder <= (TOTAL_WIDTH+1)'({block_symbols, 14'd0});
             quotient <= '0;
         end else begin
             if (step != 4'd0 && fits) begin

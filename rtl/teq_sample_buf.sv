@@ -1,9 +1,11 @@
-// Sample banks: four 256x48 memories, written by the input stage and read by both passes.
+// Sample banks: four memories of one sample word each (24 bits a lane), written by the input stage
+// and read by both passes.
 // Requests are decoded into per-bank registers at the memory pins, read data goes straight into
 // capture flops, and the bank mux for each pass follows one cycle later. Read data leaves three
 // cycles after the request is registered here, four after it is presented.
 
 module teq_sample_buf #(
+    parameter int LANES = 2,
     parameter int PASS1_SIDE_WIDTH = 8
 ) (
     input  logic                        clk,
@@ -11,7 +13,7 @@ module teq_sample_buf #(
     input  logic                        test_mode,
 
     // writes, data one cycle ahead of the request
-    input  logic [47:0]                 sample_data,
+    input  logic [24*LANES-1:0]         sample_data,
     input  logic                        write_valid,
     input  logic [1:0]                  write_bank,
     input  logic [7:0]                  write_addr,
@@ -22,7 +24,7 @@ module teq_sample_buf #(
     input  logic [7:0]                  pass1_addr,
     input  logic [PASS1_SIDE_WIDTH-1:0] pass1_side,
     output logic                        pass1_valid,
-    output logic [47:0]                 pass1_data,
+    output logic [24*LANES-1:0]         pass1_data,
     output logic [PASS1_SIDE_WIDTH-1:0] pass1_side_out,
 
     // pass 2
@@ -30,12 +32,14 @@ module teq_sample_buf #(
     input  logic [1:0]                  pass2_bank,
     input  logic [7:0]                  pass2_addr,
     output logic                        pass2_valid,
-    output logic [47:0]                 pass2_data
+    output logic [24*LANES-1:0]         pass2_data
 );
 
+    localparam int WORD = 24 * LANES;
+
     // write data stages, to meet the bank request
-    logic [47:0] data_stage_q;
-    logic [47:0] write_data_q;
+    logic [WORD-1:0] data_stage_q;
+    logic [WORD-1:0] write_data_q;
 
     always_ff @(posedge clk) begin
         data_stage_q <= sample_data;
@@ -43,11 +47,11 @@ module teq_sample_buf #(
     end
 
     // banks
-    logic [3:0]       bank_read_q;
-    logic [3:0]       bank_write_q;
-    logic [3:0][7:0]  bank_addr_q;
-    logic [3:0][47:0] bank_dout;
-    logic [3:0][47:0] capture_q;
+    logic [3:0]           bank_read_q;
+    logic [3:0]           bank_write_q;
+    logic [3:0][7:0]      bank_addr_q;
+    logic [3:0][WORD-1:0] bank_dout;
+    logic [3:0][WORD-1:0] capture_q;
 
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
         logic write_select;
@@ -77,7 +81,7 @@ module teq_sample_buf #(
         end
 
         teq_sram #(
-            .WIDTH (48)
+            .WIDTH (WORD)
         ) u_sram (
             .clk        (clk),
             .test_mode  (test_mode),
@@ -127,10 +131,10 @@ module teq_sample_buf #(
 
     // bank mux
     logic                        pass1_valid_q;
-    logic [47:0]                 pass1_data_q;
+    logic [WORD-1:0]             pass1_data_q;
     logic [PASS1_SIDE_WIDTH-1:0] pass1_side_out_q;
     logic                        pass2_valid_q;
-    logic [47:0]                 pass2_data_q;
+    logic [WORD-1:0]             pass2_data_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

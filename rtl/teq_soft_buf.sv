@@ -1,59 +1,63 @@
-// Soft-symbol banks and the pass-2 window. Pass 1 writes one soft word per pair into three 256x32
-// memories; pass 2 reads them back with the same capture and mux stages as the sample banks, forms
-// the cube of every symbol once, and holds the last pair so that each window gets its next symbol
-// from the following read. A pseudo pair after the block's last pair brings in the next block's
-// first symbol, or zero, from the edge registers.
+// Soft-symbol banks and the pass-2 window. Pass 1 writes one soft word per pair (16 bits a lane)
+// into three memories; pass 2 reads them back with the same capture and mux stages as the sample
+// banks, forms the cube of every symbol once, and holds the last word so that each window gets its
+// next symbol from the following read. A pseudo read after the block's last word brings in the next
+// block's first symbol, or zero, from the edge registers.
 
-module teq_soft_buf (
-    input  logic                  clk,
-    input  logic                  rst_n,
-    input  logic                  test_mode,
-    input  logic                  scan_en,
+module teq_soft_buf #(
+    parameter int LANES = 2
+) (
+    input  logic                        clk,
+    input  logic                        rst_n,
+    input  logic                        test_mode,
+    input  logic                        scan_en,
 
     // pass-1 writes
-    input  logic                  write_valid,
-    input  logic [1:0]            write_bank,
-    input  logic [7:0]            write_addr,
-    input  logic [31:0]           write_data,
-    input  logic                  write_first,
-    input  logic                  write_parity,
+    input  logic                        write_valid,
+    input  logic [1:0]                  write_bank,
+    input  logic [7:0]                  write_addr,
+    input  logic [16*LANES-1:0]         write_data,
+    input  logic                        write_first,
+    input  logic                        write_parity,
 
     // pass-2 reads
-    input  logic                  read,
-    input  logic                  read_pseudo,
-    input  logic                  read_follow,
-    input  logic [1:0]            read_bank,
-    input  logic [7:0]            read_addr,
-    input  logic                  read_tag,
-    input  logic                  read_parity,
-    input  logic                  read_first,
-    input  logic                  read_last,
+    input  logic                        read,
+    input  logic                        read_pseudo,
+    input  logic                        read_follow,
+    input  logic [1:0]                  read_bank,
+    input  logic [7:0]                  read_addr,
+    input  logic                        read_tag,
+    input  logic                        read_parity,
+    input  logic                        read_first,
+    input  logic                        read_last,
 
     // windows, per lane: 0 previous, 1 centre, 2 next
-    output logic                  window_valid,
-    output logic                  window_tag,
-    output logic                  window_parity,
-    output logic                  window_first,
-    output logic                  window_last,
-    output logic [1:0][2:0][7:0]  window_x_i,
-    output logic [1:0][2:0][7:0]  window_x_q,
-    output logic [1:0][2:0][11:0] window_c_i,
-    output logic [1:0][2:0][11:0] window_c_q
+    output logic                        window_valid,
+    output logic                        window_tag,
+    output logic                        window_parity,
+    output logic                        window_first,
+    output logic                        window_last,
+    output logic [LANES-1:0][2:0][7:0]  window_x_i,
+    output logic [LANES-1:0][2:0][7:0]  window_x_q,
+    output logic [LANES-1:0][2:0][11:0] window_c_i,
+    output logic [LANES-1:0][2:0][11:0] window_c_q
 );
 
+    localparam int WORD = 16 * LANES;
+
     // write data stage
-    logic [31:0] write_data_q;
+    logic [WORD-1:0] write_data_q;
 
     always_ff @(posedge clk) begin
         write_data_q <= write_data;
     end
 
     // banks
-    logic [2:0]       bank_read_q;
-    logic [2:0]       bank_write_q;
-    logic [2:0][7:0]  bank_addr_q;
-    logic [2:0][31:0] bank_dout;
-    logic [2:0][31:0] capture_q;
+    logic [2:0]           bank_read_q;
+    logic [2:0]           bank_write_q;
+    logic [2:0][7:0]      bank_addr_q;
+    logic [2:0][WORD-1:0] bank_dout;
+    logic [2:0][WORD-1:0] capture_q;
 
     for (genvar bank = 0; bank < 3; bank++) begin : g_bank
         logic write_select;
@@ -79,7 +83,7 @@ module teq_soft_buf (
         end
 
         teq_sram #(
-            .WIDTH (32)
+            .WIDTH (WORD)
         ) u_sram (
             .clk        (clk),
             .test_mode  (test_mode),
@@ -145,13 +149,13 @@ module teq_soft_buf (
         last_q   <= {last_q[1:0], read_last};
     end
 
-    // bank mux and pseudo pair
-    // The pseudo pair's lane 0 is the next block's first symbol, kept under that block's parity,
-    // or zero when the next block opened too late. Its lane 1 is never used.
-    logic        mux_valid_q;
-    logic [4:0]  mux_side_q;
-    logic [31:0] mux_data_q;
-    logic [15:0] edge_symbol;
+    // bank mux and pseudo read
+    // The pseudo read's lane 0 is the next block's first symbol, kept under that block's parity,
+    // or zero when the next block opened too late. Any other lane of it is zero and never used.
+    logic            mux_valid_q;
+    logic [4:0]      mux_side_q;
+    logic [WORD-1:0] mux_data_q;
+    logic [15:0]     edge_symbol;
 
     assign edge_symbol = follow_q[2] ? next_q[!parity_q[2]] : 16'd0;
 
@@ -169,19 +173,19 @@ module teq_soft_buf (
             3'b000:  mux_data_q <= capture_q[0];
             3'b001:  mux_data_q <= capture_q[1];
             3'b010:  mux_data_q <= capture_q[2];
-            default: mux_data_q <= {16'd0, edge_symbol};
+            default: mux_data_q <= WORD'(edge_symbol);
         endcase
     end
 
     // cubes
-    logic [1:0]       cube_valid;
-    logic [1:0][4:0]  cube_side;
-    logic [1:0][7:0]  cube_x_i;
-    logic [1:0][7:0]  cube_x_q;
-    logic [1:0][11:0] cube_c_i;
-    logic [1:0][11:0] cube_c_q;
+    logic [LANES-1:0]       cube_valid;
+    logic [LANES-1:0][4:0]  cube_side;
+    logic [LANES-1:0][7:0]  cube_x_i;
+    logic [LANES-1:0][7:0]  cube_x_q;
+    logic [LANES-1:0][11:0] cube_c_i;
+    logic [LANES-1:0][11:0] cube_c_q;
 
-    for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
         teq_cubic #(
             .SIDE_WIDTH (5)
         ) u_cubic (
@@ -200,29 +204,32 @@ module teq_soft_buf (
         );
     end
 
-    // Both cube units see the same valid and side band, so lane 1's copies must agree with lane 0's.
+    // Every cube unit sees the same valid and side band, so the other lanes' copies must agree with
+    // lane 0's.
     always @(posedge clk) begin
         if (!test_mode) begin
-            assert (((cube_valid[1] != cube_valid[0]) || (cube_side[1] != cube_side[0])) !== 1'b1)
-                else $error("teq_soft_buf: cube units out of step");
+            for (int lane = 1; lane < LANES; lane++) begin
+                assert (((cube_valid[lane] != cube_valid[0]) || (cube_side[lane] != cube_side[0])) !== 1'b1)
+                    else $error("teq_soft_buf: cube units out of step");
+            end
         end
     end
 
     // window
-    // The current pair waits for the next read, real or pseudo, which supplies lane 1's next symbol.
-    // The previous symbol is lane 1 of the last real pair, which across a block edge is the last
-    // symbol of the block before (zero after reset).
-    logic             next_pseudo;
-    logic             current_valid_q;
-    logic [3:0]       current_side_q;
-    logic [1:0][7:0]  current_x_i_q;
-    logic [1:0][7:0]  current_x_q_q;
-    logic [1:0][11:0] current_c_i_q;
-    logic [1:0][11:0] current_c_q_q;
-    logic [7:0]       previous_x_i_q;
-    logic [7:0]       previous_x_q_q;
-    logic [11:0]      previous_c_i_q;
-    logic [11:0]      previous_c_q_q;
+    // The current word waits for the next read, real or pseudo, whose lane 0 is the next symbol of
+    // the word's last lane. The symbol before lane 0 is the last lane of the previous real word,
+    // which across a block edge is the last symbol of the block before (zero after reset).
+    logic                   next_pseudo;
+    logic                   current_valid_q;
+    logic [3:0]             current_side_q;
+    logic [LANES-1:0][7:0]  current_x_i_q;
+    logic [LANES-1:0][7:0]  current_x_q_q;
+    logic [LANES-1:0][11:0] current_c_i_q;
+    logic [LANES-1:0][11:0] current_c_q_q;
+    logic [7:0]             previous_x_i_q;
+    logic [7:0]             previous_x_q_q;
+    logic [11:0]            previous_c_i_q;
+    logic [11:0]            previous_c_q_q;
 
     assign next_pseudo = cube_side[0][4];
 
@@ -248,10 +255,10 @@ module teq_soft_buf (
                 current_x_q_q   <= cube_x_q;
                 current_c_i_q   <= cube_c_i;
                 current_c_q_q   <= cube_c_q;
-                previous_x_i_q  <= current_x_i_q[1];
-                previous_x_q_q  <= current_x_q_q[1];
-                previous_c_i_q  <= current_c_i_q[1];
-                previous_c_q_q  <= current_c_q_q[1];
+                previous_x_i_q  <= current_x_i_q[LANES-1];
+                previous_x_q_q  <= current_x_q_q[LANES-1];
+                previous_c_i_q  <= current_c_i_q[LANES-1];
+                previous_c_q_q  <= current_c_q_q[LANES-1];
             end
         end
     end
@@ -262,16 +269,25 @@ module teq_soft_buf (
     assign window_first  = current_side_q[1];
     assign window_last   = current_side_q[0];
 
-    // lane 0: lane 1 of the pair before, itself, lane 1 of its own pair
-    assign window_x_i[0] = {current_x_i_q[1], current_x_i_q[0], previous_x_i_q};
-    assign window_x_q[0] = {current_x_q_q[1], current_x_q_q[0], previous_x_q_q};
-    assign window_c_i[0] = {current_c_i_q[1], current_c_i_q[0], previous_c_i_q};
-    assign window_c_q[0] = {current_c_q_q[1], current_c_q_q[0], previous_c_q_q};
+    // Symbols in carrier order, oldest first: the one before the word, the word's lanes, and lane 0
+    // of the next read. Each lane's window is the three around it, so at two lanes lane 0 sees lane 1
+    // of the word before and of its own word, and at one lane the window is the previous and next
+    // address of the same lane.
+    logic [LANES+1:0][7:0]  order_x_i;
+    logic [LANES+1:0][7:0]  order_x_q;
+    logic [LANES+1:0][11:0] order_c_i;
+    logic [LANES+1:0][11:0] order_c_q;
 
-    // lane 1: lane 0 of its own pair, itself, lane 0 of the next read
-    assign window_x_i[1] = {cube_x_i[0], current_x_i_q[1], current_x_i_q[0]};
-    assign window_x_q[1] = {cube_x_q[0], current_x_q_q[1], current_x_q_q[0]};
-    assign window_c_i[1] = {cube_c_i[0], current_c_i_q[1], current_c_i_q[0]};
-    assign window_c_q[1] = {cube_c_q[0], current_c_q_q[1], current_c_q_q[0]};
+    assign order_x_i = {cube_x_i[0], current_x_i_q, previous_x_i_q};
+    assign order_x_q = {cube_x_q[0], current_x_q_q, previous_x_q_q};
+    assign order_c_i = {cube_c_i[0], current_c_i_q, previous_c_i_q};
+    assign order_c_q = {cube_c_q[0], current_c_q_q, previous_c_q_q};
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_window
+        assign window_x_i[lane] = order_x_i[lane +: 3];
+        assign window_x_q[lane] = order_x_q[lane +: 3];
+        assign window_c_i[lane] = order_c_i[lane +: 3];
+        assign window_c_q[lane] = order_c_q[lane +: 3];
+    end
 
 endmodule
