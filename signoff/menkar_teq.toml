@@ -135,7 +135,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 # last stage after the pipeline, where the RTL's reading names it after the top-level net it drives.
 # The equivalence check proves the final netlist equal to the RTL with these registers merged.
 [[retimed]]
-registers = ["u_demap_pass1_lane*.valid_pipe*", "u_demap_pass2_lane*.valid_pipe*", "u_soft_map_lane*.valid_pipe*", "u_llr_scale_lane*.valid_pipe*", "demap1_valid*", "demap2_valid*", "soft_valid*", "scale_valid*"]
+registers = ["g_lane*.u_demap_pass1.valid_pipe*", "g_lane*.u_demap_pass2.valid_pipe*", "g_lane*.u_soft_map.valid_pipe*", "g_lane*.u_llr_scale.valid_pipe*", "demap1_valid*", "demap2_valid*", "soft_valid*", "scale_valid*"]
 reason = "equal valid pipelines of the two lanes are merged by synthesis and renamed; proved equal by the equivalence check"
 
 # Release 1.2's targets, set from release 1.1's run S7 on the same workload, corner and method

@@ -50,18 +50,24 @@ MUTANTS = {
 
     # Lane 1's lower limit of LLR 3 at -8184 instead of -8192. The draw names no LLR, but the
     # words that test=limits reports wrong differ in bit 52 alone, which is LLR 3 of lane 1.
-    # The bench kills this one, so its proof must not pass.
+    # The scalers are one instance in the lane loop, so the copy takes the lane as a parameter
+    # and changes lane 1 alone. The bench kills this one, so its proof must not pass.
     28: [(COPY, 'rtl/teq_llr_scale.sv', 'teq_llr_scale', 'teq_llr_scale_lane1'),
          ('rtl/menkar_teq.sv',
-          "    teq_llr_scale #(\n"
-          "        .SIDE_WIDTH (3)\n"
-          "    ) u_llr_scale_lane1 (",
-          "    teq_llr_scale_lane1 #(\n"
-          "        .SIDE_WIDTH (3)\n"
-          "    ) u_llr_scale_lane1 ("),
+          "        teq_llr_scale #(\n"
+          "            .SIDE_WIDTH (3)\n"
+          "        ) u_llr_scale (",
+          "        teq_llr_scale_lane1 #(\n"
+          "            .SIDE_WIDTH (3),\n"
+          "            .LANE       (lane)\n"
+          "        ) u_llr_scale ("),
+         ('teq_llr_scale_lane1',
+          "    parameter int SIDE_WIDTH = 8\n",
+          "    parameter int SIDE_WIDTH = 8,\n"
+          "    parameter int LANE = 0\n"),
          ('teq_llr_scale_lane1',
           "            below[k] = whole[k] < -16'sd8192;\n",
-          "            below[k] = whole[k] < (k == 3 ? -16'sd8184 : -16'sd8192);\n")],
+          "            below[k] = whole[k] < ((LANE == 1 && k == 3) ? -16'sd8184 : -16'sd8192);\n")],
 
     # an unmapped address taken as mapped, killed by test=chain
     110: [('rtl/teq_regfile.sv',
