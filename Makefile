@@ -1,10 +1,15 @@
 # Menkar-TEQ build: synthesis to a placed and routed layout
 
-TOP := menkar_teq
+# The design file gives the top, its RTL and its memories: design.json for menkar_teq, and
+# DESIGN=design_one_lane.json for menkar_teq_one_lane.
+DESIGN ?= design.json
+design_entry = $(shell python3 -c 'import json; entry = json.load(open("$(DESIGN)"))["$(1)"] or []; print(entry if isinstance(entry, str) else " ".join(entry))')
+
+TOP := $(call design_entry,top)
 FLOW_OUT ?= build/flow
 FLOW_SDC ?= constraints/flow.sdc
 SYNTH_REPORT ?= build/synth
-DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"] or []))')
+DESIGN_FILES := $(call design_entry,files)
 RTL_FILES ?= $(or $(DESIGN_FILES),$(wildcard rtl/*.sv))
 export FLOW_OUT FLOW_SDC
 
@@ -78,7 +83,7 @@ $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def &: $(FLOW_OUT)/5_eco.odb $(FLOW_
 # GDS with the layouts of the cells and memories
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-MEMORIES := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+MEMORIES := $(call design_entry,macros)
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -167,6 +172,34 @@ equiv:
 	python3 tests/equiv/netlist_copy.py $(EQUIV_DIR)/layout.v $(EQUIV_DIR)/in/netlist.v $(if $(EQUIV_FAULT),--invert-output $(EQUIV_FAULT))
 	$(call equivalence_reference,$(EQUIV_DIR)/in/ref.v,$(SLOW_LIBERTY),$(RTL_FILES))
 	$(call equivalence,$(EQUIV_DIR),$(SLOW_LIBERTY))
+
+# The RTL against a released RTL: the RTL of the tree is synthesized and its netlist is proved equal to
+# the reference commit's RTL, extracted into the build folder. REFERENCE_PATCH is a patch from the root
+# of the tree, applied to that copy first, for a fix that both sides take.
+# The checker pairs registers by name first. Release 1.2 names the lanes' units u_demap_pass1_lane0
+# where the lane loop names them g_lane[0].u_demap_pass1, and its LLR banks took 64 bits, so the
+# flattened bank registers of the FIFO number bank 1 from 64 where they now number it from 60.
+# The netlist copy therefore takes release 1.2's names. Without them the check ended without an
+# answer, after 1,009 s of search with neither rule and after 789 s with the lane names alone. Leave
+# REFERENCE_NAMES empty for a reference with the loop.
+REFERENCE_COMMIT ?= 782ac7f
+REFERENCE_PATCH ?=
+REFERENCE_NAMES ?= --rename '^g_lane\[(\d+)\]\.(u_\w+)\.' '\2_lane\1.' \
+	--shift-index u_llr_fifo.capture_q 60 4 --shift-index u_llr_fifo.bank_din_q 60 4
+RELEASE_EQUIV_DIR ?= build/equiv_release
+REFERENCE_DIR := $(RELEASE_EQUIV_DIR)/reference
+REFERENCE_FILES = $$(python3 -c 'import json; print(" ".join("$(REFERENCE_DIR)/" + name for name in json.load(open("$(REFERENCE_DIR)/design.json"))["files"]))')
+
+.PHONY: equiv-release
+equiv-release:
+	rm -rf $(RELEASE_EQUIV_DIR)
+	mkdir -p $(REFERENCE_DIR) $(RELEASE_EQUIV_DIR)/in $(RELEASE_EQUIV_DIR)/synth/logs
+	git archive $(REFERENCE_COMMIT) rtl design.json | tar -x -C $(REFERENCE_DIR)
+	$(if $(REFERENCE_PATCH),patch --batch --forward -p1 -d $(REFERENCE_DIR) -i $(abspath $(REFERENCE_PATCH)))
+	$(call synthesize,$(RELEASE_EQUIV_DIR)/synth/1_synth.v,$(FLOW_SDC),$(RTL_FILES))
+	python3 tests/equiv/netlist_copy.py $(RELEASE_EQUIV_DIR)/synth/1_synth.v $(RELEASE_EQUIV_DIR)/in/netlist.v $(REFERENCE_NAMES)
+	$(call equivalence_reference,$(RELEASE_EQUIV_DIR)/in/ref.v,$(SLOW_LIBERTY),$(REFERENCE_FILES))
+	$(call equivalence,$(RELEASE_EQUIV_DIR),$(SLOW_LIBERTY))
 
 # ---------------------------------------------------------------------------
 # Layout checks: floorplan and scan, abutment pins, clock insertion, current density

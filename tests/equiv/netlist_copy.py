@@ -37,13 +37,47 @@ def invert_output(text, port):
     return text
 
 
+# Names only guide the checker's search for register partners, so a netlist of renamed instances
+# can be compared with an RTL that names them the old way. Every rule must rename something, and
+# no two names may become one.
+def rename(text, pattern, replacement):
+    rule = re.compile(pattern)
+    names = set(re.findall(r"\\(\S+)", text))
+    mapping = {}
+    for name in names:
+        renamed, count = rule.subn(replacement, name, count=1)
+        if count:
+            mapping[name] = renamed
+    if not mapping:
+        raise CopyError(f"no name matches {pattern}")
+    targets = set(mapping.values())
+    if len(targets) != len(mapping) or targets & (names - set(mapping)):
+        raise CopyError(f"renaming by {pattern} joins names")
+    text = re.sub(r"\\(\S+)", lambda match: "\\" + mapping.get(match.group(1), match.group(1)), text)
+    return text, len(mapping)
+
+
+# A flattened array whose rows got narrower numbers its later bits lower, so bits from START on
+# move up by DELTA to meet the reference's numbers.
+def shift_index(text, array, start, delta):
+    def moved(match):
+        index = int(match.group(2))
+        return match.group(1) + str(index + delta if index >= start else index) + "]"
+    return rename(text, r"^(%s\[)(\d+)\]" % re.escape(array), moved)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--drop-port", default="scan_out")
     parser.add_argument("--invert-output", metavar="PORT")
+    parser.add_argument("--rename", nargs=2, action="append", default=[], metavar=("PATTERN", "REPLACEMENT"),
+                        help="rename escaped names that the pattern matches, as re.sub does")
+    parser.add_argument("--shift-index", nargs=3, action="append", default=[], metavar=("ARRAY", "START", "DELTA"),
+                        help="number the bits of a flattened array from START on DELTA higher")
     args = parser.parse_args()
+    renamed = 0
 
     try:
         with open(args.netlist) as handle:
@@ -51,6 +85,12 @@ def main():
         text = drop_port(text, args.drop_port)
         if args.invert_output:
             text = invert_output(text, args.invert_output)
+        for pattern, replacement in args.rename:
+            text, count = rename(text, pattern, replacement)
+            renamed += count
+        for array, start, delta in args.shift_index:
+            text, count = shift_index(text, array, int(start), int(delta))
+            renamed += count
     except (CopyError, OSError) as error:
         print(f"netlist copy: FAIL {args.netlist}: {error}")
         return 1
@@ -58,7 +98,8 @@ def main():
     with open(args.output, "w") as handle:
         handle.write(text)
     print(f"netlist copy: {args.output}, {args.drop_port} inside" +
-          (f", {args.invert_output} inverted" if args.invert_output else ""))
+          (f", {args.invert_output} inverted" if args.invert_output else "") +
+          (f", {renamed} names renamed" if args.rename or args.shift_index else ""))
     return 0
 
 
