@@ -40,6 +40,7 @@ $(FLOW_OUT)/1_synth.v: $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl | $(FLOW_OUT)/lo
 $(SYNTH_REPORT)/by_module.v: $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
 	mkdir -p $(SYNTH_REPORT)/reports
 	$(call synthesize_by_module,$@,$(FLOW_SDC),$(RTL_FILES))
+	python3 flow/module_cells.py $@ $(TOP) > $(SYNTH_REPORT)/reports/module_cells.txt
 
 # floorplan, scan flops, power grid
 $(FLOW_OUT)/2_1_floorplan.odb: $(FLOW_OUT)/1_synth.v flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON)
