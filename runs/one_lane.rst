@@ -127,8 +127,11 @@ Not checked
 
 No testbench run covers one lane yet, so the one-lane window, the reciprocal
 from the block's symbol count and the narrow words are checked only by lint
-and synthesis. The one-lane macro has no layout, timing beyond the synthesis
-estimate, or sign-off configuration.
+and synthesis. Lint at one lane gives the same three warnings as release 1.2's
+RTL at two lanes. The one-lane macro has no layout, timing beyond the synthesis
+estimate, or sign-off configuration of its own. With a scratch configuration in
+the build folder, sign-off's design check passed on ``design_one_lane.json``
+(14 of 14 items).
 
 The hand edits of mutants 93 and 95 in ``tests/mutants/apply_mutant.py`` no
 longer match the RTL, and did not on release 1.2 either, so ``make
