@@ -127,8 +127,10 @@ Not checked
 
 No testbench run covers one lane yet, so the one-lane window, the reciprocal
 from the block's symbol count and the narrow words are checked only by lint
-and synthesis. Lint at one lane gives the same three warnings as release 1.2's
-RTL at two lanes. The one-lane macro has no layout, timing beyond the synthesis
+and synthesis. Lint at one lane (``verilator --lint-only -Wall``, with port-only
+models of the memories) gives the same two warnings as release 1.2's RTL at two
+lanes, an unused ``s10_fold`` in the demapper and a reset that the register
+file also reads as data. The one-lane macro has no layout, timing beyond the synthesis
 estimate, or sign-off configuration of its own. With a scratch configuration in
 the build folder, sign-off's design check passed on ``design_one_lane.json``
 (14 of 14 items).
