@@ -1,4 +1,4 @@
-"""Bit-exact reference model of Menkar-TEQ.
+"""Bit-exact reference model of Menkar-TEQ at one or two lanes.
 
 Integer arithmetic only. Block formation, set selection and the edge
 neighbours follow the input timing; everything else is cycle-independent.
@@ -193,11 +193,16 @@ def cancel(sample, estimate):
     return sat(sample[0] - estimate[0], 12), sat(sample[1] - estimate[1], 12)
 
 
-def reciprocal(count, error_sum):
-    """Noise reciprocal: count * 2^29 / sum of decision errors, 14 bits."""
+def reciprocal(symbols, error_sum):
+    """Noise reciprocal: symbols * 2^28 / sum of decision errors, 14 bits."""
     if error_sum == 0:
         return RECIP_MAX
-    return min((count << 29) // error_sum, RECIP_MAX)
+    return min((symbols << 28) // error_sum, RECIP_MAX)
+
+
+def recip_saturated(symbols, error_sum):
+    """The status bit: the quotient was clamped, or the error sum was 0."""
+    return error_sum == 0 or (symbols << 28) // error_sum > RECIP_MAX
 
 
 def scale(llr, recip):
@@ -212,13 +217,33 @@ def pack_lane(values):
     return word
 
 
-def process_block(pairs, coef_set, previous, following):
+def pack_input(samples):
+    """in_data of one cycle: {Q, I} per lane, lane 0 low."""
+    word = 0
+    for lane, (sample_i, sample_q) in enumerate(samples):
+        word |= ((sample_q & 0xFFF) << 12 | (sample_i & 0xFFF)) << (24 * lane)
+    return word
+
+
+def lane_field(word, lane):
+    """The five signed LLRs of one lane of an output word."""
+    values = []
+    for k in range(5):
+        value = (word >> (30 * lane + 6 * k)) & 0x3F
+        values.append(value - 64 if value & 0x20 else value)
+    return values
+
+
+def process_block(pairs, coef_set, previous, following, lanes=2):
     """Both passes over one block.
 
-    pairs: list of ((i0, q0), (i1, q1)) samples. previous: soft symbol before
-    the block's first symbol. following: soft symbol after its last symbol.
-    Returns (LLR words, last soft symbol, first soft symbol, reciprocal).
+    pairs: per cycle with in_valid, a tuple of one sample per lane, earlier
+    symbol first. previous: soft symbol before the block's first symbol.
+    following: soft symbol after its last symbol. Returns (LLR words, last
+    soft symbol, first soft symbol, reciprocal, error sum).
     """
+    if any(len(pair) != lanes for pair in pairs):
+        raise ValueError('a cycle does not hold %d samples' % lanes)
     table = point_table(coef_set)
     symbols = [s for pair in pairs for s in pair]
 
@@ -228,7 +253,7 @@ def process_block(pairs, coef_set, previous, following):
         llrs, point, error = demap(sample[0], sample[1], coef_set, table)
         soft.append(soft_map(llrs, point, coef_set))
         error_sum += error
-    recip = reciprocal(len(pairs), error_sum)
+    recip = reciprocal(len(symbols), error_sum)
 
     scaled = []
     for index, sample in enumerate(symbols):
@@ -241,9 +266,10 @@ def process_block(pairs, coef_set, previous, following):
 
     words = []
     for pair in range(len(pairs)):
-        lane0 = pack_lane(scaled[2 * pair])
-        lane1 = pack_lane(scaled[2 * pair + 1])
-        words.append(lane0 | (lane1 << 30))
+        word = 0
+        for lane in range(lanes):
+            word |= pack_lane(scaled[lanes * pair + lane]) << (30 * lane)
+        words.append(word)
     return words, soft[-1], soft[0], recip, error_sum
 
 
@@ -325,14 +351,17 @@ def assign_sets(openings, commits, initial=None):
     return sets, applied
 
 
-def run(valid, data, commits=(), initial=None):
+def run(valid, data, commits=(), initial=None, lanes=2):
     """Expected LLR stream of a whole trace.
 
     valid[t], data[t]: the sample port in clk cycles counted from the first
-    cycle in which the port accepts; data[t] = ((i0, q0), (i1, q1)).
-    Returns one record per block with its opening, tag, entry cycles,
-    reciprocal and LLR words.
+    cycle in which the port accepts; data[t] holds one (i, q) per lane, as
+    ((i0, q0), (i1, q1)) at two lanes and ((i, q),) at one. Returns one
+    record per block with its opening, tag, entry cycles, reciprocal and
+    LLR words.
     """
+    if lanes not in (1, 2):
+        raise ValueError('the core has one or two lanes, not %r' % lanes)
     blocks = form_blocks(valid, data)
     openings = [opening for opening, _ in blocks]
     sets, _ = assign_sets(openings, list(commits), initial)
@@ -358,7 +387,7 @@ def run(valid, data, commits=(), initial=None):
                 following = firsts[index + 1]
                 following_used = True
         words, last, _, recip, error_sum = process_block(
-            pairs, coef_set, previous, following)
+            pairs, coef_set, previous, following, lanes)
         previous = last
         results.append({
             'opening': opening,
@@ -367,6 +396,7 @@ def run(valid, data, commits=(), initial=None):
             'entries': [cycle for cycle, _ in members],
             'recip': recip,
             'error_sum': error_sum,
+            'symbols': len(pairs) * lanes,
             'words': words,
             'following_used': following_used,
         })

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Generate the testbench cases in tests/cases from the reference model."""
 
+import argparse
 import os
 import sys
 
@@ -11,6 +12,7 @@ sys.path.insert(0, os.path.join(ROOT, 'model'))
 import teq_model as model  # noqa: E402
 
 CASE_DIR = os.path.join(ROOT, 'tests', 'cases')
+ONE_LANE_DIR = os.path.join(CASE_DIR, 'one_lane')
 GENERATOR = 'tests/gen_cases.py'
 
 # Register map
@@ -59,7 +61,8 @@ EXPECT_LOST = 2
 EXPECT_DROPS = 3
 EXPECT_EITHER = 5
 
-MAGIC = 0x4D540002
+# The low half of the first info word is the lane count, so a bench never reads the other size's cases
+MAGIC = 0x4D540000
 
 
 def constellation(mod, radii):
@@ -176,18 +179,12 @@ def registers_to_set(shadow):
     }
 
 
-def pack_pair(pair):
-    word = 0
-    for lane, (sample_i, sample_q) in enumerate(pair):
-        word |= ((sample_q & 0xFFF) << 12 | (sample_i & 0xFFF)) << (24 * lane)
-    return word
-
-
 class Case:
     """One bench run: stimulus per clk cycle, register operations, expectations."""
 
-    def __init__(self, name, length, seed, transponder=None):
+    def __init__(self, name, length, seed, transponder=None, lanes=2):
         self.name = name
+        self.lanes = lanes
         self.length = length
         self.rng = np.random.default_rng(seed)
         self.seed = seed
@@ -213,6 +210,7 @@ class Case:
         self.clk_period_ps = 0
         self.reg_cycle = REG_CYCLE
         self.clock_stops = {}
+        self.prepared = None
 
     # traffic
 
@@ -493,20 +491,21 @@ class Case:
             if key not in sets:
                 sets[key] = constellation(key[0], key[1])
             points = sets[key]
-            pick = self.rng.integers(0, len(points), 2)
-            symbols += [points[pick[0]], points[pick[1]]]
-            codes += [(key, pick[0], t), (key, pick[1], t)]
+            pick = self.rng.integers(0, len(points), self.lanes)
+            symbols += [points[code] for code in pick]
+            codes += [(key, code, t) for code in pick]
         symbols = np.array(symbols)
         distorted = self.transponder.apply(symbols) if len(symbols) else symbols
         taken = [t for t in range(self.length) if self.valid[t] and inside[t]]
-        sigma = np.repeat([self.noise[t] for t in taken], 2)
-        clean = np.repeat([self.clean[t] for t in taken], 2)
+        sigma = np.repeat([self.noise[t] for t in taken], self.lanes)
+        clean = np.repeat([self.clean[t] for t in taken], self.lanes)
         distorted = np.where(clean == 1, symbols, distorted)
         noise = self.rng.standard_normal(len(symbols)) + 1j * self.rng.standard_normal(len(symbols))
         real, imag = quantize(distorted + sigma * noise)
         for position, t in enumerate(taken):
-            self.data[t] = ((int(real[2 * position]), int(imag[2 * position])),
-                            (int(real[2 * position + 1]), int(imag[2 * position + 1])))
+            first = self.lanes * position
+            self.data[t] = tuple((int(real[first + lane]), int(imag[first + lane]))
+                                 for lane in range(self.lanes))
             if t in self.fixed:
                 self.data[t] = self.fixed[t]
         self.sent_codes = {}
@@ -520,7 +519,7 @@ class Case:
         blocks = []
         for segment, (origin, end) in enumerate(self.segments()):
             valid = list(self.valid[origin:end])
-            data = [self.data[t] if self.valid[t] else ((0, 0), (0, 0))
+            data = [self.data[t] if self.valid[t] else ((0, 0),) * self.lanes
                     for t in range(origin, end)]
             commits = self.commit_times(segment)
             carried = self.carried_commit(segment)
@@ -530,9 +529,10 @@ class Case:
             openings = [opening for opening, _ in model.form_blocks(valid, data)]
             sets, _ = model.assign_sets(openings, list(commit_list))
             previous = (0, 0)
-            for record, (_, coef_set) in zip(model.run(valid, data, commit_list), sets):
+            records = model.run(valid, data, commit_list, lanes=self.lanes)
+            for record, (_, coef_set) in zip(records, sets):
                 record['previous'] = previous
-                last = data[record['entries'][-1]][1]
+                last = data[record['entries'][-1]][-1]
                 llrs, point, _ = model.demap(last[0], last[1], coef_set)
                 previous = model.soft_map(llrs, point, coef_set)
                 record['set'] = coef_set
@@ -554,7 +554,8 @@ class Case:
             previous = block['previous']
             changed = []
             for following in ((0, 0), (60, -60), (-60, 60)):
-                words = model.process_block(pairs, coef_set, previous, following)[0]
+                words = model.process_block(pairs, coef_set, previous, following,
+                                            self.lanes)[0]
                 changed.append(words)
             if changed[0] == changed[1] or changed[0] == changed[2]:
                 raise ValueError('%s: block %d does not depend on its next symbol'
@@ -648,7 +649,10 @@ class Case:
 
     # output
 
-    def write_files(self, title):
+    def prepare(self):
+        """Samples, expected blocks and their flags, once."""
+        if self.prepared is not None:
+            return self.prepared
         self.finish()
         self.check_commit_margins()
         self.fill()
@@ -662,19 +666,26 @@ class Case:
         for index in range(1, len(blocks)):
             if flags[index] & DROPPABLE and firsts[index] in firsts[index + 1:index + 4]:
                 raise ValueError('%s: first words repeat near a droppable block' % self.name)
+        self.prepared = blocks, flags, drops_min, drops_max
+        return self.prepared
 
+    def write_files(self, title):
+        blocks, flags, drops_min, drops_max = self.prepare()
+        label = self.name if self.lanes == 2 else self.name + ' at one lane'
         header = '// Generated by %s (case %s, seed %d). Do not edit.\n' % (
-            GENERATOR, self.name, self.seed)
-        path = os.path.join(CASE_DIR, self.name)
+            GENERATOR, label, self.seed)
+        folder = CASE_DIR if self.lanes == 2 else ONE_LANE_DIR
+        os.makedirs(folder, exist_ok=True)
+        path = os.path.join(folder, self.name)
 
         with open(path + '.stim.hex', 'w') as out:
             out.write(header)
             for t in range(self.length):
                 data = self.data[t]
                 if data is None:
-                    word = int(self.rng.integers(0, 1 << 48, dtype=np.uint64))
+                    word = int(self.rng.integers(0, 1 << (24 * self.lanes), dtype=np.uint64))
                 else:
-                    word = pack_pair(data)
+                    word = model.pack_input(data)
                 stop = 0
                 if t in self.clock_stops:
                     stop = 1
@@ -709,7 +720,7 @@ class Case:
 
         required = sum(len(b['words']) for b, f in zip(blocks, flags) if f & REQUIRED)
         first, last = self.throughput or (0xFFFFFFFF, 0xFFFFFFFF)
-        info = [MAGIC, self.length, len(self.ops), len(blocks), len(words), required,
+        info = [MAGIC | self.lanes, self.length, len(self.ops), len(blocks), len(words), required,
                 self.length + 2000, self.latency_limit, first, last,
                 drops_min if self.expect_drops else 0,
                 drops_max if self.expect_drops else 0,
@@ -723,6 +734,7 @@ class Case:
 
         summary = self.summary(blocks, flags, drops_min, drops_max)
         summary['title'] = title
+        summary['lanes'] = self.lanes
         return summary
 
     def summary(self, blocks, flags, drops_min, drops_max):
@@ -733,7 +745,7 @@ class Case:
                 gains.append((pass1, pass2))
         errors1 = sum(g[0] for g in gains)
         errors2 = sum(g[1] for g in gains)
-        bits = sum(len(b['words']) * 2 * (5 if b['mod'] else 4) for b in blocks
+        bits = sum(len(b['words']) * self.lanes * (5 if b['mod'] else 4) for b in blocks
                    if self.bit_errors(b)[0] is not None)
         return {'name': self.name, 'cycles': self.length, 'ops': len(self.ops),
                 'blocks': len(blocks), 'required': sum(1 for f in flags if f & REQUIRED),
@@ -752,7 +764,7 @@ class Case:
             sent = lookup.get(entry)
             if sent is None or entry in self.fixed:
                 return None, None
-            for lane in range(2):
+            for lane in range(self.lanes):
                 (mod, radii), code = sent[lane]
                 coef_set = {'mod': mod, 'radius': list(radii)}
                 if block['mod'] != mod or list(block['radii']) != list(radii):
@@ -801,8 +813,7 @@ def max_fill(writes, reads):
 
 
 def saturated(block):
-    count = len(block['words'])
-    return block['error_sum'] == 0 or (count << 29) // block['error_sum'] > model.RECIP_MAX
+    return model.recip_saturated(block['symbols'], block['error_sum'])
 
 
 def status_check(case, at, drops=False):
@@ -833,8 +844,8 @@ def bring_up(case, coef_set, at):
     case.read(COMMIT, 0, 0x3, at=at + 64)
 
 
-def workload():
-    case = Case('workload', 5900, seed=101)
+def workload(lanes=2):
+    case = Case('workload', 5900, seed=101, lanes=lanes)
     bring_up(case, fitted('apsk32_34', case.transponder), 560)
     start = 720
     case.carrier(start, start + 16 * 256)
@@ -843,9 +854,9 @@ def workload():
     return case, 'continuous 32APSK carrier, 16 blocks, llr_ready high'
 
 
-def duty():
+def duty(lanes=2):
     case = Case('duty', 9600, seed=102,
-                transponder=Transponder(before=(0.07 + 0.03j, -0.15 + 0.06j)))
+                transponder=Transponder(before=(0.07 + 0.03j, -0.15 + 0.06j)), lanes=lanes)
     case.sent = RING_SETS['apsk16_23']
     bring_up(case, fitted('apsk16_23', case.transponder), 560)
     t = 720
@@ -884,8 +895,8 @@ def complement(coef_set):
             'cub': [(flip(i), flip(q)) for i, q in coef_set['cub']]}
 
 
-def commits():
-    case = Case('commits', 6700, seed=103)
+def commits(lanes=2):
+    case = Case('commits', 6700, seed=103, lanes=lanes)
     set_a = fitted('apsk32_34', case.transponder)
     set_b = fitted('apsk32_45', case.transponder)
     set_c = fitted('apsk16_23', case.transponder)
@@ -931,8 +942,8 @@ def commits():
                   'every set bit both ways in both slots')
 
 
-def resets_clk():
-    case = Case('resets_clk', 7600, seed=104)
+def resets_clk(lanes=2):
+    case = Case('resets_clk', 7600, seed=104, lanes=lanes)
     set_a = fitted('apsk32_34', case.transponder)
     set_b = fitted('apsk32_45', case.transponder)
     set_c = fitted('apsk16_23', case.transponder)
@@ -995,8 +1006,8 @@ def resets_clk():
     return case, 'rst_n alone in mid-traffic after 0, 1 and 2 commits and with one pending'
 
 
-def resets_reg():
-    case = Case('resets_reg', 6600, seed=105)
+def resets_reg(lanes=2):
+    case = Case('resets_reg', 6600, seed=105, lanes=lanes)
     case.reg_period_ps = 25130
     set_a = fitted('apsk32_34', case.transponder)
     set_b = fitted('apsk16_23', case.transponder)
@@ -1063,8 +1074,8 @@ def resets_reg():
                   'pending, requests on the edges after release and in flight')
 
 
-def stall():
-    case = Case('stall', 7400, seed=106)
+def stall(lanes=2):
+    case = Case('stall', 7400, seed=106, lanes=lanes)
     case.expect_drops = True
     case.latency_limit = 0
     bring_up(case, fitted('apsk32_34', case.transponder), 560)
@@ -1089,18 +1100,20 @@ def stall():
                   'whole-block drops, random stalls on a half-rate carrier')
 
 
-def noise():
-    case = Case('noise', 4900, seed=107)
+NOISE_LEVELS = [20, 85, 20, 85, 0, 45, 700, 12, 1500, 95, 30]
+
+
+def noise(lanes=2):
+    case = Case('noise', 4900, seed=107, lanes=lanes)
     bring_up(case, fitted('apsk32_34', case.transponder), 560)
     start = 720
-    levels = [20, 85, 20, 85, 0, 45, 700, 12, 1500, 95, 30]
-    case.carrier(start, start + len(levels) * 256)
-    for index, sigma in enumerate(levels):
+    case.carrier(start, start + len(NOISE_LEVELS) * 256)
+    for index, sigma in enumerate(NOISE_LEVELS):
         block = slice(start + index * 256, start + (index + 1) * 256)
         case.noise[block] = sigma
         if sigma == 0:
             case.clean[block] = 1
-    status_check(case, start + len(levels) * 256 + 900)
+    status_check(case, start + len(NOISE_LEVELS) * 256 + 900)
     return case, ('noise level changing from block to block, one noiseless block and two '
                   'that drive the samples to full scale')
 
@@ -1178,8 +1191,8 @@ def unit_tap(mod, radii):
     return coef_set
 
 
-def corners():
-    case = Case('corners', 9400, seed=109)
+def corners(lanes=2):
+    case = Case('corners', 9400, seed=109, lanes=lanes)
 
     # Sets without coefficients show the decision edges to pass 2; unit centre
     # taps show pass 1's decisions. Commits alternate slots, so each set is
@@ -1203,17 +1216,17 @@ def corners():
 
     openings, assigned, _, _ = case.assign(0)
     for opening, (_, coef_set) in zip(openings, assigned):
-        samples = corner_samples(coef_set, case.rng, 2 * model.BLOCK_CYCLES)
+        samples = corner_samples(coef_set, case.rng, lanes * model.BLOCK_CYCLES)
         for k in range(model.BLOCK_CYCLES):
-            case.fixed[opening + k] = (samples[2 * k], samples[2 * k + 1])
+            case.fixed[opening + k] = tuple(samples[lanes * k:lanes * k + lanes])
     status_check(case, start + 31 * 256 + 900)
     return case, ('samples on the demapper\'s ring, sector and fold edges, ties and full '
                   'scale, through sets without coefficients and with a unit centre tap, '
                   'each loaded while the other slot is in flight')
 
 
-def chain():
-    case = Case('chain', 3400, seed=108)
+def chain(lanes=2):
+    case = Case('chain', 3400, seed=108, lanes=lanes)
     case.sent = RING_SETS['apsk32_45']
     set_a = fitted('apsk32_45', case.transponder)
 
@@ -1294,32 +1307,34 @@ def limit_targets(coef_set, low, high):
     return sorted(set(found.values()))
 
 
-def limit_block(coef_set, targets, recip):
-    """A full block with every target in both lanes, filled up to the given reciprocal.
+def limit_block(coef_set, targets, recip, lanes):
+    """A full block with every target in every lane, filled up to the given reciprocal.
 
     The fillers lie on the I axis, where the decision error falls steadily with I, so one
-    value fills the block and a last pair trims the error sum into the reciprocal's range.
+    value fills the block and a last cycle trims the error sum into the reciprocal's range.
     """
-    pairs = [(sample, sample) for sample in targets]
+    pairs = [(sample,) * lanes for sample in targets]
     count = model.BLOCK_CYCLES
-    low = (count << 29) // (recip + 1) + 1
-    high = (count << 29) // recip
-    errors = sum(2 * model.demap(i, q, coef_set)[2] for i, q in targets)
+    symbols = lanes * count
+    low = (symbols << 28) // (recip + 1) + 1
+    high = (symbols << 28) // recip
+    errors = sum(lanes * model.demap(i, q, coef_set)[2] for i, q in targets)
     axis = [model.demap(x, 0, coef_set)[2] for x in range(2048)]
     fillers = count - len(pairs) - 1
     middle = (low + high) // 2 - errors
-    fill = min(range(2048), key=lambda x: abs(middle - fillers * 2 * axis[x] - 2 * axis[1024]))
-    rest = middle - fillers * 2 * axis[fill]
-    trim = min(range(2048), key=lambda x: abs(rest - 2 * axis[x]))
-    pairs += [((fill, 0), (fill, 0))] * fillers + [((trim, 0), (trim, 0))]
-    total = errors + fillers * 2 * axis[fill] + 2 * axis[trim]
-    if model.reciprocal(count, total) != recip:
+    fill = min(range(2048),
+               key=lambda x: abs(middle - fillers * lanes * axis[x] - lanes * axis[1024]))
+    rest = middle - fillers * lanes * axis[fill]
+    trim = min(range(2048), key=lambda x: abs(rest - lanes * axis[x]))
+    pairs += [((fill, 0),) * lanes] * fillers + [((trim, 0),) * lanes]
+    total = errors + fillers * lanes * axis[fill] + lanes * axis[trim]
+    if model.reciprocal(symbols, total) != recip:
         raise ValueError('no fill gives a reciprocal of %d' % recip)
     return pairs
 
 
-def limits():
-    case = Case('limits', 2600, seed=110)
+def limits(lanes=2):
+    case = Case('limits', 2600, seed=110, lanes=lanes)
 
     # The block's LLRs reach the scaler's lower limit of -8192 after rounding, and a
     # reciprocal of 16k + 8 puts -8192 R exactly on a rounding tie. Each step inside the
@@ -1331,16 +1346,16 @@ def limits():
     case.carrier(start, start + 2 * model.BLOCK_CYCLES)
     for block, recip in enumerate((504, 248)):
         opening = start + block * model.BLOCK_CYCLES
-        for k, pair in enumerate(limit_block(coef_set, targets, recip)):
+        for k, pair in enumerate(limit_block(coef_set, targets, recip, lanes)):
             case.fixed[opening + k] = pair
     status_check(case, start + 2 * model.BLOCK_CYCLES + 900)
     case.finish()
-    return case, ('LLRs around the scaler\'s lower limit in both lanes, with reciprocals of '
+    return case, ('LLRs around the scaler\'s lower limit in every lane, with reciprocals of '
                   '504 and 248 that put the limit on a rounding tie')
 
 
-def carried():
-    case = Case('carried', 3600, seed=111)
+def carried(lanes=2):
+    case = Case('carried', 3600, seed=111, lanes=lanes)
     set_a = fitted('apsk32_34', case.transponder)
     set_b = fitted('apsk32_45', case.transponder)
     set_c = fitted('apsk16_23', case.transponder)
@@ -1390,8 +1405,8 @@ STOP_OFFSETS = list(range(8, 22, 2))
 RESET_AFTER_APPLY = 20
 
 
-def stopped_commit():
-    case = Case('stopped_commit', 720, seed=112)
+def stopped_commit(lanes=2):
+    case = Case('stopped_commit', 720, seed=112, lanes=lanes)
     base = fitted('apsk32_34', case.transponder)
     bring_up(case, base, 560)
     period = 920
@@ -1429,8 +1444,8 @@ def recip_before(at):
     return lambda blocks: [block for block in blocks if block['opening'] < at][-1]['recip']
 
 
-def stopped_snapshot():
-    case = Case('stopped_snapshot', 720, seed=113)
+def stopped_snapshot(lanes=2):
+    case = Case('stopped_snapshot', 720, seed=113, lanes=lanes)
     base = fitted('apsk32_34', case.transponder)
     bring_up(case, base, 560)
     period = 720
@@ -1536,8 +1551,8 @@ def slow_snapshot(case, at, phase):
     case.read(STAT_RECIP, recip_before(at - 600))
 
 
-def slow_resets():
-    case = Case('slow_resets', 6000, seed=114)
+def slow_resets(lanes=2):
+    case = Case('slow_resets', 6000, seed=114, lanes=lanes)
     case.clk_period_ps = SLOW_CLK_PS
     case.reg_cycle = 1
     base = fitted('apsk32_34', case.transponder)
@@ -1621,7 +1636,7 @@ def clear_commit_time(case, earliest):
             case.commits.pop()
 
 
-def traffic_resets(name, seed, clk_period_ps, reg_cycle, taken_stop):
+def traffic_resets(name, seed, clk_period_ps, reg_cycle, taken_stop, lanes):
     """Each reset alone in mid-traffic with transfers on edge 3, and rst_n at the phases of
     a commit and a snapshot held by a clk stop.
 
@@ -1629,7 +1644,7 @@ def traffic_resets(name, seed, clk_period_ps, reg_cycle, taken_stop):
     snapshot and still holds its acknowledge. It was found by trial, and a read while clk is
     stopped confirms the phase.
     """
-    case = Case(name, 4000, seed=seed)
+    case = Case(name, 4000, seed=seed, lanes=lanes)
     case.clk_period_ps = clk_period_ps
     case.reg_cycle = reg_cycle
     base = fitted('apsk32_34', case.transponder)
@@ -1740,25 +1755,25 @@ def traffic_resets(name, seed, clk_period_ps, reg_cycle, taken_stop):
     return case
 
 
-def nominal_resets():
-    case = traffic_resets('nominal_resets', 115, 0, REG_CYCLE, 20)
+def nominal_resets(lanes=2):
+    case = traffic_resets('nominal_resets', 115, 0, REG_CYCLE, 20, lanes)
     return case, ('each reset alone in mid-traffic with transfers on edge 3, a commit and a '
                   'snapshot written while rst_n is low, rst_n during a clk stop with a commit '
                   'in the crossing and with a snapshot before and after the clk side takes it')
 
 
-def slow_traffic():
-    case = traffic_resets('slow_traffic', 116, SLOW_CLK_PS, 1, 4)
+def slow_traffic(lanes=2):
+    case = traffic_resets('slow_traffic', 116, SLOW_CLK_PS, 1, 4, lanes)
     return case, ('as nominal_resets, with clk at 100 ns')
 
 
-def acknowledged_reset():
+def acknowledged_reset(lanes=2):
     """rst_n with the commit applied and its acknowledge up, held there by a clk stop.
 
     The stop comes 20 cycles after the COMMIT write, found by trial. The first commit has no
     reset and shows by its read while clk is stopped that the acknowledge is up then.
     """
-    case = Case('acknowledged_reset', 2800, seed=117)
+    case = Case('acknowledged_reset', 2800, seed=117, lanes=lanes)
     base = fitted('apsk32_34', case.transponder)
     bring_up(case, base, 560)
     case.carrier(720, 736)
@@ -1802,7 +1817,7 @@ def acknowledged_reset():
                   'after the same stop without a reset')
 
 
-def reset_after_apply():
+def reset_after_apply(lanes=2):
     """rst_n a few cycles after the clk side applies a commit, before the register side has seen
     the acknowledge, with clk running at its nominal period.
 
@@ -1811,7 +1826,7 @@ def reset_after_apply():
     again. The offset after the COMMIT write was found by trial, past the apply edge at which either
     outcome is allowed.
     """
-    case = Case('reset_after_apply', 3600, seed=118)
+    case = Case('reset_after_apply', 3600, seed=118, lanes=lanes)
     base = fitted('apsk32_34', case.transponder)
     bring_up(case, base, 560)
     case.carrier(720, 736)
@@ -1840,6 +1855,8 @@ BUILDERS = [workload, duty, commits, resets_clk, resets_reg, stall, noise, corne
             limits, carried, stopped_commit, stopped_snapshot, slow_resets, nominal_resets,
             slow_traffic, acknowledged_reset, reset_after_apply]
 
+SIZES = {2: BUILDERS, 1: BUILDERS}
+
 
 def write_readme(summaries):
     lines = [
@@ -1857,12 +1874,13 @@ def write_readme(summaries):
         '   * - file',
         '     - content',
         '   * - ``NAME.info.hex``',
-        '     - lengths, limits and the expected drop range, 32 bits a line, and in',
-        '       word 14 the ``clk`` period in ps where a case sets its own',
+        '     - 0x4D54 and the lane count, lengths, limits and the expected drop',
+        '       range, 32 bits a line, and in word 14 the ``clk`` period in ps where',
+        '       a case sets its own',
         '   * - ``NAME.stim.hex``',
         '     - one line per ``clk`` cycle: ``clk`` stops after this cycle (bit 53,',
         '       for the time in ps in bits 31 to 0), rst_n low (52), ``llr_ready`` (49),',
-        '       ``in_valid`` (48) and ``in_data``',
+        '       ``in_valid`` (48) and ``in_data`` (bits 47 to 0, or 23 to 0 at one lane)',
         '   * - ``NAME.ops.hex``',
         '     - register operations in order, with their expected responses',
         '   * - ``NAME.blocks.hex``',
@@ -1880,25 +1898,26 @@ def write_readme(summaries):
         'the decision-edge samples are there to exercise the datapath, not to',
         'equalize.',
         '',
-        '.. list-table::',
-        '   :header-rows: 1',
-        '',
-        '   * - case',
-        '     - content',
-        '     - cycles',
-        '     - blocks',
-        '     - words',
-        '     - bit errors, pass 1 / pass 2',
     ]
-    for summary in summaries:
-        errors1, errors2, bits = summary['errors']
-        errors = '%d / %d of %d' % (errors1, errors2, bits) if bits else 'not counted'
-        lines += ['   * - ``%s``' % summary['name'],
-                  '     - %s' % summary['title'],
-                  '     - %d' % summary['cycles'],
-                  '     - %d' % summary['blocks'],
-                  '     - %d' % summary['words'],
-                  '     - %s' % errors]
+    lines += case_table(summary for summary in summaries if summary['lanes'] == 2)
+    lines += [
+        '',
+        'One-lane cases',
+        '--------------',
+        '',
+        'The cases of ``menkar_teq_one_lane`` are in ``one_lane/``, with the same',
+        'names, seeds and file kinds, and the testbench reads them when ``LANES`` is',
+        'defined as 1. The same builders write them with one sample per cycle, so',
+        '``in_data`` is 24 bits and each LLR word 30 bits, and the model forms the',
+        'reciprocal from the block\'s symbol count. A block holds at most 256 symbols',
+        'there, so the bit counts below are about half of those above. Every run of',
+        'the bench and of the extra bench applies at one lane. The register side and',
+        'its handshakes are the same at both sizes, so the clock stops found by trial',
+        'at two lanes are kept, and each run\'s read while ``clk`` is stopped confirms',
+        'its phase there too.',
+        '',
+    ]
+    lines += case_table(summary for summary in summaries if summary['lanes'] == 1)
     lines += [
         '',
         'What the cases leave out',
@@ -1936,21 +1955,51 @@ def write_readme(summaries):
         out.write('\n'.join(lines) + '\n')
 
 
+def case_table(summaries):
+    lines = [
+        '.. list-table::',
+        '   :header-rows: 1',
+        '',
+        '   * - case',
+        '     - content',
+        '     - cycles',
+        '     - blocks',
+        '     - words',
+        '     - bit errors, pass 1 / pass 2',
+    ]
+    for summary in summaries:
+        errors1, errors2, bits = summary['errors']
+        errors = '%d / %d of %d' % (errors1, errors2, bits) if bits else 'not counted'
+        lines += ['   * - ``%s``' % summary['name'],
+                  '     - %s' % summary['title'],
+                  '     - %d' % summary['cycles'],
+                  '     - %d' % summary['blocks'],
+                  '     - %d' % summary['words'],
+                  '     - %s' % errors]
+    return lines
+
+
 def main():
-    os.makedirs(CASE_DIR, exist_ok=True)
-    wanted = sys.argv[1:]
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--lanes', type=int, choices=sorted(SIZES), action='append',
+                        help='write the cases of this lane count only (default both)')
+    parser.add_argument('names', nargs='*', help='write these cases only')
+    options = parser.parse_args()
+    sizes = options.lanes or [2, 1]
     summaries = []
-    for builder in BUILDERS:
-        if wanted and builder.__name__ not in wanted:
-            continue
-        case, title = builder()
-        summary = case.write_files(title)
-        summaries.append(summary)
-        print('%-11s %5d cycles %3d ops %3d blocks (%d required) %6d words  bit errors %d / %d of %d%s'
-              % (case.name, summary['cycles'], summary['ops'], summary['blocks'],
-                 summary['required'], summary['words'], *summary['errors'],
-                 '  drops %d to %d' % summary['drops'] if summary['drops'] else ''))
-    if not wanted:
+    for lanes in sizes:
+        for builder in SIZES[lanes]:
+            if options.names and builder.__name__ not in options.names:
+                continue
+            case, title = builder(lanes)
+            summary = case.write_files(title)
+            summaries.append(summary)
+            print('%-11s %d %5d cycles %3d ops %3d blocks (%d required) %6d words  '
+                  'bit errors %d / %d of %d%s'
+                  % (case.name, lanes, summary['cycles'], summary['ops'], summary['blocks'],
+                     summary['required'], summary['words'], *summary['errors'],
+                     '  drops %d to %d' % summary['drops'] if summary['drops'] else ''))
+    if not options.names and not options.lanes:
         write_readme(summaries)
 
 
