@@ -1,7 +1,23 @@
-// Self-checking top-level testbench of menkar_teq
+// Self-checking top-level testbench of menkar_teq, or of menkar_teq_one_lane with LANES defined as 1
 `timescale 1ns / 1ps
 
+`ifndef LANES
+`define LANES 2
+`endif
+
+// The define picks a macro by its lane count, and the core's LANES is never overridden here,
+// because a bench must leave the design's parameters as they are.
+`define TEQ_MACRO_1 menkar_teq_one_lane
+`define TEQ_MACRO_2 menkar_teq
+`define TEQ_MACRO_PASTE(lanes) `TEQ_MACRO_``lanes
+`define TEQ_MACRO(lanes) `TEQ_MACRO_PASTE(lanes)
+
 module menkar_teq_tb;
+
+    localparam int LANES = `LANES;
+    localparam int IN_BITS = 24 * LANES;
+    localparam int LLR_BITS = 30 * LANES;
+    localparam string CASE_DIR = LANES == 1 ? "tests/cases/one_lane/" : "tests/cases/";
 
     localparam int MAX_CYCLES = 16384;
     localparam int MAX_OPS = 256;
@@ -9,7 +25,7 @@ module menkar_teq_tb;
     localparam int MAX_WORDS = 16384;
     localparam int INFO_WORDS = 16;
     localparam int SLIP_CYCLES = 8;
-    localparam logic [31:0] MAGIC = 32'h4D54_0002;
+    localparam logic [31:0] MAGIC = {16'h4D54, 16'(LANES)};
 
     localparam int ACCESS = 1;
     localparam int NOWAIT = 2;
@@ -73,9 +89,9 @@ module menkar_teq_tb;
     logic        rst_n;
     logic        reg_rst_n;
     logic        in_valid = 1'b0;
-    logic [47:0] in_data = '0;
-    logic        llr_valid;
-    logic [59:0] llr_data;
+    logic [IN_BITS-1:0]  in_data = '0;
+    logic                llr_valid;
+    logic [LLR_BITS-1:0] llr_data;
     logic        llr_ready = 1'b0;
     logic        cmd_in_req = 1'b0;
     logic        cmd_in_write = 1'b0;
@@ -95,7 +111,7 @@ module menkar_teq_tb;
     logic [15:0] rsp_out_rdata;
     logic [7:0]  scan_out;
 
-    menkar_teq dut (
+    `TEQ_MACRO(`LANES) dut (
         .clk           (clk),
         .reg_clk       (reg_clk),
         .rst_n         (rst_n),
@@ -152,7 +168,7 @@ module menkar_teq_tb;
             period_ns = 6.25;
         foreach (info[i])
             info[i] = '0;
-        $readmemh({"tests/cases/", case_name, ".info.hex"}, info);
+        $readmemh({CASE_DIR, case_name, ".info.hex"}, info);
         if (info[0] !== MAGIC) begin
             $display("BENCH FAIL: case files of %s missing or stale", case_name);
             $fatal(1, "no case files");
@@ -177,11 +193,11 @@ module menkar_teq_tb;
             $display("BENCH FAIL: case %s does not fit the bench", case_name);
             $fatal(1, "case too large");
         end
-        $readmemh({"tests/cases/", case_name, ".stim.hex"}, stim, 0, n_cycles - 1);
+        $readmemh({CASE_DIR, case_name, ".stim.hex"}, stim, 0, n_cycles - 1);
         if (n_ops > 0)
-            $readmemh({"tests/cases/", case_name, ".ops.hex"}, ops, 0, n_ops - 1);
-        $readmemh({"tests/cases/", case_name, ".blocks.hex"}, blocks, 0, n_blocks - 1);
-        $readmemh({"tests/cases/", case_name, ".words.hex"}, words, 0, n_words - 1);
+            $readmemh({CASE_DIR, case_name, ".ops.hex"}, ops, 0, n_ops - 1);
+        $readmemh({CASE_DIR, case_name, ".blocks.hex"}, blocks, 0, n_blocks - 1);
+        $readmemh({CASE_DIR, case_name, ".words.hex"}, words, 0, n_words - 1);
         $display("case %s: %0d cycles, %0d register operations, %0d blocks, %0d words",
                  case_name, n_cycles, n_ops, n_blocks, n_words);
     end
@@ -256,7 +272,7 @@ module menkar_teq_tb;
             end
             next = stim_at(cycle + 1);
             in_valid <= next[48];
-            in_data <= next[47:0];
+            in_data <= next[IN_BITS-1:0];
             llr_ready <= next[49];
         end
     end
@@ -273,7 +289,7 @@ module menkar_teq_tb;
     int  throughput_end = -1;
     int  throughput_words = 0;
     bit  held_valid = 1'b0;
-    logic [59:0] held_data = '0;
+    logic [LLR_BITS-1:0] held_data = '0;
 
     function automatic int block_flags(int index);
         return int'(blocks[index][63:56]);
@@ -328,7 +344,7 @@ module menkar_teq_tb;
         while (word_index == 0 && block_index < n_blocks
                && (block_flags(block_index) & DROPPABLE)
                && block_segment(block_index) == segment
-               && llr_data !== words[block_first(block_index)][59:0]) begin
+               && llr_data !== words[block_first(block_index)][LLR_BITS-1:0]) begin
             $display("block %0d dropped (clk cycle %0d)", block_index, cycle);
             dropped++;
             block_index++;
@@ -338,9 +354,9 @@ module menkar_teq_tb;
             return;
         end
         expected = words[block_first(block_index) + word_index];
-        if (llr_data !== expected[59:0])
+        if (llr_data !== expected[LLR_BITS-1:0])
             fail($sformatf("block %0d word %0d: LLR word %h, expected %h (entry cycle %0d)",
-                           block_index, word_index, llr_data, expected[59:0],
+                           block_index, word_index, llr_data, expected[LLR_BITS-1:0],
                            int'(expected[83:60])));
         latency = cycle - int'(expected[83:60]);
         if (latency > latency_max)
@@ -635,7 +651,7 @@ module menkar_teq_tb;
                 fail("throughput window not seen");
             end else begin
                 $display("FIGURE symbols_per_cycle %0.3f",
-                         2.0 * throughput_words / (throughput_end - throughput_start));
+                         real'(LANES) * throughput_words / (throughput_end - throughput_start));
                 if (throughput_words < throughput_end - throughput_start)
                     fail($sformatf("%0d words in %0d cycles, below one pair per cycle",
                                    throughput_words, throughput_end - throughput_start));
