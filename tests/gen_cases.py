@@ -211,6 +211,7 @@ class Case:
         self.reg_cycle = REG_CYCLE
         self.clock_stops = {}
         self.prepared = None
+        self.comparison = None
 
     # traffic
 
@@ -735,6 +736,7 @@ class Case:
         summary = self.summary(blocks, flags, drops_min, drops_max)
         summary['title'] = title
         summary['lanes'] = self.lanes
+        summary['comparison'] = self.comparison
         return summary
 
     def summary(self, blocks, flags, drops_min, drops_max):
@@ -1116,6 +1118,55 @@ def noise(lanes=2):
     status_check(case, start + len(NOISE_LEVELS) * 256 + 900)
     return case, ('noise level changing from block to block, one noiseless block and two '
                   'that drive the samples to full scale')
+
+
+def noise_half_rate(lanes=2):
+    """The carrier of noise at one lane, sent to two lanes as a pair every other cycle.
+
+    Both sizes then see the same symbols in blocks that open and close in the same cycles,
+    so the model must give the same error sum, reciprocal and LLRs for every symbol.
+    """
+    single, _ = noise(1)
+    single_blocks = single.prepare()[0]
+    case = Case('noise_half_rate', 4900, seed=107, lanes=2)
+    bring_up(case, fitted('apsk32_34', case.transponder), 560)
+    start = 720
+    end = start + len(NOISE_LEVELS) * 256
+    case.carrier(start, end, step=2)
+    for t in range(start, end, 2):
+        case.fixed[t] = (single.data[t][0], single.data[t + 1][0])
+    status_check(case, end + 900)
+    case.comparison = compare_same_carrier(single_blocks, case.prepare()[0])
+    return case, ('the carrier of noise at one lane as a pair every other cycle, with the '
+                  'same reciprocal and LLRs in every block')
+
+
+def compare_same_carrier(single, paired):
+    """Reciprocal of each block at one and at two lanes; raises where the sizes differ."""
+    if len(single) != len(paired):
+        raise ValueError('%d blocks at one lane, %d at two lanes' % (len(single), len(paired)))
+    rows = []
+    for index, (one, two) in enumerate(zip(single, paired)):
+        if one['symbols'] != two['symbols'] or one['error_sum'] != two['error_sum']:
+            raise ValueError('block %d: %d symbols with error sum %d at one lane, %d with %d '
+                             'at two lanes' % (index, one['symbols'], one['error_sum'],
+                                               two['symbols'], two['error_sum']))
+        if one['recip'] != two['recip']:
+            raise ValueError('block %d: reciprocal %d at one lane, %d at two lanes (%d symbols, '
+                             'error sum %d)' % (index, one['recip'], two['recip'],
+                                                one['symbols'], one['error_sum']))
+        llrs_one = [model.lane_field(word, 0) for word in one['words']]
+        llrs_two = [model.lane_field(word, lane) for word in two['words'] for lane in (0, 1)]
+        for symbol, (first, second) in enumerate(zip(llrs_one, llrs_two)):
+            if first != second:
+                raise ValueError('block %d symbol %d: LLRs %s at one lane, %s at two lanes'
+                                 % (index, symbol, first, second))
+        rows.append((index, one['symbols'], one['error_sum'], one['recip'], two['recip']))
+
+    # A doubled reciprocal shows only in a block below saturation
+    if all(row[3] == model.RECIP_MAX for row in rows):
+        raise ValueError('every reciprocal is saturated, so the comparison cannot fail')
+    return rows
 
 
 def octants(u, v):
@@ -1855,7 +1906,8 @@ BUILDERS = [workload, duty, commits, resets_clk, resets_reg, stall, noise, corne
             limits, carried, stopped_commit, stopped_snapshot, slow_resets, nominal_resets,
             slow_traffic, acknowledged_reset, reset_after_apply]
 
-SIZES = {2: BUILDERS, 1: BUILDERS}
+# Builders by lane count; the twin of noise exists at two lanes only
+SIZES = {2: BUILDERS + [noise_half_rate], 1: BUILDERS}
 
 
 def write_readme(summaries):
@@ -1916,8 +1968,20 @@ def write_readme(summaries):
         'at two lanes are kept, and each run\'s read while ``clk`` is stopped confirms',
         'its phase there too.',
         '',
+        'At one lane ``noise`` is also a comparison of the sizes. Its carrier of one',
+        'symbol per cycle is sent again at two lanes in ``noise_half_rate``, as a pair',
+        'every other cycle, so the blocks of both open in the same cycles and hold',
+        'the same 256 symbols. The generator stops unless both give the same error',
+        'sum, reciprocal and LLRs in every block, and unless some block is below',
+        'saturation, where a reciprocal formed at one lane from the pair count (c',
+        '2^29 / S) would come out twice as large. ``tests/same_carrier_fault.py``',
+        'forms it that way and must see the comparison fail.',
+        '',
     ]
     lines += case_table(summary for summary in summaries if summary['lanes'] == 1)
+    for summary in summaries:
+        if summary['comparison']:
+            lines += comparison_table(summary['comparison'])
     lines += [
         '',
         'What the cases leave out',
@@ -1950,6 +2014,10 @@ def write_readme(summaries):
         'read while ``clk`` is stopped confirms each. With ``clk`` at 100 ns a',
         'commit or snapshot may end before edge 3 after a ``reg_rst_n`` that follows',
         'its first read, so there the checks accept a refusal or the new value.',
+        '',
+        '``noise_half_rate`` is not one of sign-off\'s runs, which take the twelve of',
+        'the bench and the six of the extra bench. The testbench runs it with',
+        '``+test=noise_half_rate``.',
     ]
     with open(os.path.join(CASE_DIR, 'README.rst'), 'w') as out:
         out.write('\n'.join(lines) + '\n')
@@ -1979,6 +2047,29 @@ def case_table(summaries):
     return lines
 
 
+def comparison_table(rows):
+    lines = [
+        '',
+        '.. list-table:: Reciprocal of each block of ``noise``',
+        '   :header-rows: 1',
+        '',
+        '   * - block',
+        '     - noise sigma',
+        '     - symbols n',
+        '     - error sum S',
+        '     - R, one lane',
+        '     - R, two lanes',
+    ]
+    for index, symbols, error_sum, one, two in rows:
+        lines += ['   * - %d' % index,
+                  '     - %d' % NOISE_LEVELS[index],
+                  '     - %d' % symbols,
+                  '     - %d' % error_sum,
+                  '     - %d' % one,
+                  '     - %d' % two]
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--lanes', type=int, choices=sorted(SIZES), action='append',
@@ -1999,6 +2090,9 @@ def main():
                   % (case.name, lanes, summary['cycles'], summary['ops'], summary['blocks'],
                      summary['required'], summary['words'], *summary['errors'],
                      '  drops %d to %d' % summary['drops'] if summary['drops'] else ''))
+            for index, symbols, error_sum, one, two in summary['comparison'] or []:
+                print('    block %2d  n %3d  S %9d  R %5d at one lane, %5d at two'
+                      % (index, symbols, error_sum, one, two))
     if not options.names and not options.lanes:
         write_readme(summaries)
 
