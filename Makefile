@@ -221,6 +221,31 @@ model: cases
 	git diff --exit-code --stat -- tests/cases
 	signoff run signoff/$(TOP).toml --only bench,coverage --out build/model
 
+# Every run of the bench and the extra bench in the simulator, one log a run. For the one-lane macro:
+# make bench BENCH_DESIGN=design_one_lane.json BENCH_CONFIG=signoff/menkar_teq_one_lane.toml
+BENCH_DESIGN ?= design.json
+BENCH_CONFIG ?= signoff/$(TOP).toml
+BENCH_OUT ?= build/bench/$(basename $(notdir $(BENCH_DESIGN)))
+BENCH_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v $(SRAM_KIT)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: bench
+bench:
+	rm -rf $(BENCH_OUT) && mkdir -p $(BENCH_OUT)
+	python3 tests/bench_runs.py $(BENCH_DESIGN) $(BENCH_CONFIG) $(SRAM_KIT)/verilog > $(BENCH_OUT)/runs.txt
+	@passed=0; failed=0; while IFS='	' read -r name sources plusargs; do \
+		log=$(BENCH_OUT)/$$name.log; start=$$(date +%s.%N); \
+		( $(call simulate,menkar_teq_tb,$$log,$$sources $(BENCH_MODELS) $$plusargs) ) > /dev/null; status=$$?; \
+		seconds=$$(python3 -c "import sys; print('%.1f' % (float(sys.argv[2]) - float(sys.argv[1])))" $$start $$(date +%s.%N)); \
+		verdict=$$(grep '^BENCH' $$log | tail -n 1); \
+		if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then \
+			passed=$$((passed + 1)); echo "PASS  $$name  $$seconds s  $$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+		else \
+			failed=$$((failed + 1)); echo "FAIL  $$name  $$seconds s  exit $$status, $${verdict:-no verdict}"; \
+		fi; \
+	done < $(BENCH_OUT)/runs.txt; \
+	echo "bench: $$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
 # ---------------------------------------------------------------------------
 # Sign-off: the layout and its views from the committed files, the whole sign-off run, then the project's own
 # checks on the layout and the route to its abstract. They run with -k, so a failed sign-off still shows every other miss.
