@@ -254,9 +254,8 @@ model: cases
 	git diff --exit-code --stat -- tests/cases
 	signoff run signoff/$(TOP).toml --only bench,coverage --out build/model
 
-# Every run of the bench and the extra bench in the simulator, one log a run. For the one-lane macro:
-# make bench BENCH_DESIGN=design_one_lane.json BENCH_CONFIG=signoff/menkar_teq_one_lane.toml
-BENCH_DESIGN ?= design.json
+# Every run of the bench and the extra bench in the simulator, one log a run, for the macro of DESIGN
+BENCH_DESIGN ?= $(DESIGN)
 BENCH_CONFIG ?= signoff/$(TOP).toml
 BENCH_OUT ?= build/bench/$(basename $(notdir $(BENCH_DESIGN)))
 BENCH_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
