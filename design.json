@@ -54,6 +54,9 @@
       "tb/menkar_teq_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "LANES": 2
+    },
     "data": [
       "tests/cases"
     ],
