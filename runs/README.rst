@@ -85,6 +85,8 @@ The cell counts of the first synthesis, by module, are in
 `first_synthesis <first_synthesis.rst>`_.
 The one-lane macro's first synthesis, and the lane loop at two lanes against
 release 1.2, are in `one_lane <one_lane.rst>`_.
+The testbench's runs at both lane counts, and the noise reciprocal compared
+between them, are in `one_lane_bench <one_lane_bench.rst>`_.
 
 The whole sign-off runs S1 to S9, and the project's checks on the signed-off
 layouts, are in `signoff <signoff.rst>`_. ``signoff.csv`` holds S8's figures of
