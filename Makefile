@@ -1,20 +1,46 @@
-# Menkar-TEQ build: synthesis to a placed and routed layout
+# Menkar-TEQ build: synthesis to a placed and routed layout of either macro
 
-TOP := menkar_teq
-FLOW_OUT ?= build/flow
+TOP ?= menkar_teq
+MACROS := menkar_teq menkar_teq_one_lane
+
+# design file, build folder, layout settings and picture of each macro
+ifeq ($(TOP),menkar_teq)
+DESIGN_FILE := design.json
+BUILD_ROOT := build
+FLOW_CONFIG := flow/config.mk
+PICTURE := doc/layout.png
+else ifeq ($(TOP),menkar_teq_one_lane)
+DESIGN_FILE := design_one_lane.json
+BUILD_ROOT := build/one_lane
+FLOW_CONFIG := flow/config_one_lane.mk
+PICTURE := doc/layout_one_lane.png
+else
+$(error TOP must be one of $(MACROS), not '$(TOP)')
+endif
+
+FLOW_OUT ?= $(BUILD_ROOT)/flow
 FLOW_SDC ?= constraints/flow.sdc
-SYNTH_REPORT ?= build/synth
-DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"] or []))')
+SYNTH_REPORT ?= $(BUILD_ROOT)/synth
+design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["$(1)"] or []))')
+DESIGN_FILES := $(call design_list,files)
 RTL_FILES ?= $(or $(DESIGN_FILES),$(wildcard rtl/*.sv))
-export FLOW_OUT FLOW_SDC
+# memory masters, in the design file's order
+MEMORIES := $(call design_list,macros)
+export TOP MEMORIES FLOW_OUT FLOW_SDC
 
-include flow/config.mk
+settings_before := $(.VARIABLES)
+include $(FLOW_CONFIG)
+FLOW_SETTINGS := $(filter-out $(settings_before) settings_before,$(.VARIABLES))
 include tools/tools.mk
+CI_OUT ?= $(BUILD_ROOT)/ci
 include ci.mk
 
-FLOW_COMMON := flow/setup.tcl flow/config.mk $(FLOW_SDC)
+# A make for the other macro must not inherit this one's exported settings, which its own would not override.
+design_make = env $(addprefix -u ,TOP MEMORIES FLOW_OUT FLOW_SDC $(FLOW_SETTINGS)) $(MAKE) --no-print-directory TOP=$(1)
 
-.PHONY: synth synth-report floorplan place cts global-route route gds early clean versions power-sources picture
+FLOW_COMMON := flow/setup.tcl $(FLOW_CONFIG) $(FLOW_SDC)
+
+.PHONY: synth synth-report floorplan place cts global-route route gds gds-all early clean versions power-sources picture
 synth: $(FLOW_OUT)/1_synth.v
 synth-report: $(SYNTH_REPORT)/by_module.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
@@ -23,6 +49,10 @@ cts: $(FLOW_OUT)/4_cts.odb
 global-route: $(FLOW_OUT)/5_1_global.odb
 route: $(FLOW_OUT)/5_gate.pass
 gds: $(FLOW_OUT)/6_final.gds
+
+# both macros, one flow at a time
+gds-all:
+	$(foreach top,$(MACROS),$(call design_make,$(top)) gds &&) true
 
 $(FLOW_OUT)/logs:
 	mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports
@@ -37,7 +67,7 @@ $(SYNTH_REPORT)/by_module.v: $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
 	$(call synthesize_by_module,$@,$(FLOW_SDC),$(RTL_FILES))
 
 # floorplan, scan flops, power grid
-$(FLOW_OUT)/2_1_floorplan.odb: $(FLOW_OUT)/1_synth.v flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON)
+$(FLOW_OUT)/2_1_floorplan.odb: $(FLOW_OUT)/1_synth.v flow/floorplan.tcl flow/pins.tcl $(LAYOUT_PLAN) $(FLOW_COMMON)
 	$(call layout,flow/floorplan.tcl,2_1_floorplan)
 
 $(FLOW_OUT)/2_2_scan.odb: $(FLOW_OUT)/2_1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)
@@ -47,7 +77,8 @@ $(FLOW_OUT)/2_floorplan.odb $(FLOW_OUT)/2_floorplan.def &: $(FLOW_OUT)/2_2_scan.
 	$(call layout,flow/pdn.tcl,2_3_pdn)
 
 # placement, scan chains, repair
-$(FLOW_OUT)/3_place.odb $(FLOW_OUT)/3_place.def &: $(FLOW_OUT)/2_floorplan.odb flow/place.tcl flow/anchor.tcl flow/scan_stitch.tcl flow/fanout_tree.tcl $(FLOW_COMMON)
+$(FLOW_OUT)/3_place.odb $(FLOW_OUT)/3_place.def &: $(FLOW_OUT)/2_floorplan.odb flow/place.tcl flow/anchor.tcl flow/scan_stitch.tcl flow/fanout_tree.tcl \
+		$(LAYOUT_PLAN) $(FLOW_COMMON)
 	$(call layout,flow/place.tcl,3_place)
 
 # clock trees and timing repair
@@ -78,7 +109,6 @@ $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def &: $(FLOW_OUT)/5_eco.odb $(FLOW_
 # GDS with the layouts of the cells and memories
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-MEMORIES := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -89,9 +119,9 @@ $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.def flow/gds_merge.py
 	$(PYTHON_EXE) flow/gds_merge.py $< $@ $(PLATFORM)/sg13g2.lyt $(GDS_LEFS) $(GDS_LAYOUTS) $(TOP) > $(FLOW_OUT)/logs/6_gds.log 2>&1 || { tail -20 $(FLOW_OUT)/logs/6_gds.log; false; }
 
 # layout picture of the routed macro, drawn by OpenROAD's own viewer without a display
-picture: doc/layout.png
+picture: $(PICTURE)
 
-doc/layout.png: $(FLOW_OUT)/6_final.def flow/picture.tcl flow/setup.tcl
+$(PICTURE): $(FLOW_OUT)/6_final.def flow/picture.tcl flow/setup.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl \
 		> $(FLOW_OUT)/logs/picture.log 2>&1 || { tail -20 $(FLOW_OUT)/logs/picture.log; false; }
 
@@ -112,8 +142,8 @@ clean:
 # ---------------------------------------------------------------------------
 # Netlist checks: scan shift, unknown outputs after reset, equivalence
 
-SIMCHECKS ?= build/simchecks
-EQUIV_DIR ?= build/equiv
+SIMCHECKS ?= $(BUILD_ROOT)/simchecks
+EQUIV_DIR ?= $(BUILD_ROOT)/equiv
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(foreach m,$(MEMORIES),$(SRAM_KIT)/verilog/$(m).v) $(SRAM_KIT)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -171,7 +201,7 @@ equiv:
 # ---------------------------------------------------------------------------
 # Layout checks: floorplan and scan, abutment pins, clock insertion, current density
 
-CHECKS_OUT ?= build/checks
+CHECKS_OUT ?= $(BUILD_ROOT)/checks
 CHECK_PLACED_DEF ?= $(FLOW_OUT)/3_place.def
 # starting utilization is measured on the floorplan after the scan swap
 CHECK_FLOORPLAN_DEF ?= $(FLOW_OUT)/2_floorplan.def
@@ -204,6 +234,9 @@ test-checks:
 	python3 tests/checks/test_insertion.py $(CHECK_TREE_DEF)
 	python3 tests/checks/test_current.py $(CHECK_FINAL_DEF) --ir $(SIGNOFF_IR)
 
+VIEWS_OUT ?= $(BUILD_ROOT)/views
+ABSTRACT_ROUTE_OUT ?= $(BUILD_ROOT)/abstract_route
+RECOVERY_OUT ?= $(BUILD_ROOT)/recovery
 include views.mk
 include abstract_route.mk
 include recovery.mk
@@ -230,7 +263,7 @@ SIGNOFF_CHECKS := check-floorplan check-pinmatch check-insertion check-current c
 
 .PHONY: signoff signoff-run
 signoff:
-	$(MAKE) -k signoff-run $(SIGNOFF_CHECKS)
+	@status=0; for top in $(MACROS); do $(call design_make,$$top) -k signoff-run $(SIGNOFF_CHECKS) || status=1; done; exit $$status
 
 # The views are built first, because sign-off compares the committed ones with them.
 SIGNOFF_ARGS ?=
@@ -243,7 +276,7 @@ signoff-run: gds views
 # mutant-proof-none runs the same on the RTL as it is and must pass. Mutants 28 and 110 are
 # killed by the bench, so their proofs must not pass.
 
-MUTANT_PROOF_DIR ?= build/mutproof
+MUTANT_PROOF_DIR ?= $(BUILD_ROOT)/mutproof
 MUTANT_PROOFS ?= 18 93 95
 MUTANT_BUDGET_S ?= 900
 MUTANT_JOB ?= tools/mutant_equiv.yaml

@@ -1,9 +1,11 @@
-# Layout settings by stage, read by the scripts in flow/ through the environment
+# Layout settings of menkar_teq by stage, read by the scripts in flow/ through the environment
 
 # floorplan: outline derived at RTL freeze for 62% starting utilization
 export DIE_WIDTH ?= 1580
 export DIE_HEIGHT ?= 2370
 export MACRO_HALO ?= 10
+# bands, memory rows and keep-outs
+export LAYOUT_PLAN ?= flow/plan.tcl
 # LLR rows: split or stacked
 export LLR_ROWS ?= split
 # density cap in the soft row's opening, percent; 0 for none

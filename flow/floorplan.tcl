@@ -1,5 +1,6 @@
 # Outline, rows, tracks, memory rows, keep-outs and pins
 source [file join [file dirname [info script]] setup.tcl]
+source $env(LAYOUT_PLAN)
 
 read_physical
 read_libraries
@@ -34,10 +35,8 @@ set site_width 0.48
 set row_height 3.78
 
 # bands from south to north
-set band_names {south sample_a sample_hub sample_b register soft pass2 llr_a llr_b north}
-set band_heights {130 120 470 120 200 120 900 125 125 60}
 set y 0.0
-foreach name $band_names height $band_heights {
+foreach {name height} $bands {
     set band_bottom($name) $y
     set y [expr {$y + $height}]
     set band_top($name) $y
@@ -50,35 +49,10 @@ proc snap {value origin step} {
     expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
 }
 
-# memory rows: {master bank band side orientation height}
-# Side west puts the macro at the core's west edge, east at its east edge, and east2 just west of the east one.
-# Height middle centres the macro in its band, and top puts it at the band's top edge.
-set memory_plan {
-    RM_IHPSG13_1P_256x48_c2_bm_bist 0 sample_a west  MX middle
-    RM_IHPSG13_1P_256x48_c2_bm_bist 1 sample_a east  MX middle
-    RM_IHPSG13_1P_256x48_c2_bm_bist 2 sample_b west  R0 middle
-    RM_IHPSG13_1P_256x48_c2_bm_bist 3 sample_b east  R0 middle
-    RM_IHPSG13_1P_256x32_c2_bm_bist 0 soft     west  MX middle
-    RM_IHPSG13_1P_256x32_c2_bm_bist 1 soft     east2 MX middle
-    RM_IHPSG13_1P_256x32_c2_bm_bist 2 soft     east  MX middle
-    RM_IHPSG13_1P_256x64_c2_bm_bist 0 llr_a    west  R0 middle
-}
-
-# LLR rows
-# Split: L1 at the east end of row B. L0 and L1 then overlap by 10 um in x, so every wire between the north band
-# and the rest passes between them or along the die edges, and L1 sits at the top of its band to widen that gap.
-# Stacked: L1 above L0 at the west edge, turned to face its pins north, so the east half of both rows is free
-# for the FIFO's logic and the wires to the north band.
-set llr_rows $env(LLR_ROWS)
-switch $llr_rows {
-    split   { lappend memory_plan RM_IHPSG13_1P_256x64_c2_bm_bist 1 llr_b east R0 top }
-    stacked { lappend memory_plan RM_IHPSG13_1P_256x64_c2_bm_bist 1 llr_b west MX top }
-    default { error "LLR_ROWS must be split or stacked, not '$llr_rows'" }
-}
 set halo $env(MACRO_HALO)
 
-foreach {master bank band side orientation height_in_band} $memory_plan {
-    set inst [memory_instance $master $bank]
+foreach {group bank band side orientation height_in_band} $memory_plan {
+    set inst [memory_instance $group $bank]
     set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
     set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
     switch $side {
@@ -98,25 +72,29 @@ foreach {master bank band side orientation height_in_band} $memory_plan {
 # halos: no rows within 10 um of a memory
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 20
 
-# With split rows, the free west half of LLR row B is kept empty, so that the FIFO stays south of L0 with its
-# writers and capture flops. In the first run at this outline 195 nets crossed the LLR rows, through about 110 tracks.
-if {$llr_rows eq "split"} {
-    set llr_west [memory_instance RM_IHPSG13_1P_256x64_c2_bm_bist 0]
-    set llr_east [memory_instance RM_IHPSG13_1P_256x64_c2_bm_bist 1]
-    set keep_out_x1 [expr {[ord::dbu_to_microns [[$llr_east getBBox] xMin]] - $halo}]
-    set keep_out_y0 [expr {[ord::dbu_to_microns [[$llr_west getBBox] yMax]] + $halo}]
+proc memory_box {memory} {
+    set box [[memory_instance {*}$memory] getBBox]
+    lmap edge {xMin yMin xMax yMax} { ord::dbu_to_microns [$box $edge] }
+}
+
+# keep-outs in the corner west of one memory and north of another, up to the north band
+foreach keep_out $corner_keep_outs {
+    lassign $keep_out south_memory east_memory
+    set keep_out_x1 [expr {[lindex [memory_box $east_memory] 0] - $halo}]
+    set keep_out_y0 [expr {[lindex [memory_box $south_memory] 3] + $halo}]
     create_blockage -region [list $core_x0 $keep_out_y0 $keep_out_x1 $band_bottom(north)]
 }
 
-# The opening of the soft row between T0 and T1 carries most wires between the pass-2 band and the south half.
-# A density cap there keeps it for the wires.
+# density caps in the openings of memory rows, kept for the wires that cross them
 set soft_channel_density $env(SOFT_CHANNEL_DENSITY)
 if {$soft_channel_density > 0} {
-    set soft_west [[memory_instance RM_IHPSG13_1P_256x32_c2_bm_bist 0] getBBox]
-    set soft_inner [[memory_instance RM_IHPSG13_1P_256x32_c2_bm_bist 1] getBBox]
-    create_blockage -region [list [expr {[ord::dbu_to_microns [$soft_west xMax]] + $halo}] [expr {[ord::dbu_to_microns [$soft_west yMin]] - $halo}] \
-        [expr {[ord::dbu_to_microns [$soft_inner xMin]] - $halo}] [expr {[ord::dbu_to_microns [$soft_west yMax]] + $halo}]] \
-        -max_density $soft_channel_density
+    foreach opening $capped_openings {
+        lassign [memory_box [lindex $opening 0]] west_x0 west_y0 west_x1 west_y1
+        lassign [memory_box [lindex $opening 1]] east_x0
+        create_blockage -region [list [expr {$west_x1 + $halo}] [expr {$west_y0 - $halo}] \
+            [expr {$east_x0 - $halo}] [expr {$west_y1 + $halo}]] \
+            -max_density $soft_channel_density
+    }
 }
 
 source [file join [file dirname [info script]] pins.tcl]

@@ -26,13 +26,30 @@ proc place_row_of_pins {names centre_index y} {
     }
 }
 
+# Each data bus is split into halves on either side of the controls, at the width the netlist gives.
+proc bus_half {name} {
+    set width 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[regexp {^(\w+)\[(\d+)\]$} [$bterm getName] -> bus index] && $bus eq $name} {
+            set width [expr {max($width, $index + 1)}]
+        }
+    }
+    if {$width == 0 || $width % 2} {
+        error "port $name is $width bits wide, not an even width"
+    }
+    return [expr {$width / 2}]
+}
+set in_half [bus_half in_data]
+set llr_half [bus_half llr_data]
+
 # south: sample input, clocks, resets, scan controls; clk is exactly at the centre
-set south [concat [bus_bits in_data 0 23] in_valid [bus_bits scan_in 0 3] rst_n \
-               clk reg_clk reg_rst_n scan_en test_mode [bus_bits scan_in 4 7] [bus_bits in_data 24 47]]
+set south [concat [bus_bits in_data 0 [expr {$in_half - 1}]] in_valid [bus_bits scan_in 0 3] rst_n \
+               clk reg_clk reg_rst_n scan_en test_mode [bus_bits scan_in 4 7] [bus_bits in_data $in_half [expr {2 * $in_half - 1}]]]
 place_row_of_pins $south [lsearch -exact $south clk] [expr {$pin_length / 2}]
 
 # north: LLR stream and scan outputs
-set north [concat [bus_bits llr_data 0 29] llr_valid llr_ready [bus_bits scan_out 0 7] [bus_bits llr_data 30 59]]
+set north [concat [bus_bits llr_data 0 [expr {$llr_half - 1}]] llr_valid llr_ready [bus_bits scan_out 0 7] \
+               [bus_bits llr_data $llr_half [expr {2 * $llr_half - 1}]]]
 place_row_of_pins $north [expr {[llength $north] / 2}] [expr {$die_height - $pin_length / 2}]
 
 # West and east pins are on Metal3 at mid-height of the register band, each out pin at exactly the y of its in partner.

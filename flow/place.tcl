@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] anchor.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] fanout_tree.tcl]
+source $env(LAYOUT_PLAN)
 read_stage 2_floorplan
 
 set density $env(PLACE_DENSITY)
@@ -22,8 +23,9 @@ stitch_scan_chains
 # The register band, between sample row B and the soft row, is held near half full so that the chain
 # repeaters and the clock trunk find sites. Cells that the first placement put there are padded through the
 # second one, which spreads them out of the band, and lose the padding before repair so the sites stay free.
-set band_y0 [expr {[[[memory_instance RM_IHPSG13_1P_256x48_c2_bm_bist 2] getBBox] yMax] + [ord::microns_to_dbu $env(MACRO_HALO)]}]
-set band_y1 [expr {[[[memory_instance RM_IHPSG13_1P_256x32_c2_bm_bist 0] getBBox] yMin] - [ord::microns_to_dbu $env(MACRO_HALO)]}]
+lassign $register_band_memories below above
+set band_y0 [expr {[[[memory_instance {*}$below] getBBox] yMax] + [ord::microns_to_dbu $env(MACRO_HALO)]}]
+set band_y1 [expr {[[[memory_instance {*}$above] getBBox] yMin] - [ord::microns_to_dbu $env(MACRO_HALO)]}]
 set band_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
@@ -42,7 +44,7 @@ set_placement_padding -instances $band_cells -left 0 -right 0
 
 # llr_ready may reach only the output stage's registers in the north band, which placement that swells cells
 # for routing can leave short of it.
-set north_bottom [expr {[[[memory_instance RM_IHPSG13_1P_256x64_c2_bm_bist 1] getBBox] yMax] + [ord::microns_to_dbu $env(MACRO_HALO)]}]
+set north_bottom [expr {[[[memory_instance {*}$north_band_memory] getBBox] yMax] + [ord::microns_to_dbu $env(MACRO_HALO)]}]
 hold_ready_registers llr_ready $north_bottom [[[ord::get_db_block] getCoreArea] yMax]
 
 # repair

@@ -2,9 +2,9 @@
 
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set memories {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set memories $env(MEMORIES)
 set build $env(FLOW_OUT)
-set top menkar_teq
+set top $env(TOP)
 
 # Memory views come from the kit. The platform's copies of two of them give the DOUT capacitance limit in farads
 # under a unit of pF, which no net can meet.
@@ -16,17 +16,22 @@ proc memory_view {memory kind corner} {
     return $sram_kit/lib/${memory}_$corner.lib
 }
 
-proc memory_instance {master bank} {
+# Memories are found by their group and bank, because one master can serve two groups.
+set memory_groups {sample u_sample_buf soft u_soft_buf llr u_llr_fifo}
+
+proc memory_instance {group bank} {
+    global memory_groups
+    set instance [dict get $memory_groups $group]
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ne $master} continue
+        if {![[$inst getMaster] isBlock]} continue
         # The netlist may escape the brackets of the bank index.
-        if {[regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> index] && $index == $bank} {
+        if {[regexp [format {(^|\.)%s\..*g_bank\\?\[(\d+)\\?\]} $instance] [$inst getName] -> prefix index] && $index == $bank} {
             lappend found $inst
         }
     }
     if {[llength $found] != 1} {
-        error "expected one $master in bank $bank, found [llength $found]"
+        error "expected one memory of $group bank $bank, found [llength $found]"
     }
     return [lindex $found 0]
 }
