@@ -1,12 +1,17 @@
-# Synthesis at the slow corner
-# usage: MEMORIES="MASTER..." gatesyn tools/synth.tcl TOP NETLIST SDC REPORT_DIR RTL_FILES...
+# Synthesis of a Menkar-TEQ top at the slow corner
+# usage: gatesyn tools/synth.tcl TOP NETLIST SDC REPORT_DIR RTL_FILES...
 
 lassign $argv top netlist sdc report_dir
 set rtl_files [lrange $argv 4 end]
 
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
-set memories $env(MEMORIES)
+
+# the design's memories, from the Makefile's design file, else menkar_teq's
+set memories {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+if {[info exists env(MEMORIES)] && $env(MEMORIES) ne ""} {
+    set memories $env(MEMORIES)
+}
 
 set_thread_count [expr {[info exists env(THREADS)] ? $env(THREADS) : 8}]
 
