@@ -55,10 +55,14 @@ foreach {group bank band side orientation height_in_band} $memory_plan {
     set inst [memory_instance $group $bank]
     set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
     set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
-    switch $side {
-        west  { set x $core_x0 }
-        east  { set x [snap [expr {$core_x1 - $width}] $core_x0 $site_width] }
-        east2 { set x [snap [expr {$core_x1 - 2 * $width - 2 * $halo}] $core_x0 $site_width] }
+    # A side such as west+30 leaves a channel of that many um between the macro and the core edge.
+    if {![regexp {^(west|east|east2)(?:[+-](\d+))?$} $side -> edge channel]} {
+        error "memory side '$side' is not west, east or east2 with an optional channel"
+    }
+    switch $edge {
+        west  { set x [expr {$channel eq "" ? $core_x0 : [snap [expr {$core_x0 + $channel}] $core_x0 $site_width]}] }
+        east  { set x [snap [expr {$core_x1 - $width - ($channel eq "" ? 0 : $channel)}] $core_x0 $site_width] }
+        east2 { set x [snap [expr {$core_x1 - 2 * $width - 2 * $halo - ($channel eq "" ? 0 : $channel)}] $core_x0 $site_width] }
     }
     switch $height_in_band {
         middle { set y [snap [expr {($band_bottom($band) + $band_top($band) - $height) / 2}] $core_y0 $row_height] }
