@@ -1,0 +1,142 @@
+# Menkar-TEQ one-lane macro
+include = ["signoff/menkar_teq_one_lane.limits.toml", "signoff/menkar_teq_one_lane.power.toml"]
+design = "design_one_lane.json"
+patience = 4
+
+# The layout under judgement; -D layout=FOLDER points a run at a kept copy.
+[vars]
+layout = "build/one_lane/flow"
+
+[files]
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# outside drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# scan ports in functional mode, a quarter of the period of each chain's clock
+[[timing.port]]
+name = "scan_in[7]"
+modes = ["func"]
+input_ns = [0.0, 6.25]
+
+[[timing.port]]
+name = "scan_out[7]"
+modes = ["func"]
+output_ns = [0.0, 6.25]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.5625]
+output_ns = [0.0, 1.5625]
+
+# shift mode: scan ports at a quarter of the shift period, the others at their functional budgets
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.06]
+
+[[timing.port]]
+name = "llr_*"
+modes = ["shift"]
+input_ns = [0.0, 2.8]
+output_ns = [0.0, 2.8]
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# The sample and LLR banks are 256x32 and the soft banks 256x16, both the kit's own views.
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_regfile.commit_level_q", "u_core.u_regfile.snap_level_q", "u_core.u_coef_sets.busy_q", "u_core.u_coef_sets.ack_q", "u_core.u_coef_sets.snap_ack_q"]
+reason = "the levels of the commit and snapshot handshakes, each into a two-flop synchronizer on the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regfile.mod_q", "u_core.u_regfile.g_radius*", "u_core.u_regfile.g_coef*"]
+reason = "the shadow bus is held from a commit until the busy level and acknowledge fall, and the clk side copies it only on the synchronized commit level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_coef_sets.snap_recip_q", "u_core.u_coef_sets.snap_blocks_q", "u_core.u_coef_sets.snap_drops_q", "u_core.u_coef_sets.snap_errors_q"]
+reason = "the status snapshot is copied on the synchronized snapshot level and read on reg_clk only after the synchronized acknowledge has fallen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset pin reaches only reset synchronizers; the held-bus ones take both pins through an OR"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in shift test_mode bypasses the reset synchronizers, so the tester drives every register's reset from the pins"
+
+# The handshake runs of the testbench beyond the bench's twelve: the bench holds twelve runs at most, so the
+# other six runs of the same testbench form a second bench.
+[[extra_bench]]
+top = "menkar_teq_tb"
+files = ["tb/menkar_teq_tb.sv"]
+plusargs = ["+test=stopped_snapshot", "+test=slow_resets", "+test=nominal_resets", "+test=slow_traffic", "+test=acknowledged_reset", "+test=reset_after_apply"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement; scan_out is tied low in the RTL"
+
+# outline derived from the first synthesis: 1,207.2 x 1,810.62 um at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 2164000
+max = 2186000
+
+# size of the first routed layout (62,028 cells and 1,025,800 um2 besides the memories and fill), kept within 2%
+[[goal]]
+figure = "placed_cells"
+max = 63300
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1046000
+
+# The kit's extra DRC rules are left out as on the two-lane macro; the main deck runs in full.
+[decks]
+extra_rules = false
