@@ -787,6 +787,82 @@ buffers and 1,612 hold buffers, 113,686 in all. Release 1.1's had 126,996, with
 a tie for each constant pin and 16,209 repair buffers (record ``recovery`` in
 ``runs/``).
 
+One-lane floorplan
+~~~~~~~~~~~~~~~~~~
+
+``menkar_teq_one_lane`` has an outline and a floorplan of its own, laid out
+with the same flow, rules and margins. Its outline was derived like the
+two-lane one, from the first synthesis of the one-lane top (commit b116b1a,
+record ``one_lane`` in ``runs/``).
+
+The synthesized standard cells take 0.820 mm2, and 0.935 mm2 after the scan
+swap of the 7,902 flops (14% more, against 13% at two lanes, where flops are a
+smaller share). The memories take 0.381 mm2 (six 256x32 at 416.64 x 118.78 um,
+0.0495 mm2 each, and three 256x16 at 236.8 x 118.78 um, 0.0281 mm2 each), so
+1.316 mm2 in all. As at two lanes, ties, the scan enable's tree, the clock tree
+and repair are not counted into the start. They are what the remaining 38%
+of the core is for. At 62% the core needs 2.122 mm2. With the same insets of
+10.08 um in x and 11.34 um in y, a die of w by 1.5 w holds that core at
+w = 1,207.15 um. We snap the die to the grid that the flow places on, whole
+sites of 0.48 um across and whole rows of 3.78 um up, so that the core holds
+whole sites and rows. 2,515 sites give w = 1,207.2 um, and 1.5 w = 1,810.8 um
+rounds to 479 rows, 1,810.62 um. The core of 1,187.04 x 1,787.94 um (2.122 mm2)
+starts at 62.0%, and the die's height is 1.4999 times its width.
+
+The data flows from south to north as at two lanes. The differences follow from
+the narrower words. The two 256x32 LLR banks fit side by side in the 1,187 um
+core, so there is one LLR row with an opening in the middle, and no wall
+between the pass-2 band and the north band. The opening of sample row B and the
+soft row's opening are where the wires between the south half and the pass-2
+band cross.
+
+.. list-table:: One-lane bands from south to north
+   :header-rows: 1
+
+   * - band
+     - height (um)
+     - contents
+   * - south
+     - 85
+     - input pins and capture flops, clock, reset and scan-in pins, sample
+       write pipeline
+   * - sample row A
+     - 120
+     - S0 at the west edge, S1 at the east edge, pins up
+   * - sample hub
+     - 395
+     - write muxes, read capture flops, pass 1 and its point tables, noise
+       estimator
+   * - sample row B
+     - 120
+     - S2 29.76 um from the west edge, S3 at the east edge, pins down
+   * - register band
+     - 200
+     - chain registers and repeaters, shadow registers, live sets, snapshot
+   * - soft row
+     - 120
+     - T0 at the west edge, T1 and T2 at the east edge, pins up, opening of
+       436 um across the centre line capped at 30% cell density
+   * - pass-2 band
+     - 580
+     - window stage, regenerator, second demapper, scaler
+   * - LLR row
+     - 130
+     - L0 at the west edge, L1 at the east edge, pins down, FIFO logic between
+       and south of them
+   * - north
+     - 60.62
+     - output registers and their ``llr_ready`` enables, scan-out pins
+
+The register band keeps its two-lane height, because the chain's 46 pin slots
+at 4.2 um span 189 um at both sizes and every chain register must find a site
+within 50 um of its pin. S2 leaves a channel of 29.76 um (30 um on the site
+grid) at the west edge, because wires from the west end of the hub to the
+register band otherwise crowded the die margin beside it. The pins are placed as at two lanes, with each data bus
+split into its low and high halves on either side of the controls, and ``clk``
+at x = 603.84 um, the track next to the centre line. The chain pins lie at
+mid-height of the register band, from 725.34 to 914.34 um.
+
 Clock tree
 ----------
 
