@@ -83,8 +83,10 @@ drawn from its final DEF by ``flow/picture.tcl`` through ``make picture``.
 
 The cell counts of the first synthesis, by module, are in
 `first_synthesis <first_synthesis.rst>`_.
-The one-lane macro's first synthesis, and the lane loop at two lanes against
-release 1.2, are in `one_lane <one_lane.rst>`_.
+The one-lane macro's first synthesis, the lane loop at two lanes against
+release 1.2, and the one-lane macro's outline and layout runs are in
+`one_lane <one_lane.rst>`_. ``doc/layout_one_lane.png`` is that macro's
+routed layout, drawn by ``make TOP=menkar_teq_one_lane picture``.
 
 The whole sign-off runs S1 to S9, and the project's checks on the signed-off
 layouts, are in `signoff <signoff.rst>`_. ``signoff.csv`` holds S8's figures of

@@ -122,6 +122,172 @@ flat synthesis gave the same counts, and the cause was not found. The cell-area
 goal had a margin of 1,254 um2 on release 1.2's layout, so the 3,164 um2 more of
 synthesized area is a risk that only a new layout can measure.
 
+Flow for both macros
+--------------------
+
+The flow now builds either macro, selected by ``TOP``. It finds the memories
+by group and bank instead of by master, because at one lane the sample and LLR
+banks share the 256x32 master, and it takes the bands, memory rows and
+keep-outs from a plan file of each macro and the bus widths from the netlist.
+With release 1.2's netlist (its RTL, synthesized by this script) the flow
+before and after the change gave the same two-lane layout, byte for byte, in
+every database and DEF from the floorplan to the final one, and the netlist of
+the final layout. The check was run again after the last change to the
+floorplan script, with the same result.
+
+=================== ==================================== ====================================
+File                before the change                    after it
+=================== ==================================== ====================================
+``2_floorplan.def`` ``b2c8e869243010681396286df769d9dc`` ``b2c8e869243010681396286df769d9dc``
+``3_place.def``     ``f58f1a8d52674a120c601f3d8806f218`` ``f58f1a8d52674a120c601f3d8806f218``
+``4_cts.def``       ``ad264f4cde22a899c62c185fd35e4a04`` ``ad264f4cde22a899c62c185fd35e4a04``
+``6_final.odb``     ``3ee1e2dcc18de6d8b7155c347e1a4ba0`` ``3ee1e2dcc18de6d8b7155c347e1a4ba0``
+``6_final.def``     ``2a3eaea57a4b4910ed0ca7a4305fcaed`` ``2a3eaea57a4b4910ed0ca7a4305fcaed``
+=================== ==================================== ====================================
+
+The sums are MD5. The same final database and DEF are those of release 1.2's
+build for run S9. The GDS differs between runs in its time stamps only and was
+not compared.
+
+Outline
+-------
+
+The outline comes from this synthesis, as the specification's one-lane
+floorplan derives it. We ran the floorplan and the scan swap once on a trial
+outline of 1,200 x 1,800 um to measure the standard cells after the swap.
+
+=================================== ============ ============
+Item                                one lane     two lanes
+=================================== ============ ============
+standard cells, synthesized (mm2)   0.820        1.462
+after the scan swap (mm2)           0.935        1.655
+growth of the swap                  14.0%        13.2%
+memories (mm2)                      0.381        0.618
+core at 62% (mm2)                   2.122        3.658
+die (um)                            1,207.2 x    1,580 x
+                                    1,810.62     2,370
+starting utilization, core box      62.00%       62.2%
+=================================== ============ ============
+
+The two-lane column is release 1.2's netlist on its own floorplan. Snapped to
+2,515 sites and 479 rows, the one-lane die holds 1,315,870 um2 of cells and
+memories in a core of 2,122,356 um2.
+
+Layout runs
+-----------
+
+Each try was judged at placement and global route, and only the last went on
+to detailed routing. Slack is the flow's, at the slow corner for setup and the
+fast corner for hold, with the capacitance scaled as sign-off scales it. Hold
+before the tree is on ideal clocks. Overflow is the global router's count of
+tracks over its adjusted capacity and the gcell edges that carry it.
+
+=============== ========= ============== ============== ============== ============
+Try             Cells in  Placed WNS /   After the tree Global route   Overflow
+                the hub   TNS (ns)       WNS / hold     WNS / TNS
+=============== ========= ============== ============== ============== ============
+register 170 um --        (1)            --             --             --
+first bands     72.0%     -1.02 / -4.04  0.58 / 0.05    -0.41 / -3.03  299 on 138
+taller hub      71.0%     -0.35 / -1.50  0.47 / 0.05    -0.11 / -0.81  68 on 32
+S2 channel      71.1%     -0.10 / -0.20  0.58 / 0.05    -0.12 / -0.27  8 on 8
+wider T1 gap    --        -0.17 / -0.47  0.40 / 0.05    -0.17 / -1.67  9 on 9
+=============== ========= ============== ============== ============== ============
+
+(1) Placement stopped in the anchoring step: ``u_core.u_reg_chain.west_cmd_hop_q[1]``
+found no free site within 50 um of its pin. The chain's 46 pin slots at 4.2 um
+span 189 um, so at a register band of 170 um the outer pins sat beside the
+halos of S2 and T0, where there are no rows. The band went back to the
+two-lane height of 200 um.
+
+The first bands (south 100, hub 365, pass-2 band 595 um) placed the hub at 72%.
+Pass 1's demapper then spilled over S3 into the register band, and its wires
+crowded the 10 um die margin east of S3 (about 130 tracks over there) and the
+east side of sample row B's opening. Moving 15 um from the south band and 15 um
+from the pass-2 band into the hub (south 85, hub 395, pass-2 band 580 um)
+brought the overflow to 68, of which 53 were in the die margin west of S2. The
+pass-2 delay registers of the sample path sit at S2's capture flops in the hub
+and reach north past S2. Setting S2 30 um in from the west edge gave them a
+channel, and left 8 tracks over on 8 edges, six of them in the 20 um gap
+between T1 and T2::
+
+    [INFO GRT-9010] 8 gcell edges exceed the adjusted capacity by 8 tracks; all have free tracks.
+    [INFO GRT-9011] Tightest area (691.2, 446.4) (720.0, 475.2) um: 97% of what detailed routing can fill; 0.0% of the die is above 100%.
+
+Widening that gap by 10 um cleared it but left 9 single tracks elsewhere and
+read worse at global route, so the S2 channel alone was kept. The remaining
+single tracks were taken as routable, since the router reported free tracks
+on every such edge, and the detailed route bore that out.
+
+Placed cells by band on the kept floorplan:
+
+============ ========== =========== ===========
+Band         rows (mm2) cells (mm2) utilization
+============ ========== =========== ===========
+south        0.076      0.030       40%
+sample row A 0.040      0.027       68%
+sample hub   0.448      0.319       71%
+sample row B 0.036      0.020       55%
+register     0.219      0.106       49%
+soft row     0.053      0.000       0%
+pass-2       0.676      0.443       66%
+LLR row      0.043      0.030       70%
+north        0.052      0.013       25%
+============ ========== =========== ===========
+
+The hub stays fuller than at two lanes (68%) and holds the tightest area of
+the global route. It routed clean.
+
+Routed layout
+-------------
+
+The kept floorplan went through ``make TOP=menkar_teq_one_lane route`` and
+``gds`` at eight threads, about two and a half minutes from synthesis to GDS. The
+detailed route ended with 0 violations, 2.86 m of wire and 473,457 vias. The ECO
+read its fast-corner hold at -0.012 ns (-0.024 ns in all) on the extracted
+wires, added 448 cells and resized or moved 94 in one round, and every item of
+the gate passed::
+
+    PASS  router DRC: 0 violations
+    PASS  slack setup/func/slow_1p08V_125C: 0.597 ns, total 0.000 ns, capacitance x1.12
+    PASS  slack hold/func/slow_1p08V_125C: 0.327 ns, total 0.000 ns, capacitance x1.12
+    PASS  slack setup/func/fast_1p32V_m40C: 1.531 ns, total 0.000 ns, capacitance x0.88
+    PASS  slack hold/func/fast_1p32V_m40C: 0.105 ns, total 0.000 ns, capacitance x0.88
+
+============================= ===========
+Final layout                  one lane
+============================= ===========
+logic gates                   44,465
+flops                         7,902
+ties                          944
+clock gates                   46
+clock-tree buffers            1,984
+repair buffers                6,062
+hold buffers                  625
+placed cells                  62,028
+cell area (um2)               1,025,777
+with memories, of the core    66.3%
+============================= ===========
+
+Sign-off's quick groups on the GDS and the placed DEF, each with its own
+folder:
+
+.. code-block:: sh
+
+   signoff run signoff/menkar_teq_one_lane.toml --only slack,electrical -j 8 --out build/one_lane/so_slack
+   signoff run signoff/menkar_teq_one_lane.toml --early build/one_lane/flow/3_place.def -j 8 --out build/one_lane/so_early
+
+The first passed slack (39 of 39 items) and electrical (19 of 19), with setup
+0.623 ns at the slow corner and hold 0.089 ns at the fast corner, both in
+``func``. The early run passed lock, exceptions, constrained (19 of 19) and
+sdc (23 of 23).
+
+Clock insertion was read on the final database with the gate's slow-corner
+parasitics. The latest ``clk`` register sees its clock at 1.774 ns
+(``u_core.u_points_pass1.c_c22[3]``), against the limit of 2.7 ns, and the
+earliest at 1.542 ns. ``reg_clk`` arrives at 0.874 to 0.967 ns. Each memory's
+capture flops are 0.355 to 0.514 ns behind its clock pin, inside the 0.3 to
+0.7 ns that the memories' read path allows.
+
 Not checked
 -----------
 
@@ -130,13 +296,25 @@ from the block's symbol count and the narrow words are checked only by lint
 and synthesis. Lint at one lane (``verilator --lint-only -Wall``, with port-only
 models of the memories) gives the same two warnings as release 1.2's RTL at two
 lanes, an unused ``s10_fold`` in the demapper and a reset that the register
-file also reads as data. The one-lane macro has no layout, timing beyond the synthesis
-estimate, or sign-off configuration of its own. With a scratch configuration in
-the build folder, sign-off's design check passed on ``design_one_lane.json``
-(14 of 14 items).
+file also reads as data. Before the one-lane layout and its sign-off
+configuration existed, a scratch configuration in the build folder let
+sign-off's design check pass on ``design_one_lane.json`` (14 of 14 items).
 
 The hand edits of mutants 93 and 95 in ``tests/mutants/apply_mutant.py`` no
 longer match the RTL, and did not on release 1.2 either, so ``make
 mutant-proof-93`` and ``mutant-proof-95`` stop before synthesis. Mutant 28's
 edit now acts on lane 1's scaler through a lane parameter of the copied
 module. Its proof was not run again.
+
+The layout runs left these unchecked. No whole sign-off run has been made of
+the one-lane macro, so its function, logic, layout, deck, power and drop
+checks and its goals have not been judged. Whether its netlist needs a
+``[[retimed]]`` entry, as the two-lane macro does for the valid pipelines that
+its two lanes share, is therefore open. At one lane the last stages of those
+pipelines keep their own names in the netlist. The project's own layout and
+netlist checks (floorplan, pin match, insertion, current, scan shift, reset,
+equivalence, views) were not run on the one-lane layout, and the insertion and
+capture-flop figures above come from a script of the run, not from the check.
+No hand-off views of the one-lane macro are committed, so its sign-off
+configuration has no ``[[rebuilt]]`` entries. Power and IR drop were not
+computed, so it has no power goal.
