@@ -284,7 +284,7 @@ cases:
 # The bench's twelve runs and the extra bench's six: sign-off runs the extra bench in its coverage check.
 model: cases
 	git diff --exit-code --stat -- tests/cases
-	signoff run signoff/$(TOP).toml --only bench,coverage --out build/model
+	signoff run signoff/$(TOP).toml --only bench,coverage --out $(BUILD_ROOT)/model
 
 # ---------------------------------------------------------------------------
 # Sign-off: the layout and its views from the committed files, the whole sign-off run, then the project's own
