@@ -240,6 +240,11 @@ the global route. It routed clean.
 Routed layout
 -------------
 
+At placement the scan flops were stitched into chains 0 to 6 on ``clk`` with
+1,082 or 1,083 flops each and chain 7 on ``reg_clk`` with 324. The scan enable's
+7,948 loads got a tree of 1,187 buffers in four levels, and 6,929 constant pins
+were shared out to 944 ties.
+
 The kept floorplan went through ``make TOP=menkar_teq_one_lane route`` and
 ``gds`` at eight threads, about two and a half minutes from synthesis to GDS. The
 detailed route ended with 0 violations, 2.86 m of wire and 473,457 vias. The ECO
