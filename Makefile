@@ -1,27 +1,51 @@
-# Menkar-TEQ build: synthesis to a placed and routed layout
+# Menkar-TEQ build: synthesis to a placed and routed layout of either macro
 
-# The design file gives the top, its RTL and its memories: design.json for menkar_teq, and
-# DESIGN=design_one_lane.json for menkar_teq_one_lane.
-DESIGN ?= design.json
+TOP ?= menkar_teq
+MACROS := menkar_teq menkar_teq_one_lane
+
+# design file, build folder, layout settings and picture of each macro
+ifeq ($(TOP),menkar_teq)
+DESIGN := design.json
+BUILD_ROOT := build
+FLOW_CONFIG := flow/config.mk
+PICTURE := doc/layout.png
+else ifeq ($(TOP),menkar_teq_one_lane)
+DESIGN := design_one_lane.json
+BUILD_ROOT := build/one_lane
+FLOW_CONFIG := flow/config_one_lane.mk
+PICTURE := doc/layout_one_lane.png
+else
+$(error TOP must be one of $(MACROS), not '$(TOP)')
+endif
 design_entry = $(shell python3 -c 'import json; entry = json.load(open("$(DESIGN)"))["$(1)"] or []; print(entry if isinstance(entry, str) else " ".join(entry))')
+ifneq ($(call design_entry,top),$(TOP))
+$(error $(DESIGN) is the design of $(call design_entry,top), not of $(TOP))
+endif
 
-TOP := $(call design_entry,top)
-FLOW_OUT ?= build/flow
+FLOW_OUT ?= $(BUILD_ROOT)/flow
 FLOW_SDC ?= constraints/flow.sdc
-SYNTH_REPORT ?= build/synth
+SYNTH_REPORT ?= $(BUILD_ROOT)/synth
 DESIGN_FILES := $(call design_entry,files)
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["bench"]["top"])')
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
 RTL_FILES ?= $(or $(DESIGN_FILES),$(wildcard rtl/*.sv))
-export FLOW_OUT FLOW_SDC
+# memory masters, in the design file's order
+MEMORIES := $(call design_entry,macros)
+export TOP DESIGN MEMORIES FLOW_OUT FLOW_SDC
 
-include flow/config.mk
+settings_before := $(.VARIABLES)
+include $(FLOW_CONFIG)
+FLOW_SETTINGS := $(filter-out $(settings_before) settings_before,$(.VARIABLES))
 include tools/tools.mk
+CI_OUT ?= $(BUILD_ROOT)/ci
 include ci.mk
 
-FLOW_COMMON := flow/setup.tcl flow/config.mk $(FLOW_SDC)
+# A make for the other macro must not inherit this one's exported settings, which its own would not override.
+design_make = env $(addprefix -u ,TOP DESIGN MEMORIES FLOW_OUT FLOW_SDC $(FLOW_SETTINGS)) $(MAKE) --no-print-directory TOP=$(1)
 
-.PHONY: synth synth-report floorplan place cts global-route route gds early clean versions power-sources picture
+FLOW_COMMON := flow/setup.tcl $(FLOW_CONFIG) $(FLOW_SDC)
+
+.PHONY: synth synth-report floorplan place cts global-route route gds gds-all early clean versions power-sources picture
 synth: $(FLOW_OUT)/1_synth.v
 synth-report: $(SYNTH_REPORT)/by_module.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
@@ -30,6 +54,10 @@ cts: $(FLOW_OUT)/4_cts.odb
 global-route: $(FLOW_OUT)/5_1_global.odb
 route: $(FLOW_OUT)/5_gate.pass
 gds: $(FLOW_OUT)/6_final.gds
+
+# both macros, one flow at a time
+gds-all:
+	$(foreach top,$(MACROS),$(call design_make,$(top)) gds &&) true
 
 $(FLOW_OUT)/logs:
 	mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports
@@ -45,7 +73,7 @@ $(SYNTH_REPORT)/by_module.v: $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
 	python3 flow/module_cells.py $@ $(TOP) > $(SYNTH_REPORT)/reports/module_cells.txt
 
 # floorplan, scan flops, power grid
-$(FLOW_OUT)/2_1_floorplan.odb: $(FLOW_OUT)/1_synth.v flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON)
+$(FLOW_OUT)/2_1_floorplan.odb: $(FLOW_OUT)/1_synth.v flow/floorplan.tcl flow/pins.tcl $(LAYOUT_PLAN) $(FLOW_COMMON)
 	$(call layout,flow/floorplan.tcl,2_1_floorplan)
 
 $(FLOW_OUT)/2_2_scan.odb: $(FLOW_OUT)/2_1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)
@@ -55,7 +83,8 @@ $(FLOW_OUT)/2_floorplan.odb $(FLOW_OUT)/2_floorplan.def &: $(FLOW_OUT)/2_2_scan.
 	$(call layout,flow/pdn.tcl,2_3_pdn)
 
 # placement, scan chains, repair
-$(FLOW_OUT)/3_place.odb $(FLOW_OUT)/3_place.def &: $(FLOW_OUT)/2_floorplan.odb flow/place.tcl flow/anchor.tcl flow/scan_stitch.tcl flow/fanout_tree.tcl $(FLOW_COMMON)
+$(FLOW_OUT)/3_place.odb $(FLOW_OUT)/3_place.def &: $(FLOW_OUT)/2_floorplan.odb flow/place.tcl flow/anchor.tcl flow/scan_stitch.tcl flow/fanout_tree.tcl \
+		$(LAYOUT_PLAN) $(FLOW_COMMON)
 	$(call layout,flow/place.tcl,3_place)
 
 # clock trees and timing repair
@@ -86,7 +115,6 @@ $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def &: $(FLOW_OUT)/5_eco.odb $(FLOW_
 # GDS with the layouts of the cells and memories
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-MEMORIES := $(call design_entry,macros)
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -104,9 +132,9 @@ hold-correlation: $(FLOW_OUT)/6_final.odb flow/hold_readings.tcl flow/hold_compa
 	python3 flow/hold_compare.py $(FLOW_OUT)/hold_readings $(HOLD_SIGNOFF)
 
 # layout picture of the routed macro, drawn by OpenROAD's own viewer without a display
-picture: doc/layout.png
+picture: $(PICTURE)
 
-doc/layout.png: $(FLOW_OUT)/6_final.def flow/picture.tcl flow/setup.tcl
+$(PICTURE): $(FLOW_OUT)/6_final.def flow/picture.tcl flow/setup.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl \
 		> $(FLOW_OUT)/logs/picture.log 2>&1 || { tail -20 $(FLOW_OUT)/logs/picture.log; false; }
 
@@ -127,8 +155,8 @@ clean:
 # ---------------------------------------------------------------------------
 # Netlist checks: scan shift, unknown outputs after reset, equivalence
 
-SIMCHECKS ?= build/simchecks
-EQUIV_DIR ?= build/equiv
+SIMCHECKS ?= $(BUILD_ROOT)/simchecks
+EQUIV_DIR ?= $(BUILD_ROOT)/equiv
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(foreach m,$(MEMORIES),$(SRAM_KIT)/verilog/$(m).v) $(SRAM_KIT)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -196,7 +224,7 @@ REFERENCE_COMMIT ?= 782ac7f
 REFERENCE_PATCH ?=
 REFERENCE_NAMES ?= --rename '^g_lane\[(\d+)\]\.(u_\w+)\.' '\2_lane\1.' \
 	--shift-index u_llr_fifo.capture_q 60 4 --shift-index u_llr_fifo.bank_din_q 60 4
-RELEASE_EQUIV_DIR ?= build/equiv_release
+RELEASE_EQUIV_DIR ?= $(BUILD_ROOT)/equiv_release
 REFERENCE_DIR := $(RELEASE_EQUIV_DIR)/reference
 REFERENCE_FILES = $$(python3 -c 'import json; print(" ".join("$(REFERENCE_DIR)/" + name for name in json.load(open("$(REFERENCE_DIR)/design.json"))["files"]))')
 
@@ -214,7 +242,7 @@ equiv-release:
 # ---------------------------------------------------------------------------
 # Layout checks: floorplan and scan, abutment pins, clock insertion, current density
 
-CHECKS_OUT ?= build/checks
+CHECKS_OUT ?= $(BUILD_ROOT)/checks
 CHECK_PLACED_DEF ?= $(FLOW_OUT)/3_place.def
 # starting utilization is measured on the floorplan after the scan swap
 CHECK_FLOORPLAN_DEF ?= $(FLOW_OUT)/2_floorplan.def
@@ -247,6 +275,9 @@ test-checks:
 	python3 tests/checks/test_insertion.py $(CHECK_TREE_DEF)
 	python3 tests/checks/test_current.py $(CHECK_FINAL_DEF) --ir $(SIGNOFF_IR)
 
+VIEWS_OUT ?= $(BUILD_ROOT)/views
+ABSTRACT_ROUTE_OUT ?= $(BUILD_ROOT)/abstract_route
+RECOVERY_OUT ?= $(BUILD_ROOT)/recovery
 include views.mk
 include abstract_route.mk
 include recovery.mk
@@ -263,7 +294,7 @@ cases:
 # Then the same eighteen runs from random power-up states.
 model: cases
 	git diff --exit-code --stat -- tests/cases
-	signoff run signoff/$(TOP).toml --only bench,coverage --out build/model
+	signoff run signoff/$(TOP).toml --only bench,coverage --out $(BUILD_ROOT)/model
 	$(MAKE) powerup
 
 # ---------------------------------------------------------------------------
@@ -273,7 +304,7 @@ model: cases
 # (tests/powerup/powerup.py). Memories are first seen to start from drawn words. A bad input, to see it fail:
 # POWERUP_FAULT=u_coef_sets.snap_blocks_q runs a copy of the RTL without that register's reset.
 
-POWERUP_DIR ?= build/powerup
+POWERUP_DIR ?= $(BUILD_ROOT)/powerup
 POWERUP_SEEDS ?= 1 2
 POWERUP_JOBS ?= 4
 POWERUP_FAULT ?=
@@ -334,7 +365,7 @@ SIGNOFF_CHECKS := check-floorplan check-pinmatch check-insertion check-current c
 
 .PHONY: signoff signoff-run
 signoff:
-	$(MAKE) -k signoff-run $(SIGNOFF_CHECKS)
+	@status=0; for top in $(MACROS); do $(call design_make,$$top) -k signoff-run $(SIGNOFF_CHECKS) || status=1; done; exit $$status
 
 # The views are built first, because sign-off compares the committed ones with them.
 SIGNOFF_ARGS ?=
@@ -347,7 +378,7 @@ signoff-run: gds views
 # mutant-proof-none runs the same on the RTL as it is and must pass. Mutants 28 and 110 are
 # killed by the bench, so their proofs must not pass.
 
-MUTANT_PROOF_DIR ?= build/mutproof
+MUTANT_PROOF_DIR ?= $(BUILD_ROOT)/mutproof
 MUTANT_PROOFS ?= 18 93 95
 MUTANT_BUDGET_S ?= 900
 MUTANT_JOB ?= tools/mutant_equiv.yaml

@@ -92,8 +92,10 @@ drawn from its final DEF by ``flow/picture.tcl`` through ``make picture``.
 
 The cell counts of the first synthesis, by module, are in
 `first_synthesis <first_synthesis.rst>`_.
-The one-lane macro's first synthesis, and the lane loop at two lanes against
-release 1.2, are in `one_lane <one_lane.rst>`_.
+The one-lane macro's first synthesis, the lane loop at two lanes against
+release 1.2, and the one-lane macro's outline and layout runs are in
+`one_lane <one_lane.rst>`_. ``doc/layout_one_lane.png`` is that macro's
+routed layout, drawn by ``make TOP=menkar_teq_one_lane picture``.
 The testbench's runs at both lane counts, and the noise reciprocal compared
 between them, are in `one_lane_bench <one_lane_bench.rst>`_.
 

@@ -22,8 +22,8 @@ import re
 import sys
 import tomllib
 
-DESIGN = "design.json"
-SIGNOFF = "signoff/menkar_teq.toml"
+DESIGN = os.environ.get("DESIGN", "design.json")
+SIGNOFF = "signoff/%s.toml" % os.environ.get("TOP", "menkar_teq")
 MARK = "power-up reset:"
 
 # Lines of a passing or failing run, besides the marker and the errors.
