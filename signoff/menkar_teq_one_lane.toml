@@ -113,6 +113,7 @@ reason = "in shift test_mode bypasses the reset synchronizers, so the tester dri
 [[extra_bench]]
 top = "menkar_teq_tb"
 files = ["tb/menkar_teq_tb.sv"]
+defines = { LANES = 1 }
 plusargs = ["+test=stopped_snapshot", "+test=slow_resets", "+test=nominal_resets", "+test=slow_traffic", "+test=acknowledged_reset", "+test=reset_after_apply"]
 
 # scan
