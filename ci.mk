@@ -1,19 +1,25 @@
 # Landing checks, run by .ci/run through `make ci`
 
-CI_OUT ?= build/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_JOBS ?= 3
 
-.PHONY: ci ci-function ci-flow ci-early ci-equiv ci-floorplan ci-powerup
+.PHONY: ci ci-macro ci-function ci-flow ci-early ci-equiv ci-floorplan ci-powerup $(addprefix ci-,$(MACROS))
 
-ci: ci-function ci-flow ci-early ci-equiv ci-floorplan ci-powerup
+# both macros side by side, each through its own checks
+ci: $(addprefix ci-,$(MACROS))
+
+$(addprefix ci-,$(MACROS)): ci-%:
+	+$(call design_make,$*) ci-macro
+
+ci-macro: ci-function ci-flow ci-early ci-equiv ci-floorplan ci-powerup
 
 # testbench, design rules, coverage and mutants on the RTL
 ci-function:
-	signoff run signoff/$(TOP).toml -j 6 --only $(CI_CHECKS) --out $(CI_OUT)/function
+	signoff run signoff/$(TOP).toml -j $(CI_JOBS) --only $(CI_CHECKS) --out $(CI_OUT)/function
 
 # the full-size flow through detailed routing, with its own gate
 ci-flow:
-	$(MAKE) route
+	+$(MAKE) --no-print-directory route
 
 # constraints and taps on the placed design
 ci-early: ci-flow
@@ -21,12 +27,12 @@ ci-early: ci-flow
 
 # the last netlist of the flow against the RTL
 ci-equiv: ci-flow
-	$(MAKE) equiv
+	+$(MAKE) --no-print-directory equiv
 
 # floorplan and scan targets on the placed design
 ci-floorplan: ci-flow
-	$(MAKE) check-floorplan
+	+$(MAKE) --no-print-directory check-floorplan
 
 # every bench run from random power-up states of the RTL and its memories
 ci-powerup:
-	$(MAKE) powerup
+	+$(MAKE) --no-print-directory powerup
