@@ -25,8 +25,9 @@ EQUIVALENCE_VERSION = eqcheck --version
 netlist_from_db = NETLIST_DB=$(1) NETLIST_OUT=$(2) laypnr -threads 4 -no_splash -exit tools/write_netlist.tcl \
 	> $(2).log 2>&1 || { tail -20 $(2).log; false; }
 
-# $(call simulate,TOP,LOG,SOURCES): four-state, with the kit's models in their functional form and without timing
-simulate = poppy sim -DFUNCTIONAL -nospecify --top $(1) --seed 1 --threads 4 $(3) > $(2) 2>&1; \
+# $(call simulate,TOP,LOG,SOURCES[,DEFINES]): four-state, with the kit's models in their functional form and without
+# timing. DEFINES are NAME=VALUE words for the preprocessor.
+simulate = poppy sim -DFUNCTIONAL $(addprefix -D,$(4)) -nospecify --top $(1) --seed 1 --threads 4 $(3) > $(2) 2>&1; \
 	status=$$?; tail -20 $(2); exit $$status
 
 # $(call equivalence_reference,REFERENCE,LIBERTY,RTL_FILES): the RTL as golden design, without the scan outputs
