@@ -9,7 +9,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from lefdef import Design, InputError, Library, kit_lefs, transform  # noqa: E402
+from lefdef import Design, InputError, Library, design_top, kit_lefs, transform  # noqa: E402
 from verdict import run  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -160,8 +160,8 @@ def check_net(net, path, design, verdict):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="the final DEF that sign-off read")
-    parser.add_argument("--ir", default=os.path.join(ROOT, "build", "signoff", "menkar_teq", "ir"),
-                        help="sign-off's ir folder with NET.current.csv")
+    parser.add_argument("--ir", default=os.path.join(ROOT, "build", "signoff", design_top(), "ir"),
+                        help="sign-off's ir folder with NET.current.csv (default: build/signoff/TOP/ir)")
     parser.add_argument("--nets", default="VDD,VSS")
     options = parser.parse_args()
 

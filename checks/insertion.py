@@ -8,7 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from lefdef import InputError, plain  # noqa: E402
+from lefdef import InputError, memory_masters, plain  # noqa: E402
 from verdict import run  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -24,7 +24,7 @@ LEAD_HIGH = 0.7
 def clock_run(def_file, sdc, log_path, spef=None):
     env = dict(os.environ, INSERTION_DEF=os.path.abspath(def_file), FLOW_SDC=os.path.abspath(sdc),
                INSERTION_SPEF=os.path.abspath(spef) if spef else "",
-               INSERTION_WORK=os.path.dirname(os.path.abspath(log_path)))
+               INSERTION_WORK=os.path.dirname(os.path.abspath(log_path)), INSERTION_MEMORIES=" ".join(memory_masters()))
     for path in (def_file, sdc) + ((spef,) if spef else ()):
         if not os.path.isfile(path):
             raise InputError(f"missing input {path}")

@@ -3,7 +3,7 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set memories {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set memories $env(INSERTION_MEMORIES)
 
 # libraries and layout
 read_lef $platform/lef/sg13g2_tech.lef

@@ -4,7 +4,9 @@ import os
 import re
 from dataclasses import dataclass, field
 
-MEMORIES = (
+# The design comes from TOP and MEMORIES, which the Makefile exports. Without them the checks take the two-lane macro.
+DEFAULT_TOP = "menkar_teq"
+DEFAULT_MEMORIES = (
     "RM_IHPSG13_1P_256x48_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
@@ -15,6 +17,19 @@ class InputError(Exception):
     """An input that is missing or cannot be read."""
 
 
+def design_top():
+    return os.environ.get("TOP", "").strip() or DEFAULT_TOP
+
+
+def memory_masters():
+    listed = tuple(os.environ.get("MEMORIES", "").split())
+    if listed:
+        return listed
+    if design_top() != DEFAULT_TOP:
+        raise InputError(f"MEMORIES is not set, and {design_top()} has other memories than {DEFAULT_TOP}")
+    return DEFAULT_MEMORIES
+
+
 def kit_lefs():
     """The technology, cell and memory LEFs that the flow reads."""
     try:
@@ -23,7 +38,7 @@ def kit_lefs():
     except KeyError as missing:
         raise InputError(f"environment variable {missing} is not set")
     paths = [os.path.join(platform, "lef", "sg13g2_tech.lef"), os.path.join(platform, "lef", "sg13g2_stdcell.lef")]
-    paths += [os.path.join(sram_kit, "lef", f"{memory}.lef") for memory in MEMORIES]
+    paths += [os.path.join(sram_kit, "lef", f"{memory}.lef") for memory in memory_masters()]
     for path in paths:
         if not os.path.isfile(path):
             raise InputError(f"no LEF at {path}")

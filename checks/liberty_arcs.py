@@ -10,12 +10,12 @@ import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from lefdef import InputError  # noqa: E402
+from lefdef import InputError, design_top, memory_masters  # noqa: E402
 from verdict import run  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
-TOP = "menkar_teq"
+TOP = design_top()
 
 # The specification's limit on a view's arcs, and a floor for arcs of a few tens of picoseconds, where 5% falls
 # below the spread that two timers give one path through the same SPEF (slew merging and net reduction).
@@ -26,7 +26,6 @@ FLOOR_NS = 0.005
 SLEW_NS = 0.1
 LOAD_PF = 0.020
 
-MEMORIES = ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
 # the kit's cell and memory corners behind each view
 CORNERS = {
     "slow": ("slow_1p08V_125C", "slow_1p08V_125C"),
@@ -51,7 +50,7 @@ def kit_liberty(corner):
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
     sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lib")
     files = [os.path.join(platform, "lib", f"sg13g2_stdcell_{cells}.lib")]
-    files += [os.path.join(sram, f"{memory}_{memories}.lib") for memory in MEMORIES]
+    files += [os.path.join(sram, f"{memory}_{memories}.lib") for memory in memory_masters()]
     return files
 
 
@@ -281,7 +280,7 @@ def flat_timing(corner, inputs, slew, load, folder):
     """Start the flat timing of one corner in sta; returns the process and its report file."""
     report = os.path.join(folder, f"flat_{corner}.tsv")
     log = open(os.path.join(folder, f"flat_{corner}.log"), "w")
-    environment = dict(os.environ, ARCS_SLEW=f"{slew:g}", ARCS_LOAD=f"{load:g}", ARCS_NETLIST=inputs["netlist"],
+    environment = dict(os.environ, ARCS_TOP=TOP, ARCS_SLEW=f"{slew:g}", ARCS_LOAD=f"{load:g}", ARCS_NETLIST=inputs["netlist"],
                        ARCS_SPEF=inputs["spef"], ARCS_SDC=inputs["sdc"], ARCS_OUT=report,
                        ARCS_LIBERTY=" ".join(inputs["liberty"]))
     if os.path.exists(report):

@@ -1,6 +1,6 @@
 # Boundary timing of the routed macro, flat, at one corner, in the terms of a Liberty timing model
 
-set top menkar_teq
+set top $env(ARCS_TOP)
 set slew $env(ARCS_SLEW)
 set load $env(ARCS_LOAD)
 

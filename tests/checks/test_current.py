@@ -11,6 +11,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from faults import CHECKS, ROOT, Faults, require  # noqa: E402
+from lefdef import design_top  # noqa: E402
 
 
 def worst_place(log, item):
@@ -46,7 +47,7 @@ def near(value, text):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", nargs="?", default=os.path.join(ROOT, "build", "flow", "6_final.def"))
-    parser.add_argument("--ir", default=os.path.join(ROOT, "build", "signoff", "menkar_teq", "ir"))
+    parser.add_argument("--ir", default=os.path.join(ROOT, "build", "signoff", design_top(), "ir"))
     options = parser.parse_args()
     real_def = require(options.def_file)
     real = {net: require(os.path.join(options.ir, f"{net}.current.csv")) for net in ("VDD", "VSS")}

@@ -9,6 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from faults import CHECKS, ROOT, WORK, Faults, require  # noqa: E402
+from lefdef import design_top  # noqa: E402
 
 CORNER = "typ"
 SCALE = 1.10
@@ -57,9 +58,9 @@ def main():
     mode = sys.argv[2] if len(sys.argv) > 2 else "func"
     work = sys.argv[3] if len(sys.argv) > 3 else WORK
     if mode == "func":
-        name, item = f"menkar_teq_{CORNER}", CORNER
+        name, item = f"{design_top()}_{CORNER}", CORNER
     else:
-        name, item = f"menkar_teq_{mode}_{CORNER}", f"{mode} {CORNER}"
+        name, item = f"{design_top()}_{mode}_{CORNER}", f"{mode} {CORNER}"
     view = require(os.path.join(views, f"{name}.lib"))
     faults = Faults("liberty_arcs" if mode == "func" else f"liberty_arcs_{mode}", work)
     check = os.path.join(CHECKS, "liberty_arcs.py")
@@ -89,7 +90,7 @@ def main():
     # In shift mode the resets reach the registers through the synchronizers' bypass, so their bounds differ most
     # from the functional view's.
     if mode != "func":
-        functional = require(os.path.join(views, f"menkar_teq_{CORNER}.lib"))
+        functional = require(os.path.join(views, f"{design_top()}_{CORNER}.lib"))
         faults.expect(f"the functional {CORNER} view in place of the {mode} view", baseline,
                       [check, views] + mode_arguments + ["--view", f"{CORNER}={functional}", "--work", faults.path("functional")],
                       [f"{item} setup rst_n to clk rise", f"{item} setup reg_rst_n to reg_clk rise"])

@@ -8,8 +8,9 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from view_faults import HERE, Faults, copy_with, faults  # noqa: E402
+from lefdef import design_top  # noqa: E402
 
-TOP = "menkar_teq"
+TOP = design_top()
 
 
 def drop_group(text, start_marker, kind, inside=None):

@@ -10,10 +10,10 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
 sys.path.insert(0, os.path.join(ROOT, "checks"))
 
-from lefdef import Design, InputError, Library, kit_lefs  # noqa: E402
+from lefdef import Design, InputError, Library, design_top, kit_lefs  # noqa: E402
 from verdict import run  # noqa: E402
 
-TOP = "menkar_teq"
+TOP = design_top()
 OBSTRUCTED = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 FREE = "TopMetal2"
 SUPPLY_LAYER = "TopMetal1"

@@ -11,12 +11,12 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 sys.path.insert(0, os.path.join(ROOT, "checks"))
 sys.path.insert(0, HERE)
 
-from lefdef import InputError  # noqa: E402
+from lefdef import InputError, design_top  # noqa: E402
 from lef_check import read_lef  # noqa: E402
 from liberty_arcs import parse_liberty  # noqa: E402
 from verdict import run  # noqa: E402
 
-TOP = "menkar_teq"
+TOP = design_top()
 CORNERS = ("slow", "typ", "fast")
 MODES = ("func", "shift")
 

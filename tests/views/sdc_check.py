@@ -12,11 +12,11 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
 sys.path.insert(0, os.path.join(ROOT, "checks"))
 
-from lefdef import InputError  # noqa: E402
+from lefdef import InputError, design_top  # noqa: E402
 from liberty_arcs import CORNERS, kit_liberty  # noqa: E402
 from verdict import run  # noqa: E402
 
-TOP = "menkar_teq"
+TOP = design_top()
 TIMEOUT_S = 1800
 SESSIONS = 4
 

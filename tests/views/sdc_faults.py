@@ -8,6 +8,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from view_faults import HERE, ROOT, Faults, copy_with, faults  # noqa: E402
+from lefdef import design_top  # noqa: E402
 
 RUN = "func:typ"
 NAME = "func typ"
@@ -17,7 +18,7 @@ def main():
     if len(sys.argv) != 3:
         sys.exit("usage: sdc_faults.py VIEWS WORK")
     views, work = sys.argv[1:]
-    sdc = faults.require(os.path.join(views, "menkar_teq_func_typ.sdc"))
+    sdc = faults.require(os.path.join(views, f"{design_top()}_func_typ.sdc"))
     test = Faults("delivered sdc", work)
     check = os.path.join(HERE, "sdc_check.py")
 
