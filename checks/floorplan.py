@@ -8,41 +8,70 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from lefdef import Design, InputError, Library, kit_lefs, plain  # noqa: E402
+from lefdef import Design, InputError, Library, design_top, kit_lefs, plain  # noqa: E402
 from verdict import run  # noqa: E402
 
-# outline of the specification's floorplan
-DIE_WIDTH = 1580.0
-DIE_HEIGHT = 2370.0
-
-# Starting utilization is cells and memories over the core, on the floorplan after the scan swap. A point is
-# about 0.037 mm2 of cells on this core, 2% of the frozen netlist. A larger change means the outline has to be derived again.
-UTILIZATION_TARGET = 62.0
+# Starting utilization is cells and memories over the core, on the floorplan after the scan swap. On the two-lane
+# core a point is about 0.037 mm2 of cells, 2% of the frozen netlist. A larger change means the outline has to be derived again.
 UTILIZATION_TOLERANCE = 1.0
-
-# bands from south to north, heights in um
-BANDS = [
-    ("south", 130), ("sample_a", 120), ("sample_hub", 470), ("sample_b", 120), ("register", 200),
-    ("soft", 120), ("pass2", 900), ("llr_a", 125), ("llr_b", 125), ("north", 60),
-]
 # "Near 50%" is read as at most a tenth above it, since the band has to leave sites to the chain repeaters and the trunk.
 REGISTER_BAND_LIMIT = 55.0
 
-# memory plan: (label, master, bank, band, side, orientation, pin edge)
-SAMPLE = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-SOFT = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-LLR = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-MEMORY_PLAN = [
-    ("S0", SAMPLE, 0, "sample_a", "west", "FS", "up"),
-    ("S1", SAMPLE, 1, "sample_a", "east", "FS", "up"),
-    ("S2", SAMPLE, 2, "sample_b", "west", "N", "down"),
-    ("S3", SAMPLE, 3, "sample_b", "east", "N", "down"),
-    ("T0", SOFT, 0, "soft", "west", "FS", "up"),
-    ("T1", SOFT, 1, "soft", "east_inner", "FS", "up"),
-    ("T2", SOFT, 2, "soft", "east", "FS", "up"),
-    ("L0", LLR, 0, "llr_a", "west", "N", "down"),
-    ("L1", LLR, 1, "llr_b", "east", "N", "down"),
-]
+# Memories are told apart by the bank array that holds them, because at one lane the sample and LLR banks share a master.
+GROUPS = {"sample": "u_sample_buf", "soft": "u_soft_buf", "llr": "u_llr_fifo"}
+
+
+class Plan:
+    """The specification's floorplan of one macro: outline, bands from south to north with heights in um, the master
+    of each memory group, the memory rows as (label, group, bank, band, side, orientation, pin edge), and the
+    channels as (row, west memory, east memory, where)."""
+
+    def __init__(self, die, utilization, bands, masters, memories, channels):
+        self.die_width, self.die_height = die
+        self.utilization = utilization
+        self.bands = bands
+        self.masters = masters
+        self.memories = memories
+        self.channels = channels
+
+    def band_edges(self):
+        edges = {}
+        bottom = 0.0
+        for name, height in self.bands:
+            edges[name] = (bottom, bottom + height)
+            bottom += height
+        return edges
+
+
+PLANS = {
+    "menkar_teq": Plan(
+        (1580.0, 2370.0), 62.0,
+        [("south", 130), ("sample_a", 120), ("sample_hub", 470), ("sample_b", 120), ("register", 200),
+         ("soft", 120), ("pass2", 900), ("llr_a", 125), ("llr_b", 125), ("north", 60)],
+        {"sample": "RM_IHPSG13_1P_256x48_c2_bm_bist", "soft": "RM_IHPSG13_1P_256x32_c2_bm_bist",
+         "llr": "RM_IHPSG13_1P_256x64_c2_bm_bist"},
+        [
+            ("S0", "sample", 0, "sample_a", "west", "FS", "up"),
+            ("S1", "sample", 1, "sample_a", "east", "FS", "up"),
+            ("S2", "sample", 2, "sample_b", "west", "N", "down"),
+            ("S3", "sample", 3, "sample_b", "east", "N", "down"),
+            ("T0", "soft", 0, "soft", "west", "FS", "up"),
+            ("T1", "soft", 1, "soft", "east_inner", "FS", "up"),
+            ("T2", "soft", 2, "soft", "east", "FS", "up"),
+            ("L0", "llr", 0, "llr_a", "west", "N", "down"),
+            ("L1", "llr", 1, "llr_b", "east", "N", "down"),
+        ],
+        [("sample row A", "S0", "S1", "middle"), ("sample row B", "S2", "S3", "middle"), ("soft row", "T0", "T1", "west")],
+    ),
+}
+
+
+def plan_for(top):
+    if top not in PLANS:
+        raise InputError(f"no floorplan plan for {top}; plans exist for {', '.join(sorted(PLANS))}")
+    return PLANS[top]
+
+
 DEF_TO_ODB = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY"}
 HALO = 10.0
 ROW_HEIGHT = 3.78
@@ -188,20 +217,12 @@ def manhattan(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
-def band_edges():
-    edges = {}
-    bottom = 0.0
-    for name, height in BANDS:
-        edges[name] = (bottom, bottom + height)
-        bottom += height
-    return edges
-
-
-def check_outline(design, verdict):
+def check_outline(design, plan, verdict):
     x0, y0, x1, y1 = design.die
     width, height = x1 - x0, y1 - y0
-    ok = abs(width - DIE_WIDTH) < 0.01 and abs(height - DIE_HEIGHT) < 0.01 and x0 == 0 and y0 == 0
-    verdict.item("outline", ok, f"{width:.2f} x {height:.2f} um at ({x0:g}, {y0:g}), specification {DIE_WIDTH:g} x {DIE_HEIGHT:g} um")
+    ok = abs(width - plan.die_width) < 0.01 and abs(height - plan.die_height) < 0.01 and x0 == 0 and y0 == 0
+    verdict.item("outline", ok, f"{width:.2f} x {height:.2f} um at ({x0:g}, {y0:g}), "
+                 f"specification {plan.die_width:g} x {plan.die_height:g} um")
 
 
 def core_box(design):
@@ -220,7 +241,7 @@ def check_placed(design, verdict):
     verdict.item("placed", not unplaced, f"{unplaced} of {len(design.components)} instances not placed")
 
 
-def check_utilization(floorplan, verdict):
+def check_utilization(floorplan, plan, verdict):
     """Cells and memories over the core, on the floorplan after the scan swap, where the cells are not placed yet."""
     core = core_box(floorplan)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -237,20 +258,20 @@ def check_utilization(floorplan, verdict):
         verdict.fail("starting utilization", f"{floorplan.path} holds no scan flop, so it is not from after the scan swap")
         return
     share = 100 * (cell_area + memory_area) / core_area
-    low, high = UTILIZATION_TARGET - UTILIZATION_TOLERANCE, UTILIZATION_TARGET + UTILIZATION_TOLERANCE
+    low, high = plan.utilization - UTILIZATION_TOLERANCE, plan.utilization + UTILIZATION_TOLERANCE
     verdict.item("starting utilization", low <= share <= high,
                  f"{share:.1f}% ({cell_area / 1e6:.3f} mm2 of cells and {memory_area / 1e6:.3f} mm2 of memories over "
-                 f"{core_area / 1e6:.3f} mm2 of core, {os.path.basename(floorplan.path)}), target {UTILIZATION_TARGET:g}% +/- {UTILIZATION_TOLERANCE:g} points")
+                 f"{core_area / 1e6:.3f} mm2 of core, {os.path.basename(floorplan.path)}), target {plan.utilization:g}% +/- {UTILIZATION_TOLERANCE:g} points")
 
 
 def overlap(a0, a1, b0, b1):
     return max(0.0, min(a1, b1) - max(a0, b0))
 
 
-def check_bands(design, verdict, routed=False):
-    edges = band_edges()
-    if abs(sum(height for _, height in BANDS) - (design.die[3] - design.die[1])) > 0.01:
-        verdict.fail("bands", f"the bands add up to {sum(h for _, h in BANDS)} um, not the die height")
+def check_bands(design, plan, verdict, routed=False):
+    edges = plan.band_edges()
+    if abs(sum(height for _, height in plan.bands) - (design.die[3] - design.die[1])) > 0.01:
+        verdict.fail("bands", f"the bands add up to {sum(h for _, h in plan.bands)} um, not the die height")
     site_area = {name: 0.0 for name in edges}
     cell_area = {name: 0.0 for name in edges}
     for row in design.rows:
@@ -280,17 +301,21 @@ def check_bands(design, verdict, routed=False):
 
 
 def memories(design):
+    """{(group, bank): instance} of the memories, by the bank array that holds each, under any hierarchy prefix."""
     found = {}
     for name, component in design.components.items():
-        if component.master not in (SAMPLE, SOFT, LLR):
+        if not design.library.master(component.master).is_block:
             continue
-        match = re.search(r"g_bank\\?\[(\d+)\\?\]", name)
-        if not match:
-            raise InputError(f"memory {plain(name)} has no bank index in its name")
-        key = (component.master, int(match.group(1)))
-        if key in found:
-            raise InputError(f"two memories of {component.master} in bank {key[1]}")
-        found[key] = name
+        for group, array in GROUPS.items():
+            if not re.search(r"(^|[./])%s[./]" % array, name):
+                continue
+            match = re.search(r"(^|[./])%s[./]g_bank\\?\[(\d+)\\?\]" % array, name)
+            if not match:
+                raise InputError(f"memory {plain(name)} has no bank index in its name")
+            key = (group, int(match.group(2)))
+            if key in found:
+                raise InputError(f"two memories in {array} bank {key[1]}")
+            found[key] = name
     return found
 
 
@@ -301,17 +326,23 @@ def dout_side(design, instance):
     return "up" if pin_y > (y0 + y1) / 2 else "down"
 
 
-def check_memories(design, verdict):
+def check_memories(design, plan, verdict):
     found = memories(design)
-    edges = band_edges()
+    edges = plan.band_edges()
     core = core_box(design)
-    expected_count = len(MEMORY_PLAN)
-    verdict.item("memories", len(found) == expected_count, f"{len(found)} placed, plan {expected_count}")
-    boxes = {label: design.box(found[(master, bank)]) for label, master, bank, *_ in MEMORY_PLAN if (master, bank) in found}
-    for label, master, bank, band, side, orientation, pins in MEMORY_PLAN:
-        instance = found.get((master, bank))
+    expected_count = len(plan.memories)
+    blocks = sum(1 for component in design.components.values() if design.library.master(component.master).is_block)
+    verdict.item("memories", len(found) == expected_count and blocks == expected_count,
+                 f"{len(found)} placed, plan {expected_count}" + (f"; {blocks} blocks in all" if blocks != len(found) else ""))
+    boxes = {label: design.box(found[(group, bank)]) for label, group, bank, *_ in plan.memories if (group, bank) in found}
+    for label, group, bank, band, side, orientation, pins in plan.memories:
+        instance = found.get((group, bank))
+        master = plan.masters[group]
         if instance is None:
             verdict.fail(f"memory {label}", f"no {master} in bank {bank}")
+            continue
+        if design.components[instance].master != master:
+            verdict.fail(f"memory {label}", f"{plain(instance)} is {design.components[instance].master}, plan {master}")
             continue
         component = design.components[instance]
         x0, y0, x1, y1 = boxes[label]
@@ -326,10 +357,12 @@ def check_memories(design, verdict):
             ok &= 0 <= gap < SITE
             where += f", {gap:.2f} um from the east core edge"
         else:
-            # T1 sits just west of T2, halo to halo
-            neighbour = boxes.get("T2", (x1, 0, x1, 0))[0]
+            # inner east: just west of the row's east memory, halo to halo
+            outer = next(other for other, _, _, other_band, other_side, *_ in plan.memories
+                         if other_band == band and other_side == "east")
+            neighbour = boxes.get(outer, (x1, 0, x1, 0))[0]
             ok &= 2 * HALO - 0.005 <= neighbour - x1 < 2 * HALO + SITE
-            where += f", {neighbour - x1:.2f} um west of T2"
+            where += f", {neighbour - x1:.2f} um west of {outer}"
         verdict.item(f"memory {label} position", ok, where)
         facing = dout_side(design, instance)
         verdict.item(f"memory {label} orientation", component.orientation == orientation and facing == pins,
@@ -338,8 +371,7 @@ def check_memories(design, verdict):
 
     # channels for the clock trunk and the data going north
     centre = (core[0] + core[2]) / 2
-    for row, west, east, where in (("sample row A", "S0", "S1", "middle"), ("sample row B", "S2", "S3", "middle"),
-                                   ("soft row", "T0", "T1", "west")):
+    for row, west, east, where in plan.channels:
         if west not in boxes or east not in boxes:
             continue
         left, right = boxes[west][2], boxes[east][0]
@@ -398,7 +430,7 @@ def edge_of(design, box):
     return edges
 
 
-def check_pins(design, verdict):
+def check_pins(design, plan, verdict):
     signal_ports = {name: port for name, port in design.ports.items() if port.use not in ("POWER", "GROUND")}
     grouped = set()
     for group, patterns, edge, layer in PIN_PLAN:
@@ -422,7 +454,7 @@ def check_pins(design, verdict):
     verdict.item("pins, all ports in the plan", not stray, f"{len(signal_ports)} signal ports" + (f", not in the plan: {stray[:5]}" if stray else ""))
 
     # chain pins at mid-height of the register band
-    bottom, top = band_edges()["register"]
+    bottom, top = plan.band_edges()["register"]
     chain = [name for name in signal_ports if matches(name, ["cmd_*", "rsp_*"])]
     heights = [(box[2] + box[4]) / 2 for name in chain for box in signal_ports[name].boxes()]
     if heights:
@@ -498,12 +530,12 @@ def fanout_cone(design, netlist, net):
     return reached
 
 
-def check_ready_port(design, netlist, verdict):
+def check_ready_port(design, netlist, plan, verdict):
     port = design.ports.get(READY_PORT)
     if port is None:
         verdict.fail(READY_PORT, "no such port")
         return
-    bottom, top = band_edges()[READY_BAND]
+    bottom, top = plan.band_edges()[READY_BAND]
     reached = fanout_cone(design, netlist, port.net or READY_PORT)
     registers = sorted({instance for instance, _ in reached if instance != "PIN"})
     problems = [f"output port {pin}" for instance, pin in sorted(reached) if instance == "PIN"]
@@ -512,7 +544,7 @@ def check_ready_port(design, netlist, verdict):
         name = plain(register)
         x0, y0, x1, y1 = design.box(register)
         lowest = y0 if lowest is None else min(lowest, y0)
-        if not name.startswith(READY_MODULE):
+        if not re.match(r"(\S+\.)?%s" % re.escape(READY_MODULE), name):
             problems.append(f"{name} outside the output stage")
         elif y0 < bottom or y1 > top:
             problems.append(f"{name} at y = {y0:.2f} um, outside the {READY_BAND} band")
@@ -526,13 +558,13 @@ def check_ready_port(design, netlist, verdict):
         verdict.info(problem)
 
 
-def check_capture_flops(design, netlist, verdict):
+def check_capture_flops(design, netlist, plan, verdict):
     found = memories(design)
-    for label, master, bank, *_ in MEMORY_PLAN:
-        instance = found.get((master, bank))
+    for label, group, bank, *_ in plan.memories:
+        instance = found.get((group, bank))
         if instance is None:
             continue
-        memory = design.library.master(master)
+        memory = design.master_of(instance)
         pins = sorted((name for name in memory.pins if name.startswith("A_DOUT[")), key=lambda text: int(text[7:-1]))
         traced = 0
         open_pins = 0
@@ -738,6 +770,7 @@ def main():
                         help="a routed DEF, whose repair cells the placement targets do not count")
     parser.add_argument("--flow", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"),
                         help="folder of the flow's scripts")
+    parser.add_argument("--top", default=design_top(), help="the macro whose plan applies (default: TOP, else menkar_teq)")
     options = parser.parse_args()
 
     floorplan_def = options.floorplan or os.path.join(os.path.dirname(options.def_file), "2_floorplan.def")
@@ -748,18 +781,21 @@ def main():
             raise InputError(f"no floorplan DEF {floorplan_def}")
         floorplan = Design(floorplan_def, library, sections=("COMPONENTS",))
         design = Design(options.def_file, library)
+        plan = plan_for(options.top)
+        if design.design_name != options.top:
+            raise InputError(f"{options.def_file} holds {design.design_name}, not {options.top}")
         netlist = Netlist(design)
         verdict.info(f"{options.def_file}: {len(design.components)} instances, {len(design.ports)} ports")
-        check_outline(design, verdict)
+        check_outline(design, plan, verdict)
         check_placed(design, verdict)
-        check_utilization(floorplan, verdict)
-        check_bands(design, verdict, options.routed)
-        check_memories(design, verdict)
+        check_utilization(floorplan, plan, verdict)
+        check_bands(design, plan, verdict, options.routed)
+        check_memories(design, plan, verdict)
         check_halos(design, verdict)
-        check_pins(design, verdict)
+        check_pins(design, plan, verdict)
         check_port_registers(design, netlist, verdict)
-        check_ready_port(design, netlist, verdict)
-        check_capture_flops(design, netlist, verdict)
+        check_ready_port(design, netlist, plan, verdict)
+        check_capture_flops(design, netlist, plan, verdict)
         check_flow_layers(options.flow, design, verdict)
         check_scan(design, netlist, verdict)
 

@@ -7,7 +7,8 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 CHECKS = os.path.join(ROOT, "checks")
-WORK = os.path.join(ROOT, "build", "checks", "faults")
+# CHECKS_OUT keeps the faults of each macro with its own checks.
+WORK = os.path.join(os.environ.get("CHECKS_OUT") or os.path.join(ROOT, "build", "checks"), "faults")
 sys.path.insert(0, CHECKS)
 
 

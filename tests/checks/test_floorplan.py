@@ -8,7 +8,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from faults import CHECKS, ROOT, Faults, edit_lines, move_component, require  # noqa: E402
-from floorplan import MEMORY_PLAN, READY_PORT, Netlist, band_edges, fanout_cone, memories  # noqa: E402
+from floorplan import DEF_TO_ODB, READY_PORT, Netlist, fanout_cone, memories, plan_for  # noqa: E402
 from lefdef import Design, Library, kit_lefs, plain  # noqa: E402
 
 
@@ -20,16 +20,20 @@ def main():
     _, baseline, _ = faults.run([check, real, "--floorplan", floorplan], "real")
 
     design = Design(real, Library(kit_lefs()))
+    plan = plan_for(design.design_name)
     units = design.units
     found = memories(design)
-    labels = {label: found[(master, bank)] for label, master, bank, *_ in MEMORY_PLAN}
+    labels = {label: found[(group, bank)] for label, group, bank, *_ in plan.memories}
+    planned = {label: orientation for label, _, _, _, _, orientation, _ in plan.memories}
 
-    # S2 turned pins up
+    # S2 mirrored about its horizontal axis, which turns its pins round
     flipped = faults.path("flipped.def")
+    turned = "FS" if planned["S2"] == "N" else "N"
     edit_lines(real, flipped, lambda line: move_component(line, labels["S2"],
                                                           round(design.components[labels["S2"]].x * units),
-                                                          round(design.components[labels["S2"]].y * units), "FS"))
-    faults.expect("S2 flipped to MX", baseline, [check, flipped, "--floorplan", floorplan], ["memory S2 orientation"])
+                                                          round(design.components[labels["S2"]].y * units), turned))
+    faults.expect(f"S2 flipped to {DEF_TO_ODB[turned]}", baseline, [check, flipped, "--floorplan", floorplan],
+                  ["memory S2 orientation"])
 
     # an inverter 4 um above S0, inside its halo
     cell = next(name for name, component in design.components.items() if component.master == "sg13g2_inv_1")
@@ -66,7 +70,7 @@ def main():
     skid = next(instance for instance, _ in fanout_cone(design, netlist, design.ports[READY_PORT].net or READY_PORT)
                 if "skid_valid_q" in instance)
     south = faults.path("ready_south.def")
-    bottom = band_edges()["north"][0]
+    bottom = plan.band_edges()["north"][0]
     edit_lines(real, south, lambda line: move_component(line, skid, round(design.components[skid].x * units),
                                                          round((bottom - 300) * units)))
     faults.expect(f"{plain(skid)} moved 300 um below the north band", baseline, [check, south, "--floorplan", floorplan],

@@ -7,7 +7,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from faults import CHECKS, ROOT, Faults, move_component, require, strip_routing  # noqa: E402
-from floorplan import MEMORY_PLAN, Netlist, memories  # noqa: E402
+from floorplan import Netlist, memories, plan_for  # noqa: E402
 from lefdef import Design, Library, kit_lefs, plain  # noqa: E402
 
 
@@ -28,23 +28,26 @@ def main():
     netlist = Netlist(design)
     units = design.units
     found = memories(design)
-    label, memory = next((label, found[(master, bank)]) for label, master, bank, *_ in MEMORY_PLAN
-                         if baseline.get(f"memory lead {plain(found[(master, bank)])}") == "PASS")
+    label, memory = next((label, found[(group, bank)]) for label, group, bank, *_ in plan_for(design.design_name).memories
+                         if baseline.get(f"memory lead {plain(found[(group, bank)])}") == "PASS")
 
-    # the buffer that clocks that memory, 1.2 mm towards the middle of the die
+    # The buffer that clocks that memory, across the die: 1.2 mm on the two-lane macro, so that its lead grows far
+    # beyond the limit, and as far as the width allows on a narrower one.
     buffer = netlist.driver(netlist.net_of[(memory, "A_CLK")])[0]
     x, y = design.components[buffer].x, design.components[buffer].y
-    x += 1200 if x < (design.die[0] + design.die[2]) / 2 else -1200
+    distance = min(1200.0, design.die[2] - design.die[0] - 200.0)
+    x += distance if x < (design.die[0] + design.die[2]) / 2 else -distance
     late_memory = faults.path("memory_buffer.def")
     strip_routing(reference, late_memory, lambda line: move_component(line, buffer, round(x * units), round(y * units)))
-    faults.expect(f"{plain(buffer)} moved 1.2 mm from {label}", baseline,
+    faults.expect(f"{plain(buffer)} moved {distance / 1000:g} mm from {label}", baseline,
                   [check, late_memory, "--log", faults.path("memory_buffer.log")], [f"memory lead {plain(memory)}"])
 
-    # the root of the tree at the north edge, 2.3 mm from the clk pin
+    # the root of the tree just past the north edge, the die's height from the clk pin
     root = netlist.loads(design.ports["clk"].net)[0][0]
     x = design.components[root].x
+    north = design.die[3] + 30.0
     late_root = faults.path("root.def")
-    strip_routing(reference, late_root, lambda line: move_component(line, root, round(x * units), round(2400 * units)))
+    strip_routing(reference, late_root, lambda line: move_component(line, root, round(x * units), round(north * units)))
     faults.expect(f"{plain(root)} moved to the north edge", baseline,
                   [check, late_root, "--log", faults.path("root.log")], ["clk insertion delay"])
 
