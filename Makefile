@@ -112,8 +112,14 @@ clean:
 # ---------------------------------------------------------------------------
 # Netlist checks: scan shift, unknown outputs after reset, equivalence
 
-SIMCHECKS ?= build/simchecks
-EQUIV_DIR ?= build/equiv
+# The checks take the macro from TOP and MEMORIES and write under BUILD_ROOT, one folder for each macro.
+BUILD_ROOT ?= build
+export TOP MEMORIES
+
+SIMCHECKS ?= $(BUILD_ROOT)/simchecks
+EQUIV_DIR ?= $(BUILD_ROOT)/equiv
+# The testbenches instantiate the macro of this lane count.
+TESTBENCH_LANES := $(if $(filter menkar_teq_one_lane,$(TOP)),1,2)
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(foreach m,$(MEMORIES),$(SRAM_KIT)/verilog/$(m).v) $(SRAM_KIT)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -136,7 +142,7 @@ check-scan:
 	$(call netlist_from_db,$(LAYOUT_DB),$(SIMCHECKS)/scan/stitched.v)
 	$(if $(SCAN_FAULT),python3 tests/scan/break_chain.py $(SIMCHECKS)/scan/stitched.v $(SIMCHECKS)/scan/stitched.v $(SCAN_FAULT))
 	python3 tests/scan/trace_chains.py $(SIMCHECKS)/scan/stitched.v $(SIMCHECKS)/scan/chains.svh
-	$(call simulate,scan_shift_tb,$(SIMCHECKS)/scan/shift.log,-I $(SIMCHECKS)/scan tests/scan/scan_shift_tb.sv $(SIMCHECKS)/scan/stitched.v $(KIT_MODELS))
+	$(call simulate,scan_shift_tb,$(SIMCHECKS)/scan/shift.log,-I $(SIMCHECKS)/scan tests/scan/scan_shift_tb.sv $(SIMCHECKS)/scan/stitched.v $(KIT_MODELS),LANES=$(TESTBENCH_LANES))
 	@grep -q '^scan: 8 passed, 0 failed' $(SIMCHECKS)/scan/shift.log || { echo "check-scan: no pass line"; false; }
 
 RESET_X_FOLDER := $(SIMCHECKS)/reset_x
@@ -150,12 +156,12 @@ reset-x-fault:
 
 check-reset-x-rtl: $(if $(RESET_X_FAULT),reset-x-fault)
 	mkdir -p $(RESET_X_FOLDER)
-	$(call simulate,reset_x_tb,$(RESET_X_FOLDER)/rtl.log,tests/reset_x/reset_x_tb.sv $(RESET_X_RTL) $(KIT_MODELS))
+	$(call simulate,reset_x_tb,$(RESET_X_FOLDER)/rtl.log,tests/reset_x/reset_x_tb.sv $(RESET_X_RTL) $(KIT_MODELS),LANES=$(TESTBENCH_LANES))
 	@grep -q '^reset_x: 11 passed, 0 failed' $(RESET_X_FOLDER)/rtl.log || { echo "check-reset-x: no pass line"; false; }
 
 check-reset-x-synth: $(if $(RESET_X_FAULT),reset-x-fault)
 	mkdir -p $(RESET_X_FOLDER)
-	$(call simulate,reset_x_tb,$(RESET_X_FOLDER)/synth.log,tests/reset_x/reset_x_tb.sv $(RESET_X_NETLIST) $(KIT_MODELS))
+	$(call simulate,reset_x_tb,$(RESET_X_FOLDER)/synth.log,tests/reset_x/reset_x_tb.sv $(RESET_X_NETLIST) $(KIT_MODELS),LANES=$(TESTBENCH_LANES))
 	@grep -q '^reset_x: 11 passed, 0 failed' $(RESET_X_FOLDER)/synth.log || { echo "check-reset-x: no pass line"; false; }
 
 # The comparison runs in the real folder of EQUIV_DIR, with its inputs in in/.
@@ -171,7 +177,8 @@ equiv:
 # ---------------------------------------------------------------------------
 # Layout checks: floorplan and scan, abutment pins, clock insertion, current density
 
-CHECKS_OUT ?= build/checks
+CHECKS_OUT ?= $(BUILD_ROOT)/checks
+export CHECKS_OUT
 CHECK_PLACED_DEF ?= $(FLOW_OUT)/3_place.def
 # starting utilization is measured on the floorplan after the scan swap
 CHECK_FLOORPLAN_DEF ?= $(FLOW_OUT)/2_floorplan.def
@@ -181,14 +188,16 @@ CHECK_TREE_DEF ?= $(firstword $(wildcard $(FLOW_OUT)/4_cts.def) $(CHECK_FINAL_DE
 # Chain timing on the routed DEF, or on the placed one before routing.
 CHECK_CHAIN_DEF ?= $(firstword $(wildcard $(CHECK_FINAL_DEF)) $(CHECK_PLACED_DEF))
 SIGNOFF_IR ?= build/signoff/$(TOP)/ir
+# The two-lane macro's pin order is kept in doc/, and any other macro's with its checks.
+CHECK_PIN_ORDER ?= $(if $(filter menkar_teq,$(TOP)),doc/pin_order.csv,$(CHECKS_OUT)/pin_order.csv)
 
 .PHONY: check-floorplan check-pinmatch check-insertion check-current test-checks
 check-floorplan:
-	python3 checks/floorplan.py $(CHECK_PLACED_DEF) --floorplan $(CHECK_FLOORPLAN_DEF)
+	python3 checks/floorplan.py $(CHECK_PLACED_DEF) --floorplan $(CHECK_FLOORPLAN_DEF) --top $(TOP)
 
-# also writes doc/pin_order.csv
+# also writes the pin order
 check-pinmatch:
-	python3 checks/pinmatch.py $(CHECK_CHAIN_DEF) --log $(CHECKS_OUT)/chain_timing.log
+	python3 checks/pinmatch.py $(CHECK_CHAIN_DEF) --log $(CHECKS_OUT)/chain_timing.log --pin-order $(CHECK_PIN_ORDER)
 
 # on the routed layout, with the gate's slow-corner parasitics (capacitance x1.12, as sign-off reads them)
 check-insertion:
@@ -219,7 +228,7 @@ cases:
 # The bench's twelve runs and the extra bench's six: sign-off runs the extra bench in its coverage check.
 model: cases
 	git diff --exit-code --stat -- tests/cases
-	signoff run signoff/$(TOP).toml --only bench,coverage --out build/model
+	signoff run signoff/$(TOP).toml --only bench,coverage --out $(BUILD_ROOT)/model
 
 # ---------------------------------------------------------------------------
 # Sign-off: the layout and its views from the committed files, the whole sign-off run, then the project's own

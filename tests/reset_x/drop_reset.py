@@ -42,10 +42,11 @@ def drop_in_rtl(instance, register, rtl_files, folder):
     raise FaultError(f"no file holds module {module}")
 
 
+# A top that wraps the core puts its instance name in front of the register's, so any such prefix is taken.
 def drop_in_netlist(name, netlist, copy):
     with open(netlist) as handle:
         text = handle.read()
-    flop = re.compile(r"(sg13g2_s?dfrbpq?_\d\s+\S+\s*\([^;]*?\.Q\(\s*\\%s(?:\[\d+\])?\s*\)[^;]*?\.RESET_B\()([^()]*)\)"
+    flop = re.compile(r"(sg13g2_s?dfrbpq?_\d\s+\S+\s*\([^;]*?\.Q\(\s*\\(?:[^\s.()]+\.)*%s(?:\[\d+\])?\s*\)[^;]*?\.RESET_B\()([^()]*)\)"
                       % re.escape(name))
     text, count = flop.subn(lambda match: match.group(1) + "1'b1)", text)
     if count == 0:

@@ -2,8 +2,14 @@
 
 `timescale 1ns/10ps
 
+// LANES picks the macro: 2 for menkar_teq, 1 for menkar_teq_one_lane.
+`ifndef LANES
+`define LANES 2
+`endif
+
 module reset_x_tb;
 
+    localparam int LANES = `LANES;
     localparam real CLK_HALF = 3.125;
     localparam real REG_CLK_HALF = 12.5;
     localparam int RESET_CYCLES = 8;
@@ -14,7 +20,7 @@ module reset_x_tb;
     logic        rst_n = 1'b0;
     logic        reg_rst_n = 1'b0;
     logic        in_valid = 1'b0;
-    logic [47:0] in_data = '0;
+    logic [24*LANES-1:0] in_data = '0;
     logic        llr_ready = 1'b1;
     logic        cmd_in_req = 1'b0;
     logic        cmd_in_write = 1'b0;
@@ -29,7 +35,7 @@ module reset_x_tb;
     logic [7:0]  scan_in = '0;
 
     logic        llr_valid;
-    logic [59:0] llr_data;
+    logic [30*LANES-1:0] llr_data;
     logic        cmd_out_req;
     logic        cmd_out_write;
     logic [1:0]  cmd_out_hop;
@@ -43,37 +49,11 @@ module reset_x_tb;
     always #(CLK_HALF) clk = !clk;
     always #(REG_CLK_HALF) reg_clk = !reg_clk;
 
-    menkar_teq dut (
-        .clk           (clk),
-        .reg_clk       (reg_clk),
-        .rst_n         (rst_n),
-        .reg_rst_n     (reg_rst_n),
-        .in_valid      (in_valid),
-        .in_data       (in_data),
-        .llr_valid     (llr_valid),
-        .llr_data      (llr_data),
-        .llr_ready     (llr_ready),
-        .cmd_in_req    (cmd_in_req),
-        .cmd_in_write  (cmd_in_write),
-        .cmd_in_hop    (cmd_in_hop),
-        .cmd_in_addr   (cmd_in_addr),
-        .cmd_in_wdata  (cmd_in_wdata),
-        .cmd_out_req   (cmd_out_req),
-        .cmd_out_write (cmd_out_write),
-        .cmd_out_hop   (cmd_out_hop),
-        .cmd_out_addr  (cmd_out_addr),
-        .cmd_out_wdata (cmd_out_wdata),
-        .rsp_in_ack    (rsp_in_ack),
-        .rsp_in_error  (rsp_in_error),
-        .rsp_in_rdata  (rsp_in_rdata),
-        .rsp_out_ack   (rsp_out_ack),
-        .rsp_out_error (rsp_out_error),
-        .rsp_out_rdata (rsp_out_rdata),
-        .scan_en       (scan_en),
-        .test_mode     (test_mode),
-        .scan_in       (scan_in),
-        .scan_out      (scan_out)
-    );
+    if (LANES == 1) begin : g_dut
+        menkar_teq_one_lane dut (.*);
+    end else begin : g_dut
+        menkar_teq dut (.*);
+    end
 
     // watched outputs
     // The chain's data fields are specified as 0 while their strobe is low, so they must be known too.
@@ -120,7 +100,7 @@ module reset_x_tb;
                 end
             end
             llr_data_unknown_bits = 0;
-            for (int i = 0; i < 60; i++) begin
+            for (int i = 0; i < 30 * LANES; i++) begin
                 llr_data_unknown_bits += $isunknown(llr_data[i]);
             end
         end

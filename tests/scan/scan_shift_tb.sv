@@ -2,11 +2,17 @@
 
 `timescale 1ns/10ps
 
+// LANES picks the macro: 2 for menkar_teq, 1 for menkar_teq_one_lane.
+`ifndef LANES
+`define LANES 2
+`endif
+
 module scan_shift_tb;
 
     // CHAIN_LENGTH and CHAIN_INVERTED, traced from the netlist
     `include "chains.svh"
 
+    localparam int LANES = `LANES;
     localparam int CHAINS = 8;
     localparam int REG_CLK_CHAIN = 7;
     localparam real SHIFT_HALF = 20.0;
@@ -15,8 +21,27 @@ module scan_shift_tb;
     logic        reg_clk = 1'b0;
     logic [7:0]  scan_in = '0;
     logic [7:0]  scan_out;
+
+    // In test mode the reset pins act on the flops directly, so they are held released.
+    logic        rst_n = 1'b1;
+    logic        reg_rst_n = 1'b1;
+    logic        scan_en = 1'b1;
+    logic        test_mode = 1'b1;
+
+    logic        in_valid = 1'b0;
+    logic [24*LANES-1:0] in_data = '0;
+    logic        llr_ready = 1'b0;
+    logic        cmd_in_req = 1'b0;
+    logic        cmd_in_write = 1'b0;
+    logic [1:0]  cmd_in_hop = '0;
+    logic [7:0]  cmd_in_addr = '0;
+    logic [15:0] cmd_in_wdata = '0;
+    logic        rsp_in_ack = 1'b0;
+    logic        rsp_in_error = 1'b0;
+    logic [15:0] rsp_in_rdata = '0;
+
     logic        llr_valid;
-    logic [59:0] llr_data;
+    logic [30*LANES-1:0] llr_data;
     logic        cmd_out_req;
     logic        cmd_out_write;
     logic [1:0]  cmd_out_hop;
@@ -26,38 +51,11 @@ module scan_shift_tb;
     logic        rsp_out_error;
     logic [15:0] rsp_out_rdata;
 
-    // In test mode the reset pins act on the flops directly, so they are held released.
-    menkar_teq dut (
-        .clk           (clk),
-        .reg_clk       (reg_clk),
-        .rst_n         (1'b1),
-        .reg_rst_n     (1'b1),
-        .in_valid      (1'b0),
-        .in_data       (48'd0),
-        .llr_valid     (llr_valid),
-        .llr_data      (llr_data),
-        .llr_ready     (1'b0),
-        .cmd_in_req    (1'b0),
-        .cmd_in_write  (1'b0),
-        .cmd_in_hop    (2'd0),
-        .cmd_in_addr   (8'd0),
-        .cmd_in_wdata  (16'd0),
-        .cmd_out_req   (cmd_out_req),
-        .cmd_out_write (cmd_out_write),
-        .cmd_out_hop   (cmd_out_hop),
-        .cmd_out_addr  (cmd_out_addr),
-        .cmd_out_wdata (cmd_out_wdata),
-        .rsp_in_ack    (1'b0),
-        .rsp_in_error  (1'b0),
-        .rsp_in_rdata  (16'd0),
-        .rsp_out_ack   (rsp_out_ack),
-        .rsp_out_error (rsp_out_error),
-        .rsp_out_rdata (rsp_out_rdata),
-        .scan_en       (1'b1),
-        .test_mode     (1'b1),
-        .scan_in       (scan_in),
-        .scan_out      (scan_out)
-    );
+    if (LANES == 1) begin : g_dut
+        menkar_teq_one_lane dut (.*);
+    end else begin : g_dut
+        menkar_teq dut (.*);
+    end
 
     // An alternating run as long as the longest chain, then a single one in zeros that walks through every flop.
     function automatic bit pattern(int cycle, int longest);
