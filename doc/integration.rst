@@ -9,10 +9,10 @@ Views
 -----
 
 ``make views`` builds the hand-off views from the routed layout into
-``build/views``, and ``make views-commit`` copies the text views into
-``views/``. Sign-off requires the committed text views to equal a fresh build.
-The committed views are those of release 1.1, which ``make eco-views`` builds
-from the ECO'd layout into ``build/eco/views``.
+``build/views``, and ``make views-commit`` copies the text views and the
+manifest into ``views/menkar_teq/``. Sign-off requires the committed text
+views to equal a fresh build. The committed views are those of release 1.1,
+which ``make eco-views`` builds from the ECO'd layout into ``build/eco/views``.
 
 ================================ ================================================
 View                             Contents

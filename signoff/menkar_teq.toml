@@ -152,21 +152,21 @@ max = 1820000
 figure = "placed_cells"
 max = 114000
 
-# hand-off views: the text views in views/ must equal those that make views writes from the layout
+# hand-off views: the text views in views/menkar_teq/ must equal those that make views writes from the layout
 [[rebuilt]]
-committed = "views/menkar_teq.lef"
+committed = "views/menkar_teq/menkar_teq.lef"
 built = "build/views/menkar_teq.lef"
 
 [[rebuilt]]
-committed = "views/menkar_teq_*.lib"
+committed = "views/menkar_teq/menkar_teq_*.lib"
 built = "build/views/menkar_teq_*.lib"
 
 [[rebuilt]]
-committed = "views/menkar_teq_*.sdc"
+committed = "views/menkar_teq/menkar_teq_*.sdc"
 built = "build/views/menkar_teq_*.sdc"
 
 [[rebuilt]]
-committed = "views/pin_order.csv"
+committed = "views/menkar_teq/pin_order.csv"
 built = "build/views/pin_order.csv"
 
 # The kit's extra DRC rules take over an hour on this 3.7 mm2 die and are left out at a release of

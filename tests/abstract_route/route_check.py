@@ -228,8 +228,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef", help="the abstract under test")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "abstract_route", "check"))
-    parser.add_argument("--pin-order", default=os.path.join(ROOT, "views", "pin_order.csv"),
-                        help="the pin order view, whose signal pins the abstract must have")
+    parser.add_argument("--pin-order", help="the pin order view, whose signal pins the abstract must have "
+                        "(default: pin_order.csv beside the abstract)")
     parser.add_argument("--copies", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=TIMEOUT_S, help="seconds for the routing run")
     arguments = parser.parse_args()
@@ -250,10 +250,11 @@ def main():
                      f"{top['nets']} nets: {top['edge_nets']} to the south and north edges, {top['side_nets']} to the "
                      f"west and east edges, {top['abutted_nets']} pin to pin between copies")
         verdict.info(f"supply pins left unconnected, as this check covers signal pins only: {', '.join(top['supplies'])}")
-        ordered = read_pin_order(arguments.pin_order)
+        pin_order = arguments.pin_order or os.path.join(os.path.dirname(os.path.abspath(arguments.lef)), "pin_order.csv")
+        ordered = read_pin_order(pin_order)
         differ = sorted(name for name in set(ordered) | set(top["edges"]) if ordered.get(name) != top["edges"].get(name))
         verdict.item("pins", not differ, f"{len(top['edges'])} signal pins in the abstract and {len(ordered)} in "
-                     f"{os.path.relpath(arguments.pin_order, ROOT)}, {len(differ)} missing or on another edge"
+                     f"{os.path.relpath(pin_order, ROOT)}, {len(differ)} missing or on another edge"
                      + (f", first {differ[0]}" if differ else ""))
 
         # routing run

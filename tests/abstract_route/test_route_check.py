@@ -10,6 +10,7 @@ sys.path.insert(0, HERE)
 sys.path.insert(0, os.path.join(os.path.dirname(HERE), "checks"))
 
 from faults import ROOT, Faults, require  # noqa: E402
+from lefdef import design_top  # noqa: E402
 from make_top import read_abstract  # noqa: E402
 
 SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
@@ -60,17 +61,20 @@ def bury_pin(source, target):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("lef", nargs="?", default=os.path.join(ROOT, "views", "menkar_teq.lef"))
+    parser.add_argument("lef", nargs="?", default=os.path.join(ROOT, "views", design_top(), f"{design_top()}.lef"))
+    parser.add_argument("--pin-order", help="the pin order view (default: pin_order.csv beside the abstract)")
+    parser.add_argument("--work", default=os.path.join(ROOT, "build"), help="folder that takes abstract_route/")
     arguments = parser.parse_args()
     real = require(arguments.lef)
-    faults = Faults("abstract_route", work=os.path.join(ROOT, "build"))
+    pin_order = require(arguments.pin_order or os.path.join(os.path.dirname(os.path.abspath(real)), "pin_order.csv"))
+    faults = Faults("abstract_route", work=arguments.work)
     check = os.path.join(HERE, "route_check.py")
-    _, baseline, _ = faults.run([check, real, "--work", faults.path("real")], "real")
+    _, baseline, _ = faults.run([check, real, "--pin-order", pin_order, "--work", faults.path("real")], "real")
 
     buried = faults.path("buried_pin.lef")
     pin = bury_pin(real, buried)
     faults.expect(f"{pin} {number(BURY_UM)} um inside the macro under an obstruction", baseline,
-                  [check, buried, "--work", faults.path("buried_pin")], ["router run"])
+                  [check, buried, "--pin-order", pin_order, "--work", faults.path("buried_pin")], ["router run"])
     faults.finish()
 
 
