@@ -24,7 +24,8 @@ GROUPS = {"sample": "u_sample_buf", "soft": "u_soft_buf", "llr": "u_llr_fifo"}
 class Plan:
     """The specification's floorplan of one macro: outline, bands from south to north with heights in um, the master
     of each memory group, the memory rows as (label, group, bank, band, side, orientation, pin edge), and the
-    channels as (row, west memory, east memory, where)."""
+    channels as (row, west memory, east memory, where). A side is west or east at the core edge, west+N or east+N
+    with an N um channel to it, or east_inner just west of the row's east memory."""
 
     def __init__(self, die, utilization, bands, masters, memories, channels):
         self.die_width, self.die_height = die
@@ -62,6 +63,26 @@ PLANS = {
             ("L1", "llr", 1, "llr_b", "east", "N", "down"),
         ],
         [("sample row A", "S0", "S1", "middle"), ("sample row B", "S2", "S3", "middle"), ("soft row", "T0", "T1", "west")],
+    ),
+    # At one lane both LLR banks share one row, and the soft row's opening spans the centre line.
+    "menkar_teq_one_lane": Plan(
+        (1207.2, 1810.62), 62.0,
+        [("south", 85), ("sample_a", 120), ("sample_hub", 395), ("sample_b", 120), ("register", 200),
+         ("soft", 120), ("pass2", 580), ("llr", 130), ("north", 60.62)],
+        {"sample": "RM_IHPSG13_1P_256x32_c2_bm_bist", "soft": "RM_IHPSG13_1P_256x16_c2_bm_bist",
+         "llr": "RM_IHPSG13_1P_256x32_c2_bm_bist"},
+        [
+            ("S0", "sample", 0, "sample_a", "west", "FS", "up"),
+            ("S1", "sample", 1, "sample_a", "east", "FS", "up"),
+            ("S2", "sample", 2, "sample_b", "west+29.76", "N", "down"),
+            ("S3", "sample", 3, "sample_b", "east", "N", "down"),
+            ("T0", "soft", 0, "soft", "west", "FS", "up"),
+            ("T1", "soft", 1, "soft", "east_inner", "FS", "up"),
+            ("T2", "soft", 2, "soft", "east", "FS", "up"),
+            ("L0", "llr", 0, "llr", "west", "N", "down"),
+            ("L1", "llr", 1, "llr", "east", "N", "down"),
+        ],
+        [("sample row A", "S0", "S1", "middle"), ("sample row B", "S2", "S3", "middle"), ("soft row", "T0", "T1", "middle")],
     ),
 }
 
@@ -349,12 +370,19 @@ def check_memories(design, plan, verdict):
         bottom, top = edges[band]
         ok = component.status == "FIXED" and y0 >= bottom - ROW_HEIGHT and y1 <= top + ROW_HEIGHT
         where = f"({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f}), {component.status}, band {band} {bottom:g} to {top:g} um"
-        if side == "west":
+        edge, _, channel = side.partition("+")
+        channel = float(channel or 0)
+        if edge == "west" and not channel:
             ok &= abs(x0 - core[0]) < 0.005
             where += ", at the west core edge"
-        elif side == "east":
+        elif edge == "west":
+            # a channel of the given width to the core edge, less what the snap to the site grid takes
+            gap = round(x0 - core[0], 3) + 0.0
+            ok &= channel - SITE < gap <= channel + 0.005
+            where += f", {gap:.2f} um from the west core edge, plan {channel:g} um"
+        elif edge == "east":
             gap = round(core[2] - x1, 3) + 0.0
-            ok &= 0 <= gap < SITE
+            ok &= channel <= gap < channel + SITE
             where += f", {gap:.2f} um from the east core edge"
         else:
             # inner east: just west of the row's east memory, halo to halo
