@@ -30,12 +30,12 @@ netlist_from_db = NETLIST_DB=$(1) NETLIST_OUT=$(2) laypnr -threads 4 -no_splash 
 simulate = poppy sim -DFUNCTIONAL $(addprefix -D,$(4)) -nospecify --top $(1) --seed 1 --threads 4 $(3) > $(2) 2>&1; \
 	status=$$?; tail -20 $(2); exit $$status
 
-# $(call simulate_random,TOP,LOG,PART,SEED,SOURCES): as simulate, with every instance of the module PART, its
+# $(call simulate_random,TOP,LOG,PART,SEED,SOURCES[,DEFINES]): as simulate, with every instance of the module PART, its
 # memories too, started from a random two-state state drawn from SEED, on one thread, so that runs go side by side
 # under make -j. The log appears only once the run has ended, and the exit status goes to LOG.exit, because an
 # assertion that fires before reset makes it 1 and the log is judged instead.
 SIM_TIMEOUT_S ?= 600
-simulate_random = timeout $(SIM_TIMEOUT_S) poppy sim -DFUNCTIONAL -nospecify --top $(1) --seed $(4) --threads 1 \
+simulate_random = timeout $(SIM_TIMEOUT_S) poppy sim -DFUNCTIONAL $(addprefix -D,$(6)) -nospecify --top $(1) --seed $(4) --threads 1 \
 	--two-state=random:$(4) --two-state-module $(3) $(5) > $(2).partial 2>&1; \
 	echo $$? > $(2).exit; mv $(2).partial $(2)
 
