@@ -313,6 +313,10 @@ POWERUP_DIR ?= $(BUILD_ROOT)/powerup
 POWERUP_SEEDS ?= 1 2
 POWERUP_JOBS ?= 4
 POWERUP_FAULT ?=
+# every memory the wrapper can pick, at either lane count
+POWERUP_MEMORY_MODELS := $(filter-out $(SRAM_KIT)/verilog/RM_%,$(KIT_MODELS)) \
+	$(foreach width,16 32 48 64,$(SRAM_KIT)/verilog/RM_IHPSG13_1P_256x$(width)_c2_bm_bist.v) \
+	$(SRAM_KIT)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 POWERUP_RUNS := $(shell python3 tests/powerup/powerup.py names)
 POWERUP_LOGS := $(foreach seed,$(POWERUP_SEEDS),$(foreach run,$(POWERUP_RUNS),$(POWERUP_DIR)/$(run).s$(seed).log))
 POWERUP_RTL = $(if $(POWERUP_FAULT),$$(cat $(POWERUP_DIR)/fault/rtl.f),$(RTL_FILES))
@@ -324,8 +328,8 @@ powerup:
 	$(if $(POWERUP_FAULT),python3 tests/reset_x/drop_reset.py $(POWERUP_FAULT) $(POWERUP_DIR)/fault $(RTL_FILES))
 	printf '%s\n' $(BENCH_FILES) $(POWERUP_RTL) $(KIT_MODELS) > $(POWERUP_DIR)/sources.f
 	$(call simulate_random,memory_start_tb,$(POWERUP_DIR)/memory_start.log,powerup_memories,$(firstword $(POWERUP_SEEDS)),\
-		tests/powerup/memory_start_tb.sv $(filter %/teq_sram.sv,$(RTL_FILES)) $(KIT_MODELS))
-	@grep -q '^memory_start: 3 passed, 0 failed' $(POWERUP_DIR)/memory_start.log \
+		tests/powerup/memory_start_tb.sv $(filter %/teq_sram.sv,$(RTL_FILES)) $(POWERUP_MEMORY_MODELS))
+	@grep -q '^memory_start: 4 passed, 0 failed' $(POWERUP_DIR)/memory_start.log \
 		|| { tail -5 $(POWERUP_DIR)/memory_start.log; echo "powerup: memories do not start from drawn words"; false; }
 	$(MAKE) --no-print-directory -j $(POWERUP_JOBS) powerup-runs
 	python3 tests/powerup/powerup.py check $(POWERUP_DIR) $(POWERUP_SEEDS)
@@ -335,7 +339,7 @@ powerup-runs: $(POWERUP_LOGS)
 # NAME.sSEED.log: run NAME from the power-up state of SEED
 $(POWERUP_DIR)/%.log:
 	$(call simulate_random,$(BENCH_TOP),$@,$(TOP),$(patsubst .s%,%,$(suffix $*)),\
-		-f $(POWERUP_DIR)/sources.f $$(python3 tests/powerup/powerup.py plusargs $(basename $*)))
+		-f $(POWERUP_DIR)/sources.f $$(python3 tests/powerup/powerup.py plusargs $(basename $*)),LANES=$(TESTBENCH_LANES))
 
 # Every run of the bench and the extra bench in the simulator, one log a run, for the macro of DESIGN
 BENCH_DESIGN ?= $(DESIGN)
