@@ -138,6 +138,23 @@ max = 63300
 figure = "cell_area_um2"
 max = 1046000
 
+# hand-off views: the text views in views/menkar_teq_one_lane/ must equal those that make views writes from the layout
+[[rebuilt]]
+committed = "views/menkar_teq_one_lane/menkar_teq_one_lane.lef"
+built = "build/one_lane/views/menkar_teq_one_lane.lef"
+
+[[rebuilt]]
+committed = "views/menkar_teq_one_lane/menkar_teq_one_lane_*.lib"
+built = "build/one_lane/views/menkar_teq_one_lane_*.lib"
+
+[[rebuilt]]
+committed = "views/menkar_teq_one_lane/menkar_teq_one_lane_*.sdc"
+built = "build/one_lane/views/menkar_teq_one_lane_*.sdc"
+
+[[rebuilt]]
+committed = "views/menkar_teq_one_lane/pin_order.csv"
+built = "build/one_lane/views/pin_order.csv"
+
 # The kit's extra DRC rules are left out as on the two-lane macro; the main deck runs in full.
 [decks]
 extra_rules = false
