@@ -1902,9 +1902,90 @@ def reset_after_apply(lanes=2):
                   'high when the clk side leaves reset')
 
 
+# rst_n comes this many cycles after pass 1 reads the short block's last pair
+PASS1_CUT_OFFSET = 10
+
+
+def reset_in_pass1(lanes=2):
+    """rst_n while the last pairs of a block are inside pass 1's pipeline.
+
+    The pass-1 clock gate shuts with the reset and opens again only with the next block's pass 1,
+    so the cut block's side band waits in the pipeline until then, with the valid bits cleared. The
+    cut block is noiseless, so a reciprocal formed from what it left in the sum would saturate, and
+    the block after the reset is noisy enough that its own does not.
+    """
+    case = Case('reset_in_pass1', 3000, seed=119, lanes=lanes)
+    base = fitted('apsk32_34', case.transponder)
+    bring_up(case, base, 560)
+    opening = 720
+    count = 40
+    case.carrier(opening, opening + count)
+    case.noise[opening:opening + count] = 0
+    case.clean[opening:opening + count] = 1
+    origin = case.rst_pulse(opening + 260 + count - 1 + PASS1_CUT_OFFSET, 8)
+
+    # rst_n cleared the live sets, so the block after it takes a new commit
+    at = clear_commit_time(case, origin + 40)
+    case.commit(at)
+    case.wait_commit_done()
+    after = origin + 400
+    case.carrier(after, after + model.BLOCK_CYCLES)
+    case.noise[after:after + model.BLOCK_CYCLES] = 700
+    status_check(case, after + model.BLOCK_CYCLES + 900)
+    case.finish()
+    blocks, flags, _, _ = case.prepare()
+    if flags[0] != CUT or not saturated(blocks[0]) or saturated(blocks[-1]):
+        raise ValueError('reset_in_pass1: the cut block must saturate and the last must not')
+    return case, ('rst_n while a noiseless block is in pass 1, then a noisy block whose '
+                  'status must not show the cut one')
+
+
+def threshold_samples(coef_set, rng, count):
+    """Samples whose squared radius lies up to 4096 below RADIUS2 squared, in every octant."""
+    r2 = coef_set['radius'][1]
+    top = r2 * r2
+    samples = []
+    while len(samples) < count:
+        target = top - int(rng.integers(1, 4097))
+        u = int(rng.integers(int(r2 * 0.71) + 1, r2))
+        rest = target - u * u
+        if rest < 0:
+            continue
+        v = int(np.sqrt(rest))
+        while v * v > rest:
+            v -= 1
+        if v > u or not top - 4096 <= u * u + v * v < top:
+            continue
+        picks = octants(u, v)
+        samples.append(picks[int(rng.integers(0, len(picks)))])
+    return samples
+
+
+def ring_threshold(lanes=2):
+    """A block just inside the middle ring of 32APSK, through a unit centre tap.
+
+    RADIUS2 is 909, whose upper and lower six bits make a cross product with bit 5 set, so the
+    squarer's cross term matters to pass 1's ring test for every sample of the block. The inner
+    and outer rings lie within about 50 of it, so the ring test changes pass 1's nearest point
+    and the weakest LLR, which the soft symbols and the reciprocal then carry to the LLR words.
+    """
+    case = Case('ring_threshold', 2000, seed=120, lanes=lanes)
+    coef_set = unit_tap(1, (860, 909, 960))
+    bring_up(case, coef_set, 560)
+    start = 720
+    case.carrier(start, start + model.BLOCK_CYCLES)
+    samples = threshold_samples(coef_set, case.rng, lanes * model.BLOCK_CYCLES)
+    for k in range(model.BLOCK_CYCLES):
+        case.fixed[start + k] = tuple(samples[lanes * k:lanes * k + lanes])
+    status_check(case, start + model.BLOCK_CYCLES + 900)
+    return case, ('32APSK samples up to 4096 below RADIUS2 squared, through a unit centre '
+                  'tap')
+
+
 BUILDERS = [workload, duty, commits, resets_clk, resets_reg, stall, noise, corners, chain,
             limits, carried, stopped_commit, stopped_snapshot, slow_resets, nominal_resets,
-            slow_traffic, acknowledged_reset, reset_after_apply]
+            slow_traffic, acknowledged_reset, reset_after_apply, reset_in_pass1,
+            ring_threshold]
 
 # Builders by lane count; the twin of noise exists at two lanes only
 SIZES = {2: BUILDERS + [noise_half_rate], 1: BUILDERS}
@@ -2015,9 +2096,9 @@ def write_readme(summaries):
         'commit or snapshot may end before edge 3 after a ``reg_rst_n`` that follows',
         'its first read, so there the checks accept a refusal or the new value.',
         '',
-        '``noise_half_rate`` is not one of sign-off\'s runs, which take the twelve of',
-        'the bench and the six of the extra bench. The testbench runs it with',
-        '``+test=noise_half_rate``.',
+        'Sign-off takes the twelve runs of the bench and, as a second bench, the six',
+        'handshake runs, ``reset_in_pass1`` and ``ring_threshold`` at both sizes and',
+        '``noise_half_rate`` at two lanes.',
     ]
     with open(os.path.join(CASE_DIR, 'README.rst'), 'w') as out:
         out.write('\n'.join(lines) + '\n')
