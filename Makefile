@@ -290,8 +290,8 @@ include recovery.mk
 cases:
 	python3 tests/gen_cases.py
 
-# The bench's twelve runs and the extra bench's six: sign-off runs the extra bench in its coverage check.
-# Then the same eighteen runs from random power-up states.
+# The bench's twelve runs and the extra bench's runs: sign-off runs the extra bench in its coverage check.
+# Then the same runs from random power-up states.
 model: cases
 	git diff --exit-code --stat -- tests/cases
 	signoff run signoff/$(TOP).toml --only bench,coverage --out $(BUILD_ROOT)/model

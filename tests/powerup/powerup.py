@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """The bench runs of the power-up check and the verdict on their logs.
 
-  powerup.py names                 the runs' names, one line: the bench's twelve and the extra bench's six
+  powerup.py names                 the runs' names, one line: the bench's twelve and the extra bench's runs
   powerup.py plusargs NAME         that run's plusargs, with +period_ns= of the first clock last, as sign-off adds it
   powerup.py check FOLDER SEEDS..  the verdict on FOLDER/NAME.sSEED.log and its .exit, with a table of runs and seeds
 
