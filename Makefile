@@ -312,15 +312,20 @@ POWERUP_RUNS := $(shell python3 tests/powerup/powerup.py names)
 POWERUP_LOGS := $(foreach seed,$(POWERUP_SEEDS),$(foreach run,$(POWERUP_RUNS),$(POWERUP_DIR)/$(run).s$(seed).log))
 POWERUP_RTL = $(if $(POWERUP_FAULT),$$(cat $(POWERUP_DIR)/fault/rtl.f),$(RTL_FILES))
 
+# Every width of the memory wrapper has its kit model here, whichever macro is built, because the simulator
+# looks for the macros of the wrapper's branches that are not taken too.
+POWERUP_MODELS := $(filter-out $(SRAM_KIT)/verilog/RM_IHPSG13_1P_256x%,$(KIT_MODELS)) \
+	$(foreach width,16 32 48 64,$(SRAM_KIT)/verilog/RM_IHPSG13_1P_256x$(width)_c2_bm_bist.v)
+
 .PHONY: powerup powerup-runs
 powerup:
 	rm -rf $(POWERUP_DIR)
 	mkdir -p $(POWERUP_DIR)
 	$(if $(POWERUP_FAULT),python3 tests/reset_x/drop_reset.py $(POWERUP_FAULT) $(POWERUP_DIR)/fault $(RTL_FILES))
-	printf '%s\n' $(BENCH_FILES) $(POWERUP_RTL) $(KIT_MODELS) > $(POWERUP_DIR)/sources.f
+	printf '%s\n' $(BENCH_FILES) $(POWERUP_RTL) $(POWERUP_MODELS) > $(POWERUP_DIR)/sources.f
 	$(call simulate_random,memory_start_tb,$(POWERUP_DIR)/memory_start.log,powerup_memories,$(firstword $(POWERUP_SEEDS)),\
-		tests/powerup/memory_start_tb.sv $(filter %/teq_sram.sv,$(RTL_FILES)) $(KIT_MODELS))
-	@grep -q '^memory_start: 3 passed, 0 failed' $(POWERUP_DIR)/memory_start.log \
+		tests/powerup/memory_start_tb.sv $(filter %/teq_sram.sv,$(RTL_FILES)) $(POWERUP_MODELS))
+	@grep -q '^memory_start: 4 passed, 0 failed' $(POWERUP_DIR)/memory_start.log \
 		|| { tail -5 $(POWERUP_DIR)/memory_start.log; echo "powerup: memories do not start from drawn words"; false; }
 	$(MAKE) --no-print-directory -j $(POWERUP_JOBS) powerup-runs
 	python3 tests/powerup/powerup.py check $(POWERUP_DIR) $(POWERUP_SEEDS)
