@@ -384,7 +384,7 @@ signoff-run: gds views
 # killed by the bench, so their proofs must not pass.
 
 MUTANT_PROOF_DIR ?= $(BUILD_ROOT)/mutproof
-MUTANT_PROOFS ?= 18 93 95
+MUTANT_PROOFS ?= coef_sets_169 points_184 reset_sync_24 sched_456
 MUTANT_BUDGET_S ?= 900
 MUTANT_JOB ?= tools/mutant_equiv.yaml
 

@@ -13,40 +13,47 @@ MUTANTS = {
     # the RTL as it is, to see the proof pass where nothing was changed
     'none': [],
 
-    # shadow clock gate of RADIUS3 on the inverted register clock
-    18: [('rtl/teq_regfile.sv',
-          "            .clk         (reg_clk),\n"
-          "            .enable      (shadow_write && (addr_q[3:0] == 4'(index))),",
-          "            .clk         (index == 3 ? !reg_clk : reg_clk),\n"
-          "            .enable      (shadow_write && (addr_q[3:0] == 4'(index))),")],
+    # The busy level falls in any busy cycle without an apply unless the acknowledge is up with the
+    # request low (teq_coef_sets.sv lines 169 and 170). The draw's condition inverted at line 169 and
+    # its inverted value at line 170 give the same next state, so this edit stands for both.
+    'coef_sets_169': [('rtl/teq_coef_sets.sv',
+                       "        end else if (ack_q && !commit_req_sync) begin\n"
+                       "            busy_q <= 1'b0;\n",
+                       "        end else if (!(ack_q && !commit_req_sync)) begin\n"
+                       "            busy_q <= 1'b0;\n")],
 
-    # block parity taken in every cycle instead of at the first pair
-    93: [('rtl/teq_noise_est.sv',
-          "        if (pair_valid && pair_first) begin\n"
-          "            block_count <= pair_count;\n"
-          "            block_parity <= pair_parity;\n"
-          "        end\n",
-          "        if (pair_valid && pair_first) begin\n"
-          "            block_count <= pair_count;\n"
-          "        end\n"
-          "        block_parity <= pair_parity;\n")],
+    # pass 2's copy of RADIUS3 written on steps 1 to 6 instead of step 0 (teq_points.sv line 184)
+    'points_184': [(COPY, 'rtl/teq_points.sv', 'teq_points', 'teq_points_pass2'),
+                   ('rtl/menkar_teq.sv',
+                    "    teq_points u_points_pass2 (",
+                    "    teq_points_pass2 u_points_pass2 ("),
+                   ('teq_points_pass2',
+                    "                    c_r[product_slot] <= slot_radius3[product_slot];\n",
+                    ""),
+                   ('teq_points_pass2',
+                    "        end else begin\n"
+                    "            case (product_step)\n",
+                    "        end else begin\n"
+                    "            if (product_step != 3'd0) begin\n"
+                    "                c_r[product_slot] <= slot_radius3[product_slot];\n"
+                    "            end\n"
+                    "            case (product_step)\n")],
 
-    # pass 2's copy of RADIUS3 written on steps 1 to 6 instead of step 0
-    95: [(COPY, 'rtl/teq_points.sv', 'teq_points', 'teq_points_pass2'),
-         ('rtl/menkar_teq.sv',
-          "    teq_points u_points_pass2 (",
-          "    teq_points_pass2 u_points_pass2 ("),
-         ('teq_points_pass2',
-          "                    c_r[product_slot] <= slot_radius3[product_slot];\n",
-          ""),
-         ('teq_points_pass2',
-          "        end else if (product_valid) begin\n"
-          "            case (product_step)\n",
-          "        end else if (product_valid) begin\n"
-          "            if (product_step != 3'd0) begin\n"
-          "                c_r[product_slot] <= slot_radius3[product_slot];\n"
-          "            end\n"
-          "            case (product_step)\n")],
+    # the register side's held reset taken straight from the pins, as in test mode
+    # (teq_reset_sync.sv line 24 in u_regfile.u_held_rst_sync)
+    'reset_sync_24': [('rtl/teq_regfile.sv',
+                       "        .clk         (reg_clk),\n"
+                       "        .async_rst_n (pin_rst_n | pin_reg_rst_n),\n"
+                       "        .test_mode   (test_mode),\n",
+                       "        .clk         (reg_clk),\n"
+                       "        .async_rst_n (pin_rst_n | pin_reg_rst_n),\n"
+                       "        .test_mode   (1'b1),\n")],
+
+    # pass 2's drain count never falls, so its clock gate stays open after the first pass 2
+    # (teq_sched.sv line 456)
+    'sched_456': [('rtl/teq_sched.sv',
+                   "                pass2_drain_q <= pass2_drain_q - 6'd1;\n",
+                   "                pass2_drain_q <= pass2_drain_q - 6'd0;\n")],
 
     # Lane 1's lower limit of LLR 3 at -8184 instead of -8192. The draw names no LLR, but the
     # words that test=limits reports wrong differ in bit 52 alone, which is LLR 3 of lane 1.
@@ -84,8 +91,8 @@ def replace_once(text, old, new, where):
 
 def main():
     if len(sys.argv) < 4:
-        sys.exit('usage: apply_mutant.py NUMBER OUT_DIR RTL_FILE...')
-    number = sys.argv[1] if sys.argv[1] == 'none' else int(sys.argv[1])
+        sys.exit('usage: apply_mutant.py NAME OUT_DIR RTL_FILE...')
+    number = int(sys.argv[1]) if sys.argv[1].isdigit() else sys.argv[1]
     out_dir = sys.argv[2]
     files = sys.argv[3:]
     if number not in MUTANTS:
