@@ -286,3 +286,174 @@ without reset, which the check proved equivalent and redrew, and the enable of
 were drawn too: ``u_stage_gate`` stuck at 0, the entry enables of
 ``g_queue`` and the load of ``next_q`` were all killed. One mutant of a gate's
 test enable pin was set aside by the check's scan-mode rule.
+
+Release 1.3
+-----------
+
+Release 1.3 builds two macros from one RTL, ``menkar_teq`` with two lanes and
+``menkar_teq_one_lane`` with one, and the mutant check draws for each size from
+its own sign-off configuration. Both sizes met the bars, but two mutants
+survived at two lanes and five at one lane. Two of them change what the
+specification defines at the ports, and two new runs of the extra bench now
+kill them. The other five are reasoned equivalent at the ports. None of the
+five is proved.
+
+Survivors
+~~~~~~~~~
+
+========== ======== ========= ========================================== ===============================
+Size       Survivor Draw      Change                                     Verdict
+========== ======== ========= ========================================== ===============================
+two lanes  6        all       ``teq_coef_sets.sv`` line 169, ``ack_q &&  equivalent by reasoning
+                              !commit_req_sync`` inverted where
+                              ``busy_q`` falls
+two lanes  95       control   ``teq_points.sv`` line 184, the ``3'd0``   equivalent by reasoning
+                              match inverted for ``c_r`` in
+                              ``u_points_pass2``
+one lane   4        all       ``teq_noise_est.sv`` line 76,              killed by ``reset_in_pass1``
+                              ``pair_valid`` stuck at 1 in
+                              ``closing``
+one lane   10       all       ``teq_coef_sets.sv`` line 170, the value   equivalent by reasoning
+                              after ``busy_q <= 1'b0`` inverted
+one lane   18       all       ``teq_reset_sync.sv`` line 24,             equivalent by reasoning
+                              ``test_mode`` stuck at 1 in
+                              ``u_regfile.u_held_rst_sync``
+one lane   27       all       ``teq_points.sv`` line 158, bit 5 of       killed by ``ring_threshold``
+                              ``square_cross`` stuck at 0 in
+                              ``u_points_pass1``
+one lane   105      control   ``teq_sched.sv`` line 456, ``6'd1`` read   equivalent by reasoning
+                              as ``6'd0`` in ``pass2_drain_q - 6'd1``
+========== ======== ========= ========================================== ===============================
+
+Killed by the new runs
+~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 4 closes a block's error sum whenever ``pair_last`` is high, valid or
+not. The side band of pass 1 carries no valid bit of its own, and the pass-1
+clock gate shuts with ``rst_n``, so when ``rst_n`` comes while a block's last
+pair is still in the demapper, its ``last`` flag waits there with the valid
+bits cleared. The next block's pass 1 opens the gate and pushes the stale flag
+out, and the mutant then divides whatever the sum held before the reset. That
+writes ``STAT_RECIP`` and can set the sticky saturation bit of
+``STAT_ERRORS``, which the specification says ``rst_n`` clears. The case
+``reset_in_pass1`` sends a noiseless block of 40 pairs, asserts ``rst_n`` for
+8 cycles from 10 cycles after pass 1 reads its last pair, commits again and
+sends a noisy block. The generator stops unless the cut block would saturate
+and the noisy one does not. On the mutant the snapshot reads ``STAT_ERRORS`` as
+2::
+
+   ERROR: register operation 24: rdata 0002, expected 0000 under mask ffff (clk cycle 2715, 17371000)
+   BENCH FAIL: 1 errors
+
+Mutant 27 lowers pass 1's square of ``RADIUS2`` by 4096 whenever bit 5 of the
+squarer's cross product is set, as it is for a ``RADIUS2`` of 909. Samples up
+to 4096 below that square then take the outer ring's candidates in pass 1.
+With the rings far apart (``corners`` uses 320, 909 and 1686) only LLRs above
+the soft mapper's weight limit change, so the soft symbols and the output stay
+the same. The case ``ring_threshold`` puts every sample of a 32APSK block in
+that band, in all octants, with rings at 860, 909 and 960 and a unit centre
+tap. The nearest point and the weakest LLR then change in pass 1, and the
+mutant fails from the first word::
+
+   ERROR: block 0 word 0: LLR word 1681f7e8, expected 3ea1f7f8 (entry cycle 720) (clk cycle 1305, 8554000)
+
+Both lines come from repeating each mutant's last run (``mutants/runs/4.log.cmd``
+and ``27.log.cmd``) of the one-lane check ``so_mut1_new`` below. Both cases
+are written at both sizes and run in the extra bench of both configurations.
+They pass on the RTL in ``signoff run CONFIG --only design,bench,coverage -j 4``
+for each size (``so_func2`` and ``so_func1``, 16 of 16 bench items and 3 of 3
+coverage items each) and from random power-up states in ``make powerup`` (42
+of 42 runs) and ``make TOP=menkar_teq_one_lane powerup`` (40 of 40). Each case
+takes under 0.1 s of simulation, so the extra bench stays far inside its 40 s.
+
+The one-lane power-up check had not run before: the simulator wants a model
+for every memory that the wrapper names, also in the branches that are not
+taken, and it got only the one-lane memories. It now gets all four widths, and
+its memory start judges the 16-bit memory too (4 of 4).
+
+Equivalent at the ports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutants 6 and 10 give the same next state: the busy level falls in every busy
+cycle without an apply unless the acknowledge is up with the request low.
+While a commit waits, busy then toggles, and a commit applied in a cycle with
+busy low leaves the pending bit set, so the set is copied into the other slot
+once more within the next two cycles if that slot is free and the datapath is
+idle or a block opens. Blocks open at least 256 cycles apart, so that only
+follows an idle apply, and then both slots hold the committed set and every
+block uses the same values, with the two slot indices exchanged. At the
+register side ``COMMIT`` bit 1 and the refusals follow the commit level or the
+synchronized acknowledge, one of which is high whenever busy is, in the RTL
+and in the mutant. This is release 1.1's reasoning for the same change.
+
+Mutant 95 still loads pass 2's ``c_r`` of a slot one product step late, as in
+release 1.0. It holds the same value as the RTL's from step 1 of each
+computation, within 16 cycles of the slot's last load, and pass 2 reads a slot
+no earlier than 544 cycles after a block of it opens.
+
+Mutant 18 releases the register side's held reset at once instead of two
+``reg_clk`` edges after the first of the two pins rises. In those two edges
+every input of the held registers is at its reset value: the commit and
+snapshot levels can only be set by a request that the register side takes,
+and it takes none before edge 3 after ``reg_rst_n``, while the ``clk`` side's
+busy level and acknowledges were cleared by the same reset and rise only after
+a commit or snapshot request.
+
+Mutant 105 never lets ``pass2_drain_q`` fall, so pass 2's clock gate stays
+open after the first pass 2. Behind that gate are the regenerator, pass 2's
+demapper and the scaler, feed-forward pipelines in which every stage takes the
+one before it on each clock. A word at the scaler's output therefore depends
+only on what entered the pipeline 34 cycles earlier and on the live sets and
+reciprocals, which are outside the gate. The RTL opens the gate in the cycle
+after pass 2's first read, before that read's data reaches the first gated
+stage, and shuts it 37 cycles after the last read, once the last word has left.
+Clocking the pipelines in more cycles only changes stages whose valid bit is 0.
+
+Proofs
+~~~~~~
+
+``tests/mutants/apply_mutant.py`` names its hand edits by place now, because
+release 1.0's edits for 93 and 95 no longer match the RTL and the numbers
+differ between the sizes: ``coef_sets_169`` stands for 6 and 10,
+``points_184`` for 95, ``reset_sync_24`` for 18 and ``sched_456`` for 105.
+Each edit applies to the current RTL of both sizes.
+
+Only ``reset_sync_24`` was tried, as the one whose difference lies closest to
+the ports, with ``make TOP=menkar_teq_one_lane mutant-proof-reset_sync_24
+MUTANT_BUDGET_S=600`` on four threads. It took 8 min 41 s and ended without an
+answer (exit 2): the budget ran out with no relation found between the
+registers, runs in which paired registers differed without a port showing it,
+and registers of the RTL that the reset leaves unset still unknown. We count
+that as no proof. The other three edits were not run for lack of time, and
+release 1.0's runs of the same kind ended without an answer too.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Each run is ``signoff run CONFIG --only mutants -j 4 --out build/NAME`` on
+four threads. The "before" runs judged the RTL and bench of commit 8258fca.
+``one_lane_so_mut`` is an earlier run of the same check on that RTL whose
+folder was kept, and its logs name another checkout. The "after" runs judged
+the same RTL with the two new cases (commit 5259f74 and later). Each pair drew
+the same mutants. At two lanes both runs proved mutants in ``all`` (2) and
+``control`` (1) equivalent and set mutant 102 aside as a RAM's idle pins, and
+at one lane both set a control mutant aside by the same rule (90 in the
+"after" run).
+
+========== ==================== ============== ================== ==================== ======
+Size       Run                  All (bar 85%)  Control (bar 70%)  Survivors            Time
+========== ==================== ============== ================== ==================== ======
+two lanes  ``so_mut2``          29 of 30       19 of 20           6, 95                623 s
+two lanes  ``so_mut2_new``      29 of 30       19 of 20           6, 95                612 s
+one lane   ``one_lane_so_mut``  26 of 30       19 of 20           4, 10, 18, 27, 105   389 s
+one lane   ``so_mut1_new``      28 of 30       19 of 20           10, 18, 105          371 s
+========== ==================== ============== ================== ==================== ======
+
+What still survives
+~~~~~~~~~~~~~~~~~~~
+
+At two lanes mutants 6 and 95 survive, and at one lane mutants 10, 18 and 105.
+All five are equivalent at the ports by the reasoning above, and none is
+proved. Mutants 6 and 10 are the same change at the two sizes. The two-lane
+draw holds no mutant like 4 or 27, so the new cases add nothing to its count,
+but they run there too.
