@@ -1,20 +1,20 @@
 name,figure,value
 menkar_teq,bench_latency_cycles,585
 menkar_teq,bench_symbols_per_cycle,2
-menkar_teq,cell_area_um2,1.81875e+06
+menkar_teq,cell_area_um2,1.81892e+06
 menkar_teq,core_area_um2,3.65489e+06
 menkar_teq,die_area_um2,3.7446e+06
 menkar_teq,die_aspect,1.5
 menkar_teq,excepted_endpoints,5486
 menkar_teq,exceptions,16
-menkar_teq,hold_slack_ns,0.070758
+menkar_teq,hold_slack_ns,0.056618
 menkar_teq,max_delays_ns,6.25
 menkar_teq,period_ns,6.25
-menkar_teq,power_mw,172.566
-menkar_teq,setup_slack_ns,0.431983
-menkar_teq,synth_cells,98366
-menkar_teq,timed_endpoints,57823
-menkar_teq,wire_length_um,5.57297e+06
+menkar_teq,power_mw,172.898
+menkar_teq,setup_slack_ns,0.341137
+menkar_teq,synth_cells,98643
+menkar_teq,timed_endpoints,57799
+menkar_teq,wire_length_um,5.59696e+06
 menkar_teq-eco,bench_latency_cycles,585
 menkar_teq-eco,bench_symbols_per_cycle,2
 menkar_teq-eco,cell_area_um2,1.91952e+06
@@ -31,3 +31,18 @@ menkar_teq-eco,setup_slack_ns,0.457494
 menkar_teq-eco,synth_cells,97587
 menkar_teq-eco,timed_endpoints,57775
 menkar_teq-eco,wire_length_um,5.41865e+06
+menkar_teq_one_lane,bench_latency_cycles,585
+menkar_teq_one_lane,bench_symbols_per_cycle,1
+menkar_teq_one_lane,cell_area_um2,1.03178e+06
+menkar_teq_one_lane,core_area_um2,2.12236e+06
+menkar_teq_one_lane,die_area_um2,2.18578e+06
+menkar_teq_one_lane,excepted_endpoints,5346
+menkar_teq_one_lane,exceptions,16
+menkar_teq_one_lane,hold_slack_ns,0.094921
+menkar_teq_one_lane,max_delays_ns,6.25
+menkar_teq_one_lane,period_ns,6.25
+menkar_teq_one_lane,power_mw,89.9606
+menkar_teq_one_lane,setup_slack_ns,0.496581
+menkar_teq_one_lane,synth_cells,53526
+menkar_teq_one_lane,timed_endpoints,35887
+menkar_teq_one_lane,wire_length_um,2.96211e+06
