@@ -460,8 +460,10 @@ plan already gives, and these rows name the section.
      - high
      - None in the RTL, which already writes a lone even word by itself and
        reads one word when only one is stored. Text added to Output FIFO.
-     - ``test=duty`` and ``test=limits`` at each size, whose blocks of odd
-       counts are compared word by word and timed against the bound
+     - ``test=duty`` at each size, whose fourteenth block is a required
+       block of one word, compared word by word and timed against the
+       bound. The other blocks of the cases hold even word counts, and
+       ``test=limits`` holds none of odd count.
    * - L2
      - The text did not say when the previous-symbol edge register loads. Loaded
        at pass 1's soft write, a block's first symbol would get its own
