@@ -93,6 +93,7 @@ def write_pin_order(design, path, source, verdict):
         lines.append(f"{edge},{order[edge]},{name},{direction},{layer},{x:.3f},{y:.3f},{width:.3f},{height:.3f}")
     text = "\n".join(lines) + "\n"
     previous = open(path).read() if os.path.isfile(path) else None
+    os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
     with open(path, "w") as stream:
         stream.write(text)
     change = "unchanged" if previous == text else "new" if previous is None else "changed"
