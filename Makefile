@@ -131,6 +131,16 @@ hold-correlation: $(FLOW_OUT)/6_final.odb flow/hold_readings.tcl flow/hold_compa
 	READ_STAGE=6_final READ_OUT=$(FLOW_OUT)/hold_readings $(call layout,flow/hold_readings.tcl,hold_readings)
 	python3 flow/hold_compare.py $(FLOW_OUT)/hold_readings $(HOLD_SIGNOFF)
 
+# standard-cell area of each unit south and north of the soft-symbol row, and the nets across it, on the
+# placed layout; CENSUS_DB takes another layout's database, CENSUS_REF another census to set beside this one
+CENSUS_DB ?= $(FLOW_OUT)/3_place.odb
+CENSUS_OUT ?= $(FLOW_OUT)/band_census.tsv
+CENSUS_REF ?=
+.PHONY: band-census
+band-census: flow/band_census.tcl flow/band_census.py
+	CENSUS_DB=$(CENSUS_DB) CENSUS_OUT=$(CENSUS_OUT) $(call layout,flow/band_census.tcl,band_census)
+	python3 flow/band_census.py $(CENSUS_OUT) $(CENSUS_REF)
+
 # layout picture of the routed macro, drawn by OpenROAD's own viewer without a display
 picture: $(PICTURE)
 
