@@ -51,9 +51,9 @@ set_output_delay -clock reg_clk -min -0.551 $chain_outputs
 # scan ports, chains 0 to 6 on clk and chain 7 on reg_clk
 set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk -max 2.662 $clk_scan_in
+set_input_delay -clock clk -max 2.661 $clk_scan_in
 set_input_delay -clock clk -min 0.994 $clk_scan_in
-set_output_delay -clock clk -max 0.463 $clk_scan_out
+set_output_delay -clock clk -max 0.464 $clk_scan_out
 set_output_delay -clock clk -min -0.994 $clk_scan_out
 set_input_delay -clock reg_clk -max 6.859 [get_ports {scan_in[7]}]
 set_input_delay -clock reg_clk -min 0.551 [get_ports {scan_in[7]}]
