@@ -245,53 +245,55 @@ At placement the scan flops were stitched into chains 0 to 6 on ``clk`` with
 7,948 loads got a tree of 1,187 buffers in four levels, and 6,929 constant pins
 were shared out to 944 ties.
 
-The kept floorplan went through ``make TOP=menkar_teq_one_lane route`` and
-``gds`` at eight threads, about two and a half minutes from synthesis to GDS. The
-detailed route ended with 0 violations, 2.86 m of wire and 473,457 vias. The ECO
-read its fast-corner hold at -0.012 ns (-0.024 ns in all) on the extracted
-wires, added 448 cells and resized or moved 94 in one round, and every item of
-the gate passed::
+The first routed layout of the kept floorplan was built on the flow before
+its timing setup priced vias at the LEF's resistance and before the ECO's hold
+aim went to 0.02 ns (record ``hold_correlation``). It passed the gate with
+62,028 placed cells and 1,025,777 um2, and sign-off's ``slack`` and
+``electrical`` groups and early run on it passed. Those figures are
+superseded.
+
+The layout of release 1.3 is ``make TOP=menkar_teq_one_lane gds`` on the main
+branch at eight threads, about three minutes from synthesis to GDS. It was
+built first with the ECO's hold aim of 0.075 ns that the one-lane settings
+had kept (``6_final.def`` MD5 ``bd46d793...``, the same in two builds), and
+then with 0.02 ns, the two-lane aim from the corrected reading (MD5
+``52f012ce...``). Both builds are the same up to the ECO: the global route left
+13 tracks over on 13 gcell edges, and the detailed route ended with 0
+violations, 2.95 m of wire and 473,118 vias. Every item of the gate passed
+on both; the aim of 0.02 ns read::
 
     PASS  router DRC: 0 violations
-    PASS  slack setup/func/slow_1p08V_125C: 0.597 ns, total 0.000 ns, capacitance x1.12
-    PASS  slack hold/func/slow_1p08V_125C: 0.327 ns, total 0.000 ns, capacitance x1.12
-    PASS  slack setup/func/fast_1p32V_m40C: 1.531 ns, total 0.000 ns, capacitance x0.88
-    PASS  slack hold/func/fast_1p32V_m40C: 0.105 ns, total 0.000 ns, capacitance x0.88
+    PASS  slack setup/func/slow_1p08V_125C: 0.437 ns, total 0.000 ns, capacitance x1.12
+    PASS  slack hold/func/slow_1p08V_125C: 0.188 ns, total 0.000 ns, capacitance x1.12
+    PASS  slack setup/func/fast_1p32V_m40C: 1.545 ns, total 0.000 ns, capacitance x0.88
+    PASS  slack hold/func/fast_1p32V_m40C: 0.056 ns, total 0.000 ns, capacitance x0.88
 
-============================= ===========
-Final layout                  one lane
-============================= ===========
-logic gates                   44,465
-flops                         7,902
-ties                          944
-clock gates                   46
-clock-tree buffers            1,984
-repair buffers                6,062
-hold buffers                  625
-placed cells                  62,028
-cell area (um2)               1,025,777
-with memories, of the core    66.3%
-============================= ===========
+============================= =========== ===========
+ECO's hold aim                0.075 ns    0.02 ns
+============================= =========== ===========
+cells added by the ECO        650         127
+logic gates                   46,558      46,558
+flops                         7,902       7,902
+ties                          944         944
+clock gates                   46          46
+clock-tree buffers            1,984       1,984
+repair buffers                3,805       3,805
+hold buffers                  824         301
+placed cells                  62,063      61,540
+cell area (um2)               1,031,777   1,027,694
+with memories, of the core    66.6%       66.4%
+gate: slow setup, fast hold   +0.435,     +0.437,
+                              +0.096      +0.056
+============================= =========== ===========
 
-Sign-off's quick groups on the GDS and the placed DEF, each with its own
-folder:
+The layout with the aim of 0.02 ns is release 1.3's.
 
-.. code-block:: sh
-
-   signoff run signoff/menkar_teq_one_lane.toml --only slack,electrical -j 8 --out build/one_lane/so_slack
-   signoff run signoff/menkar_teq_one_lane.toml --early build/one_lane/flow/3_place.def -j 8 --out build/one_lane/so_early
-
-The first passed slack (39 of 39 items) and electrical (19 of 19), with setup
-0.623 ns at the slow corner and hold 0.089 ns at the fast corner, both in
-``func``. The early run passed lock, exceptions, constrained (19 of 19) and
-sdc (23 of 23).
-
-Clock insertion was read on the final database with the gate's slow-corner
-parasitics. The latest ``clk`` register sees its clock at 1.774 ns
-(``u_core.u_points_pass1.c_c22[3]``), against the limit of 2.7 ns, and the
-earliest at 1.542 ns. ``reg_clk`` arrives at 0.874 to 0.967 ns. Each memory's
-capture flops are 0.355 to 0.514 ns behind its clock pin, inside the 0.3 to
-0.7 ns that the memories' read path allows.
+``make TOP=menkar_teq_one_lane check-insertion`` read the final layout with
+the gate's slow-corner parasitics. The latest ``clk`` register sees its clock
+at 1.853 ns (``u_core.u_points_pass1.c_c45[17]``), against the limit of
+2.7 ns, and the earliest memory clock pin at 1.220 ns. ``reg_clk`` arrives at
+up to 0.982 ns. Each memory's capture flops are 0.372 to 0.543 ns behind its
+clock pin, inside the 0.3 to 0.7 ns that the memories' read path allows.
 
 Not checked
 -----------
