@@ -76,3 +76,31 @@ It passed in 890 s (14 min 50 s): ``lock`` compared the locked files and
 passed, the mutants took 756 s, the last netlist was equivalent to the RTL, and
 the floorplan check passed 84 of 84. We did not time its steps one by one, and
 did not repeat it on an idle machine.
+
+Release 1.3
+-----------
+
+CI now takes both macros side by side, each through its own checks:
+``make ci`` runs ``ci-menkar_teq`` and ``ci-menkar_teq_one_lane``, and each
+runs lock, design, bench, coverage and mutants on its RTL (``-j 3``), its
+flow through detailed routing and the gate at eight threads, early sign-off
+on its placed design, the equivalence proof of its final netlist, its
+floorplan check and ``make powerup`` (every bench run from random power-up
+states on seeds 1 and 2). ``.ci/run`` calls ``make -j 6 ci``.
+
+We ran ``.ci/run`` on a fresh clone of commit 953c823 in ``/work``, beside
+the locked files, with the machine's environment and ``HOME`` set to an empty
+``mktemp -d`` folder, at a lower priority (``nice 10``) while the whole
+``make signoff`` of run S10 and a one-lane layout build went on beside it. It
+passed in 1,875 s (31 min 15 s): ``lock`` passed for both configurations,
+the power-up runs passed 42 of 42 and 40 of 40, both final netlists were
+equivalent to their RTL, early sign-off and the floorplan checks (84 of 84
+each) passed, and the mutants, which set the time, passed in 1,849 s and
+1,437 s. On that loaded machine the run took over the 30 minutes that CI is
+allowed. It was not repeated on an idle machine. When commit 3e716df landed, the
+machine's own CI run of ``.ci/run`` on it, with the same ``ci.mk`` and
+``.ci/run``, reported a pass in 394 s. We did not see that run's log.
+
+A first try with ``env -i`` and only ``PATH`` and ``HOME`` set failed at once:
+synthesis found no ``PDK_ROOT``, and the power-up check found no cell models.
+The machine's CI keeps its environment, so that try says nothing about CI.

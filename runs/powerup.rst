@@ -135,7 +135,7 @@ matter of the random state before any reset, and not of the design.
 Fix
 ---
 
-The bench (commit f6b5ee8, also ``powerup_fix.patch`` in the work tree): both
+The bench (commit f6b5ee8): both
 resets are initialized high and fall together 200 ns after power-up, once
 each clock has risen twice, so that every reset synchronizer shows 1 before
 its output falls and every register sees the falling edge of its reset, as
