@@ -264,6 +264,21 @@ none on seed 1, ``u_coef_sets.ack_q`` fails the two slow runs on both seeds,
 ``u_llr_fifo.written_q`` fails every run, and ``u_coef_sets.snap_ack_q`` and
 ``u_regfile.snap_level_q`` fail none on seeds 1 and 2.
 
+At both sizes
+-------------
+
+With the lane parameter the check runs at either size, ``make powerup`` for
+the two-lane macro and ``make TOP=menkar_teq_one_lane powerup`` for the
+one-lane macro, each on its own design file's runs and extra bench, which
+now hold ``reset_in_pass1`` and ``ring_threshold`` too (twenty-one runs at two
+lanes, with ``noise_half_rate``; twenty at one lane). In CI of release 1.3
+they passed 42 of 42 and 40 of 40 (``runs/ci.rst``). The planted fault at one
+lane, ``make TOP=menkar_teq_one_lane powerup
+POWERUP_FAULT=u_coef_sets.snap_blocks_q``, fails the same three runs on both
+seeds::
+
+   powerup: 34 passed, 6 failed
+
 What was not checked
 --------------------
 
