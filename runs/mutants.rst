@@ -424,8 +424,14 @@ MUTANT_BUDGET_S=600`` on four threads. It took 8 min 41 s and ended without an
 answer (exit 2): the budget ran out with no relation found between the
 registers, runs in which paired registers differed without a port showing it,
 and registers of the RTL that the reset leaves unset still unknown. We count
-that as no proof. The other three edits were not run for lack of time, and
-release 1.0's runs of the same kind ended without an answer too.
+that as no proof. Later ``make TOP=menkar_teq_one_lane
+mutant-proof-coef_sets_169`` (mutant 10 at one lane, the same change as
+mutant 6 at two lanes) ran with the default budget of 900 s on four threads,
+beside a whole sign-off run, and ended the same way (exit 2): the search for a
+relation between the registers used up its share at 765 s with none found.
+That is no proof either. ``points_184`` and ``sched_456`` were not run for lack
+of time, and release 1.0's runs of the same kind ended without an answer
+too.
 
 Before and after
 ~~~~~~~~~~~~~~~~
