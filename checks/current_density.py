@@ -16,6 +16,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 BUCKET = 20.0
 SLACK = 0.002
+VIA_REACH = 5.0
 
 
 class Shapes:
@@ -33,6 +34,19 @@ class Shapes:
     def holding(self, layer, x, y):
         return [box for box in self.buckets.get((layer, int(x // BUCKET), int(y // BUCKET)), [])
                 if box[0] - SLACK <= x <= box[2] + SLACK and box[1] - SLACK <= y <= box[3] + SLACK]
+
+    def meeting(self, layer, x0, y0, x1, y1):
+        """Shapes that the box between two points touches."""
+        low_x, high_x = min(x0, x1), max(x0, x1)
+        low_y, high_y = min(y0, y1), max(y0, y1)
+        found = []
+        for column in range(int(low_x // BUCKET), int(high_x // BUCKET) + 1):
+            for row in range(int(low_y // BUCKET), int(high_y // BUCKET) + 1):
+                for box in self.buckets.get((layer, column, row), []):
+                    if box not in found and box[0] - SLACK <= high_x and low_x <= box[2] + SLACK \
+                            and box[1] - SLACK <= high_y and low_y <= box[3] + SLACK:
+                        found.append(box)
+        return found
 
 
 def net_shapes(design, net):
@@ -130,6 +144,10 @@ def check_net(net, path, design, verdict):
             if cut is None:
                 raise InputError(f"no cut layer between {layer0} and {layer1}")
             found = vias.holding(cut, x1, y1) or vias.holding(cut, x0, y0)
+            # The IR solver may join a via's two layers at grid nodes beside it, so that neither end lies on the via:
+            # a short via segment (VIA_REACH um at most each way) is taken by the via that its own box touches.
+            if not found and abs(x1 - x0) <= VIA_REACH and abs(y1 - y0) <= VIA_REACH:
+                found = vias.meeting(cut, x0, y0, x1, y1)
             if not found:
                 unresolved.append(f"{cut} at ({x1:.3f}, {y1:.3f})")
                 continue

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""The current-density check on copies of sign-off's segment currents with a rail and a via over their limits, and an unreadable value."""
+"""The current-density check on copies of sign-off's segment currents with a rail and a via over their limits, a via
+segment moved away from every via, and an unreadable value."""
 
 import argparse
 import csv
@@ -86,6 +87,19 @@ def main():
 
     folder = copy_with("via", "VSS", via)
     faults.expect("VSS Via1 at 150% of its limit", baseline, [check, real_def, "--ir", folder], ["VSS Via1"])
+
+    # the first TopVia1 segment of VDD moved 40 um east, away from every via, where no shape can take it
+    moved = {"done": False}
+
+    def stray(row):
+        if not moved["done"] and {row[0], row[3]} == {"Metal5", "TopMetal1"}:
+            moved["done"] = True
+            return [row[0], f"{float(row[1]) + 40:.4f}", row[2], row[3], f"{float(row[4]) + 40:.4f}", row[5], row[6]]
+        return row
+
+    folder = copy_with("stray", "VDD", stray)
+    faults.expect("VDD TopVia1 segment 40 um from its via", baseline, [check, real_def, "--ir", folder],
+                  ["VDD segments read"])
 
     # a current that is no number
     state = {"done": False}
