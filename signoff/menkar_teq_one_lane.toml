@@ -123,6 +123,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement; scan_out is tied low in the RTL"
 
+# At one lane the last stage of the pass-1 and pass-2 valid pipelines is named in the RTL's reading after the core's
+# net that it drives (demap1_valid, demap2_valid) and in the netlist after the pipeline, and the soft mapper's and
+# scaler's valid stages come out of synthesis renamed by one place (out_valid against valid_pipe[N]), so the
+# comparison pairs the wrong registers. The equivalence check (make TOP=menkar_teq_one_lane equiv) proves the
+# final netlist equal to the RTL with registers paired freely.
+[[retimed]]
+registers = ["u_core.g_lane*.u_demap_pass1.valid_pipe*", "u_core.g_lane*.u_demap_pass2.valid_pipe*", "u_core.g_lane*.u_soft_map.valid_pipe*", "u_core.g_lane*.u_soft_map.out_valid", "u_core.g_lane*.u_llr_scale.valid_pipe*", "u_core.g_lane*.u_llr_scale.out_valid", "u_core.demap1_valid*", "u_core.demap2_valid*"]
+reason = "valid pipeline stages named after the nets they drive in the RTL and renamed by synthesis; proved equal by the equivalence check"
+
 # outline derived from the first synthesis: 1,207.2 x 1,810.62 um at 62% starting utilization
 [[goal]]
 figure = "die_area_um2"
