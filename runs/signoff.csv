@@ -33,16 +33,17 @@ menkar_teq-eco,timed_endpoints,57775
 menkar_teq-eco,wire_length_um,5.41865e+06
 menkar_teq_one_lane,bench_latency_cycles,585
 menkar_teq_one_lane,bench_symbols_per_cycle,1
-menkar_teq_one_lane,cell_area_um2,1.03178e+06
+menkar_teq_one_lane,cell_area_um2,1.02769e+06
 menkar_teq_one_lane,core_area_um2,2.12236e+06
 menkar_teq_one_lane,die_area_um2,2.18578e+06
+menkar_teq_one_lane,die_aspect,1.49985
 menkar_teq_one_lane,excepted_endpoints,5346
 menkar_teq_one_lane,exceptions,16
-menkar_teq_one_lane,hold_slack_ns,0.094921
+menkar_teq_one_lane,hold_slack_ns,0.054485
 menkar_teq_one_lane,max_delays_ns,6.25
 menkar_teq_one_lane,period_ns,6.25
-menkar_teq_one_lane,power_mw,89.9606
-menkar_teq_one_lane,setup_slack_ns,0.496581
+menkar_teq_one_lane,power_mw,89.7856
+menkar_teq_one_lane,setup_slack_ns,0.498949
 menkar_teq_one_lane,synth_cells,53526
 menkar_teq_one_lane,timed_endpoints,35887
-menkar_teq_one_lane,wire_length_um,2.96211e+06
+menkar_teq_one_lane,wire_length_um,2.95301e+06
