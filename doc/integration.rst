@@ -11,8 +11,10 @@ Views
 ``make views`` builds the hand-off views from the routed layout into
 ``build/views``, and ``make views-commit`` copies the text views and the
 manifest into ``views/menkar_teq/``. Sign-off requires the committed text
-views to equal a fresh build. The committed views are those of release 1.1,
-which ``make eco-views`` builds from the ECO'd layout into ``build/eco/views``.
+views to equal a fresh build. The committed views are those of release 1.3,
+built from the two-lane layout of run S10. The figures of this document that
+name an earlier layout or run were measured there and not again at release
+1.3; the README's results table gives release 1.3's.
 
 ================================ ================================================
 View                             Contents
@@ -157,3 +159,19 @@ In test, ``test_mode`` bypasses the reset synchronizers and holds the memories
 disabled, and ``scan_en`` opens every clock gate. The eight scan chains run
 from ``scan_in[k]`` to ``scan_out[k]``, chains 0 to 6 on ``clk`` and chain 7 on
 ``reg_clk``.
+
+One-lane macro
+--------------
+
+``menkar_teq_one_lane`` is integrated as the two-lane macro is, with its own
+views in ``views/menkar_teq_one_lane/`` (the same kinds of file, named after
+the macro) and its big views in ``build/one_lane/views``, made by ``make
+TOP=menkar_teq_one_lane views`` and ``views-commit``. Its LEF is a ``CLASS
+BLOCK`` of 1,207.2 x 1,810.62 um with 171 signal pins on the same edges and
+layers as the two-lane macro's: samples and clocks south, LLRs and scan outputs
+north, the register chain west and east at identical offsets, so that copies
+abut in a row (``make TOP=menkar_teq_one_lane check-pinmatch`` and
+``check-abstract-route``, run S13). Samples are 24 bits and LLR words 30 bits
+(:doc:`interface`, One-lane macro). Its supply feed points are in
+``signoff/menkar_teq_one_lane.power.toml``. No figure of the two-lane macro
+stands for it; the README's one-lane table gives its own.

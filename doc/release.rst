@@ -1,6 +1,141 @@
 Releases
 ========
 
+Every release is a commit; its tag names the same commit, but a clone need
+not carry tags. Release 1.3 was signed off at commit 1807e18; its tag
+``release-1.3`` names the later commit that adds the records and documents of
+the release, and changes nothing else.
+
+============ ============= ========== ==========================================
+Release      Tag           Commit     Signed off in
+============ ============= ========== ==========================================
+1.3          release-1.3   1807e18    S10 (``menkar_teq``), S13
+                                      (``menkar_teq_one_lane``)
+1.2          release-1.2   782ac7f    S9
+1.1          release-1.1   0d314fd    S7
+1.0          release-1.0   aff50a8    S4, S5
+============ ============= ========== ==========================================
+
+Release 1.3
+-----------
+
+Release 1.3 makes the lane count a parameter of the core and hands over two
+macros from the same RTL: ``menkar_teq``, the two-lane macro of the four-copy
+row and the design of record, and ``menkar_teq_one_lane``, the one-lane
+derivative for carriers up to 160 Msym/s. Each has its own top module,
+design file, layout settings, sign-off configuration, views and records.
+
+Releases 1.0 to 1.2 say that "the plan's ``LANES`` parameter is built only
+at 2". Their RTL had no such parameter: the two lanes were written out as
+separate instances, so that sentence described a parameter that the RTL did
+not have. Release 1.3's RTL has it (:doc:`plan`, Lane count).
+
+What the chip team sees change in ``menkar_teq``:
+
+* Function and ports are release 1.2's. At two lanes the RTL is proved equal
+  to release 1.2's by the equivalence tool (``make equiv-release``, record
+  ``one_lane``). The power-up dependence found in release 1.2's side-by-side
+  run was the testbench's, not the design's (record ``powerup``), so no reset
+  value changed.
+* Instance names of the per-lane units follow the lane loop:
+  ``g_lane[N].u_demap_pass1`` where release 1.2 had ``u_demap_pass1_laneN``,
+  and so on for each per-lane unit.
+* Outline, memory places, pins, pin order, LEF obstructions and TopMetal1
+  straps are release 1.2's. The LEF differs only in its antenna figures.
+* The layout was built again (record ``lane_rebuild``). The clock arrives
+  later: the mean ``clk`` arrival at the registers is 2.098 ns late at the slow
+  corner where it was 1.861 ns, and the latest register sees its clock at
+  2.365 ns where it saw 2.162 ns, so the port budgets of the delivered SDCs
+  and the Liberty arcs move with it.
+* Power at the workload is 172.9 mW (release 1.2: 172.6), the cell area
+  1,818,920 um2 (1,818,746) and the placed cells 113,772 (113,686), within
+  release 1.2's goals, which the configuration keeps.
+
+``menkar_teq_one_lane`` is new: 1,207.2 x 1,810.62 um, the same port names
+with 24-bit samples and 30-bit LLR words, the same register map, chain and
+scan ports, and pins on the same edges and layers as the two-lane macro
+(:doc:`interface`, One-lane macro). Its views are in
+``views/menkar_teq_one_lane/``.
+
+Both macros' views are made as release 1.0's below describes, each from its
+own layout, by ``make TOP=MACRO views`` into its build folder (``build/views``
+and ``build/one_lane/views``) and copied by ``make TOP=MACRO views-commit``
+into ``views/MACRO/`` with a manifest of every view built. Each Liberty view
+is written in a timing session of its own, one mode and corner at a time.
+
+Release 1.3 checks
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - check
+     - result
+     - run
+   * - ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout, two lanes
+     - SIGNOFF PASS, 31 checks passed (``goals`` 9 of 9, ``record`` 18 of 18,
+       ``rebuilt`` 14 of 14), and every project check passed
+     - S10
+   * - the same, one lane
+     - S11 failed ``rtl`` (renamed valid-pipeline registers) and
+       ``record`` (a missing row); with the ``[[retimed]]`` entry and S12's
+       record, S13 gave SIGNOFF PASS, 31 checks passed (``goals`` 8 of 8,
+       ``record`` 18 of 18, ``rebuilt`` 14 of 14), and every project check
+       passed
+     - S11, S12, S13
+   * - release 1.2's goals on the two-lane macro
+     - power 172.90 mW (at most 173.5), cell area 1,818,920 um2 (at most
+       1,820,000), 113,772 placed cells (at most 114,000); ties 1,739 (1,500,
+       pending)
+     - S10
+   * - two-lane RTL against release 1.2's RTL
+     - equivalent (``make equiv-release``)
+     - record ``one_lane``
+   * - ``make powerup`` at each size
+     - 42 of 42 and 40 of 40 runs from random power-up states on two seeds;
+       fails on a planted register without its reset
+     - CI, record ``powerup``
+   * - releases 1.0 to 1.2 from their commits
+     - a clone at 782ac7f built release 1.2's ``6_final.def`` and
+       ``6_final.odb`` byte for byte (record ``lane_rebuild``); 1.0 and 1.1 were
+       not built again at this release
+     - this release
+   * - CI from a clean clone, empty ``HOME``
+     - passed in 31 min 15 s beside S10, on a loaded machine
+     - ``runs/ci.rst``
+
+Release 1.3 known limits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The two-lane layout's global route ends with 2,006 tracks over on 1,405
+  gcell edges, most of them in the soft-symbol row's opening, against
+  release 1.2's 292. The detailed route is clean. The cause is that both
+  lanes' pass-2 units now straddle the soft row; no fix was tried (record
+  ``lane_rebuild``).
+* The two-lane margins to release 1.2's goals are thin: 0.60 mW of power,
+  1,080 um2 of cell area and 228 placed cells. They rest on how the layout
+  falls, not on a change made for them.
+* The lane loop synthesizes to 277 more cells at two lanes than release 1.2's
+  RTL with the same script; the cause was not found.
+* The tie target of 1,500 stays pending at 1,739 ties, for the reason given
+  under release 1.2.
+* Mutants 6 and 95 survive at two lanes, and 10, 18 and 105 at one lane. All
+  five are reasoned equivalent at the ports; none is proved (record
+  ``mutants``).
+* The power-up check runs the RTL from random states on two seeds; the
+  netlists are not run from random states beyond sign-off's ``gatesim``.
+* The kit's extra DRC rules and density were not run on either macro.
+* At one lane mutants 4 and 27 survive the release runs, where the extra
+  bench does not count; its ``reset_in_pass1`` and ``ring_threshold`` kill
+  them otherwise. 26 of 30 were caught, against the bar of 85%.
+* The one-lane goals on placed cells and cell area come from its own first
+  layout plus 2%, and it has no power goal.
+* The one-lane macro was signed off in a run of its own after its first
+  release run failed; ``make signoff`` from one clean checkout did not pass
+  both macros in one invocation (``runs/signoff.rst``, S10 to S13).
+* CI took 31 min 15 s on a loaded machine and was not timed on an idle one.
+
 Release 1.2
 -----------
 

@@ -1,10 +1,12 @@
 Runs
 ====
 
-Each row is a run of the layout flow at full size, but for the last, which
-is the power-up check on the RTL. The rows down to
-``register_band`` ran on the first outline of 1,680 x 2,520 um, and the rows
-after it on the frozen outline of 1,580 x 2,370 um. Slack is at the slow corner
+Each row is a run of the layout flow at full size, but for the row
+``powerup``, which is the power-up check on the RTL. The rows down to
+``register_band`` ran on the first outline of 1,680 x 2,520 um, and the other
+two-lane rows on the frozen outline of 1,580 x 2,370 um. The ``one_lane`` rows
+are the one-lane macro ``menkar_teq_one_lane`` on its own outline of
+1,207.2 x 1,810.62 um, and no figure of theirs stands for the two-lane macro. Slack is at the slow corner
 for setup and the fast corner for hold, with scan flops, clock gates, 5%
 derates and the clock uncertainty in. Before the clock tree, hold is on ideal
 clocks and says little. Area counts cells and memories, without fill, over the
@@ -46,6 +48,14 @@ Record                     Stage reached  WNS (ns) TNS (ns)  Hold (ns) Overflow 
 `recovery`_, S8            GDS            0.432    0         0.071     292 on 168   0   2.44 mm2, 67%
 `powerup`_                 RTL simulation --       --        --        (5)          --  --
 `hold_correlation`_, 0.02  GDS            0.107    0         0.033     269 on 152   0   2.44 mm2, 67%
+`lane_rebuild`_, S10       GDS            0.341    0         0.057     2,006 on     0   2.44 mm2, 67%
+                                                                       1,405 (6)
+`one_lane`_, first bands   global route   -0.41    -3.03     0.05      299 on 138   --  --
+`one_lane`_, taller hub    global route   -0.11    -0.81     0.05      68 on 32     --  --
+`one_lane`_, S2 channel    global route   -0.12    -0.27     0.05      8 on 8       --  --
+`one_lane`_, wider T1 gap  global route   -0.17    -1.67     0.05      9 on 9       --  --
+`one_lane`_, aim 0.075     GDS            0.435    0         0.096     13 on 13     0   1.41 mm2, 67%
+`one_lane`_, S13           GDS            0.499    0         0.054     13 on 13     0   1.41 mm2, 66%
 ========================== ============== ======== ========= ========= ============ === =============
 
 Overflow is the global router's count of tracks over capacity, and the gcell
@@ -67,6 +77,10 @@ and S6's was not kept.
 report; the tree stage had read -1.61 ns on the scan enable's chain. The
 ``recovery`` rows of the gated RTL and ``flow_c2`` are sign-off's ``--only
 power,electrical,slack`` on their GDS, and S8's is the whole run.
+(6) The detailed route is clean; the global route's overflow is release 1.2's
+figure missed, for the cause given in ``lane_rebuild``. The ``one_lane`` rows
+at global route give the tree stage's hold, and the row with the aim of
+0.075 ns is the flow's gate reading, not sign-off's.
 (5) ``make powerup``, the bench's eighteen runs from random power-up states of
 the RTL and its memories on two seeds: 36 of 36 pass on the testbench whose
 resets now fall together after power-up. On release 1.2's testbench each run
@@ -75,7 +89,7 @@ failed on 18 to 30 of 40 seeds.
 The gate that ``make route`` runs on every routed design, and the faults it was
 seen failing on, are in `flow_gate <flow_gate.rst>`_.
 
-``doc/layout.png`` is the routed layout of the row ``recovery``, S8,
+``doc/layout.png`` is the routed layout of the row ``lane_rebuild``, S10,
 drawn from its final DEF by ``flow/picture.tcl`` through ``make picture``.
 
 .. _first_placement: first_placement.rst
@@ -89,6 +103,8 @@ drawn from its final DEF by ``flow/picture.tcl`` through ``make picture``.
 .. _recovery: recovery.rst
 .. _powerup: powerup.rst
 .. _hold_correlation: hold_correlation.rst
+.. _lane_rebuild: lane_rebuild.rst
+.. _one_lane: one_lane.rst
 
 The cell counts of the first synthesis, by module, are in
 `first_synthesis <first_synthesis.rst>`_.
@@ -99,7 +115,7 @@ routed layout, drawn by ``make TOP=menkar_teq_one_lane picture``.
 The testbench's runs at both lane counts, and the noise reciprocal compared
 between them, are in `one_lane_bench <one_lane_bench.rst>`_.
 
-The whole sign-off runs S1 to S9, and the project's checks on the signed-off
-layouts, are in `signoff <signoff.rst>`_. ``signoff.csv`` holds S8's figures of
-release 1.2 and S6's of the ECO configuration of release 1.1, written by
-``signoff run --record``.
+The whole sign-off runs S1 to S13, and the project's checks on the signed-off
+layouts, are in `signoff <signoff.rst>`_. ``signoff.csv`` holds the figures of
+release 1.3's two-lane layout (equal to S10's), the one-lane macro's from S12, and S6's of the ECO
+configuration of release 1.1, each written by ``signoff run --record``.

@@ -257,3 +257,33 @@ What was not checked
   0.014 ns above sign-off.
 * The capacitance gap of the extraction on the memory data nets was not
   followed further. The correlation rests on three layouts.
+
+On the layouts of release 1.3
+-----------------------------
+
+``make hold-correlation`` was run again on the final layout of each macro of
+release 1.3, against the sign-off folder of its release run, with the
+two-lane macro built from the lane loop (record ``lane_rebuild``, run S10) and
+the one-lane macro with the same aim of 0.02 ns (record ``one_lane``, run
+S12). The flow's reading minus sign-off's, on sign-off's worst fast-hold
+endpoints:
+
+======================= ======================= =======================
+Sign-off's worst        two lanes, S10          one lane, S12
+======================= ======================= =======================
+20                      -0.001 to +0.007 ns     +0.000 to +0.006 ns
+50                      -0.002 to +0.007 ns     -0.001 to +0.007 ns
+200                     -0.003 to +0.009 ns     -0.002 to +0.007 ns
+1,000                   -0.005 to +0.012 ns     -0.003 to +0.007 ns
+======================= ======================= =======================
+
+At two lanes the largest amount is 0.012 ns, under
+the 0.013 ns that set the aim, so the aim of 0.02 ns keeps 0.008 ns in hand.
+The ECO's fast hold read +0.059 ns, sign-off's +0.057 ns. At one lane the largest amount is
+0.007 ns, so the two-lane aim serves the one-lane macro with 0.013 ns to
+spare; its ECO read +0.056 ns of fast hold and sign-off +0.054 ns. The
+one-lane reading was taken against S12's folder, a copy of whose timing
+reports was kept, since S13 ran in the same folder afterwards.
+On the slow setup side the flow reads up to 0.104 ns below sign-off on the
+1,000 worst setup endpoints of the two-lane layout and at most 0.017 ns above,
+so the ECO's setup repair still works on endpoints that sign-off would pass.

@@ -463,3 +463,10 @@ All five are equivalent at the ports by the reasoning above, and none is
 proved. Mutants 6 and 10 are the same change at the two sizes. The two-lane
 draw holds no mutant like 4 or 27, so the new cases add nothing to its count,
 but they run there too.
+
+With ``--release`` the extra bench does not count, so the one-lane release
+runs S11 and S13 drew the same mutants and found 4 and 27 alive as well: 26
+of 30 caught in all (bar 85%) and 19 of 20 in control logic. Only the extra
+bench's ``reset_in_pass1`` and ``ring_threshold`` kill those two, and the
+design file's bench holds its twelve runs already. The two-lane release run
+S10 found 6 and 95, as without the release bars.

@@ -295,33 +295,52 @@ at 1.853 ns (``u_core.u_points_pass1.c_c45[17]``), against the limit of
 up to 0.982 ns. Each memory's capture flops are 0.372 to 0.543 ns behind its
 clock pin, inside the 0.3 to 0.7 ns that the memories' read path allows.
 
-Not checked
------------
+Sign-off
+--------
 
-No testbench run covers one lane yet, so the one-lane window, the reciprocal
-from the block's symbol count and the narrow words are checked only by lint
-and synthesis. Lint at one lane (``verilator --lint-only -Wall``, with port-only
-models of the memories) gives the same two warnings as release 1.2's RTL at two
-lanes, an unused ``s10_fold`` in the demapper and a reset that the register
-file also reads as data. Before the one-lane layout and its sign-off
-configuration existed, a scratch configuration in the build folder let
-sign-off's design check pass on ``design_one_lane.json`` (14 of 14 items).
+The one-lane macro was signed off in the same clean clone as the two-lane
+macro's run S10 (``runs/signoff.rst``). Its first release run, S11, failed
+``rtl`` on renamed valid-pipeline registers and ``record`` on a missing row,
+and ``make check-current`` failed on one via segment of the IR solution; the
+configuration gained a ``[[retimed]]`` entry and the check a rule for via
+segments beside their via, each with its reason in S11's record. S12 renewed
+the one-lane rows of ``runs/signoff.csv`` with ``--record``, and S13 is the
+release run on the same layout: SIGNOFF PASS with the release bars, 31 checks
+passed (``goals`` 8 of 8, ``record`` 18 of 18, ``rebuilt`` 14 of 14, ``rtl`` 7
+of 7), and every project check passed.
 
-The hand edits of mutants 93 and 95 in ``tests/mutants/apply_mutant.py`` no
-longer match the RTL, and did not on release 1.2 either, so ``make
-mutant-proof-93`` and ``mutant-proof-95`` stop before synthesis. Mutant 28's
-edit now acts on lane 1's scaler through a lane parameter of the copied
-module. Its proof was not run again.
+Its figures, all of the one-lane macro and none of the two-lane one: setup
+slack +0.499 ns at the slow corner and hold slack +0.054 ns at the fast
+corner, 89.8 mW at the workload, IR drop 0.155% (1.86 mV), 53,526 synthesized and
+61,540 placed cells, 1,027,694 um2 of cells, 99.8% of lines and 98.7% of
+branches covered, and 26 of 30 mutants caught in all and 19 of 20 in control
+logic at the release (runs/mutants.rst gives the survivors). The project checks
+on the layout passed: floorplan 84 of 84, pin match 94 of 94, insertion 10 of
+10, current density 20 of 20, Liberty arcs 1,992 of 1,992 in each mode (worst
+1.9%), scan 8 of 8, four-state reset 11 of 11 on the RTL and the netlist, the
+equivalence of the final netlist with the RTL, the model comparison, the
+power-up runs 40 of 40, and the abstract route with four abutted copies 6 of
+6.
 
-The layout runs left these unchecked. No whole sign-off run has been made of
-the one-lane macro, so its function, logic, layout, deck, power and drop
-checks and its goals have not been judged. Whether its netlist needs a
-``[[retimed]]`` entry, as the two-lane macro does for the valid pipelines that
-its two lanes share, is therefore open. At one lane the last stages of those
-pipelines keep their own names in the netlist. The project's own layout and
-netlist checks (floorplan, pin match, insertion, current, scan shift, reset,
-equivalence, views) were not run on the one-lane layout, and the insertion and
-capture-flop figures above come from a script of the run, not from the check.
-No hand-off views of the one-lane macro are committed, so its sign-off
-configuration has no ``[[rebuilt]]`` entries. Power and IR drop were not
-computed, so it has no power goal.
+What was not checked
+--------------------
+
+* Lint at one lane (``verilator --lint-only -Wall``, with port-only models of
+  the memories) gives the same two warnings as release 1.2's RTL at two lanes,
+  an unused ``s10_fold`` in the demapper and a reset that the register file
+  also reads as data. They were not followed further.
+* The goals on placed cells and cell area came from the first routed layout
+  plus 2%, and no power goal was set; the one-lane macro has no earlier
+  release to hold it to.
+* Mutants 4 and 27 survive the release runs, where the extra bench does not
+  count, and 10, 18 and 105 survive every run; none of them is proved
+  (``runs/mutants.rst``).
+* Sign-off's ``rtl`` check rests on random cycles for the registers under
+  ``[[retimed]]`` and for 1,278 of 24,968 compare points.
+* The single regenerator and scaler come out larger than either copy at two
+  lanes; we did not look into why.
+* The kit's extra DRC rules and density were not run.
+* The hold aim of 0.02 ns was set from the two-lane correlation before the
+  one-lane reading was compared; afterwards its own reading on S12's
+  layout stood at most 0.007 ns above sign-off's on the 1,000 worst hold
+  endpoints, inside the aim (``runs/hold_correlation.rst``).

@@ -296,3 +296,208 @@ insertion 10 of 10, current density 20 of 20, Liberty arcs 2,640 of 2,640 in
 each mode, scan 8 of 8, four-state reset 11 of 11 on the RTL and the netlist,
 the final netlist equivalent to the RTL, the model's bench and coverage, and
 the abstract route 6 of 6. The whole ``make signoff`` took 65 min 2 s.
+
+S10: release 1.3, two lanes, from a clean checkout
+--------------------------------------------------
+
+S10 is the two-lane half of ``make signoff SIGNOFF_ARGS=--release`` in a
+fresh clone in ``/work``, beside the locked files, with its build folder under
+``/var/cache``. The clone was made at commit 108cafc and built the two-lane
+layout and views there (``make gds views`` as the first ``make signoff`` ran it,
+the same ``6_final.def`` as the working tree's, MD5 ``426327f9...``). That
+first ``make signoff`` gave ``--release --record`` together, which sign-off
+refuses (``SIGNOFF ERROR: CI and releases compare figures with the record;
+write it in a run of your own``), and was stopped. The clone was then
+fast-forwarded to commit 02c17dc, whose later commits change the pin match
+check's folder handling, a design review row and the pictures, and ``make
+signoff SIGNOFF_ARGS=--release`` built nothing of the layout again, wrote the
+pin order view again with the mended check (unchanged), ran the whole sign-off
+of ``signoff/menkar_teq.toml`` with the release bars and then every project
+check on the layout. CI ran beside it for its first 31 minutes::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      14 of 14 items passed, 4 s
+    PASS  bench        16 of 16 items passed, 31 s
+    PASS  slack        39 of 39 items passed, 944 s
+    PASS  gatesim      24 of 24 items passed, 1211 s
+    PASS  mutants      2 of 2 items passed, 1488 s
+    PASS  power        4 of 4 items passed, 1800 s
+    PASS  ir           2 of 2 items passed, 2571 s
+    PASS  drc          3 of 3 items passed, 3182 s
+    PASS  rtl          7 of 7 items passed, 3400 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS menkar_teq: 31 passed; not applicable: frozen, levels, faults
+
+============================== ==================== =================
+Figure                         S10                  Limit or goal
+============================== ==================== =================
+setup slack, slow, ``func``    +0.341 ns            0
+hold slack, fast, ``func``     +0.057 ns            0
+hold slack, fast, ``shift``    +0.066 ns            0
+mean ``clk`` arrival, slow     1.998 ns             --
+clock skew                     0.347 ns             --
+IR drop, worst rail            0.084% (1.01 mV)     3%
+power, workload                172.90 mW            173.5 mW
+cell area                      1,818,920 um2        1,820,000 um2
+placed instances               113,772              114,000
+synthesized cells              98,643               --
+router violations, DRC         0, 0                 0
+mutants, all and control       29 of 30, 19 of 20   85% and 70%
+lines, branches covered        99.8%, 98.7%         90%
+============================== ==================== =================
+
+``record`` compared the figures with the ``menkar_teq`` rows of
+``runs/signoff.csv``, which a ``--record`` run on the same layout had
+written before; every figure of S10 equals its row to six digits. The notes
+are those of earlier releases: the kit's extra DRC rules and density were not
+run, and sign-off's RTL comparison left 2,602 of 41,893 compare points on
+random cycles. The surviving mutants are 6 and 95 (record ``mutants``).
+
+The project checks on the same layout: floorplan 84 of 84, pin match 94 of 94
+(worst chain pair ``rsp_out_rdata[9]``, 1.363 ns of 24.81 ns), insertion 10 of
+10 (latest ``clk`` register 2.365 ns), current density 20 of 20 (worst 15.6%
+of the limit, on a VSS rail in Metal1), Liberty arcs 2,640 of 2,640 in each mode (worst 2.4%, ``cmd_out_req``, early, slow), scan 8 of 8,
+four-state reset 11 of 11 on the RTL and the netlist, the final netlist equivalent to the RTL, the model's
+cases written again unchanged with bench 16 of 16 and coverage 3 of 3, the
+power-up runs 42 of 42, and the abstract route 6 of 6 (762 nets). The whole
+sign-off run took 56 min 56 s from the start of ``make signoff``, and the
+project checks after it 18 min 32 s.
+
+S11: release 1.3, one lane, failed
+----------------------------------
+
+S11 is the one-lane half of the same ``make signoff SIGNOFF_ARGS=--release``.
+Before it began, the clone was fast-forwarded to commit c13d34a, which set the
+one-lane ECO's hold aim to 0.02 ns with the views of that layout, so ``make
+signoff`` built the one-lane layout and views there (the same ``6_final.def``
+as the working tree's, MD5 ``52f012ce...``), and ``rebuilt`` passed 14 of 14.
+The run failed two checks::
+
+    PASS  slack        39 of 39 items passed, 249 s
+    PASS  gatesim      24 of 24 items passed, 424 s
+    PASS  mutants      2 of 2 items passed, 484 s
+    PASS  power        4 of 4 items passed, 650 s
+    PASS  ir           2 of 2 items passed, 990 s
+    FAIL  rtl          4 of 6 items passed, 1162 s
+            fail registers: 193 of 7896 registers' next states differ from the RTL: u_core.g_lane[0].u_demap_pass1.valid_pipe[10], ...
+            fail macros: 6 of 1194 macro inputs differ from the RTL: u_core.u_soft_buf.g_bank[2].u_sram.g_macro.u_macro/A_MEN, ...
+    PASS  drc          3 of 3 items passed, 1385 s
+    PASS  goals        8 of 8 items passed, 0 s
+    FAIL  record       16 of 17 items passed, 0 s
+            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): die_aspect
+    SIGNOFF FAIL menkar_teq_one_lane (not signed off): 29 passed; failed: rtl, record; not applicable: frozen, levels, faults
+
+``rtl`` failed as S1 did at two lanes. Six registers of each side had no
+partner: in the RTL's reading the last stages of the pass-1 and pass-2 valid
+pipelines are ``u_core.demap1_valid`` and ``u_core.demap2_valid``, the nets
+they drive, where the netlist names them ``valid_pipe[20]`` of their
+pipelines, and the soft mapper's and scaler's valid stages came out of
+synthesis one place apart (``out_valid`` against ``valid_pipe[N]``). The
+comparison then paired the wrong registers, and the 193 registers and six
+memory enables that it found different all lie behind those valid bits. The
+project's equivalence check proves the same netlist equal to the RTL with
+registers paired freely (``make TOP=menkar_teq_one_lane equiv``). The
+one-lane configuration now lists these registers under ``[[retimed]]``, as the
+two-lane one does, with that reason. ``record`` failed because the
+``menkar_teq_one_lane`` rows of ``runs/signoff.csv`` came from a ``--record``
+run that did not write ``die_aspect``; they were also from the one-lane layout
+with the hold aim of 0.075 ns.
+
+Of the project checks that followed on the same layout, ``make
+check-current`` failed: one of the 330,497 VDD segments of sign-off's IR
+solution, a TopVia1 segment from a Metal5 node at (146.665, 652.680) to a
+TopMetal1 node at (148.680, 650.340), lay on no VDD shape of the DEF. The via
+it stands for is at (148.680, 652.680), 4 by 2 um, and the solver had joined
+its layers at grid nodes just beside it. The check now takes a via segment
+of at most 5 um each way by the via that its own box touches, and ``make
+test-checks`` plants a VDD TopVia1 segment 40 um from every via, which fails
+it at both sizes. With that change the check passed 20 of 20 on S11's IR
+solution, and on S10's. Every other project check passed: floorplan 84 of
+84, pin match 94 of 94, insertion 10 of 10, Liberty arcs 1,992 of 1,992 in
+each mode, scan 8 of 8, four-state reset 11 of 11 on the RTL and the netlist,
+the final netlist equivalent to the RTL, the model's bench and coverage and
+the power-up runs 40 of 40, and the abstract route 6 of 6 (546 nets).
+
+S12: one lane, recorded
+-----------------------
+
+S12 is ``make TOP=menkar_teq_one_lane signoff-run SIGNOFF_ARGS=--record`` in
+the same clone at commit cce5eb2, which holds the mended current density check
+but not yet the one-lane ``[[retimed]]`` entry: that entry was still
+uncommitted in the working tree when the clone was fast-forwarded. It took
+23 min 3 s, failed ``rtl`` as S11 did, passed the other 29 checks, and wrote
+the 16 one-lane figures of ``runs/signoff.csv``, ``die_aspect`` among them::
+
+    FAIL  rtl          4 of 6 items passed, 1173 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL menkar_teq_one_lane (not signed off): 29 passed; failed: rtl; not applicable: frozen, levels, faults, record
+
+The ``[[retimed]]`` entry was judged by ``signoff run
+signoff/menkar_teq_one_lane.toml --only rtl -j 4`` in the working tree on the
+same layout: ``rtl`` passed 7 of 7, with 1,278 of 24,968 compare points left
+on 20,000 random cycles. The rows that S12 wrote differ from the earlier
+one-lane rows, which came from the layout with the hold aim of 0.075 ns, in
+cell area (1,027,690 against 1,031,780 um2), hold slack (+0.054 against
++0.095 ns), power (89.79 against 89.96 mW), setup slack and wire length.
+
+S13: release 1.3, one lane
+--------------------------
+
+S13 is ``make TOP=menkar_teq_one_lane -k signoff-run`` with every project
+check of ``make signoff`` and ``SIGNOFF_ARGS=--release``, in the same clone
+fast-forwarded to commit 1807e18, which adds the one-lane ``[[retimed]]`` entry
+and S12's rows. Nothing of the layout or views was built again. The sign-off
+run took 26 min 29 s::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      14 of 14 items passed, 4 s
+    PASS  bench        16 of 16 items passed
+    PASS  slack        39 of 39 items passed, 227 s
+    PASS  gatesim      24 of 24 items passed, 370 s
+    PASS  mutants      2 of 2 items passed, 381 s
+    PASS  power        4 of 4 items passed, 606 s
+    PASS  ir           2 of 2 items passed, 921 s
+    PASS  drc          3 of 3 items passed, 1341 s
+    PASS  rtl          7 of 7 items passed, 1582 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS menkar_teq_one_lane: 31 passed; not applicable: frozen, levels, faults
+
+============================== ==================== =================
+Figure                         S13 (one lane)       Limit or goal
+============================== ==================== =================
+setup slack, slow, ``func``    +0.499 ns            0
+hold slack, fast, both modes   +0.054 ns            0
+mean ``clk`` arrival, slow     1.634 ns             --
+clock skew                     0.197 ns             --
+IR drop, worst rail            0.155% (1.86 mV)     3%
+power, workload                89.79 mW             --
+die area                       2,185,780 um2        2,164,000 to
+                                                    2,186,000 um2
+cell area                      1,027,694 um2        1,046,000 um2
+placed instances               61,540               63,300
+synthesized cells              53,526               --
+router violations, DRC         0, 0                 0
+mutants, all and control       26 of 30, 19 of 20   85% and 70%
+lines, branches covered        99.8%, 98.7%         90%
+============================== ==================== =================
+
+Sign-off's ``rtl`` check left 1,278 of 24,968 compare points on random
+cycles, besides the registers under ``[[retimed]]``. The surviving mutants are
+4, 10, 18, 27 and 105: with ``--release`` the extra bench, whose runs kill 4
+and 27, does not count (record ``mutants``). The project checks on the same
+layout: floorplan 84 of 84, pin match 94 of 94 (worst chain pair
+``rsp_out_rdata[6]``, 1.148 ns of 24.81 ns), insertion 10 of 10 (latest ``clk``
+register 1.853 ns), current density 20 of 20 (worst 12.3% of the limit, on a
+VDD rail in Metal1), Liberty arcs 1,992 of 1,992 in each mode (worst 1.9%,
+``rsp_out_rdata[13]``, early, slow), scan 8 of 8, four-state reset 11 of 11 on
+the RTL and the netlist, the final netlist equivalent to the RTL, the model's
+cases written again unchanged with bench 16 of 16 and coverage 3 of 3, the
+power-up runs 40 of 40, and the abstract route 6 of 6 (546 nets). The project
+checks took 10 min 39 s after the sign-off run.
+
+So from the one clean clone the two-lane macro passed ``make signoff`` with
+the release bars in S10, and the one-lane macro passed the same run and checks
+in S13, after S11 had failed and S12 had renewed its record.
