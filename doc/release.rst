@@ -98,8 +98,10 @@ Release 1.3 checks
      - CI, record ``powerup``
    * - releases 1.0 to 1.2 from their commits
      - a clone at 782ac7f built release 1.2's ``6_final.def`` and
-       ``6_final.odb`` byte for byte (record ``lane_rebuild``); 1.0 and 1.1 were
-       not built again at this release
+       ``6_final.odb`` byte for byte (record ``lane_rebuild``); a clone at
+       0d314fd ran ``make eco`` and built release 1.0's ``5_eco.odb`` and
+       ``6_final.odb`` and the ECO's ``6_final.odb`` byte for byte; no sign-off
+       was run on them
      - this release
    * - CI from a clean clone, empty ``HOME``
      - passed in 31 min 15 s beside S10, on a loaded machine

@@ -429,9 +429,10 @@ mutant-proof-coef_sets_169`` (mutant 10 at one lane, the same change as
 mutant 6 at two lanes) ran with the default budget of 900 s on four threads,
 beside a whole sign-off run, and ended the same way (exit 2): the search for a
 relation between the registers used up its share at 765 s with none found.
-That is no proof either. ``points_184`` and ``sched_456`` were not run for lack
-of time, and release 1.0's runs of the same kind ended without an answer
-too.
+That is no proof either. ``make mutant-proof-points_184`` (mutant 95 at two
+lanes) ran the same way and ended without an answer at 796 s. ``sched_456``
+was not run for lack of time, and release 1.0's runs of the same kind ended
+without an answer too.
 
 Before and after
 ~~~~~~~~~~~~~~~~
