@@ -104,7 +104,8 @@ Release 1.3 checks
        was run on them
      - this release
    * - CI from a clean clone, empty ``HOME``
-     - passed in 31 min 15 s beside S10, on a loaded machine
+     - passed in 13 min 44 s on an idle machine, and in 31 min 15 s beside
+       S10
      - ``runs/ci.rst``
 
 Release 1.3 known limits
@@ -136,7 +137,7 @@ Release 1.3 known limits
 * The one-lane macro was signed off in a run of its own after its first
   release run failed; ``make signoff`` from one clean checkout did not pass
   both macros in one invocation (``runs/signoff.rst``, S10 to S13).
-* CI took 31 min 15 s on a loaded machine and was not timed on an idle one.
+* CI took 13 min 44 s on an idle machine and 31 min 15 s on a loaded one.
 
 Release 1.2
 -----------

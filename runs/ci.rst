@@ -97,7 +97,15 @@ the power-up runs passed 42 of 42 and 40 of 40, both final netlists were
 equivalent to their RTL, early sign-off and the floorplan checks (84 of 84
 each) passed, and the mutants, which set the time, passed in 1,849 s and
 1,437 s. On that loaded machine the run took over the 30 minutes that CI is
-allowed. It was not repeated on an idle machine. When commit 3e716df landed, the
+allowed.
+
+We ran it again on a fresh clone of commit 663c478 the same way, with nothing
+else running and at normal priority. It passed in 824 s (13 min 44 s): lock
+passed for both configurations, bench 16 of 16 and coverage 3 of 3 for each,
+the power-up runs 42 of 42 and 40 of 40, both flows through their gates, both
+final netlists equivalent to their RTL, early sign-off and both floorplan
+checks (84 of 84 each). The mutants set the time again, 516 s at one lane and
+813 s at two lanes. When commit 3e716df landed, the
 machine's own CI run of ``.ci/run`` on it, with the same ``ci.mk`` and
 ``.ci/run``, reported a pass in 394 s. We did not see that run's log.
 
