@@ -120,7 +120,9 @@ cells) those lost 34 cells, while the demappers gained 154, the scalers 87, the
 point tables 48 and the regenerators 28, with the same RTL. A second run of each
 flat synthesis gave the same counts, and the cause was not found. The cell-area
 goal had a margin of 1,254 um2 on release 1.2's layout, so the 3,164 um2 more of
-synthesized area is a risk that only a new layout can measure.
+synthesized area is a risk that only a new layout can measure. The layout of
+release 1.3 measured it: 1,818,920 um2, 1,080 um2 under the goal (record
+``lane_rebuild``, run S10).
 
 Flow for both macros
 --------------------
