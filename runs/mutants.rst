@@ -430,9 +430,18 @@ mutant 6 at two lanes) ran with the default budget of 900 s on four threads,
 beside a whole sign-off run, and ended the same way (exit 2): the search for a
 relation between the registers used up its share at 765 s with none found.
 That is no proof either. ``make mutant-proof-points_184`` (mutant 95 at two
-lanes) ran the same way and ended without an answer at 796 s. ``sched_456``
-was not run for lack of time, and release 1.0's runs of the same kind ended
-without an answer too.
+lanes) ran the same way and ended without an answer at 796 s. ``make
+TOP=menkar_teq_one_lane mutant-proof-sched_456`` (mutant 105) ended with a
+difference: the checker, run from reset, found the mutant's data input bit 20
+of LLR bank 1 (``u_core.u_llr_fifo.g_bank[1]``, ``A_DIN[20]``) different from
+the RTL's in frame 1278. The proof compares every memory input as an output,
+also in cycles where the bank is not written, and its witness holds only the
+last frame's inputs, so whether that word is written was not established.
+The reasoning above expects a difference only in stages whose valid bit is 0,
+which would match an unwritten data input, but this was not shown. Mutant 105
+therefore stands neither proved equivalent nor shown to reach a port, and its
+entry "equivalent by reasoning" rests on the reasoning alone. Release 1.0's
+runs of the same kind ended without an answer too.
 
 Before and after
 ~~~~~~~~~~~~~~~~
