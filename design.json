@@ -6,6 +6,7 @@
     "rtl/teq_clock_gate.sv",
     "rtl/teq_sram.sv",
     "rtl/teq_reg_chain.sv",
+    "rtl/teq_metal_bit.sv",
     "rtl/teq_regfile.sv",
     "rtl/teq_coef_sets.sv",
     "rtl/teq_points.sv",

@@ -5,7 +5,8 @@
 // and the scaled LLRs leave through a 512-word FIFO. Coefficients arrive over the register chain.
 
 module menkar_teq #(
-    parameter int LANES = 2
+    parameter int         LANES = 2,
+    parameter logic [3:0] METAL_REVISION = 4'd0
 ) (
     input  logic                clk,
     input  logic                reg_clk,
@@ -125,7 +126,10 @@ module menkar_teq #(
         .local_rdata   (local_rdata)
     );
 
-    teq_regfile u_regfile (
+    teq_regfile #(
+        .LANES          (LANES),
+        .METAL_REVISION (METAL_REVISION)
+    ) u_regfile (
         .reg_clk        (reg_clk),
         .reg_rst_n      (reg_core_rst_n),
         .pin_rst_n      (rst_n),

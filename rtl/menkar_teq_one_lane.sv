@@ -1,6 +1,8 @@
 // Menkar-TEQ at one lane: the core with one symbol per cycle, a macro of its own
 
-module menkar_teq_one_lane (
+module menkar_teq_one_lane #(
+    parameter logic [3:0] METAL_REVISION = 4'd0
+) (
     input  logic        clk,
     input  logic        reg_clk,
     input  logic        rst_n,
@@ -43,7 +45,8 @@ module menkar_teq_one_lane (
 );
 
     menkar_teq #(
-        .LANES (1)
+        .LANES          (1),
+        .METAL_REVISION (METAL_REVISION)
     ) u_core (
         .clk           (clk),
         .reg_clk       (reg_clk),

@@ -5,7 +5,10 @@
 // levels on this side are cleared only by both resets, so reg_rst_n alone never withdraws a request
 // that the clk side may still take.
 
-module teq_regfile (
+module teq_regfile #(
+    parameter int         LANES = 2,
+    parameter logic [3:0] METAL_REVISION = 4'd0
+) (
     input  logic              reg_clk,
     input  logic              reg_rst_n,
     input  logic              pin_rst_n,
@@ -52,6 +55,7 @@ module teq_regfile (
     localparam logic [7:0] ADDR_STAT_BLOCKS = 8'h19;
     localparam logic [7:0] ADDR_STAT_DROPS = 8'h1A;
     localparam logic [7:0] ADDR_STAT_ERRORS = 8'h1B;
+    localparam logic [7:0] ADDR_REVISION = 8'h1E;
     localparam logic [7:0] ADDR_ID = 8'h1F;
     localparam logic [15:0] ID_VALUE = 16'h4D54;
 
@@ -128,6 +132,7 @@ module teq_regfile (
     logic is_commit;
     logic is_snapshot;
     logic is_status;
+    logic is_revision;
     logic is_id;
     logic is_mapped;
 
@@ -135,8 +140,9 @@ module teq_regfile (
     assign is_commit   = addr_q == ADDR_COMMIT;
     assign is_snapshot = addr_q == ADDR_SNAPSHOT;
     assign is_status   = addr_q[7:2] == ADDR_STAT_RECIP[7:2];
+    assign is_revision = addr_q == ADDR_REVISION;
     assign is_id       = addr_q == ADDR_ID;
-    assign is_mapped   = is_shadow || is_commit || is_snapshot || is_status || is_id;
+    assign is_mapped   = is_shadow || is_commit || is_snapshot || is_status || is_revision || is_id;
 
     // refusals
     logic commit_req_q;
@@ -152,7 +158,7 @@ module teq_regfile (
     assign snapshot_active = snap_level_q || snap_ack_sync;
 
     assign refused = !is_mapped
-                  || (write_q && (is_status || is_id))
+                  || (write_q && (is_status || is_revision || is_id))
                   || (write_q && (is_shadow || is_commit) && commit_active)
                   || (write_q && is_snapshot && snapshot_active)
                   || (!write_q && is_status && snapshot_active);
@@ -322,6 +328,17 @@ module teq_regfile (
     assign commit_req = commit_level_q;
     assign snap_req   = snap_level_q;
 
+    // metal revision
+    logic [3:0] metal_revision;
+
+    for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_revision
+        teq_metal_bit #(
+            .VALUE (METAL_REVISION[bit_index])
+        ) u_metal_bit (
+            .value (metal_revision[bit_index])
+        );
+    end
+
     // read mux
     logic [15:0] read_data;
 
@@ -350,6 +367,7 @@ module teq_regfile (
             ADDR_STAT_BLOCKS: read_data = snap_blocks;
             ADDR_STAT_DROPS: read_data = snap_drops;
             ADDR_STAT_ERRORS: read_data = {14'd0, snap_errors};
+            ADDR_REVISION: read_data = {10'd0, 2'(LANES), metal_revision};
             ADDR_ID: read_data = ID_VALUE;
             default: read_data = 16'd0;
         endcase

@@ -26,10 +26,15 @@ STAT_RECIP = 0x18
 STAT_BLOCKS = 0x19
 STAT_DROPS = 0x1A
 STAT_ERRORS = 0x1B
+REVISION = 0x1E
 ID = 0x1F
 ID_VALUE = 0x4D54
 SHADOW_ADDRESSES = list(range(0x00, 0x10))
-UNMAPPED = [0x12, 0x17, 0x1C, 0x1E, 0x20, 0x7F, 0xFF]
+UNMAPPED = [0x12, 0x17, 0x1C, 0x1D, 0x20, 0x7F, 0xFF]
+
+# The metal revision that this release's RTL states in REVISION[3:0]: release 1.4 reads 0,
+# release 1.5 reads 1. This line is the only place of the expected revision.
+METAL_REVISION = 0
 
 # Port timing in clk cycles
 ACCEPT_EDGE = 3
@@ -837,6 +842,14 @@ def status_check(case, at, drops=False):
         (STAT_DROPS, 0, 0xFFFF, EXPECT_DROPS if drops else EXPECT_OK),
     ]
     case.snapshot_reads(reads, at=at)
+
+
+def revision_value(lanes):
+    """REVISION: the metal revision in bits 3 to 0, the lane count in bits 5 and 4, the rest 0."""
+    if not 0 <= METAL_REVISION <= 0xF or lanes not in (1, 2):
+        raise ValueError('no REVISION value for metal revision %d at %d lanes'
+                         % (METAL_REVISION, lanes))
+    return lanes << 4 | METAL_REVISION
 
 
 def bring_up(case, coef_set, at):
@@ -1982,10 +1995,32 @@ def ring_threshold(lanes=2):
                   'tap')
 
 
+def revision(lanes=2):
+    case = Case('revision', 1800, seed=121, lanes=lanes)
+    bring_up(case, fitted('apsk32_34', case.transponder), 560)
+    start = 720
+    case.carrier(start, start + model.BLOCK_CYCLES)
+
+    # REVISION and ID through the chain, a refused write that leaves REVISION as it was, and
+    # the address below REVISION unmapped, with every bit of each response compared
+    value = revision_value(lanes)
+    case.read(REVISION, value)
+    case.read(ID, ID_VALUE)
+    case.write(REVISION, 0xFFFF, expect=EXPECT_ERROR)
+    case.read(REVISION, value)
+    case.read(REVISION - 1, expect=EXPECT_ERROR)
+    case.write(REVISION - 1, 0xFFFF, expect=EXPECT_ERROR)
+    case.read(REVISION, value)
+    case.finish()
+    return case, ('REVISION (0x%02X at this size, metal revision %d) and ID read through the '
+                  'chain, a refused write to REVISION, 0x1D unmapped, with one block of traffic'
+                  % (value, METAL_REVISION))
+
+
 BUILDERS = [workload, duty, commits, resets_clk, resets_reg, stall, noise, corners, chain,
             limits, carried, stopped_commit, stopped_snapshot, slow_resets, nominal_resets,
             slow_traffic, acknowledged_reset, reset_after_apply, reset_in_pass1,
-            ring_threshold]
+            ring_threshold, revision]
 
 # Builders by lane count; the twin of noise exists at two lanes only
 SIZES = {2: BUILDERS + [noise_half_rate], 1: BUILDERS}
@@ -2097,8 +2132,13 @@ def write_readme(summaries):
         'its first read, so there the checks accept a refusal or the new value.',
         '',
         'Sign-off takes the twelve runs of the bench and, as a second bench, the six',
-        'handshake runs, ``reset_in_pass1`` and ``ring_threshold`` at both sizes and',
-        '``noise_half_rate`` at two lanes.',
+        'handshake runs, ``reset_in_pass1``, ``ring_threshold`` and ``revision`` at',
+        'both sizes and ``noise_half_rate`` at two lanes.',
+        '',
+        '``revision`` expects ``REVISION`` to read the lane count in bits 5 and 4',
+        'and ``METAL_REVISION`` of ``%s`` in bits 3 to 0, now' % GENERATOR,
+        '%d. A release that changes the metal revision changes that one line and' % METAL_REVISION,
+        'writes the cases again.',
     ]
     with open(os.path.join(CASE_DIR, 'README.rst'), 'w') as out:
         out.write('\n'.join(lines) + '\n')
