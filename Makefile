@@ -83,7 +83,7 @@ $(FLOW_OUT)/2_floorplan.odb $(FLOW_OUT)/2_floorplan.def &: $(FLOW_OUT)/2_2_scan.
 	$(call layout,flow/pdn.tcl,2_3_pdn)
 
 # placement, scan chains, repair
-$(FLOW_OUT)/3_place.odb $(FLOW_OUT)/3_place.def &: $(FLOW_OUT)/2_floorplan.odb flow/place.tcl flow/anchor.tcl flow/scan_stitch.tcl flow/fanout_tree.tcl \
+$(FLOW_OUT)/3_place.odb $(FLOW_OUT)/3_place.def &: $(FLOW_OUT)/2_floorplan.odb flow/place.tcl flow/anchor.tcl flow/scan_stitch.tcl flow/fanout_tree.tcl flow/spares.tcl flow/regions.tcl \
 		$(LAYOUT_PLAN) $(FLOW_COMMON)
 	$(call layout,flow/place.tcl,3_place)
 

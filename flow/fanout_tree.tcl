@@ -96,6 +96,8 @@ proc share_tie_cells {master_name port max_fanout max_span} {
     set loads {}
     foreach inst [$block getInsts] {
         if {[$inst getMaster] ne $master} continue
+        # ties kept for metal-only changes stay as placed
+        if {[$inst isDoNotTouch]} continue
         set net [[$inst findITerm $port] getNet]
         if {$net eq "NULL"} continue
         if {[llength [$net getBTerms]]} {

@@ -3,6 +3,8 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] anchor.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] fanout_tree.tcl]
+source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] regions.tcl]
 source $env(LAYOUT_PLAN)
 read_stage 2_floorplan
 
@@ -14,10 +16,21 @@ file mkdir $reports
 # port registers and memory capture flops next to their pins
 anchor_registers {in_* llr_* cmd_* rsp_*}
 
+# unit regions
+set region_index 0
+foreach {pattern below above top_strip} $unit_regions {
+    fence_unit $region_index $pattern $below $above $top_strip
+    incr region_index
+}
+
 # The placer's own buffering strings long chains of repeaters on high-fanout reset and enable nets, so it
 # leaves the netlist alone and repair_design builds those trees afterwards.
 # first placement, for the chain order
 global_placement -timing_driven {*}$routability -density $density -keep_resize_below_overflow 0
+
+# spares and revision ties, held in place from here on, before the chains are stitched through them
+place_spare_islands
+place_revision_ties
 stitch_scan_chains
 
 # The register band, between sample row B and the soft row, is held near half full so that the chain
@@ -28,7 +41,7 @@ set band_y0 [expr {[[[memory_instance {*}$below] getBBox] yMax] + [ord::microns_
 set band_y1 [expr {[[[memory_instance {*}$above] getBBox] yMin] - [ord::microns_to_dbu $env(MACRO_HALO)]}]
 set band_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED" || [$inst getGroup] ne "NULL"} continue
     set box [$inst getBBox]
     set middle [expr {([$box yMin] + [$box yMax]) / 2}]
     if {$middle >= $band_y0 && $middle < $band_y1} {

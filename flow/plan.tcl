@@ -56,3 +56,11 @@ set capped_openings {{{soft 0} {soft 1}}}
 # The register band lies between these memories' halos, and the north band above this one's.
 set register_band_memories {{sample 2} {soft 0}}
 set north_band_memory {llr 1}
+
+# Placement regions of units, as {instance pattern, south memory, north memory, strip in um}: a region spans the
+# core from the south memory's halo to the north memory's, less the strip at its top, and holds the matching
+# units' cells and the logic that feeds only them. Three regions drawn from the pass-2 data flow were tried
+# against the soft row's overflow and each overflowed global routing far more than none (runs/congestion.rst),
+# because the router admits no other cell inside a region and the displaced logic then crossed its edge. The
+# two-lane layout therefore routes without unit regions.
+set unit_regions {}

@@ -41,3 +41,6 @@ set capped_openings {{{soft 0} {soft 1}}}
 # The register band lies between these memories' halos, and the north band above this one's.
 set register_band_memories {{sample 2} {soft 0}}
 set north_band_memory {llr 1}
+
+# The one-lane layout routes without unit regions.
+set unit_regions {}
