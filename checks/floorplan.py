@@ -790,6 +790,93 @@ def check_scan(design, netlist, verdict):
                      f"reg_clk chain {lengths.get(REG_CLK_CHAIN, 0)} flops")
 
 
+# Spare islands for metal-only changes: one in every 200 um tile of the die that holds standard-cell rows, counted
+# from the die origin and clipped to the core, as the flow places them.
+SPARE_TILE = 200.0
+SPARE_ISLAND = re.compile(r"^spare_(\d+)_(\d+)_(\w+)$")
+SPARE_CELLS = {"flop0": 1, "flop1": 1, "mux": 1, "nand0": 1, "nand1": 1, "nor0": 1, "nor1": 1, "aoi": 1, "oai": 1,
+               "xor": 1, "inv0": 1, "inv1": 1, "buf0": 1, "buf1": 1, "delay": 1}
+SPARE_TIES = 4
+# An island lies near the middle of its tile, so a flop is at most about 150 um from one (specification, Spare cells
+# and metal-only changes). A tile without its island leaves some of its flops farther than that: 208 um on the
+# two-lane layout with the island of tile (4, 6) taken out.
+SPARE_REACH = 200.0
+
+
+def spare_tiles(design):
+    """{(column, row): box} of the tiles that hold a whole row height of some row."""
+    x0, y0, x1, y1 = design.die
+    core = core_box(design)
+    columns = int(-(-(x1 - x0) // SPARE_TILE))
+    tile_rows = int(-(-(y1 - y0) // SPARE_TILE))
+    tiles = {}
+    for row in range(tile_rows):
+        for column in range(columns):
+            box = (max(x0 + column * SPARE_TILE, core[0]), max(y0 + row * SPARE_TILE, core[1]),
+                   min(x0 + (column + 1) * SPARE_TILE, core[2]), min(y0 + (row + 1) * SPARE_TILE, core[3]))
+            if any(r.y >= box[1] - 1e-6 and r.y + r.height <= box[3] + 1e-6 and r.x + r.width > box[0] and r.x < box[2]
+                   for r in design.rows):
+                tiles[(column, row)] = box
+    return tiles, columns, tile_rows
+
+
+def check_spares(design, verdict):
+    tiles, columns, tile_rows = spare_tiles(design)
+    islands = {}
+    for name in design.components:
+        match = SPARE_ISLAND.match(plain(name))
+        if match:
+            islands.setdefault((int(match.group(1)), int(match.group(2))), {})[match.group(3)] = name
+    missing = sorted(set(tiles) - set(islands))
+    extra = sorted(set(islands) - set(tiles))
+    text = (f"{len(islands)} islands, {len(tiles)} of the {columns} x {tile_rows} tiles of {SPARE_TILE:g} um hold rows")
+    if missing:
+        text += f"; no island in {len(missing)} tiles, first column {missing[0][0]} row {missing[0][1]}"
+    if extra:
+        text += f"; {len(extra)} islands outside a tile with rows, first spare_{extra[0][0]}_{extra[0][1]}"
+    verdict.item("spare islands", bool(tiles) and not missing and not extra, text)
+
+    problems = []
+    centres = []
+    for key in sorted(islands):
+        cells = islands[key]
+        lacking = sorted(set(SPARE_CELLS) - set(cells))
+        ties = sum(1 for part in cells if re.fullmatch(r"tie\d+", part))
+        if lacking or ties < SPARE_TIES:
+            problems.append(f"spare_{key[0]}_{key[1]} lacks {', '.join(lacking) or ''}{' and ' if lacking and ties < SPARE_TIES else ''}"
+                            f"{f'ties ({ties} of {SPARE_TIES})' if ties < SPARE_TIES else ''}")
+        box = tiles.get(key)
+        outside = [part for part, instance in cells.items() if design.components[instance].status == "UNPLACED" or
+                   (box and not (box[0] - 1e-6 <= design.centre(instance)[0] <= box[2] + 1e-6 and
+                                 box[1] - 1e-6 <= design.centre(instance)[1] <= box[3] + 1e-6))]
+        if outside:
+            problems.append(f"spare_{key[0]}_{key[1]}_{outside[0]} outside its tile")
+        points = [design.centre(instance) for instance in cells.values()]
+        centres.append((sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points), key))
+    verdict.item("spare island contents", bool(islands) and not problems,
+                 f"{len(islands)} islands of {len(SPARE_CELLS)} cells and at least {SPARE_TIES} ties, each inside its tile"
+                 + (f"; {len(problems)} wrong, first {problems[0]}" if problems else ""))
+
+    # the largest distance from a logic flop to the nearest island
+    worst = (-1.0, None, None)
+    for name, component in design.components.items():
+        if plain(name).startswith("spare_") or not design.library.master(component.master).is_register:
+            continue
+        point = design.centre(name)
+        nearest = min(centres, key=lambda c: (c[0] - point[0]) ** 2 + (c[1] - point[1]) ** 2, default=None)
+        if nearest is None:
+            break
+        distance = ((nearest[0] - point[0]) ** 2 + (nearest[1] - point[1]) ** 2) ** 0.5
+        if distance > worst[0]:
+            worst = (distance, name, nearest[2])
+    if worst[1] is None:
+        verdict.fail("spare reach", "no logic flop or no island to measure")
+    else:
+        verdict.item("spare reach", worst[0] <= SPARE_REACH,
+                     f"the farthest logic flop from its nearest island is {plain(worst[1])}, {worst[0]:.1f} um from "
+                     f"spare_{worst[2][0]}_{worst[2][1]}, limit {SPARE_REACH:g} um")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed DEF")
@@ -826,6 +913,7 @@ def main():
         check_capture_flops(design, netlist, plan, verdict)
         check_flow_layers(options.flow, design, verdict)
         check_scan(design, netlist, verdict)
+        check_spares(design, verdict)
 
     run("floorplan", body)
 

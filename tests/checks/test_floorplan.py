@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """The floorplan check on copies of the placed DEF with a flipped memory, a cell in a halo, a pin on the wrong layer,
-a far port register and a ready register outside the north band, and on the placed DEF given as the floorplan."""
+a far port register, a ready register outside the north band and a spare island taken out, and on the placed DEF given as the floorplan."""
 
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -75,6 +76,26 @@ def main():
                                                          round((bottom - 300) * units)))
     faults.expect(f"{plain(skid)} moved 300 um below the north band", baseline, [check, south, "--floorplan", floorplan],
                   [f"{READY_PORT} fan-out"])
+
+    # one spare island taken out, its cells and their pins on nets
+    island = sorted({plain(name).rsplit("_", 1)[0] for name in design.components if re.match(r"spare_\d+_\d+_flop0$", plain(name))})
+    if not island:
+        print("FAIL  input: the placed DEF holds no spare island")
+        sys.exit(1)
+    # the island nearest the middle of the die, so that its tile has neighbours on all sides
+    middle = ((design.die[0] + design.die[2]) / 2, (design.die[1] + design.die[3]) / 2)
+    chosen = min(island, key=lambda prefix: abs(design.centre(prefix + "_flop0")[0] - middle[0]) + abs(design.centre(prefix + "_flop0")[1] - middle[1]))
+    pin_pattern = re.compile(r"\(\s*%s_\w+\s+\S+\s*\)" % re.escape(chosen))
+
+    def drop_island(line):
+        if re.match(r"\s*-\s+%s_\w+\s" % re.escape(chosen), line):
+            return None
+        return pin_pattern.sub("", line)
+
+    no_island = faults.path("island_missing.def")
+    edit_lines(real, no_island, drop_island)
+    faults.expect(f"island {chosen} taken out", baseline, [check, no_island, "--floorplan", floorplan],
+                  ["spare islands", "spare reach"])
 
     # utilization read on the placed design, after repair, instead of the floorplan
     faults.expect("placed DEF given as the floorplan", baseline, [check, real, "--floorplan", real], ["starting utilization"])
