@@ -141,17 +141,20 @@ reason = "equal valid pipelines of the two lanes are merged by synthesis and ren
 
 # Release 1.2's targets, set from release 1.1's run S7 on the same workload, corner and method
 # (runs/recovery.rst): power and cell area 5% lower, and the placed instances near the planned size.
+# From release 1.4 each adds the spare cells' allowance, fixed before their first layout (specification,
+# Spare cells and metal-only changes): 0.25 mW to 173.5 mW, 30,000 um2 to 1,820,000 um2 and 2,000 instances
+# to 114,000.
 [[goal]]
 figure = "power_mw"
-max = 173.5
+max = 173.75
 
 [[goal]]
 figure = "cell_area_um2"
-max = 1820000
+max = 1850000
 
 [[goal]]
 figure = "placed_cells"
-max = 114000
+max = 116000
 
 # hand-off views: the text views in views/menkar_teq/ must equal those that make views writes from the layout
 [[rebuilt]]

@@ -138,14 +138,20 @@ figure = "die_area_um2"
 min = 2164000
 max = 2186000
 
-# size of the first routed layout (62,028 cells and 1,025,800 um2 besides the memories and fill), kept within 2%
+# size of the first routed layout (62,028 cells and 1,025,800 um2 besides the memories and fill), kept within 2%,
+# and from release 1.4 the spare cells' allowance, fixed before their first layout (specification, Spare cells
+# and metal-only changes): 1,450 instances to 63,300 and 22,000 um2 to 1,046,000 um2. Power has no goal at
+# this size; it is measured and recorded.
 [[goal]]
 figure = "placed_cells"
-max = 63300
+max = 64750
 
 [[goal]]
 figure = "cell_area_um2"
-max = 1046000
+max = 1068000
+
+[[goal]]
+figure = "power_mw"
 
 # hand-off views: the text views in views/menkar_teq_one_lane/ must equal those that make views writes from the layout
 [[rebuilt]]
