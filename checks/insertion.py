@@ -67,12 +67,20 @@ def main():
         memories = {}
         captures = {}
         parasitics = "unknown"
+        stopped = {}
+        opened = None
         for words in lines:
             kind = words[1]
             if kind == "parasitics":
                 parasitics = words[2]
             elif kind == "register":
-                registers[words[2]][plain(words[3])] = value(words[4], words)
+                time = value(words[4], words)
+                if abs(time) == float("inf"):
+                    stopped.setdefault(words[2], []).append(plain(words[3]))
+                else:
+                    registers[words[2]][plain(words[3])] = time
+            elif kind == "opened":
+                opened = int(words[2])
             elif kind == "memory":
                 memories[plain(words[2])] = value(words[3], words)
             elif kind == "capture":
@@ -80,6 +88,18 @@ def main():
         verdict.info(f"{options.def_file}: slow corner, late arrivals with the 5% derate, parasitics {parasitics}")
         if not registers["clk"] or not memories:
             raise InputError("the timing run found no clk registers or no memories")
+
+        for clock in ("clk", "reg_clk"):
+            names = stopped.get(clock, [])
+            verdict.item(f"{clock} arrival", not names, f"{len(names)} registers without a clock arrival"
+                         + (f", first {names[0]}" if names else ""))
+        spares = {clock: {name: time for name, time in times.items() if name.startswith("spare_")}
+                  for clock, times in registers.items()}
+        if opened is None:
+            raise InputError("the timing run did not say how many spare clock gates it opened")
+        verdict.info(f"{opened} spare clock gates, timed open by the constraints; spare flops behind them: "
+                     + ", ".join(f"{len(times)} on {clock}, latest {max(times.values()):.3f} ns" if times else f"none on {clock}"
+                                 for clock, times in spares.items()))
 
         sinks = dict(registers["clk"])
         sinks.update({f"{name}/A_CLK": time for name, time in memories.items()})

@@ -18,6 +18,10 @@ foreach memory $memories {
 read_def $env(INSERTION_DEF)
 set block [ord::get_db_block]
 
+# The flow's constraints time the spare flops as if their spare clock gates were open.
+set opened [llength [get_pins -quiet spare_gate_*/GATE]]
+puts "INSERTION opened $opened"
+
 # A built tree drives nothing but buffers from the clk pin.
 set tree_loads {}
 foreach iterm [[[$block findBTerm clk] getNet] getITerms] {

@@ -18,6 +18,15 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
+# spare clock gates
+# A spare gate's functional enable is tied low, and the timer passes no edge through a clock gate whose enable is a
+# constant, so the spare flops are timed as if their gate were open, as in the sign-off modes. The gates exist from
+# placement on.
+set spare_enables [get_pins -quiet spare_gate_*/GATE]
+if {[llength $spare_enables]} {
+    set_case_analysis 1 $spare_enables
+}
+
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]

@@ -17,6 +17,12 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# spare clock gates
+# A spare gate's functional enable is tied low, and the timer passes no edge through a clock gate whose enable is a
+# constant, whatever its test enable, so the spare flops would be untimed. Each mode times them as if their gate were
+# open, as a metal-only change that uses them will: this adds paths and hides none.
+set_case_analysis 1 [get_pins spare_gate_*/GATE]
+
 # drivers and loads
 if {![info exists ::sdc_without_drivers] || !$::sdc_without_drivers} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

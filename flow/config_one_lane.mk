@@ -26,6 +26,6 @@ export CTS_HOLD_MARGIN ?= 0.05
 # post-route ECO: repair margins over the extracted wires and repair rounds at most, as at two lanes. Hold aims at
 # 0.02 ns, the two-lane aim from the corrected reading (runs/hold_correlation.rst); the one-lane layout has the same
 # cells, extraction and timing setup. Its own reading against sign-off's is in the same record.
-export ECO_SETUP_MARGIN ?= 0.6
+export ECO_SETUP_MARGIN ?= 0.3
 export ECO_HOLD_MARGIN ?= 0.02
 export ECO_ROUNDS ?= 2

@@ -347,7 +347,7 @@ proc place_spare_islands {} {
         # every data input tied low, at most the fanout limit on each tie
         set ties {}
         for {set index 0} {$index < $tie_count} {incr index} {
-            set net [odb::dbNet_create $block "${prefix}_tie$index"]
+            set net [odb::dbNet_create $block "${prefix}_low$index"]
             [[dict get $cells tie$index] findITerm L_LO] connect $net
             lappend ties $net
         }
