@@ -252,7 +252,7 @@ equiv-release:
 	$(call equivalence,$(RELEASE_EQUIV_DIR),$(SLOW_LIBERTY))
 
 # ---------------------------------------------------------------------------
-# Layout checks: floorplan and scan, abutment pins, clock insertion, current density
+# Layout checks: floorplan and scan, abutment pins, clock insertion, current density, base fingerprint
 
 CHECKS_OUT ?= $(BUILD_ROOT)/checks
 export CHECKS_OUT
@@ -283,12 +283,26 @@ check-insertion:
 check-current:
 	python3 checks/current_density.py $(CHECK_FINAL_DEF) --ir $(SIGNOFF_IR)
 
+# The placed components and the layers below Metal1 of the final layout, against the committed fingerprint of
+# the base revision. A revision that changes only metal and vias must match it.
+FINGERPRINT_DEF ?= $(FLOW_OUT)/6_final.def
+FINGERPRINT_GDS ?= $(FLOW_OUT)/6_final.gds
+FINGERPRINT_REF ?= views/$(TOP)/base.fingerprint
+
+.PHONY: fingerprint fingerprint-check
+fingerprint:
+	$(PYTHON_EXE) checks/fingerprint.py write --def $(FINGERPRINT_DEF) --gds $(FINGERPRINT_GDS) --top $(TOP) -o views/$(TOP)/base.fingerprint
+
+fingerprint-check:
+	$(PYTHON_EXE) checks/fingerprint.py compare --def $(FINGERPRINT_DEF) --gds $(FINGERPRINT_GDS) --top $(TOP) --reference $(FINGERPRINT_REF)
+
 # each check on copies of its real inputs with planted faults
 test-checks:
 	python3 tests/checks/test_floorplan.py $(CHECK_PLACED_DEF) $(CHECK_FLOORPLAN_DEF)
 	python3 tests/checks/test_pinmatch.py $(CHECK_FINAL_DEF)
 	python3 tests/checks/test_insertion.py $(CHECK_TREE_DEF)
 	python3 tests/checks/test_current.py $(CHECK_FINAL_DEF) --ir $(SIGNOFF_IR)
+	$(PYTHON_EXE) tests/checks/test_fingerprint.py $(FINGERPRINT_DEF) $(FINGERPRINT_GDS)
 
 VIEWS_OUT ?= $(BUILD_ROOT)/views
 ABSTRACT_ROUTE_OUT ?= $(BUILD_ROOT)/abstract_route
@@ -296,6 +310,7 @@ RECOVERY_OUT ?= $(BUILD_ROOT)/recovery
 include views.mk
 include abstract_route.mk
 include recovery.mk
+include spares.mk
 
 # ---------------------------------------------------------------------------
 # Model comparison: the cases come from the reference model, and every testbench run compares
@@ -381,7 +396,7 @@ bench:
 # checks on the layout and the route to its abstract. They run with -k, so a failed sign-off still shows every other miss.
 
 SIGNOFF_CHECKS := check-floorplan check-pinmatch check-insertion check-current check-views check-scan \
-	check-reset-x equiv model check-abstract-route
+	check-reset-x equiv model check-abstract-route fingerprint-check
 
 .PHONY: signoff signoff-run
 signoff:
