@@ -536,3 +536,84 @@ plan already gives, and these rows name the section.
      - low
      - None. The register map gives them.
      - ``test=resets +domain=clk``, ``test=resets +domain=reg`` at each size
+
+Spare cells and metal-only changes for release 1.4
+--------------------------------------------------
+
+These findings were found on the plan for spare cells and the metal-only
+change (:doc:`plan`, Spare cells and metal-only changes), and the plan was
+fixed. M1 and M3 concern release 1.5's first metal-only change, so their runs
+belong to that release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - M1
+     - Release 1.4 has no snapshot register for ``STAT_ERRORS`` bit 2, so the
+       change builds it from a spare ``clk`` flop, whose reset is the
+       synchronized ``rst_n``. The snapshot registers clear only while both
+       resets are low. After a snapshot that read ``STAT_ERRORS`` = 0x4,
+       ``rst_n`` alone cleared the changed bit, where release 1.5's RTL keeps
+       it.
+     - high
+     - A metal-only change may move a spare flop's reset pin to another reset
+       net of its domain, here the held reset, with recovery and removal
+       timed on that net.
+     - ``test=high_water`` on release 1.5's metal-changed netlist, and the
+       equivalence proof of that netlist against release 1.5's RTL
+   * - M2
+     - Release 1.5 was to be checked against release 1.4's database rebuilt
+       from its commit. After a tool update legalization can place a few
+       cells one site apart. The check of unchanged lower layers then passes
+       against the rebuild while the metal masks no longer fit the released
+       base.
+     - high
+     - At release 1.4 a fingerprint of each macro's base records every
+       instance's name, master, place and orientation and the GDS layers
+       below Metal1. The metal change stage stops unless the rebuilt database
+       matches it.
+     - the base compare at the start of release 1.5's metal change stage
+       (``make fingerprint-check``), and its planted fault of one moved cell
+       (``tests/checks/test_fingerprint.py``)
+   * - M3
+     - A first version of the flag was set whenever ``llr_valid`` was high
+       and ``llr_ready`` low. A stall of one cycle set it for good, and only
+       ``rst_n`` cleared it, which empties the FIFO.
+     - medium
+     - A high-water flag, set while the LLR FIFO has fewer than 256 words
+       free (the room a pass-2 start needs to accept its block). Each status
+       snapshot copies and clears it, and a set in the snapshot's cycle is
+       kept for the next.
+     - ``test=high_water`` at both sizes, which must fail on release 1.4's
+       RTL
+   * - M4
+     - The plan counted 18 cells in an island that lists 15, gave no ties for
+       their 26 tied inputs, and took 75 tiles on the two-lane die and 40 on
+       the one-lane die. Every 200 um tile holds rows, which gives 96 and 54
+       to 70. The spare area was about a quarter low, and so was the rise in
+       utilization (62.9% with spares at two lanes, against 63.1%).
+     - medium
+     - The figures follow the tile rule with at least four tie cells an
+       island, and the floorplan check holds the island count to the rule.
+     - ``make check-floorplan`` on both macros (island count)
+   * - M5
+     - The 192 spare flops of the two-lane macro sat on the free-running
+       ``clk``. With their branch wires and leaf buffers they added about
+       2.9 pF, 0.5 to 0.7 mW at 160 MHz, against 0.6 mW left under the power
+       goal. The tree buffers that drive only spares carry no ``spare_`` name,
+       and goals raised by what the spares measured could not catch a wrong
+       island count.
+     - medium
+     - Spare flops behind spare clock gates, one for each band, with the
+       functional enable tied low and ``scan_en`` on the test enable as on the
+       other gates. Allowances fixed before the first layout. The spares'
+       power is the difference of two power runs on one routed database.
+     - the whole sign-off of both macros at release 1.4 with the goals
+       raised by the allowances, and the spares' power difference in
+       ``runs/spares.rst``

@@ -239,9 +239,9 @@ and changes nothing. A request is refused in these cases:
 * it writes ``SNAPSHOT`` while a snapshot is in progress,
 * it reads a status register while a snapshot is in progress.
 
-Reads of the shadow registers, ``COMMIT``, ``SNAPSHOT`` and ``ID`` are never
-refused. A write with bit 0 clear to ``COMMIT`` or ``SNAPSHOT`` is a good write
-that starts nothing.
+Reads of the shadow registers, ``COMMIT``, ``SNAPSHOT``, ``REVISION`` and
+``ID`` are never refused. A write with bit 0 clear to ``COMMIT`` or
+``SNAPSHOT`` is a good write that starts nothing.
 
 One request at a time
 ~~~~~~~~~~~~~~~~~~~~~
@@ -326,12 +326,23 @@ Registers are 16 bits wide. Bits not listed read as 0 and are ignored on write.
        quotient was clamped to 16383, or the error sum was 0; an exact
        quotient of 16383 does not count). Both are sticky and cleared by
        ``rst_n``.
+   * - 0x1E
+     - ``REVISION``
+     - RO
+     - [3:0] metal revision, [5:4] lane count (2 on ``menkar_teq``, 1 on
+       ``menkar_teq_one_lane``). At release 1.4 it reads 0x0020 on
+       ``menkar_teq`` and 0x0010 on ``menkar_teq_one_lane``.
    * - 0x1F
      - ``ID``
      - RO
      - 0x4D54
 
-Addresses 0x12 to 0x17, 0x1C to 0x1E and 0x20 to 0xFF are unmapped.
+Addresses 0x12 to 0x17, 0x1C, 0x1D and 0x20 to 0xFF are unmapped.
+
+Software reads ``REVISION`` to learn which size of the macro it runs on and
+at which metal revision, since both sizes read the same ``ID``. Release 1.4 is
+revision 0 at both sizes. A later change made in the metal layers alone raises
+the revision in [3:0] and leaves the lane count as it is.
 
 Coefficient sets and commit
 ---------------------------
@@ -725,7 +736,8 @@ One-lane macro
 ``menkar_teq_one_lane`` is the same core at one lane, a macro of its own with
 its own cell name. It has every port of ``menkar_teq`` with the same name,
 direction, clock, edge and budget, and the same register map, resets, modes
-and scan chains. Only the two data ports narrow.
+and scan chains. Only the two data ports narrow, and ``REVISION`` reads a lane
+count of 1.
 
 .. list-table::
    :header-rows: 1

@@ -116,10 +116,11 @@ own size.
      - 1
 
 Unused memory bits are written as zero and never read into logic. The ports
-other than ``in_data`` and ``llr_data``, the register map, the clocks, resets,
-modes, the scan ports and chain count, and the port budgets are the same at both
-sizes. The chains of the one-lane macro are shorter, and each macro's chain
-lengths come from its own scan stitching.
+other than ``in_data`` and ``llr_data``, the register map (apart from the lane
+count that ``REVISION`` reads), the clocks, resets, modes, the scan ports and
+chain count, and the port budgets are the same at both sizes. The chains of
+the one-lane macro are shorter, and each macro's chain lengths come from its
+own scan stitching.
 
 On a continuous carrier the FIFO drains exactly as fast as words arrive, at
 either size, so after a stall of ``llr_ready`` every later word waits longer by
@@ -795,6 +796,16 @@ pass-2 band and the south half, so its rows are capped at 30% cell density.
 Without the cap the placer filled the opening with logic, and global routing
 overflowed there by over 500 tracks (record ``closure`` in ``runs/``).
 
+At release 1.3 both lanes' pass-2 units straddled that opening, and the
+two-lane global route ended 2,006 tracks over, most of it there (record
+``lane_rebuild`` in ``runs/``). Release 1.4 aimed at release 1.2's 292 tracks
+by keeping each lane's pass-2 units on one side of the soft row with placement
+regions drawn from the data flow. The router's regions are exclusive, so each
+of the three regions tried pushed the band's other logic across the region's
+edge and overflowed global routing by 42,000 tracks or more (record
+``congestion``). The layout therefore has no unit regions, its global route
+ends 2,662 tracks over with a clean detailed route, and the aim stays open.
+
 At ``LANES`` = 2 the placed design holds about 113,700 cells besides the
 memories, against the 110,000 first estimated. Every scan flop of the kit has
 a reset pin, so each flop without a reset holds its pin with a tie. Ties are
@@ -882,6 +893,239 @@ register band otherwise crowded the die margin beside it. The pins are placed as
 split into its low and high halves on either side of the controls, and ``clk``
 at x = 603.84 um, the track next to the centre line. The chain pins lie at
 mid-height of the register band, from 725.34 to 914.34 um.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.4 is a base that later releases can change in the metal and via
+layers alone, keeping its cells and every layer below Metal1. For that the
+base carries a revision field that metal can rewrite, and islands of spare
+cells spread over the die. Release 1.5's first metal-only change, for example,
+will turn ``STAT_ERRORS`` bit 2, which reads 0 at release 1.4, into a high-water
+flag of the LLR FIFO. The flag is set in every cycle in which the FIFO has
+fewer than 256 words free, the room that a pass-2 start needs to accept its
+block (see Output FIFO). Each status snapshot copies and clears it, and a set
+in the snapshot's own cycle is kept for the next snapshot.
+
+Revision field
+~~~~~~~~~~~~~~
+
+``REVISION`` (:doc:`interface`, Register map) holds the metal revision in
+[3:0] and the lane count in [5:4]. Each revision bit comes from its own
+``teq_metal_bit``, which holds a kit tie-high cell (``sg13g2_tiehi``) and a
+tie-low cell (``sg13g2_tielo``) side by side, with the bit's net on one of
+them. Synthesis and the flow keep both cells of each bit and never share them
+with another constant pin, so a metal-only change can move the net to the other
+cell. The four pairs are placed near the register file in the register band.
+
+The value is the parameter ``METAL_REVISION`` of each top module, so the RTL
+of each release states its own revision and the equivalence proofs cover it.
+Release 1.4 is revision 0, and release 1.5 will be revision 1.
+
+Spare islands
+~~~~~~~~~~~~~
+
+The flow places one island of spare cells in every 200 um x 200 um tile of the
+die that holds standard-cell rows, with the tiles counted from the die origin,
+so every logic cell has an island within about 150 um. An island is placed
+after the first global placement and before legalization, and is then fixed.
+
+.. list-table:: Contents of an island
+   :header-rows: 1
+
+   * - cell
+     - count
+     - inputs tied low
+   * - scan flop with asynchronous reset (``sg13g2_sdfrbp_1``)
+     - 2
+     - 2 (data input)
+   * - 2-input multiplexer
+     - 1
+     - 3
+   * - NAND2
+     - 2
+     - 4
+   * - NOR2
+     - 2
+     - 4
+   * - AOI21
+     - 1
+     - 3
+   * - OAI21
+     - 1
+     - 3
+   * - XOR2
+     - 1
+     - 2
+   * - inverter
+     - 2
+     - 2
+   * - buffer, drive 4
+     - 2
+     - 2
+   * - delay cell
+     - 1
+     - 1
+   * - spare cells, about 267 um2
+     - 15
+     - 26
+   * - tie-low cells
+     - at least 4
+     -
+
+At the kit's fanout limit of 8 the 26 tied inputs need at least four tie-low
+cells, so an island is 19 instances and about 296 um2. The outputs stay open,
+apart from the spare flops' links in the scan chain.
+
+The spare flops take the synchronized reset of their domain and are stitched
+into the scan chains by location. The islands of each floorplan band are
+clocked through one spare clock gate, an ``sg13g2_slgcp_1`` as in the design's
+own clock-gate wrapper, placed in the band's island nearest the middle of its
+islands with a tie-high cell (``spare_gate_<band>_high``) beside it for a later
+enable. Islands lie in six of the two-lane bands (south, sample hub, register,
+pass-2, LLR row A and north) and in eight of the one-lane bands, so there are
+six and eight spare gates. Its functional enable is tied low and its test enable
+is ``scan_en``, as on the other gates. The spare flops therefore shift with
+their chain and hold in capture, and in ``func`` their clock stops at the gate.
+Islands in the register band hold ``reg_clk`` flops, on chain 7 behind a
+``reg_clk`` gate, and all other islands hold ``clk`` flops.
+
+Every spare instance and net is named ``spare_*``: the island's cells
+``spare_<column>_<row>_<cell>``, its tie nets ``spare_<column>_<row>_low<n>``
+and each gate's clock net ``spare_gate_<band>_clk``, so scripts and reports
+find them by name. The tree builder grows a tree below each spare gate, named after the gate's
+net (``clkbuf_*spare_gate_*``). A band's islands span the die's width and
+every island is a leaf cluster of its own, so at two lanes these trees take
+176 buffers for 192 flops (record ``spares``).
+
+The functional enable of every spare gate is a tie, and the timer passes no
+edge through a clock gate whose enable is constant, whatever its test enable.
+The constraints of every mode therefore set the spare gates' enables to 1 by
+case analysis: the spare flops are timed as if their gate were open, as a
+metal-only change that uses them will have them, which adds paths and hides
+none.
+
+The spares are physical
+cells that the flow adds, not RTL, and serve only metal-only changes. The
+floorplan check holds the island count of each macro to the tile rule.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change alters metal and via layers only. Within them it may:
+
+* wire spare cells into the logic, taking their inputs off the tie cells,
+* move a revision bit's net to the other tie cell of its pair,
+* move a spare flop's reset pin to another reset net of the same domain, with
+  recovery and removal timed on that net,
+* move a spare gate's functional enable to a tie-high cell.
+
+The reset move is needed where a spare flop joins registers with another
+reset. The snapshot registers, for example, clear only while both resets are
+low, so a spare flop that joins them must take that held reset.
+Moving a gate's enable opens the clock of every spare flop in its band, at
+about 6.8 uW each on ``clk`` (see Clock gating), and the change's power run
+has to count them.
+
+A metal-only change never adds, removes, moves or resizes a cell, never
+touches a filler or the power grid, and leaves the clock tree above each spare
+gate as it is. Timing is repaired only with the spare buffers and delay cells
+and by rerouting. Antenna violations are repaired only by moving the wire to
+other layers, because a diode would be a new cell.
+
+At release 1.4 each macro's base is recorded as a fingerprint: the name,
+master, place and orientation of every instance, and the GDS layers below
+Metal1. A metal-only change starts from the base rebuilt from release 1.4's
+commit and stops unless that database matches the fingerprint. The rebuild
+alone is not enough. After a tool update legalization can place a few cells
+one site apart, and a check of the lower layers against such a rebuild would
+pass while the new metal no longer fits the released base.
+
+Island count and allowances
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two-lane die of 1,580 x 2,370 um spans 8 tile columns and 12 tile rows,
+96 tiles, and each of them holds rows. A memory row with its halos is about
+140 um tall, and the 250 um that LLR row A and the blocked half of row B take
+at the west edge lie across the tile boundary at y = 2,200 um.
+
+The one-lane die of 1,207.2 x 1,810.62 um spans 7 columns and 10 rows, but the
+last column is a sliver 7.2 um wide and the last row one 10.62 um tall. The
+count is 54 when neither sliver holds rows and 70 when both do. With the
+insets of One-lane floorplan the core ends at x = 1,197.12 um and
+y = 1,799.28 um, short of both slivers, so we expect 54. The floorplan check
+gives the exact count on the layout.
+
+.. list-table:: Spare cells by the tile rule
+   :header-rows: 1
+
+   * - item
+     - ``menkar_teq``
+     - ``menkar_teq_one_lane``
+   * - islands
+     - 96 (8 x 12)
+     - 54 to 70
+   * - spare instances, ties included
+     - 1,824
+     - 1,026 to 1,330
+   * - spare flops
+     - 192
+     - 108 to 140
+   * - spare area
+     - about 28,400 um2, 1.6% of the cell area of S10
+     - about 16,000 to 20,700 um2, 1.6% to 2.0% of the cell area of S13
+   * - starting utilization, function only
+     - 62.3% (S10, floorplan check)
+     - 62.0% (S13, floorplan check)
+   * - starting utilization with spares
+     - about 63.1%
+     - about 62.8% to 63.0%
+
+The floorplan check takes the starting utilization on the floorplan, before
+the islands are placed, so its figure stays that of the function. The figure
+with spares adds their area over the core (3.66 mm2 and 2.12 mm2).
+
+Behind a closed gate a flop costs about 0.7 uW, and a gate about as much as a
+flop on ``clk``, 6.8 uW (see Clock gating). With six spare gates at two lanes
+and eight at one, the spares should take about 0.18 mW at two lanes and 0.13
+mW at one lane, before the tree branches that reach the gates. The trees below
+the closed gates do not switch in ``func``.
+
+The allowances below are fixed before the first layout of release 1.4 and are
+added to each macro's goals. The goals therefore do not follow what the spares
+measure, and a wrong island count shows as a missed goal. Above the islands
+themselves the allowances leave room for the spare gates and the tree cells
+below them.
+
+.. list-table:: Allowances and goals at release 1.4
+   :header-rows: 1
+
+   * - item
+     - ``menkar_teq``
+     - ``menkar_teq_one_lane``
+   * - allowance, cell area
+     - 30,000 um2
+     - 22,000 um2
+   * - allowance, placed instances
+     - 2,000
+     - 1,450
+   * - allowance, power
+     - 0.25 mW
+     - 0.15 mW
+   * - goal, cell area
+     - at most 1,850,000 um2
+     - at most 1,068,000 um2
+   * - goal, placed instances
+     - at most 116,000
+     - at most 64,750
+   * - goal, power at the workload
+     - at most 173.75 mW
+     - none, measured and stated
+
+The spares' own area, instance count and power are measured on the layout, and
+the run record gives them. Their power is the difference of two power runs on
+one routed database, one with and one without the spare cells and the tree
+cells that drive only them.
 
 Clock tree
 ----------
