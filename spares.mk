@@ -3,8 +3,9 @@
 
 SPARE_SIGNOFF ?= build/signoff/$(TOP)
 SPARE_OUT ?= $(BUILD_ROOT)/spare_power
+# the typical cells and sign-off's copies of the memories' typical Liberty, one for each memory master
 SPARE_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-	$(foreach index,0 1 2,$(SPARE_SIGNOFF)/power/macro$(index).lib)
+	$(foreach index,$(shell seq 0 $$(($(words $(MEMORIES)) - 1))),$(SPARE_SIGNOFF)/power/macro$(index).lib)
 SPARE_INPUTS := $(SPARE_SIGNOFF)/layout/final.odb $(SPARE_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
 	$(SPARE_SIGNOFF)/power/ports.sdc $(SPARE_SIGNOFF)/activity/activity.tcl
 SPARE_THREADS ?= 4

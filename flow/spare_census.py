@@ -20,8 +20,6 @@ def kind_of(name, master):
     match = ISLAND.match(name)
     if match:
         return "island ties" if match.group(1).startswith("tie") else "island cells"
-    if re.match(r"^spare_gate_\w+_clk_tree", name):
-        return "spare gates' own clock buffers"
     if name.startswith("spare_gate_"):
         return "spare clock gates and their tie-high cells"
     raise InputError(f"unknown spare instance {name} ({master.name})")
@@ -64,7 +62,7 @@ def main():
     print(f"spare census of {options.def_file}")
     print(f"{'kind':46s} {'instances':>9s} {'area (um2)':>11s}")
     for kind in ("island cells", "island ties", "spare clock gates and their tie-high cells",
-                 "spare gates' own clock buffers", "cells that drive only spares"):
+                 "cells that drive only spares"):
         count, area = rows.get(kind, (0, 0.0))
         print(f"{kind:46s} {count:9d} {area:11.1f}")
     print(f"{'all':46s} {sum(r[0] for r in rows.values()):9d} {sum(r[1] for r in rows.values()):11.1f}")

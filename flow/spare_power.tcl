@@ -24,24 +24,6 @@ foreach liberty $env(SPARE_LIBERTY) {
 read_db $env(SPARE_DB)
 set block [ord::get_db_block]
 
-# parasitics, read with the divider that the SPEF declares
-set stream [open $env(SPARE_SPEF)]
-set divider /
-while {[gets $stream line] >= 0} {
-    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
-}
-close $stream
-sta::set_path_divider $divider
-read_spef $env(SPARE_SPEF)
-sta::set_path_divider /
-
-set_cmd_units -time ns -capacitance pF -resistance kOhm
-source $env(SPARE_SDC)
-
-# The activity file fills ::so::activity and annotates every pin from it, as in sign-off's power step.
-namespace eval ::so {}
-source $env(SPARE_ACTIVITY)
-
 # The spares: every instance named spare_*, then every buffer or inverter all of whose loads are among the removed,
 # until none is left: the clock tree below the spare gates and the scan-enable and reset branches that reach only them.
 proc drives_only {inst removed} {
@@ -109,11 +91,30 @@ proc total_power {} {
 }
 
 if {$env(SPARES) eq "without"} {
-    # The wires stay as routed: only the cells go, so the parasitics of shared nets still hold the stubs to them.
+    # Only the cells go: the parasitics of the nets that they shared with other cells keep their stubs to them.
     dict for {name kind} $removed {
         odb::dbInst_destroy [$block findInst $name]
     }
 }
+
+# parasitics, read with the divider that the SPEF declares
+set stream [open $env(SPARE_SPEF)]
+set divider /
+while {[gets $stream line] >= 0} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+}
+close $stream
+sta::set_path_divider $divider
+read_spef $env(SPARE_SPEF)
+sta::set_path_divider /
+
+set_cmd_units -time ns -capacitance pF -resistance kOhm
+source $env(SPARE_SDC)
+
+# The activity file fills ::so::activity and annotates every pin that is left from it, as in sign-off's power step.
+namespace eval ::so {}
+source $env(SPARE_ACTIVITY)
+
 set count 0
 foreach inst [sta::network_leaf_instances] {
     incr count
