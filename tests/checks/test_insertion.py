@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""The insertion check on copies of the tree's DEF with a memory clock buffer or the clock root moved far away."""
+"""The insertion check on copies of the tree's DEF with a memory clock buffer or the clock root moved far away, and
+with constraints that leave the spare clock gates closed."""
 
 import os
 import sys
@@ -50,6 +51,19 @@ def main():
     strip_routing(reference, late_root, lambda line: move_component(line, root, round(x * units), round(north * units)))
     faults.expect(f"{plain(root)} moved to the north edge", baseline,
                   [check, late_root, "--log", faults.path("root.log")], ["clk insertion delay"])
+
+    # the flow's constraints without the case analysis that opens the spare clock gates: the spare flops then have
+    # no clock arrival
+    sdc = os.path.join(ROOT, "constraints", "flow.sdc")
+    closed = faults.path("spares_closed.sdc")
+    with open(sdc) as reading, open(closed, "w") as writing:
+        text = reading.read()
+        if "set_case_analysis 1 $spare_enables" not in text:
+            print("FAIL  input: the flow's constraints do not open the spare clock gates")
+            sys.exit(1)
+        writing.write(text.replace("set_case_analysis 1 $spare_enables", "# left out: set_case_analysis 1 $spare_enables"))
+    faults.expect("spare clock gates left closed in the constraints", baseline,
+                  [check, reference, "--sdc", closed, "--log", faults.path("spares_closed.log")], ["clk arrival"])
 
     faults.finish()
 
