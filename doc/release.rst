@@ -2,19 +2,125 @@ Releases
 ========
 
 Every release is a commit; its tag names the same commit, but a clone need
-not carry tags. Release 1.3 was signed off at commit 1807e18; its tag
+not carry tags. Release 1.4 was judged at commit 27a483c and is not signed
+off, since the two-lane macro misses its goals, so it has no tag. Release 1.3 was signed off at commit 1807e18; its tag
 ``release-1.3`` names the later commit that adds the records and documents of
 the release, and changes nothing else.
 
 ============ ============= ========== ==========================================
 Release      Tag           Commit     Signed off in
 ============ ============= ========== ==========================================
+1.4          (not set)     27a483c    not signed off: S17 (``menkar_teq_one_lane``)
+                                      passed, S16 (``menkar_teq``) failed its goals
 1.3          release-1.3   1807e18    S10 (``menkar_teq``), S13
                                       (``menkar_teq_one_lane``)
 1.2          release-1.2   782ac7f    S9
 1.1          release-1.1   0d314fd    S7
 1.0          release-1.0   aff50a8    S4, S5
 ============ ============= ========== ==========================================
+
+Release 1.4
+-----------
+
+Release 1.4 is the base revision of both macros for changes made in the metal
+and via layers alone (:doc:`plan`, Spare cells and metal-only changes). Its
+function, ports, outlines, memory places, pins and pin order are release
+1.3's.
+
+What the chip team sees change in both macros:
+
+* ``REVISION`` at 0x1E reads the metal revision, 0, in [3:0] and the lane
+  count in [5:4]: 0x0020 on ``menkar_teq`` and 0x0010 on
+  ``menkar_teq_one_lane`` (:doc:`interface`, Register map). Addresses 0x1C and
+  0x1D stay unmapped. Software tells the two sizes apart by this register,
+  since both read the same ``ID``.
+* The layouts hold spare cells, all named ``spare_*``: an island of 15 cells
+  and four tie cells in every 200 um tile (96 and 54 islands), and one spare
+  clock gate for each band that holds islands (six and eight). The spare
+  flops sit on the scan chains, so the chains are 192 and 108 flops longer:
+  the ``clk`` chains of ``menkar_teq`` hold 1,876 or 1,877 flops and its
+  ``reg_clk`` chain 354, and those of ``menkar_teq_one_lane`` 1,095 or 1,096
+  and 344. Test programs must take the new chain lengths.
+* The LEFs differ from release 1.3's in their antenna figures only; the pin
+  order views are unchanged. The Liberty views and the delivered constraints
+  are written again from the new layouts, and the constraints set the spare
+  gates' enables to 1 by case analysis.
+* Each macro's base fingerprint, ``views/MACRO/base.fingerprint`` with its
+  component list, records the placed cells and the layers below Metal1 that a
+  metal-only change must keep. ``make fingerprint-check`` compares a rebuilt
+  layout with it.
+
+Release 1.4 checks
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - check
+     - result
+     - run
+   * - ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout, both
+       macros in one invocation at commit 27a483c
+     - two lanes: SIGNOFF FAIL, 30 checks passed and ``goals`` 6 of 9 (power,
+       cell area and placed instances missed); one lane: SIGNOFF PASS, 31
+       checks passed (``goals`` 8 of 8, ``record`` 18 of 18, ``rebuilt`` 14
+       of 14); every project check passed on both layouts
+     - S16, S17
+   * - record of the moved figures, ``--record`` on the checks that give them
+     - ``runs/signoff.csv`` renewed for both macros (commit 27a483c)
+     - S14, S15
+   * - release 1.2's two-lane goals with the spares' allowance
+     - power 173.874 mW (at most 173.75), cell area 1,857,291 um2 (at most
+       1,850,000), 116,614 placed cells (at most 116,000): all missed
+     - S14, S16
+   * - the one-lane goals with the spares' allowance
+     - 62,733 placed cells (at most 64,750), 1,041,948 um2 (at most
+       1,068,000); power 90.209 mW, recorded
+     - S15, S17
+   * - spare islands by the tile rule, their contents and reach
+     - 96 of 96 and 54 of 54 tiles; farthest logic flop 156.9 and 148.6 um;
+       fails on a layout with one island taken out
+     - ``make check-floorplan``, ``tests/checks/test_floorplan.py``
+   * - scan through every chain with the spares in it
+     - 8 of 8 chains at each size
+     - ``make check-scan``
+   * - clock insertion with the spare gates
+     - 2.249 and 1.804 ns (spare flops 2.120 and 1.732 ns), at most 2.7 ns
+     - ``make check-insertion``
+   * - spares' area, instances and power
+     - 2,107 instances, 33,643 um2, 0.165 mW at two lanes; 1,150, 18,808 um2,
+       0.111 mW at one lane
+     - ``make spare-census``, ``make spare-power``
+   * - base fingerprint
+     - written for both layouts; the rebuilt layouts of the clean clone match
+       it (24 of 24 figures); fails on a layout with one cell moved
+     - ``make fingerprint-check``, ``tests/checks/test_fingerprint.py``
+   * - ``REVISION``
+     - reads 0x0020 and 0x0010; the final netlists proved equal to the RTL
+     - ``test=revision``, ``make equiv``
+   * - two-lane congestion by placement regions
+     - three regions, each over 42,000 tracks; without regions 2,662 tracks,
+       aim 292, detailed route clean
+     - record ``congestion``
+   * - CI from a clean clone, empty ``HOME``
+     - passed in 18 min 44 s beside S16 and S17
+     - ``runs/ci.rst``
+
+Release 1.4 known limits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The two-lane goals with the spares' allowance are missed (power 173.874 mW
+  against 173.75, cell area 1,857,291 um2 against 1,850,000, 116,614 placed
+  instances against 116,000), so the two-lane macro is not signed off at this
+  release (``runs/spares.rst``).
+* The two-lane global route ends 2,662 tracks over, against the aim of 292,
+  after three placement-region attempts (``runs/congestion.rst``).
+* No metal-only change has been made on this base; release 1.5 was not
+  started.
+* The spare flops are timed as if their gates were open, in every mode.
+* The limits of release 1.3 below stand, but for those that this release
+  replaces.
 
 Release 1.3
 -----------

@@ -56,6 +56,19 @@ Record                     Stage reached  WNS (ns) TNS (ns)  Hold (ns) Overflow 
 `one_lane`_, wider T1 gap  global route   -0.17    -1.67     0.05      9 on 9       --  --
 `one_lane`_, aim 0.075     GDS            0.435    0         0.096     13 on 13     0   1.41 mm2, 67%
 `one_lane`_, S13           GDS            0.499    0         0.054     13 on 13     0   1.41 mm2, 66%
+`congestion`_, region 1    global route   --       --        --        42,325       --  --
+`congestion`_, region 2    global route   -2.34    --        --        50,518       --  --
+`congestion`_, region 3    global route   -3.41    -1,561.22 -0.18     over 145,000 --  2.41 mm2, 66%
+                                                                       (7)
+`spares`_, ECO aim 0.6 (8) GDS            0.200    0         0.050     2,662 on     0   2.49 mm2, 68%
+                                                                       1,580
+`spares`_, release 1.4     GDS            0.181    0         0.050     2,662 on     0   2.48 mm2, 68%
+                                                                       1,580
+`spares`_, plain trees     GDS            0.302    0         0.030     3,272 on     0   2.47 mm2, 68%
+                                                                       1,866
+`spares`_, held trees      GDS            0.170    0         0.062     2,939 on     0   2.48 mm2, 68%
+                                                                       1,690
+`spares`_, one lane        GDS            0.542    0         0.045     130 on 120   0   1.42 mm2, 67%
 ========================== ============== ======== ========= ========= ============ === =============
 
 Overflow is the global router's count of tracks over capacity, and the gcell
@@ -81,6 +94,13 @@ power,electrical,slack`` on their GDS, and S8's is the whole run.
 figure missed, for the cause given in ``lane_rebuild``. The ``one_lane`` rows
 at global route give the tree stage's hold, and the row with the aim of
 0.075 ns is the flow's gate reading, not sign-off's.
+(7) Global routing stopped with an error at that overflow; the placed row's
+timing is from the same run. The ``congestion`` rows are release 1.4's netlist
+with the spare islands, and the logs of regions 1 and 2 were lost with their
+machine (record ``congestion``).
+(8) The ``spares`` rows are the flow's gate readings on the routed layouts, not
+sign-off's; release 1.4's sign-off readings are S14's and S15's in
+``signoff``.
 (5) ``make powerup``, the bench's eighteen runs from random power-up states of
 the RTL and its memories on two seeds: 36 of 36 pass on the testbench whose
 resets now fall together after power-up. On release 1.2's testbench each run
@@ -89,7 +109,7 @@ failed on 18 to 30 of 40 seeds.
 The gate that ``make route`` runs on every routed design, and the faults it was
 seen failing on, are in `flow_gate <flow_gate.rst>`_.
 
-``doc/layout.png`` is the routed layout of the row ``lane_rebuild``, S10,
+``doc/layout.png`` is the routed layout of the row ``spares``, release 1.4,
 drawn from its final DEF by ``flow/picture.tcl`` through ``make picture``.
 
 .. _first_placement: first_placement.rst
@@ -105,6 +125,8 @@ drawn from its final DEF by ``flow/picture.tcl`` through ``make picture``.
 .. _hold_correlation: hold_correlation.rst
 .. _lane_rebuild: lane_rebuild.rst
 .. _one_lane: one_lane.rst
+.. _congestion: congestion.rst
+.. _spares: spares.rst
 
 The cell counts of the first synthesis, by module, are in
 `first_synthesis <first_synthesis.rst>`_.
@@ -115,7 +137,10 @@ routed layout, drawn by ``make TOP=menkar_teq_one_lane picture``.
 The testbench's runs at both lane counts, and the noise reciprocal compared
 between them, are in `one_lane_bench <one_lane_bench.rst>`_.
 
-The whole sign-off runs S1 to S13, and the project's checks on the signed-off
-layouts, are in `signoff <signoff.rst>`_. ``signoff.csv`` holds the figures of
-release 1.3's two-lane layout (equal to S10's), the one-lane macro's from S12, and S6's of the ECO
-configuration of release 1.1, each written by ``signoff run --record``.
+The whole sign-off runs S1 to S17, the recording runs S14 and S15, and the
+project's checks on the judged layouts, are in `signoff <signoff.rst>`_.
+``signoff.csv`` holds the figures of release 1.4's layouts of both macros from
+S14 and S15, and S6's of the ECO configuration of release 1.1, each written by
+``signoff run --record``. The spare cells of release 1.4 are in
+`spares <spares.rst>`_ and the placement regions tried against the two-lane
+congestion in `congestion <congestion.rst>`_.

@@ -112,3 +112,40 @@ machine's own CI run of ``.ci/run`` on it, with the same ``ci.mk`` and
 A first try with ``env -i`` and only ``PATH`` and ``HOME`` set failed at once:
 synthesis found no ``PDK_ROOT``, and the power-up check found no cell models.
 The machine's CI keeps its environment, so that try says nothing about CI.
+
+Release 1.4
+-----------
+
+``ci.mk`` and ``.ci/run`` are release 1.3's. Both macros' flows now place the
+spare islands and the revision ties, so CI takes both macros with their spares
+through detailed routing and the gate, early sign-off on the placed designs
+(the spare gates' case analysis in), the equivalence proofs of both final
+netlists, which cover the revision bits, the floorplan checks with the island
+count, the spare islands' contents and their reach, and the power-up runs.
+
+We ran ``.ci/run`` on a fresh clone of commit b43ed32 in ``/work``, beside the
+locked files, with ``HOME`` set to an empty ``mktemp -d`` folder, at a lower
+priority (``nice 10``) while the whole ``make signoff`` of runs S16 and S17
+went on beside it. It passed in 1,124 s (18 min 44 s): lock passed for both
+configurations, design 14 of 14, bench 16 of 16 and coverage 3 of 3 for each,
+the mutants in 829 s at one lane and 1,092 s at two lanes, the power-up runs
+44 of 44 at two lanes and 42 of 42 at one lane, both flows through their gates, both final netlists
+equivalent to their RTL, early sign-off, and both floorplan checks 87 of 87
+(96 and 54 islands by the tile rule). We did not repeat it on an idle
+machine.
+
+What CI leaves to ``make signoff``, which runs it on every release:
+
+* the whole sign-off of each macro, with the goals, power, IR drop, DRC, LVS,
+  gate-level simulation and the comparison with the RTL;
+* the scan shift through every chain with the spare flops in it (``make
+  check-scan``) and the clock insertion with the spare gates
+  (``make check-insertion``);
+* the base fingerprint compare (``make fingerprint-check``), which needs the
+  GDS that CI does not build;
+* the views and their checks, the pin match across abutted copies, the
+  current density, the abstract route, the four-state reset and the model's
+  cases.
+
+The spares' census and power (``make spare-census``, ``make spare-power``)
+and the checks' planted faults (``make test-checks``) run in neither.

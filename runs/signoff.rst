@@ -501,3 +501,119 @@ checks took 10 min 39 s after the sign-off run.
 So from the one clean clone the two-lane macro passed ``make signoff`` with
 the release bars in S10, and the one-lane macro passed the same run and checks
 in S13, after S11 had failed and S12 had renewed its record.
+
+S14 and S15: release 1.4, recorded
+----------------------------------
+
+Release 1.4's layouts moved the recorded figures by more than sign-off's 2%
+(the two-lane cell area by 2.1%, its setup slack by more than 2% of the
+period, and both macros' exceptions and excepted endpoints, to which the
+spare gates' case analysis adds), and sign-off refuses ``--release`` and
+``--record`` together. So S14 (``menkar_teq``) and S15
+(``menkar_teq_one_lane``) ran ``signoff run --record`` with ``--only`` on the
+checks that give the recorded figures, on the layouts in the working tree
+built at eight threads from commit 8132806, the same ``6_final.def`` as the
+clean clone of S16 built (MD5 ``53b5ee80...`` at two lanes). Each ran
+``placement,slack,routing,power,size`` and then ``constrained,exceptions``::
+
+    S14  PASS size 2 of 2, placement 3 of 3, slack 39 of 39 (294 s),
+         power 4 of 4 (392 s), routing 6 of 6 (1065 s);
+         constrained 19 of 19, exceptions 3 of 3 (453 s)
+    S15  PASS size 2 of 2, placement 3 of 3, slack 39 of 39 (142 s),
+         power 4 of 4 (233 s), routing 6 of 6 (627 s);
+         constrained 19 of 19, exceptions 3 of 3 (239 s)
+
+They wrote ``runs/signoff.csv`` (commit 27a483c): two lanes 1,857,291 um2 of
+cells, 173.874 mW, setup +0.324 ns, hold +0.047 ns, 97,980 synthesized cells,
+58,567 timed and 5,870 excepted endpoints, 18 exceptions; one lane
+1,041,948 um2, 90.209 mW, setup +0.531 ns, hold +0.045 ns, 53,672 cells,
+36,319 and 5,562 endpoints, 18 exceptions.
+
+S16 and S17: release 1.4, both macros from one clean checkout
+-------------------------------------------------------------
+
+S16 and S17 are the two halves of one ``make signoff SIGNOFF_ARGS=--release``
+in a fresh clone of commit 27a483c in ``/work``, beside the locked files, with
+its build folder under ``/var/cache``. It built both layouts and their views
+from the committed files at eight threads (the two-lane ``6_final.def`` equal
+to the working tree's, MD5 ``53b5ee80...``), ran the whole sign-off of each
+configuration with the release bars, and then every project check on each
+layout. The whole command took 94 min 17 s and exited non-zero, for S16's
+goals. CI ran beside it for 19 of those minutes.
+
+S16, ``menkar_teq``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      14 of 14 items passed, 4 s
+    PASS  bench        16 of 16 items passed, 20 s
+    PASS  slack        39 of 39 items passed, 435 s
+    PASS  gatesim      24 of 24 items passed, 534 s
+    PASS  mutants      2 of 2 items passed, 543 s
+    PASS  power        4 of 4 items passed, 801 s
+    PASS  ir           2 of 2 items passed, 1409 s
+    PASS  drc          3 of 3 items passed, 2078 s
+    PASS  rtl          7 of 7 items passed, 2259 s
+    FAIL  goals        6 of 9 items passed, 0 s
+            fail power_mw: 173.87 (at most 173.75)
+            fail cell_area_um2: 1.8573e+06 (at most 1.85e+06)
+            fail placed_cells: 1.1661e+05 (at most 1.16e+05)
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL menkar_teq (not signed off): 30 passed; failed: goals; not applicable: frozen, levels, faults
+
+S17, ``menkar_teq_one_lane``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      14 of 14 items passed, 3 s
+    PASS  slack        39 of 39 items passed, 194 s
+    PASS  gatesim      24 of 24 items passed, 320 s
+    PASS  mutants      2 of 2 items passed, 370 s
+    PASS  power        4 of 4 items passed, 522 s
+    PASS  ir           2 of 2 items passed, 783 s
+    PASS  drc          3 of 3 items passed, 1102 s
+    PASS  rtl          7 of 7 items passed, 1336 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS menkar_teq_one_lane: 31 passed; not applicable: frozen, levels, faults
+
+============================== ==================== ==================== =================
+Figure                         S16 (two lanes)      S17 (one lane)       Limit or goal
+============================== ==================== ==================== =================
+setup slack, slow, ``func``    +0.324 ns            +0.531 ns            0
+hold slack, fast, both modes   +0.047 ns            +0.045 ns            0
+mean ``clk`` arrival, slow     1.958 ns             1.570 ns             --
+clock skew                     0.266 ns             0.257 ns             --
+IR drop, worst rail            0.075% (0.90 mV)     0.067% (0.80 mV)     3%
+power, workload                173.874 mW           90.209 mW            173.75 mW (two
+                                                                         lanes)
+cell area                      1,857,291 um2        1,041,948 um2        1,850,000 and
+                                                                         1,068,000 um2
+placed instances               116,614              62,733               116,000 and
+                                                                         64,750
+synthesized cells              97,980               53,672               --
+router violations, DRC         0, 0                 0, 0                 0
+mutants, all and control       29 of 30, 19 of 20   26 of 30, 19 of 20   85% and 70%
+lines, branches covered        99.8%, 98.4%         99.8%, 98.4%         90%
+============================== ==================== ==================== =================
+
+Sign-off's ``rtl`` check left 2,602 of 41,893 compare points at two lanes and
+1,282 of 24,968 at one lane on random cycles, besides the registers under
+``[[retimed]]``. The surviving mutants are 6 and 95 at two lanes and 4, 10,
+18, 27 and 105 at one lane, as at release 1.3 (record ``mutants``).
+
+The project checks on the same layouts, two lanes then one lane: floorplan
+87 of 87 each (96 and 54 spare islands by the tile rule, farthest logic flop
+156.9 and 148.6 um from an island), pin match 94 of 94 each (worst chain pair
+1.442 and 1.188 ns of 24.81 ns), insertion 12 of 12 each (latest ``clk``
+register 2.249 and 1.804 ns, spare flops 2.120 and 1.732 ns, memory leads
+0.300 to 0.545 and 0.344 to 0.561 ns), current density 20 of 20 each (worst
+13.0% and 20.2% of the limit, Metal1 rails), Liberty arcs 2,640 of 2,640 and
+1,992 of 1,992 in each mode (worst 2.2% and 1.9%), scan 8 of 8 each,
+four-state reset 11 of 11 on the RTL and the netlist each, the final netlists
+equivalent to their RTL, the model's cases written again unchanged with bench
+16 of 16 and coverage 3 of 3, the power-up runs 44 of 44 and 42 of 42, the
+abstract route 6 of 6 each (762 and 546 nets), and the base fingerprints
+matched, 24 of 24 figures each.
+
+So release 1.4 is not signed off: from one clean checkout in one invocation
+the one-lane macro passed with every project check, and the two-lane macro
+failed only its three goals (``runs/spares.rst``).
