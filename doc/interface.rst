@@ -325,7 +325,9 @@ Registers are 16 bits wide. Bits not listed read as 0 and are ignored on write.
      - [0] a block was dropped, [1] a noise reciprocal saturated (the
        quotient was clamped to 16383, or the error sum was 0; an exact
        quotient of 16383 does not count). Both are sticky and cleared by
-       ``rst_n``.
+       ``rst_n``. [2] reads 0 at metal revision 0 (release 1.4); from
+       metal revision 1 it is the LLR FIFO's high-water flag (see High-water
+       flag, planned).
    * - 0x1E
      - ``REVISION``
      - RO
@@ -439,6 +441,33 @@ so a status read never sees the snapshot registers change. A read of
 ``SNAPSHOT`` that returns 0 shows that the snapshot is ready to read. With the
 ``clk`` side out of reset this holds for every read decoded 6 T\ :sub:`clk` + 6
 T\ :sub:`reg` or more after the write's response.
+
+High-water flag, planned
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+This part states ``STAT_ERRORS`` bit 2 as metal revision 1 is to define it
+(:doc:`plan`, Spare cells and metal-only changes). Release 1.4 does not hold
+it: there the bit reads 0 and ``REVISION`` reads metal revision 0.
+
+The live flag is set at any ``clk`` edge at which the LLR FIFO has fewer than
+256 words free, the condition under which a pass-2 start drops its block.
+Each status snapshot copies the live flag into its snapshot register at the
+``clk`` edge that takes the snapshot, and clears the live flag at that edge.
+Where the two meet in one cycle:
+
+* A set at the snapshot's own edge is not in the copy, which holds the flag as
+  it stood before that edge; the live flag stays set after the edge and is
+  reported by the next snapshot.
+* A set at an earlier edge is in the copy, and the live flag is clear after
+  the snapshot's edge unless the condition holds at that edge too.
+* ``STAT_ERRORS`` reads the copy, so bit 2 says whether the FIFO reached the
+  level between the previous snapshot and the edge before this one.
+
+``rst_n`` clears the live flag and leaves the copy alone. The copy clears with
+the other snapshot registers, only under the held reset (Resets). A read in
+the first cycle after ``rst_n`` alone ends therefore returns the copy of the
+last snapshot; after ``reg_rst_n`` alone ends, the same; after both end
+together, bit 2 reads 0 until the first snapshot that finds the flag set.
 
 Resets
 ------
