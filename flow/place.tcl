@@ -74,6 +74,7 @@ share_tie_cells sg13g2_tielo L_LO $env(GROUP_FANOUT) $env(GROUP_SPAN)
 share_tie_cells sg13g2_tiehi L_HI $env(GROUP_FANOUT) $env(GROUP_SPAN)
 global_connect
 repair_design
+join_spare_leaves $env(GROUP_FANOUT)
 
 detailed_placement
 check_placement -verbose

@@ -223,6 +223,73 @@ proc connect_spare {inst pin net} {
     $net setDoNotTouch $kept
 }
 
+# Spare reset and scan-enable pins wait until the trees of these nets are built, then join the leaf net nearest
+# to them. Joined at the root, the islands' loads, one pair a tile, had repair add a branch to almost every island.
+set spare_leaf_joins {}
+
+proc join_spare_leaves {max_fanout} {
+    set joined 0
+    set farthest 0
+    set trees {}
+    foreach {inst pin root} $::spare_leaf_joins {
+        # each net of the root's buffer tree with its load count and the places of its functional loads
+        if {![dict exists $trees [$root getName]]} {
+            set pending [list $root]
+            set nets {}
+            while {[llength $pending]} {
+                set net [lindex $pending 0]
+                set pending [lrange $pending 1 end]
+                set count 0
+                set places {}
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} continue
+                    incr count
+                    set load [$iterm getInst]
+                    if {[regexp {^sg13g2_buf_} [[$load getMaster] getName]]} {
+                        set next [[$load findITerm X] getNet]
+                        if {$next ne "NULL"} {
+                            lappend pending $next
+                        }
+                    } elseif {![string match spare_* [$load getName]]} {
+                        lassign [$iterm getAvgXY] found lx ly
+                        if {$found} {
+                            lappend places $lx $ly
+                        }
+                    }
+                }
+                dict set nets [$net getName] [list $net $count $places]
+            }
+            dict set trees [$root getName] $nets
+        }
+        set nets [dict get $trees [$root getName]]
+
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set best ""
+        dict for {name entry} $nets {
+            lassign $entry net count places
+            if {$count >= $max_fanout} continue
+            foreach {lx ly} $places {
+                set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $name]
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "no leaf of [$root getName] for [$inst getName]/$pin"
+        }
+        lassign [dict get $nets [lindex $best 1]] net count places
+        connect_spare $inst $pin $net
+        dict set trees [$root getName] [lindex $best 1] [list $net [expr {$count + 1}] $places]
+        set farthest [expr {max($farthest, [lindex $best 0])}]
+        incr joined
+    }
+    puts [format "spare leaves: %d reset and scan-enable pins joined their nearest leaf nets, the farthest %.1f um away" \
+        $joined [ord::dbu_to_microns $farthest]]
+}
+
 proc place_spare_islands {} {
     global spare_tile spare_tie_fanout spare_cells
     set db [ord::get_db]
@@ -373,8 +440,8 @@ proc place_spare_islands {} {
         set reset [expr {$band eq "register" ? $reg_clk_reset : $clk_reset}]
         foreach name {flop0 flop1} {
             set flop [dict get $cells $name]
-            connect_spare $flop RESET_B $reset
-            connect_spare $flop SCE $scan_enable
+            lappend ::spare_leaf_joins $flop RESET_B $reset
+            lappend ::spare_leaf_joins $flop SCE $scan_enable
             dict lappend flops_by_band $band $flop
         }
         dict lappend islands_by_band $band [list $x $y [lindex $ties end] $prefix]
@@ -435,7 +502,7 @@ proc place_spare_islands {} {
 
         connect_spare $gate CLK [expr {$band eq "register" ? $reg_clk_net : $clk_net}]
         connect_spare $gate GATE $tie
-        connect_spare $gate SCE $scan_enable
+        lappend ::spare_leaf_joins $gate SCE $scan_enable
         set clock [odb::dbNet_create $block "spare_gate_${band}_clk"]
         connect_spare $gate GCLK $clock
         foreach flop [dict get $flops_by_band $band] {
