@@ -22,6 +22,47 @@ foreach inst [[ord::get_db_block] getInsts] {
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15
 
+# The tree builder treats the spare flops as functional sinks: 38 of the 96 two-lane islands got two leaves,
+# and the spare trees held 16 sg13g2_buf_16 for one or two flops a leaf. Each island's flops now share one leaf,
+# the spare leaves become sg13g2_buf_4 and the buffers above them sg13g2_buf_8.
+proc remove_empty_branch {net} {
+    if {[llength [$net getITerms]] != 1} return
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![string match clkbuf_*spare_gate_* [$driver getName]]} return
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    remove_empty_branch $input
+}
+
+set block [ord::get_db_block]
+set islands {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(.*spare_\d+_\d+)_flop0$} [$inst getName] -> island]} {
+        lappend islands $inst $island
+    }
+}
+set merged 0
+foreach {inst island} $islands {
+    set leaf [[$inst findITerm CLK] getNet]
+    set other [[$block findInst ${island}_flop1] findITerm CLK]
+    set dropped [$other getNet]
+    if {$dropped eq $leaf} continue
+    $other disconnect
+    $other connect $leaf
+    remove_empty_branch $dropped
+    incr merged
+}
+set resized 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_*spare_gate_* [$inst getName]]} continue
+    set size [expr {[string match clkbuf_leaf_* [$inst getName]] ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+    if {[[$inst getMaster] getName] ni {sg13g2_buf_8 sg13g2_buf_16} || [[$inst getMaster] getName] eq $size} continue
+    $inst swapMaster [[ord::get_db] findMaster $size]
+    incr resized
+}
+puts "spare trees: $merged islands joined on one leaf, $resized buffers made smaller"
+
 source [file join [file dirname [info script]] memory_clock.tcl]
 # The plan asks for about 0.5 ns. The taps come in steps of 0.04 to 0.08 ns down the tree, and at an aim of
 # 0.5 one capture flop of T1 read 0.707 ns once routed, over the 0.7 ns that the memory inputs allow.
