@@ -15,6 +15,10 @@ synthesize_by_module = BY_MODULE=1 MEMORIES="$(MEMORIES)" THREADS=$(THREADS) gat
 layout = laypnr -threads $(THREADS) -no_splash -exit $(1) \
 	> $(FLOW_OUT)/logs/$(2).log 2>&1 || { tail -20 $(FLOW_OUT)/logs/$(2).log; false; }
 
+# Post-route hold repair in laypnr pads every end that meets hold narrowly unless -hold_missed_only is given: on the
+# two-lane layout of release 1.4 that was 560 buffers for 33 ends under the margin, 311 of them on scan paths.
+export ECO_HOLD_OPTIONS := -hold_missed_only
+
 SYNTHESIS_VERSION = gatesyn --version
 LAYOUT_VERSION = laypnr -version
 EQUIVALENCE_VERSION = eqcheck --version
