@@ -57,7 +57,8 @@ proc eco_round {} {
     set_route_adjustments
     global_route -start_incremental
 
-    repair_timing -hold -hold_margin $env(ECO_HOLD_MARGIN)
+    # The router's own hold options (tools/) keep the repair to the ends that miss the margin.
+    repair_timing -hold -hold_margin $env(ECO_HOLD_MARGIN) {*}$env(ECO_HOLD_OPTIONS)
     repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN)
 
     # Hold buffers in front of memory pins can break the pins' own slew limit, which repair_timing leaves.
