@@ -96,7 +96,7 @@ module menkar_teq #(
     logic [13:0]       snap_recip;
     logic [15:0]       snap_blocks;
     logic [15:0]       snap_drops;
-    logic [1:0]        snap_errors;
+    logic [2:0]        snap_errors;
 
     teq_reg_chain u_reg_chain (
         .reg_clk       (reg_clk),
@@ -183,6 +183,7 @@ module menkar_teq #(
     logic [15:0]           stat_drops;
     logic                  stat_drop_error;
     logic                  stat_saturated;
+    logic                  fifo_high_water;
 
     teq_coef_sets u_coef_sets (
         .clk            (clk),
@@ -221,6 +222,7 @@ module menkar_teq #(
         .stat_blocks    (stat_blocks),
         .stat_drops     (stat_drops),
         .stat_errors    ({stat_saturated, stat_drop_error}),
+        .high_water     (fifo_high_water),
         .snap_recip     (snap_recip),
         .snap_blocks    (snap_blocks),
         .snap_drops     (snap_drops),
@@ -689,7 +691,8 @@ module menkar_teq #(
         .out_data        (fifo_data),
         .out_take        (fifo_take),
         .stat_drops      (stat_drops),
-        .stat_drop_error (stat_drop_error)
+        .stat_drop_error (stat_drop_error),
+        .high_water      (fifo_high_water)
     );
 
     teq_output #(

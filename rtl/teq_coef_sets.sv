@@ -51,10 +51,11 @@ module teq_coef_sets (
     input  logic [15:0]            stat_blocks,
     input  logic [15:0]            stat_drops,
     input  logic [1:0]             stat_errors,
+    input  logic                   high_water,
     output logic [13:0]            snap_recip,
     output logic [15:0]            snap_blocks,
     output logic [15:0]            snap_drops,
-    output logic [1:0]             snap_errors
+    output logic [2:0]             snap_errors
 );
 
     // A block stays in flight for 896 cycles after it opens, through its fill and both passes.
@@ -281,12 +282,25 @@ module teq_coef_sets (
 
     assign snap_ack = snap_ack_q;
 
+    // high-water flag
+    // Each snapshot copies the flag as it stands before its edge and clears it at that edge,
+    // unless the FIFO is above its high water at that same edge, so no set is ever lost.
+    logic high_water_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            high_water_q <= 1'b0;
+        end else begin
+            high_water_q <= high_water || (high_water_q && !snap_take);
+        end
+    end
+
     // snapshot registers
     logic        snapshot_clk;
     logic [13:0] snap_recip_q;
     logic [15:0] snap_blocks_q;
     logic [15:0] snap_drops_q;
-    logic [1:0]  snap_errors_q;
+    logic [2:0]  snap_errors_q;
 
     teq_clock_gate u_snapshot_gate (
         .clk         (clk),
@@ -300,12 +314,12 @@ module teq_coef_sets (
             snap_recip_q  <= 14'd0;
             snap_blocks_q <= 16'd0;
             snap_drops_q  <= 16'd0;
-            snap_errors_q <= 2'd0;
+            snap_errors_q <= 3'd0;
         end else begin
             snap_recip_q  <= stat_recip;
             snap_blocks_q <= stat_blocks;
             snap_drops_q  <= stat_drops;
-            snap_errors_q <= stat_errors;
+            snap_errors_q <= {high_water_q, stat_errors};
         end
     end
 

@@ -4,6 +4,7 @@
 // alone at the end of a block is written by itself. Reads fetch a pair in cycles without a write
 // and fill a six-word skid buffer toward the port registers. A block is accepted at its pass-2 start
 // only when the words stored and reserved leave room for 256 more; otherwise all of it is dropped.
+// The same test, taken in every cycle, gives the high-water level for the status.
 
 module teq_llr_fifo #(
     parameter int LANES = 2
@@ -30,7 +31,8 @@ module teq_llr_fifo #(
 
     // status
     output logic [15:0]         stat_drops,
-    output logic                stat_drop_error
+    output logic                stat_drop_error,
+    output logic                high_water
 );
 
     localparam int         WORD = 30 * LANES;
@@ -52,10 +54,14 @@ module teq_llr_fifo #(
     logic        drop_q;
     logic [15:0] drops_q;
     logic        drop_error_q;
+    logic        room;
     logic        accept_now;
     logic [9:0]  read_ptr_q;
 
-    assign accept_now = start_q && (total_q <= ACCEPT_LIMIT);
+    // One comparison serves the accept decision and the high-water level.
+    assign room       = total_q <= ACCEPT_LIMIT;
+    assign accept_now = start_q && room;
+    assign high_water = !room;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -46,7 +46,7 @@ module teq_regfile #(
     input  logic [13:0]       snap_recip,
     input  logic [15:0]       snap_blocks,
     input  logic [15:0]       snap_drops,
-    input  logic [1:0]        snap_errors
+    input  logic [2:0]        snap_errors
 );
 
     localparam logic [7:0] ADDR_COMMIT = 8'h10;
@@ -366,7 +366,7 @@ module teq_regfile #(
             ADDR_STAT_RECIP: read_data = {2'd0, snap_recip};
             ADDR_STAT_BLOCKS: read_data = snap_blocks;
             ADDR_STAT_DROPS: read_data = snap_drops;
-            ADDR_STAT_ERRORS: read_data = {14'd0, snap_errors};
+            ADDR_STAT_ERRORS: read_data = {13'd0, snap_errors};
             ADDR_REVISION: read_data = {10'd0, 2'(LANES), metal_revision};
             ADDR_ID: read_data = ID_VALUE;
             default: read_data = 16'd0;

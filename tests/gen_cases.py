@@ -43,12 +43,20 @@ COMMIT_NOMINAL = 10
 COMMIT_MARGIN = 64
 REG_CYCLE = 4
 LATENCY_LIMIT = 600
+SLIP_CYCLES = 8
 
 # Nominal output timing, for the FIFO and for reset cuts
 PASS2_START = 544
 SCALER_OUT = 578
 FIRST_WORD = 585
 FIFO_WORDS = 512
+
+# High water: fewer than 256 words free. A word is fetched from the memories between 0 and
+# HIGH_WATER_LEAD cycles before it leaves at the port, and an interval of high water is
+# trusted only HIGH_WATER_MARGIN cycles away from any edge of a snapshot window.
+HIGH_WATER = FIFO_WORDS - 256
+HIGH_WATER_LEAD = 16
+HIGH_WATER_MARGIN = 4
 
 # Block flags
 REQUIRED = 1
@@ -400,10 +408,13 @@ class Case:
         self.clock_stops[cycle] = int(nanoseconds * 1000)
 
     def snapshot_reads(self, reads, **options):
-        self.write(SNAPSHOT, 1, **options)
+        """A snapshot and reads of it; returns the SNAPSHOT write and the reads."""
+        snapshot = self.write(SNAPSHOT, 1, **options)
         self.op(POLL, SNAPSHOT, 0, 0, EXPECT_OK, 0, 0x3, tries=16)
+        done = []
         for address, value, mask, expect in reads:
-            self.read(address, value, mask, expect)
+            done.append(self.read(address, value, mask, expect))
+        return snapshot, done
 
     def commit_times(self, segment, shift=None):
         origin, end = self.segments()[segment]
@@ -586,8 +597,11 @@ class Case:
                         outcomes.append(self.fifo_run(blocks, decision, write, read, held))
         return outcomes
 
-    def fifo_run(self, blocks, decision, write, read, held):
-        """Per block: None when rst_n comes before its pass 2, else (accepted, last exit)."""
+    def fifo_run(self, blocks, decision, write, read, held, events=None):
+        """Per block: None when rst_n comes before its pass 2, else (accepted, last exit).
+
+        With events, each segment's claims (decision cycle, words) and word exits go there too.
+        """
         ready = list(self.ready) + [1] * 4000
         next_ready = [0] * len(ready)
         following = len(ready)
@@ -622,9 +636,73 @@ class Case:
                 last = reads[-1] + 1 if reads else 0
                 reads.append(next_ready[max(base + i + read, last)])
             result.append((True, reads[-1]))
+            if events is not None:
+                claims, exits, _ = events.setdefault(segment, ([], [], block['end']))
+                claims.append((start, len(block['words'])))
+                exits += reads[-len(block['words']):]
             if max_fill(writes, reads) > FIFO_WORDS:
                 raise ValueError('%s: the FIFO model overflowed' % self.name)
         return result
+
+    def high_water_runs(self, blocks):
+        """Per FIFO outcome, the cycles of high water: the widest and the narrowest reading."""
+        runs = []
+        for decision in (-3, 0, 3):
+            for write in (-3, 0, 4):
+                for read in (2, 5, 8):
+                    for held in (0, 2):
+                        events = {}
+                        self.fifo_run(blocks, decision, write, read, held, events)
+                        runs.append((high_intervals(events, 0),
+                                     high_intervals(events, HIGH_WATER_LEAD)))
+        return runs
+
+    def op_bounds(self, index):
+        """Earliest and latest clk cycle at which the bench can issue operation index."""
+        earlier = [op['at'] for op in self.ops[:index + 1] if op['at']]
+        later = [op['at'] for op in self.ops[index:] if op['at']]
+        return (earlier[-1] if earlier else 0,
+                later[0] + SLIP_CYCLES if later else self.length)
+
+    def snapshot_bounds(self, index):
+        """Earliest and latest cycle of the snapshot edge that operation index starts.
+
+        The level crosses the chain and the synchronizer first. A request that reaches the clk
+        side during rst_n waits for its release.
+        """
+        first, last = self.op_bounds(index)
+        low, high = first + 2, last + 5 * self.reg_cycle + 8
+        segments = self.segments()
+        for (_, reset), (release, _) in zip(segments, segments[1:]):
+            if reset <= high < release:
+                high = release + 8
+        return low, high
+
+    def high_water_bit(self, runs, snapshot):
+        """STAT_ERRORS bit 2 after the snapshot of operation snapshot: 1, 0 or None (either).
+
+        The copy holds the live flag as it stood before the snapshot's edge, so it covers the
+        cycles from the last snapshot before it, or from the last rst_n, up to that edge.
+        """
+        low, high = self.snapshot_bounds(snapshot)
+        earlier = [position for position, op in enumerate(self.ops[:snapshot])
+                   if op['write'] and op['addr'] == SNAPSHOT and op['wdata'] & 1
+                   and not op['hop'] and op['expect'] != EXPECT_ERROR]
+        taken = [position for position in earlier
+                 if self.ops[position]['kind'] == ACCESS and self.ops[position]['expect'] == EXPECT_OK]
+        releases = [origin for origin, _ in self.segments() if origin <= low]
+        start = releases[-1] if releases else 0
+        widest_from = max(start, self.snapshot_bounds(taken[-1])[0]) if taken else start
+        narrowest_from = max([start] + [self.snapshot_bounds(p)[1] for p in earlier])
+        possible = any(overlaps(wide, widest_from - HIGH_WATER_MARGIN, high + HIGH_WATER_MARGIN)
+                       for wide, _ in runs)
+        certain = all(overlaps(narrow, narrowest_from + HIGH_WATER_MARGIN, low - HIGH_WATER_MARGIN)
+                      for _, narrow in runs)
+        if certain:
+            return 1
+        if not possible:
+            return 0
+        return None
 
     def block_flags(self, blocks):
         outcomes = self.predict_fifo(blocks)
@@ -665,6 +743,14 @@ class Case:
         blocks = self.expected()
         flags, drops_min, drops_max = self.block_flags(blocks)
         self.check_edges(blocks)
+        runs = None
+        for op in self.ops:
+            if 'high_water' in op:
+                runs = runs or self.high_water_runs(blocks)
+                op['high_water_bit'] = self.high_water_bit(runs, op['high_water'])
+                if op['high_water_bit'] is None:
+                    op['rmask'] &= ~4
+                op['rdata'] = with_high_water(op['rdata'], op['high_water_bit'] or 0)
         for op in self.ops:
             if callable(op['rdata']):
                 op['rdata'] = op['rdata'](blocks) & 0xFFFF
@@ -754,7 +840,9 @@ class Case:
         errors2 = sum(g[1] for g in gains)
         bits = sum(len(b['words']) * self.lanes * (5 if b['mod'] else 4) for b in blocks
                    if self.bit_errors(b)[0] is not None)
+        high_water = [op['high_water_bit'] for op in self.ops if 'high_water' in op]
         return {'name': self.name, 'cycles': self.length, 'ops': len(self.ops),
+                'high_water': high_water,
                 'blocks': len(blocks), 'required': sum(1 for f in flags if f & REQUIRED),
                 'words': sum(len(b['words']) for b in blocks),
                 'drops': (drops_min, drops_max) if self.expect_drops else None,
@@ -841,7 +929,44 @@ def status_check(case, at, drops=False):
         (STAT_ERRORS, errors, 0xFFFF, EXPECT_OK),
         (STAT_DROPS, 0, 0xFFFF, EXPECT_DROPS if drops else EXPECT_OK),
     ]
-    case.snapshot_reads(reads, at=at)
+    snapshot, done = case.snapshot_reads(reads, at=at)
+
+    # bit 2, the high-water flag, from the FIFO prediction once the case is complete
+    done[2]['high_water'] = case.ops.index(snapshot)
+
+
+def high_intervals(events, lead):
+    """Cycle ranges [begin, end) with fewer than 256 words free, from a FIFO run's events.
+
+    The total counts every word of an accepted block from its decision and each word until it
+    is fetched, lead cycles before it leaves, and restarts at 0 with each rst_n.
+    """
+    intervals = []
+    for claims, exits, end in events.values():
+        steps = sorted([(t, words) for t, words in claims] + [(t - lead, -1) for t in exits])
+        total = 0
+        begin = None
+        for t, step in steps:
+            if t >= end:
+                break
+            total += step
+            if total > HIGH_WATER and begin is None:
+                begin = t
+            elif total <= HIGH_WATER and begin is not None:
+                intervals.append((begin, t))
+                begin = None
+        if begin is not None:
+            intervals.append((begin, end))
+    return intervals
+
+
+def with_high_water(low_bits, bit):
+    return lambda blocks: low_bits(blocks) | bit << 2
+
+
+def overlaps(intervals, first, last):
+    """Whether any interval holds a cycle in [first, last)."""
+    return any(begin < last and end > first for begin, end in intervals)
 
 
 def revision_value(lanes):
@@ -2110,6 +2235,19 @@ def write_readme(summaries):
         'internal latencies and the stalls are placed so that every prediction',
         'agrees, which leaves the exact free-space threshold unprobed.',
         '',
+        '``STAT_ERRORS`` bit 2, the high-water flag, is predicted from the same FIFO',
+        'runs. Each accepted block counts all its words from its decision, and each',
+        'word counts until it is fetched, between 0 and %d cycles before it leaves.' % HIGH_WATER_LEAD,
+        'Bit 2 is expected set when every run has fewer than 256 words free at least',
+        '%d cycles inside the window of the snapshot (from the previous snapshot or' % HIGH_WATER_MARGIN,
+        '``rst_n`` up to its own edge), and clear when no run comes within %d cycles' % HIGH_WATER_MARGIN,
+        'of that window. Otherwise the bit is left out of the comparison, which no',
+        'case needs at present. Note that a continuous carrier sets the flag even with',
+        '``llr_ready`` high, since each block is accepted while the last words of the',
+        'one before are still to be written. The cases that expect bit 2 clear never',
+        'reach the high water at all, so no case checks that a snapshot clears the',
+        'flag.',
+        '',
         'The one commit that lands next to an opening is in ``carried``. Its request',
         'is held through ``rst_n``, and the clk side\'s synchronizer leaves reset on',
         'the same edge as the scheduler, so with the first pair on the first',
@@ -2206,11 +2344,13 @@ def main():
             case, title = builder(lanes)
             summary = case.write_files(title)
             summaries.append(summary)
+            high_water = ' '.join('x' if bit is None else str(bit) for bit in summary['high_water'])
             print('%-11s %d %5d cycles %3d ops %3d blocks (%d required) %6d words  '
-                  'bit errors %d / %d of %d%s'
+                  'bit errors %d / %d of %d%s%s'
                   % (case.name, lanes, summary['cycles'], summary['ops'], summary['blocks'],
                      summary['required'], summary['words'], *summary['errors'],
-                     '  drops %d to %d' % summary['drops'] if summary['drops'] else ''))
+                     '  drops %d to %d' % summary['drops'] if summary['drops'] else '',
+                     '  high water %s' % high_water if high_water else ''))
             for index, symbols, error_sum, one, two in summary['comparison'] or []:
                 print('    block %2d  n %3d  S %9d  R %5d at one lane, %5d at two'
                       % (index, symbols, error_sum, one, two))
