@@ -50,8 +50,7 @@ module teq_coef_sets (
     input  logic [13:0]            stat_recip,
     input  logic [15:0]            stat_blocks,
     input  logic [15:0]            stat_drops,
-    input  logic [1:0]             stat_errors,
-    input  logic                   high_water,
+    input  logic [2:0]             stat_errors,
     output logic [13:0]            snap_recip,
     output logic [15:0]            snap_blocks,
     output logic [15:0]            snap_drops,
@@ -283,15 +282,16 @@ module teq_coef_sets (
     assign snap_ack = snap_ack_q;
 
     // high-water flag
-    // Each snapshot copies the flag as it stands before its edge and clears it at that edge,
-    // unless the FIFO is above its high water at that same edge, so no set is ever lost.
+    // stat_errors[2] is the FIFO's live high-water level. Each snapshot copies the flag as it stands
+    // before its edge and clears it at that edge, unless the level is high at that same edge, so no
+    // set is lost between two snapshots.
     logic high_water_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             high_water_q <= 1'b0;
         end else begin
-            high_water_q <= high_water || (high_water_q && !snap_take);
+            high_water_q <= stat_errors[2] || (high_water_q && !snap_take);
         end
     end
 
@@ -319,7 +319,7 @@ module teq_coef_sets (
             snap_recip_q  <= stat_recip;
             snap_blocks_q <= stat_blocks;
             snap_drops_q  <= stat_drops;
-            snap_errors_q <= {high_water_q, stat_errors};
+            snap_errors_q <= {high_water_q, stat_errors[1:0]};
         end
     end
 
