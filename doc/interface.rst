@@ -325,15 +325,16 @@ Registers are 16 bits wide. Bits not listed read as 0 and are ignored on write.
      - [0] a block was dropped, [1] a noise reciprocal saturated (the
        quotient was clamped to 16383, or the error sum was 0; an exact
        quotient of 16383 does not count). Both are sticky and cleared by
-       ``rst_n``. [2] reads 0 at metal revision 0 (release 1.4); from
-       metal revision 1 it is the LLR FIFO's high-water flag (see High-water
-       flag, planned).
+       ``rst_n``. [2] the LLR FIFO reached its high water since the
+       previous snapshot (see High-water flag). At metal revision 0
+       (release 1.4) bit 2 reads 0.
    * - 0x1E
      - ``REVISION``
      - RO
      - [3:0] metal revision, [5:4] lane count (2 on ``menkar_teq``, 1 on
-       ``menkar_teq_one_lane``). At release 1.4 it reads 0x0020 on
-       ``menkar_teq`` and 0x0010 on ``menkar_teq_one_lane``.
+       ``menkar_teq_one_lane``). At release 1.5 it reads 0x0021 on
+       ``menkar_teq`` and 0x0011 on ``menkar_teq_one_lane``. At release 1.4
+       the metal revision reads 0 (0x0020 and 0x0010).
    * - 0x1F
      - ``ID``
      - RO
@@ -343,8 +344,9 @@ Addresses 0x12 to 0x17, 0x1C, 0x1D and 0x20 to 0xFF are unmapped.
 
 Software reads ``REVISION`` to learn which size of the macro it runs on and
 at which metal revision, since both sizes read the same ``ID``. Release 1.4 is
-revision 0 at both sizes. A later change made in the metal layers alone raises
-the revision in [3:0] and leaves the lane count as it is.
+metal revision 0 and release 1.5 is metal revision 1, at both sizes. Each
+change made in the metal layers alone raises the revision in [3:0] and leaves
+the lane count as it is.
 
 Coefficient sets and commit
 ---------------------------
@@ -442,32 +444,40 @@ so a status read never sees the snapshot registers change. A read of
 ``clk`` side out of reset this holds for every read decoded 6 T\ :sub:`clk` + 6
 T\ :sub:`reg` or more after the write's response.
 
-High-water flag, planned
-~~~~~~~~~~~~~~~~~~~~~~~~
+High-water flag
+~~~~~~~~~~~~~~~
 
-This part states ``STAT_ERRORS`` bit 2 as metal revision 1 is to define it
-(:doc:`plan`, Spare cells and metal-only changes). Release 1.4 does not hold
-it: there the bit reads 0 and ``REVISION`` reads metal revision 0.
+``STAT_ERRORS`` bit 2 is the high-water flag of metal revision 1, release 1.5
+(:doc:`plan`, Spare cells and metal-only changes). At metal revision 0
+(release 1.4) the bit reads 0 and ``REVISION`` reads metal revision 0.
 
 The live flag is set at any ``clk`` edge at which the LLR FIFO has fewer than
 256 words free, the condition under which a pass-2 start drops its block.
+The count of words includes those that accepted blocks have still to write, as
+for the drop. A continuous carrier therefore sets the flag even with
+``llr_ready`` always high, because each block is accepted while the last words
+of the block before it are still on their way to the FIFO. A dropped block
+shows in bit 0, not in bit 2.
+
 Each status snapshot copies the live flag into its snapshot register at the
 ``clk`` edge that takes the snapshot, and clears the live flag at that edge.
 Where the two meet in one cycle:
 
 * A set at the snapshot's own edge is not in the copy, which holds the flag as
-  it stood before that edge; the live flag stays set after the edge and is
+  it stood before that edge. The live flag stays set after the edge and is
   reported by the next snapshot.
 * A set at an earlier edge is in the copy, and the live flag is clear after
   the snapshot's edge unless the condition holds at that edge too.
 * ``STAT_ERRORS`` reads the copy, so bit 2 says whether the FIFO reached the
-  level between the previous snapshot and the edge before this one.
+  level at any edge from the previous snapshot's edge, or from the end of a
+  later ``rst_n``, up to the edge before this snapshot's.
 
-``rst_n`` clears the live flag and leaves the copy alone. The copy clears with
-the other snapshot registers, only under the held reset (Resets). A read in
-the first cycle after ``rst_n`` alone ends therefore returns the copy of the
-last snapshot; after ``reg_rst_n`` alone ends, the same; after both end
-together, bit 2 reads 0 until the first snapshot that finds the flag set.
+``rst_n`` clears the live flag and leaves the copy alone. ``reg_rst_n`` alone
+leaves both. The copy clears with the other snapshot registers, only under the
+held reset (Resets). A read in the first cycle after ``rst_n`` alone ends
+therefore returns the copy of the last snapshot, and so does a read after
+``reg_rst_n`` alone ends. After both end together, bit 2 reads 0 until the
+first snapshot that finds the flag set.
 
 Resets
 ------
@@ -536,7 +546,7 @@ registers partly cleared.
      - kept
      - cleared to zero
      - cleared to zero
-   * - datapath, status counters and sticky errors
+   * - datapath, status counters, sticky errors and the live high-water flag
      - kept
      - cleared
      - cleared
