@@ -6,7 +6,7 @@
 
 module menkar_teq #(
     parameter int         LANES = 2,
-    parameter logic [3:0] METAL_REVISION = 4'd0
+    parameter logic [3:0] METAL_REVISION = 4'd1
 ) (
     input  logic                clk,
     input  logic                reg_clk,
@@ -96,7 +96,7 @@ module menkar_teq #(
     logic [13:0]       snap_recip;
     logic [15:0]       snap_blocks;
     logic [15:0]       snap_drops;
-    logic [1:0]        snap_errors;
+    logic [2:0]        snap_errors;
 
     teq_reg_chain u_reg_chain (
         .reg_clk       (reg_clk),
@@ -183,6 +183,7 @@ module menkar_teq #(
     logic [15:0]           stat_drops;
     logic                  stat_drop_error;
     logic                  stat_saturated;
+    logic                  fifo_high_water;
 
     teq_coef_sets u_coef_sets (
         .clk            (clk),
@@ -220,7 +221,7 @@ module menkar_teq #(
         .stat_recip     (stat_recip),
         .stat_blocks    (stat_blocks),
         .stat_drops     (stat_drops),
-        .stat_errors    ({stat_saturated, stat_drop_error}),
+        .stat_errors    ({fifo_high_water, stat_saturated, stat_drop_error}),
         .snap_recip     (snap_recip),
         .snap_blocks    (snap_blocks),
         .snap_drops     (snap_drops),
@@ -689,7 +690,8 @@ module menkar_teq #(
         .out_data        (fifo_data),
         .out_take        (fifo_take),
         .stat_drops      (stat_drops),
-        .stat_drop_error (stat_drop_error)
+        .stat_drop_error (stat_drop_error),
+        .high_water      (fifo_high_water)
     );
 
     teq_output #(
