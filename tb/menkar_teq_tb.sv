@@ -38,6 +38,8 @@ module menkar_teq_tb;
     localparam int EXPECT_DROPS = 3;
     localparam int EXPECT_READ = 4;
     localparam int EXPECT_EITHER = 5;
+    localparam int EXPECT_REVISION = 6;
+    localparam int EXPECT_HIGH_WATER = 7;
 
     localparam int ACCEPT_EDGE = 3;
 
@@ -88,6 +90,10 @@ module menkar_teq_tb;
     int reg_issue_edge = -100;
     int max_errors = 20;
     bit dump_words = 1'b0;
+
+    // The metal revision under test, 1 for release 1.5 unless +metal_revision= says otherwise. It
+    // gives REVISION[3:0] and whether STAT_ERRORS bit 2 is the high-water flag or reads 0.
+    int metal_revision = 1;
 
     // ports
     logic        clk = 1'b0;
@@ -170,6 +176,7 @@ module menkar_teq_tb;
             case_name = {test_name, "_", domain};
         dump_words = $test$plusargs("dump");
         void'($value$plusargs("max_errors=%d", max_errors));
+        void'($value$plusargs("metal_revision=%d", metal_revision));
         if (!$value$plusargs("period_ns=%f", period_ns))
             period_ns = 6.25;
         foreach (info[i])
@@ -411,6 +418,7 @@ module menkar_teq_tb;
     logic [15:0] expect_rdata [int];
     logic [15:0] expect_mask  [int];
     int          expect_op    [int];
+    int          expect_label [int];
     logic [15:0] seen_rdata   [int];
 
     int          forward_op    [int];
@@ -471,6 +479,11 @@ module menkar_teq_tb;
                 if (rsp_out_rdata !== '0)
                     fail($sformatf("register operation %0d: refused with rdata %h",
                                    expect_op[reg_edge], rsp_out_rdata));
+            end else if (kind == EXPECT_REVISION) begin
+                check_revision(expect_label[reg_edge]);
+            end else if (kind == EXPECT_HIGH_WATER) begin
+                check_high_water(expect_label[reg_edge], expect_rdata[reg_edge],
+                                 expect_mask[reg_edge]);
             end else if (kind == EXPECT_DROPS) begin
                 if (rsp_out_rdata !== dropped[15:0])
                     fail($sformatf("STAT_DROPS reads %0d, but %0d blocks are missing",
@@ -484,6 +497,27 @@ module menkar_teq_tb;
         end
         if (expect_kind.exists(reg_edge))
             expect_kind.delete(reg_edge);
+    endfunction
+
+    function automatic void check_revision(int label);
+        logic [15:0] expected;
+        expected = {10'd0, 2'(LANES), 4'(metal_revision)};
+        $display("check %0d: REVISION reads %h, expected %h", label, rsp_out_rdata, expected);
+        if (rsp_out_rdata !== expected)
+            fail($sformatf("check %0d: REVISION reads %h, expected %h (lane count %0d, metal revision %0d)",
+                           label, rsp_out_rdata, expected, LANES, metal_revision));
+    endfunction
+
+    // Below metal revision 1 STAT_ERRORS bit 2 reads 0 whatever the FIFO did.
+    function automatic void check_high_water(int label, logic [15:0] rdata, logic [15:0] mask);
+        logic [15:0] expected;
+        expected = rdata;
+        if (metal_revision < 1)
+            expected[2] = 1'b0;
+        $display("check %0d: STAT_ERRORS reads %h, expected %h", label, rsp_out_rdata, expected);
+        if ((rsp_out_rdata & mask) !== expected)
+            fail($sformatf("check %0d: STAT_ERRORS reads %h, expected %h (high-water bit 2 reads %0b, expected %0b)",
+                           label, rsp_out_rdata, expected, rsp_out_rdata[2], expected[2]));
     endfunction
 
     function automatic void check_forward();
@@ -544,6 +578,7 @@ module menkar_teq_tb;
         expect_rdata[due] = op[69:54];
         expect_mask[due] = op[53:38];
         expect_op[due] = index;
+        expect_label[due] = int'(op[7:0]);
         if (hop != 0) begin
             int forward_edge;
             int reply_edge;

@@ -65,6 +65,8 @@ EXPECT_ERROR = 1
 EXPECT_LOST = 2
 EXPECT_DROPS = 3
 EXPECT_EITHER = 5
+EXPECT_REVISION = 6
+EXPECT_HIGH_WATER = 7
 
 # The low half of the first info word is the lane count, so a bench never reads the other size's cases
 MAGIC = 0x4D540000
@@ -335,7 +337,7 @@ class Case:
 
     def op(self, kind, address=0, write=0, wdata=0, expect=EXPECT_OK, rdata=0,
            rmask=0xFFFF, hop=0, at=None, down_rdata=0, down_error=0, edge=0,
-           tries=0, duration=None):
+           tries=0, duration=None, label=0):
         if self.ops and self.ops[-1]['kind'] == REG_RESET and kind != REG_RESET and not edge:
             edge = ACCEPT_EDGE
         if at is not None:
@@ -352,7 +354,8 @@ class Case:
         self.ops.append({'at': at or 0, 'kind': kind, 'hop': hop, 'write': write,
                          'addr': address, 'wdata': wdata & 0xFFFF, 'expect': expect,
                          'rdata': rdata if callable(rdata) else rdata & 0xFFFF, 'rmask': rmask, 'down_rdata': down_rdata,
-                         'down_error': down_error, 'edge': edge, 'tries': tries})
+                         'down_error': down_error, 'edge': edge, 'tries': tries,
+                         'label': label})
         self.cursor += duration
         return self.ops[-1]
 
@@ -707,7 +710,7 @@ class Case:
                          | op['write'] << 97 | op['addr'] << 89 | op['wdata'] << 73
                          | op['expect'] << 70 | op['rdata'] << 54 | op['rmask'] << 38
                          | op['down_rdata'] << 22 | op['down_error'] << 21
-                         | op['edge'] << 19 | op['tries'] << 11)
+                         | op['edge'] << 19 | op['tries'] << 11 | op['label'])
                 out.write('%032x\n' % value)
 
         words = []
