@@ -2020,10 +2020,147 @@ def revision(lanes=2):
                   % (value, METAL_REVISION))
 
 
+def snapshot_errors(case, at, high_water):
+    """STAT_ERRORS of a snapshot written at clk cycle at, for a check of every bit: the drop bit
+    from the nominal FIFO run, the saturation bit from the model, both over the blocks of that
+    segment, and bit 2 as given. A block whose pass-2 start may fall in the snapshot's window
+    stops the generator."""
+    case.extend(at + 400)
+    segment = case.segment_of(at)
+
+    def value(blocks):
+        nominal = case.fifo_run(blocks, 0, 0, 5, 0)
+        mine = []
+        for block, outcome in zip(blocks, nominal):
+            if block['segment'] != segment:
+                continue
+            if at - PASS2_START - 8 <= block['opening'] < at + 100:
+                raise ValueError('%s: block at %d too close to the snapshot at %d'
+                                 % (case.name, block['opening'], at))
+            if block['opening'] < at:
+                mine.append((block, outcome))
+        dropped = any(outcome is not None and not outcome[0] for _, outcome in mine)
+        saturation = any(saturated(block) for block, _ in mine)
+        return int(dropped) | int(saturation) << 1 | int(high_water) << 2
+
+    return value
+
+
+def high_water_snapshot(case, value, label, at=None):
+    case.write(SNAPSHOT, 1, at=at)
+    case.op(POLL, SNAPSHOT, 0, 0, EXPECT_OK, 0, 0x3, tries=16)
+    case.read(STAT_ERRORS, value, expect=EXPECT_HIGH_WATER, label=label)
+
+
+def overflow(case, start, label):
+    """Three blocks from start behind a stalled llr_ready, the third dropped, then a snapshot
+    while the FIFO still holds the first two. Returns the cycle at which llr_ready rises and
+    the expected STAT_ERRORS of that snapshot.
+
+    The first two blocks fill all 512 words by start + 1093 at the latest, and the stall lasts
+    until the snapshot's read has been answered. A 64-cycle block that opens as llr_ready rises
+    follows the dropped one in the LLR stream, so the bench sees the drop.
+    """
+    case.carrier(start, start + 3 * model.BLOCK_CYCLES)
+    held = start + 1150
+    copy = snapshot_errors(case, held, True)
+    high_water_snapshot(case, copy, label, at=held)
+    release = case.cursor + 40
+    case.stall(start + PASS2_START - 40, release)
+    case.carrier(release, release + 64)
+    return release, copy
+
+
+def fill(case, start):
+    """As overflow, without the snapshot while the FIFO is full."""
+    case.carrier(start, start + 3 * model.BLOCK_CYCLES)
+    release = start + 1150
+    case.stall(start + PASS2_START - 40, release)
+    case.carrier(release, release + 64)
+    return release
+
+
+def high_water(lanes=2):
+    case = Case('high_water', 14000, seed=122, lanes=lanes)
+    case.expect_drops = True
+    case.latency_limit = 0
+    coef_set = fitted('apsk32_34', case.transponder)
+    # the FIFO has drained and the block after the drop has left
+    drained = FIRST_WORD + 160
+
+    # 1: both resets at power-up, then a 128-pair block that leaves the FIFO far from full
+    case.read(REVISION, expect=EXPECT_REVISION, label=8)
+    case.read(STAT_ERRORS, 0, expect=EXPECT_HIGH_WATER, label=1)
+    case.write_set(coef_set)
+    case.commit(640)
+    case.read(COMMIT, 0, 0x3, at=704)
+    case.carrier(800, 928)
+    at = 1600
+    high_water_snapshot(case, snapshot_errors(case, at, False), 1, at=at)
+
+    # 2 and 3: the first snapshot after the drain reports the flag, the next one does not
+    release = fill(case, 1900)
+    at = release + drained
+    high_water_snapshot(case, snapshot_errors(case, at, True), 2, at=at)
+    high_water_snapshot(case, snapshot_errors(case, at, False), 3)
+
+    # 4: the snapshot's own edge cannot be placed from the ports, so the FIFO stays full from
+    # before that snapshot to after it, and the condition holds at its edge whichever it is.
+    # The copy then shows the earlier set and the flag stays set for the next snapshot.
+    release, _ = overflow(case, case.cursor + 100, 4)
+    at = release + drained
+    high_water_snapshot(case, snapshot_errors(case, at, True), 4, at=at)
+    high_water_snapshot(case, snapshot_errors(case, at, False), 4)
+
+    # 5: rst_n alone with the flag set and a copy of 1; the copy is read right after the
+    # reset, and the next snapshot finds the flag and the drop bit cleared
+    release, copy = overflow(case, case.cursor + 100, 5)
+    reset = release + drained
+    origin = case.rst_pulse(reset, 8)
+    case.read(STAT_ERRORS, copy, expect=EXPECT_HIGH_WATER, label=5, at=reset + 8)
+    case.safe_commit(case.cursor)
+    case.read(COMMIT, 0, 0x3, at=case.commits[-1]['at'] + 64)
+    at = case.cursor
+    high_water_snapshot(case, snapshot_errors(case, at, False), 5, at=at)
+    assert origin < at
+
+    # 6: reg_rst_n alone with the flag set and a copy of 1 keeps both
+    release, copy = overflow(case, case.cursor + 100, 6)
+    case.reg_reset(3, at=release + drained)
+    case.read(STAT_ERRORS, copy, expect=EXPECT_HIGH_WATER, label=6)
+    at = case.cursor
+    high_water_snapshot(case, snapshot_errors(case, at, True), 6, at=at)
+    high_water_snapshot(case, snapshot_errors(case, at, False), 6)
+
+    # 7: both resets with the flag set and a copy of 1. rst_n ends first, so the read at the
+    # first accepting edge after reg_rst_n comes after both.
+    release, _ = overflow(case, case.cursor + 100, 7)
+    both = release + drained
+    case.rst_pulse(both, 20)
+    case.reg_reset(8, at=both + 2)
+    case.shadow = {address: 0 for address in SHADOW_ADDRESSES}
+    case.read(STAT_ERRORS, 0, expect=EXPECT_HIGH_WATER, label=7)
+    case.read(STAT_DROPS, 0)
+    case.read(REVISION, expect=EXPECT_REVISION, label=8)
+    at = case.cursor
+    high_water_snapshot(case, snapshot_errors(case, at, False), 7, at=at)
+    case.finish()
+
+    # one drop in every fill, the same one under every predicted latency
+    blocks, flags, drops_min, drops_max = case.prepare()
+    droppable = [index for index, flag in enumerate(flags) if flag & DROPPABLE]
+    if drops_min != drops_max or len(droppable) != drops_max or drops_max != 5:
+        raise ValueError('%s: drops %d to %d in blocks %s, expected one in each of 5 fills'
+                         % (case.name, drops_min, drops_max, droppable))
+    return case, ('STAT_ERRORS bit 2 as the LLR FIFO\'s high-water flag, set by fills behind a '
+                  'stalled llr_ready, copied and cleared by snapshots, through each reset alone '
+                  'and both together, with REVISION at the testbench\'s metal revision')
+
+
 BUILDERS = [workload, duty, commits, resets_clk, resets_reg, stall, noise, corners, chain,
             limits, carried, stopped_commit, stopped_snapshot, slow_resets, nominal_resets,
             slow_traffic, acknowledged_reset, reset_after_apply, reset_in_pass1,
-            ring_threshold, revision]
+            ring_threshold, revision, high_water]
 
 # Builders by lane count; the twin of noise exists at two lanes only
 SIZES = {2: BUILDERS + [noise_half_rate], 1: BUILDERS}
@@ -2134,14 +2271,38 @@ def write_readme(summaries):
         'commit or snapshot may end before edge 3 after a ``reg_rst_n`` that follows',
         'its first read, so there the checks accept a refusal or the new value.',
         '',
-        'Sign-off takes the twelve runs of the bench and, as a second bench, the six',
-        'handshake runs, ``reset_in_pass1``, ``ring_threshold`` and ``revision`` at',
-        'both sizes and ``noise_half_rate`` at two lanes.',
+        'Sign-off takes the twelve runs of the bench, ``high_water`` among them, and,',
+        'as a second bench, the seven handshake runs, ``reset_in_pass1``,',
+        '``ring_threshold`` and ``revision`` at both sizes and ``noise_half_rate`` at',
+        'two lanes.',
         '',
         '``revision`` expects ``REVISION`` to read the lane count in bits 5 and 4',
         'and ``METAL_REVISION`` of ``%s`` in bits 3 to 0, now' % GENERATOR,
         '%d. A release that changes the metal revision changes that one line and' % METAL_REVISION,
         'writes the cases again.',
+        '',
+        '``high_water`` takes the metal revision from the testbench instead, 1',
+        'unless ``+metal_revision=`` gives another. ``REVISION`` must read that',
+        'revision, and ``STAT_ERRORS`` bit 2 must follow the high-water flag from',
+        'revision 1 on and read 0 below it, so on release 1.4\'s RTL the run fails',
+        'on both. Its checks are numbered in the log: 1 after the power-up reset,',
+        '2 the first snapshot after a fill, 3 the next one, 4 a snapshot while',
+        'the FIFO stays full and the two after it, 5 ``rst_n`` alone, 6',
+        '``reg_rst_n`` alone, 7 both resets and 8 ``REVISION``.',
+        '',
+        'Every snapshot that expects the flag set comes after the FIFO has held',
+        'all 512 words behind a stalled ``llr_ready``. Every one that expects it',
+        'clear follows a drained FIFO with no traffic since the snapshot before it,',
+        'apart from the 128-pair block of check 1, which leaves with ``llr_ready``',
+        'high. The expected values therefore hold whether or not the free words',
+        'that the flag counts take off the words that accepted blocks have still',
+        'to write.',
+        '',
+        'A set at exactly the edge that takes a snapshot cannot be placed from the',
+        'ports, so the run holds the FIFO full across one snapshot instead. The',
+        'condition then holds at that edge and at every edge after it, so a flag',
+        'that the snapshot clears in spite of a set in the same cycle is set again',
+        'one edge later and is not told apart from one that stays set.',
     ]
     with open(os.path.join(CASE_DIR, 'README.rst'), 'w') as out:
         out.write('\n'.join(lines) + '\n')
