@@ -74,7 +74,7 @@
       "+test=chain",
       "+test=limits",
       "+test=carried",
-      "+test=stopped_commit"
+      "+test=high_water"
     ]
   },
   "spec": "doc/plan.rst",

@@ -108,13 +108,14 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "in shift test_mode bypasses the reset synchronizers, so the tester drives every register's reset from the pins"
 
-# The runs of the testbench beyond the bench's twelve: the bench holds twelve runs at most, so the six
-# handshake runs, rst_n during pass 1 and the ring test's edge form a second bench.
+# The runs of the testbench beyond the bench's twelve: the bench holds twelve runs at most, so the seven
+# handshake runs, rst_n during pass 1, the ring test's edge and REVISION form a second bench. stopped_commit
+# left the bench for high_water, which has to run on the netlists of the metal revision.
 [[extra_bench]]
 top = "menkar_teq_tb"
 files = ["tb/menkar_teq_tb.sv"]
 defines = { LANES = 1 }
-plusargs = ["+test=stopped_snapshot", "+test=slow_resets", "+test=nominal_resets", "+test=slow_traffic", "+test=acknowledged_reset", "+test=reset_after_apply", "+test=reset_in_pass1", "+test=ring_threshold", "+test=revision"]
+plusargs = ["+test=stopped_commit", "+test=stopped_snapshot", "+test=slow_resets", "+test=nominal_resets", "+test=slow_traffic", "+test=acknowledged_reset", "+test=reset_after_apply", "+test=reset_in_pass1", "+test=ring_threshold", "+test=revision"]
 
 # scan
 [[inserted]]
