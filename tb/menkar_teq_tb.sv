@@ -502,7 +502,8 @@ module menkar_teq_tb;
     function automatic void check_revision(int label);
         logic [15:0] expected;
         expected = {10'd0, 2'(LANES), 4'(metal_revision)};
-        $display("check %0d: REVISION reads %h, expected %h", label, rsp_out_rdata, expected);
+        $display("check %0d at clk cycle %0d: REVISION reads %h, expected %h", label, cycle,
+                 rsp_out_rdata, expected);
         if (rsp_out_rdata !== expected)
             fail($sformatf("check %0d: REVISION reads %h, expected %h (lane count %0d, metal revision %0d)",
                            label, rsp_out_rdata, expected, LANES, metal_revision));
@@ -514,7 +515,8 @@ module menkar_teq_tb;
         expected = rdata;
         if (metal_revision < 1)
             expected[2] = 1'b0;
-        $display("check %0d: STAT_ERRORS reads %h, expected %h", label, rsp_out_rdata, expected);
+        $display("check %0d at clk cycle %0d: STAT_ERRORS reads %h, expected %h", label, cycle,
+                 rsp_out_rdata, expected);
         if ((rsp_out_rdata & mask) !== expected)
             fail($sformatf("check %0d: STAT_ERRORS reads %h, expected %h (high-water bit 2 reads %0b, expected %0b)",
                            label, rsp_out_rdata, expected, rsp_out_rdata[2], expected[2]));

@@ -31,7 +31,7 @@ KNOWN = [re.compile(pattern) for pattern in (
     r"case \w+: \d+ cycles, \d+ register operations, \d+ blocks, \d+ words",
     r"block \d+ dropped \(clk cycle -?\d+\)",
     r"\d+ LLR words compared, \d+ blocks dropped, largest latency -?\d+ cycles",
-    r"check \d+: (REVISION|STAT_ERRORS) reads [0-9a-fxzXZ]{4}, expected [0-9a-f]{4}",
+    r"check \d+ at clk cycle -?\d+: (REVISION|STAT_ERRORS) reads [0-9a-fxzXZ]{4}, expected [0-9a-f]{4}",
     r"FIGURE \w+ -?[\d.]+",
     r"BENCH PASS",
     r"BENCH FAIL.*",
