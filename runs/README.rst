@@ -69,6 +69,9 @@ Record                     Stage reached  WNS (ns) TNS (ns)  Hold (ns) Overflow 
 `spares`_, held trees      GDS            0.170    0         0.062     2,939 on     0   2.48 mm2, 68%
                                                                        1,690
 `spares`_, one lane        GDS            0.542    0         0.045     130 on 120   0   1.42 mm2, 67%
+`spares`_, goal fix, S18   GDS            0.292    0         0.022     1,990 on     0   2.46 mm2, 67%
+                                                                       1,383
+`spares`_, one lane, S19   GDS            0.530    0         0.033     64 on 54     0   1.42 mm2, 67%
 ========================== ============== ======== ========= ========= ============ === =============
 
 Overflow is the global router's count of tracks over capacity, and the gcell
@@ -99,8 +102,8 @@ timing is from the same run. The ``congestion`` rows are release 1.4's netlist
 with the spare islands, and the logs of regions 1 and 2 were lost with their
 machine (record ``congestion``).
 (8) The ``spares`` rows are the flow's gate readings on the routed layouts, not
-sign-off's; release 1.4's sign-off readings are S14's and S15's in
-``signoff``.
+sign-off's; release 1.4's sign-off readings are S18's and S19's in
+``signoff`` (S14's and S15's for the first layouts).
 (5) ``make powerup``, the bench's eighteen runs from random power-up states of
 the RTL and its memories on two seeds: 36 of 36 pass on the testbench whose
 resets now fall together after power-up. On release 1.2's testbench each run
@@ -137,10 +140,10 @@ routed layout, drawn by ``make TOP=menkar_teq_one_lane picture``.
 The testbench's runs at both lane counts, and the noise reciprocal compared
 between them, are in `one_lane_bench <one_lane_bench.rst>`_.
 
-The whole sign-off runs S1 to S17, the recording runs S14 and S15, and the
+The whole sign-off runs S1 to S17, the recording runs S14, S15, S18 and S19, and the
 project's checks on the judged layouts, are in `signoff <signoff.rst>`_.
 ``signoff.csv`` holds the figures of release 1.4's layouts of both macros from
-S14 and S15, and S6's of the ECO configuration of release 1.1, each written by
+S18 and S19, and S6's of the ECO configuration of release 1.1, each written by
 ``signoff run --record``. The spare cells of release 1.4 are in
 `spares <spares.rst>`_ and the placement regions tried against the two-lane
 congestion in `congestion <congestion.rst>`_.

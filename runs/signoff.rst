@@ -617,3 +617,44 @@ matched, 24 of 24 figures each.
 So release 1.4 is not signed off: from one clean checkout in one invocation
 the one-lane macro passed with every project check, and the two-lane macro
 failed only its three goals (``runs/spares.rst``).
+
+S18 and S19: release 1.4 after the goal fix, recorded
+-----------------------------------------------------
+
+The two-lane goals were then fixed at their cause in the flow (the spare
+reset and scan-enable pins joined at the leaves of their trees, each island's
+flops on one clock leaf with smaller spare tree buffers, and the ECO's hold
+repair on missed endpoints alone; ``runs/spares.rst``). The new layouts moved
+the recorded figures again (two-lane hold slack from +0.047 to +0.014 ns and
+power from 173.874 to 171.340 mW, among others), so S18 (``menkar_teq``) and
+S19 (``menkar_teq_one_lane``) ran ``signoff run --record`` with ``--only``
+as S14 and S15 did, on the layouts in the working tree built at eight
+threads from commit caac012 (two-lane ``6_final.def`` MD5 ``182e1498...``).
+S19 ran in a second checkout of the same commit, beside S18, and its rows
+were copied into ``runs/signoff.csv``::
+
+    S18  PASS size 2 of 2, placement 3 of 3, slack 39 of 39 (362 s),
+         power 4 of 4 (489 s), routing 6 of 6 (1064 s);
+         constrained 19 of 19, exceptions 3 of 3 (664 s)
+    S19  PASS size 2 of 2, placement 3 of 3, slack 39 of 39 (195 s),
+         power 4 of 4 (320 s), routing 6 of 6 (649 s);
+         constrained 19 of 19, exceptions 3 of 3 (292 s)
+
+============================== ==================== ====================
+Figure                         S18 (two lanes)      S19 (one lane)
+============================== ==================== ====================
+setup slack, slow, ``func``    +0.359 ns            +0.527 ns
+hold slack, worst mode/corner  +0.014 ns (``func``  +0.029 ns (``func``
+                               slow)                fast)
+power, workload                171.340 mW           90.333 mW
+cell area                      1,839,279 um2        1,043,171 um2
+placed instances               114,646              62,886
+synthesized cells              97,980               53,672
+wire length                    5,674,240 um         2,958,244 um
+router violations              0                    0
+timed and excepted endpoints   58,567 and 5,870     36,319 and 5,562
+============================== ==================== ====================
+
+Against the goals: two lanes 171.340 mW (at most 173.75), 1,839,279 um2 (at
+most 1,850,000) and 114,646 placed instances (at most 116,000); one lane
+1,043,171 um2 (at most 1,068,000) and 62,886 instances (at most 64,750).
