@@ -57,6 +57,41 @@ def rename(text, pattern, replacement):
     return text, len(mapping)
 
 
+# A metal-only change builds a register of the RTL in a spare flop. The flop instance and the net on its Q take
+# the names that synthesis gives the register, so that the checker pairs them; the proof then decides whether
+# they are equal. The file holds one "INSTANCE REGISTER" pair a line.
+def name_registers(text, path):
+    count = 0
+    with open(path) as handle:
+        pairs = [line.split() for line in handle if line.strip() and not line.startswith("#")]
+    for pair in pairs:
+        if len(pair) != 2:
+            raise CopyError(f"{path}: not an instance and a register name: {' '.join(pair)}")
+        instance, register = pair
+        cell = re.compile(r"^(\s*sg13g2_\w+\s+)\\?%s(\s+\()" % re.escape(instance), re.M)
+        found = cell.search(text)
+        if not found:
+            raise CopyError(f"no flop instance {instance}")
+        end = text.index(";", found.end())
+        body = text[found.end():end]
+        q_pin = re.search(r"\.Q\(\s*(\\\S+\s|[\w$]+)\s*\)", body)
+        if not q_pin:
+            raise CopyError(f"{instance} drives no net on Q")
+        q_net = q_pin.group(1).strip()
+        new_net = "\\" + register
+        if re.search(r"(^|[\s(,{])%s(?=[\s),}\[;])" % re.escape(new_net), text):
+            raise CopyError(f"the netlist already has a net {new_net}")
+        text = text[:found.start()] + found.group(1) + "\\" + register + "$_DFF_PP0_ " + found.group(2).lstrip() + text[found.end():]
+        net_use = re.compile(r"(?<![\w$\\.\[\]])%s(?=[\s),}\[;])" % re.escape(q_net))
+        text, uses = net_use.subn(lambda match: new_net + " ", text)
+        if uses < 2:
+            raise CopyError(f"net {q_net} on {instance}/Q found {uses} times")
+        count += 1
+    if not count:
+        raise CopyError(f"{path} names no register")
+    return text, count
+
+
 # A flattened array whose rows got narrower numbers its later bits lower, so bits from START on
 # move up by DELTA to meet the reference's numbers.
 def shift_index(text, array, start, delta):
@@ -76,6 +111,8 @@ def main():
                         help="rename escaped names that the pattern matches, as re.sub does")
     parser.add_argument("--shift-index", nargs=3, action="append", default=[], metavar=("ARRAY", "START", "DELTA"),
                         help="number the bits of a flattened array from START on DELTA higher")
+    parser.add_argument("--registers", metavar="FILE",
+                        help="name spare flops after the RTL registers that a metal-only change built in them")
     args = parser.parse_args()
     renamed = 0
 
@@ -88,6 +125,9 @@ def main():
         for pattern, replacement in args.rename:
             text, count = rename(text, pattern, replacement)
             renamed += count
+        if args.registers:
+            text, count = name_registers(text, args.registers)
+            renamed += count
         for array, start, delta in args.shift_index:
             text, count = shift_index(text, array, int(start), int(delta))
             renamed += count
@@ -99,7 +139,7 @@ def main():
         handle.write(text)
     print(f"netlist copy: {args.output}, {args.drop_port} inside" +
           (f", {args.invert_output} inverted" if args.invert_output else "") +
-          (f", {renamed} names renamed" if args.rename or args.shift_index else ""))
+          (f", {renamed} names renamed" if args.rename or args.shift_index or args.registers else ""))
     return 0
 
 
