@@ -45,6 +45,11 @@ design_make = env $(addprefix -u ,TOP DESIGN MEMORIES FLOW_OUT FLOW_SDC $(FLOW_S
 
 FLOW_COMMON := flow/setup.tcl $(FLOW_CONFIG) $(FLOW_SDC)
 
+# The release's final stage: release 1.5 is release 1.4's routed base with a change in the metal layers alone
+# (metal.mk), so its layout ends in 7_metal, and the base's own stages are in its folder.
+include metal.mk
+export FINAL
+
 .PHONY: synth synth-report floorplan place cts global-route route gds gds-all early clean versions power-sources picture
 synth: $(FLOW_OUT)/1_synth.v
 synth-report: $(SYNTH_REPORT)/by_module.v
@@ -53,7 +58,7 @@ place: $(FLOW_OUT)/3_place.odb
 cts: $(FLOW_OUT)/4_cts.odb
 global-route: $(FLOW_OUT)/5_1_global.odb
 route: $(FLOW_OUT)/5_gate.pass
-gds: $(FLOW_OUT)/6_final.gds
+gds: $(FLOW_OUT)/$(FINAL).gds
 
 # both macros, one flow at a time
 gds-all:
@@ -127,8 +132,8 @@ $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.def flow/gds_merge.py
 # fast hold and slow setup of the final layout at every endpoint, as the ECO reads them, against a sign-off run's folder
 HOLD_SIGNOFF ?= build/signoff/$(TOP)
 .PHONY: hold-correlation
-hold-correlation: $(FLOW_OUT)/6_final.odb flow/hold_readings.tcl flow/hold_compare.py flow/spef_corner.py $(FLOW_COMMON)
-	READ_STAGE=6_final READ_OUT=$(FLOW_OUT)/hold_readings $(call layout,flow/hold_readings.tcl,hold_readings)
+hold-correlation: $(FLOW_OUT)/$(FINAL).odb flow/hold_readings.tcl flow/hold_compare.py flow/spef_corner.py $(FLOW_COMMON)
+	READ_STAGE=$(FINAL) READ_OUT=$(FLOW_OUT)/hold_readings $(call layout,flow/hold_readings.tcl,hold_readings)
 	python3 flow/hold_compare.py $(FLOW_OUT)/hold_readings $(HOLD_SIGNOFF)
 
 # standard-cell area of each unit south and north of the soft-symbol row, and the nets across it, on the
@@ -144,7 +149,7 @@ band-census: flow/band_census.tcl flow/band_census.py
 # layout picture of the routed macro, drawn by OpenROAD's own viewer without a display
 picture: $(PICTURE)
 
-$(PICTURE): $(FLOW_OUT)/6_final.def flow/picture.tcl flow/setup.tcl
+$(PICTURE): $(FLOW_OUT)/$(FINAL).def flow/picture.tcl flow/setup.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl \
 		> $(FLOW_OUT)/logs/picture.log 2>&1 || { tail -20 $(FLOW_OUT)/logs/picture.log; false; }
 
@@ -153,8 +158,8 @@ power-sources: $(FLOW_OUT)/2_floorplan.odb flow/power_sources.tcl
 	POWER_SOURCES=signoff/$(TOP).power.toml $(call layout,flow/power_sources.tcl,power_sources)
 
 # early sign-off of constraints on the placed design
-early: $(FLOW_OUT)/3_place.def
-	signoff run signoff/$(TOP).toml --early $(FLOW_OUT)/3_place.def
+early: $(CHECK_PLACED_DEF)
+	signoff run signoff/$(TOP).toml --early $(CHECK_PLACED_DEF)
 
 versions:
 	@$(SYNTHESIS_VERSION); $(LAYOUT_VERSION); $(EQUIVALENCE_VERSION)
@@ -175,7 +180,7 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdc
 SLOW_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(MEMORIES),$(SRAM_KIT)/lib/$(m)_slow_1p08V_125C.lib)
 
 # The newest layout database, so that a stale later stage is never checked.
-LAYOUT_DB = $(firstword $(shell ls -t $(wildcard $(foreach s,3_place 4_cts 5_route 5_eco 6_final,$(FLOW_OUT)/$(s).odb)) 2>/dev/null))
+LAYOUT_DB = $(firstword $(shell ls -t $(wildcard $(foreach s,3_place 4_cts 5_route 5_eco 6_final $(FINAL),$(FLOW_OUT)/$(s).odb)) 2>/dev/null))
 
 # Bad inputs, to see each check fail: SCAN_FAULT="--chain 3 --fault scan-enable",
 # RESET_X_FAULT=u_llr_fifo.written_q, EQUIV_FAULT=rsp_out_ack (an output that is inverted).
@@ -219,9 +224,10 @@ equiv:
 	rm -rf $(EQUIV_DIR)/in
 	mkdir -p $(EQUIV_DIR)/in
 	$(call netlist_from_db,$(LAYOUT_DB),$(EQUIV_DIR)/layout.v)
-	python3 tests/equiv/netlist_copy.py $(EQUIV_DIR)/layout.v $(EQUIV_DIR)/in/netlist.v $(if $(EQUIV_FAULT),--invert-output $(EQUIV_FAULT))
+	python3 tests/equiv/netlist_copy.py $(EQUIV_DIR)/layout.v $(EQUIV_DIR)/in/netlist.v $(if $(EQUIV_FAULT),--invert-output $(EQUIV_FAULT)) \
+		$(if $(EQUIV_REGISTERS),--registers $(EQUIV_REGISTERS))
 	$(call equivalence_reference,$(EQUIV_DIR)/in/ref.v,$(SLOW_LIBERTY),$(RTL_FILES))
-	$(call equivalence,$(EQUIV_DIR),$(SLOW_LIBERTY))
+	$(call equivalence,$(EQUIV_DIR),$(SLOW_LIBERTY),$(EQUIV_JOB))
 
 # The RTL against a released RTL: the RTL of the tree is synthesized and its netlist is proved equal to
 # the reference commit's RTL, extracted into the build folder. REFERENCE_PATCH is a patch from the root
@@ -259,7 +265,9 @@ export CHECKS_OUT
 CHECK_PLACED_DEF ?= $(FLOW_OUT)/3_place.def
 # starting utilization is measured on the floorplan after the scan swap
 CHECK_FLOORPLAN_DEF ?= $(FLOW_OUT)/2_floorplan.def
-CHECK_FINAL_DEF ?= $(FLOW_OUT)/6_final.def
+CHECK_FINAL_DEF ?= $(FLOW_OUT)/$(FINAL).def
+# the final layout's slow-corner parasitics (capacitance x1.12)
+CHECK_SLOW_SPEF ?= $(FLOW_OUT)/5_gate_slow.spef
 # The tree's own DEF where the flow writes one, else the final DEF, which holds the same tree.
 CHECK_TREE_DEF ?= $(firstword $(wildcard $(FLOW_OUT)/4_cts.def) $(CHECK_FINAL_DEF))
 # Chain timing on the routed DEF, or on the placed one before routing.
@@ -278,19 +286,20 @@ check-pinmatch:
 
 # on the routed layout, with the gate's slow-corner parasitics (capacitance x1.12, as sign-off reads them)
 check-insertion:
-	python3 checks/insertion.py $(CHECK_FINAL_DEF) --spef $(FLOW_OUT)/5_gate_slow.spef --sdc $(FLOW_SDC) --log $(CHECKS_OUT)/insertion.log
+	python3 checks/insertion.py $(CHECK_FINAL_DEF) --spef $(CHECK_SLOW_SPEF) --sdc $(FLOW_SDC) --log $(CHECKS_OUT)/insertion.log
 
 check-current:
 	python3 checks/current_density.py $(CHECK_FINAL_DEF) --ir $(SIGNOFF_IR)
 
 # The placed components and the layers below Metal1 of the final layout, against the committed fingerprint of
 # the base revision. A revision that changes only metal and vias must match it.
-FINGERPRINT_DEF ?= $(FLOW_OUT)/6_final.def
-FINGERPRINT_GDS ?= $(FLOW_OUT)/6_final.gds
+FINGERPRINT_DEF ?= $(FLOW_OUT)/$(FINAL).def
+FINGERPRINT_GDS ?= $(FLOW_OUT)/$(FINAL).gds
 FINGERPRINT_REF ?= views/$(TOP)/base.fingerprint
 
 .PHONY: fingerprint fingerprint-check
 fingerprint:
+	@test "$(FINAL)" = 6_final || { echo "fingerprint: views/$(TOP)/base.fingerprint is the base revision's, and $(FINAL) is a metal-only change on it"; false; }
 	$(PYTHON_EXE) checks/fingerprint.py write --def $(FINGERPRINT_DEF) --gds $(FINGERPRINT_GDS) --top $(TOP) -o views/$(TOP)/base.fingerprint
 
 fingerprint-check:
@@ -396,7 +405,7 @@ bench:
 # checks on the layout and the route to its abstract. They run with -k, so a failed sign-off still shows every other miss.
 
 SIGNOFF_CHECKS := check-floorplan check-pinmatch check-insertion check-current check-views check-scan \
-	check-reset-x equiv model check-abstract-route fingerprint-check
+	check-reset-x equiv model check-abstract-route fingerprint-check $(METAL_CHECKS)
 
 .PHONY: signoff signoff-run
 signoff:
@@ -404,7 +413,7 @@ signoff:
 
 # The views are built first, because sign-off compares the committed ones with them.
 SIGNOFF_ARGS ?=
-signoff-run: gds views
+signoff-run: gds views synth
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)
 
 # ---------------------------------------------------------------------------

@@ -17,13 +17,14 @@ ci-macro: ci-function ci-flow ci-early ci-equiv ci-floorplan ci-powerup
 ci-function:
 	signoff run signoff/$(TOP).toml -j $(CI_JOBS) --only $(CI_CHECKS) --out $(CI_OUT)/function
 
-# the full-size flow through detailed routing, with its own gate
+# the full-size layout: release 1.4's base through detailed routing with its gate, its fingerprint compare, and
+# the metal-only change routed on it
 ci-flow:
-	+$(MAKE) --no-print-directory route
+	+$(MAKE) --no-print-directory gds
 
 # constraints and taps on the placed design
 ci-early: ci-flow
-	signoff run signoff/$(TOP).toml --early $(FLOW_OUT)/3_place.def --out $(CI_OUT)/early
+	signoff run signoff/$(TOP).toml --early $(CHECK_PLACED_DEF) --out $(CI_OUT)/early
 
 # the last netlist of the flow against the RTL
 ci-equiv: ci-flow

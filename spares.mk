@@ -29,4 +29,4 @@ $(SPARE_OUT)/%.log: flow/spare_power.tcl $(SPARE_INPUTS)
 # count and area of the spare cells and of the cells that drive only them, on the routed layout
 .PHONY: spare-census
 spare-census:
-	python3 flow/spare_census.py $(FLOW_OUT)/6_final.def
+	python3 flow/spare_census.py $(FLOW_OUT)/$(FINAL).def

@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set views $env(VIEWS_OUT)
 
-read_db $build/6_final.odb
+read_db $build/$final_stage.odb
 set block [ord::get_db_block]
 
 # The flow's rules hold one nominal model, which is the typical corner's.

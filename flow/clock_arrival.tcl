@@ -15,7 +15,7 @@ foreach memory $memories {
     read_liberty [memory_view $memory lib $memory_corner]
 }
 
-read_db $build/6_final.odb
+read_db $build/$final_stage.odb
 read_spef $views/${top}_$corner.spef
 
 # clocks, case analysis, derates, drivers and loads of the mode

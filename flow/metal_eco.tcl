@@ -141,11 +141,20 @@ proc spare {island name} {
 # nets that the change joins
 set drop_flop [find_inst {(^|\.)u_llr_fifo\.drop_q(\$|$)}]
 set start_net [pin_net [find_inst {(^|\.)u_llr_fifo\.start_q(\$|$)}] Q]
-set drop_gate [[driver_of [pin_net $drop_flop D]] getInst]
+# Repair may have put buffers and delay cells on a net: a net's source is the first other cell behind them.
+proc source_net {net} {
+    set driver [[driver_of $net] getInst]
+    while {[regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+        set net [pin_net $driver A]
+        set driver [[driver_of $net] getInst]
+    }
+    return $net
+}
+set drop_gate [[driver_of [source_net [pin_net $drop_flop D]]] getInst]
 # The drop decision is a pass-2 start without room: the gate ahead of drop_q holds the room compare as its other input.
 switch [[$drop_gate getMaster] getName] {
     sg13g2_nor2b_1 - sg13g2_nor2b_2 {
-        if {[pin_net $drop_gate B_N] ne $start_net} {
+        if {[source_net [pin_net $drop_gate B_N]] ne $start_net} {
             error "metal eco: [$drop_gate getName] does not take start_q on B_N"
         }
         set room_net [pin_net $drop_gate A]
@@ -214,6 +223,15 @@ rewire $copy_mux A1 $flag_net
 rewire $copy_mux S $take_net
 rewire $copy D [output_net $copy_mux X metal_high_water_snapshot_next]
 rewire $copy RESET_B $held_reset
+
+# The spare flops hold registers of release 1.5's RTL; the equivalence check takes their names from this list.
+set errors_name [[find_inst {(^|\.)u_coef_sets\.snap_errors_q\\?\[0\\?\]}] getName]
+set prefix [string range $errors_name 0 [expr {[string first snap_errors_q $errors_name] - 1}]]
+set stream [open $reports/7_metal_registers.txt w]
+puts $stream "# spare flop and the RTL register that it holds, written by flow/metal_eco.tcl"
+puts $stream "[$flag getName] ${prefix}high_water_q"
+puts $stream "[$copy getName] ${prefix}snap_errors_q\[2\]"
+close $stream
 
 # the band's spare gate opens: its enable moves from the tie-low cell to the tie-high cell beside it
 set spare_gate [spare_gate_of $flag]
@@ -297,9 +315,13 @@ foreach corner {slow fast} {
         }
     }
 }
-set stream [open $reports/7_metal_paths.rpt w]
-set through [list [$flag getName]/D [$copy getName]/D [$invert getName]/Y [$select_gate getName]/Y \
+set through [list [$flag getName]/D [$copy getName]/D [$copy getName]/RESET_B [$invert getName]/Y [$select_gate getName]/Y \
     "[[[lindex $loads 0] getInst] getName]/[[[lindex $loads 0] getMTerm] getName]"]
+# the new pins, for the per-mode and per-corner path report (flow/metal_paths.tcl)
+set stream [open $reports/7_metal_pins.txt w]
+puts $stream [join $through "\n"]
+close $stream
+set stream [open $reports/7_metal_paths.rpt w]
 foreach pin $through {
     foreach corner {slow fast} {
         foreach kind {max min} {
@@ -309,7 +331,7 @@ foreach pin $through {
                 puts "metal eco path: $pin $corner $kind: no constrained path"
                 continue
             }
-            puts $stream [report_checks -through [get_pins $pin] -corner $corner -path_delay $kind -format full_clock_expanded -digits 3]
+            puts $stream [with_output_to_variable text { report_checks -through [get_pins $pin] -corner $corner -path_delay $kind -format full_clock_expanded -digits 3 }]
             puts [format "metal eco path: %s %s %s: slack %.3f ns at %s" $pin $corner $kind [get_property [lindex $path 0] slack] \
                 [get_full_name [get_property [lindex $path 0] endpoint]]]
         }

@@ -4,6 +4,8 @@ set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set memories $env(MEMORIES)
 set build $env(FLOW_OUT)
+# the stage that ends the layout: 6_final, or 7_metal after a change in the metal layers alone
+set final_stage [expr {[info exists env(FINAL)] ? $env(FINAL) : "6_final"}]
 set top $env(TOP)
 
 # Memory views come from the kit. The platform's copies of two of them give the DOUT capacitance limit in farads

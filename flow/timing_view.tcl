@@ -24,7 +24,7 @@ if {$mode eq "func"} {
     set name ${top}_${mode}_$corner
 }
 
-read_db $build/6_final.odb
+read_db $build/$final_stage.odb
 read_spef $views/${top}_$corner.spef
 
 # The outside drivers stay out, because the model would count the clock pin's driver into every arc.
