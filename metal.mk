@@ -2,7 +2,7 @@
 # The base must match its committed fingerprint first, because the change keeps every cell where the base put it.
 
 # release 1.4, the base revision of both macros (README, Releases)
-METAL_BASE_COMMIT := METAL_BASE_COMMIT_HASH
+METAL_BASE_COMMIT := 7371455
 FINAL := 7_metal
 # the metal change's own checks that make signoff runs beside the project's other checks
 METAL_CHECKS := metal-paths
