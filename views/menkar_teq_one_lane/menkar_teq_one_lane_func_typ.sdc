@@ -3,7 +3,7 @@
 # the mean clock arrival at the registers, late for -max and early for -min, which
 # flow/clock_arrival.tcl measured on the routed layout at this corner with propagated clocks:
 #   clk: 0.936 ns early, 1.035 ns late over 7666 registers
-#   reg_clk: 0.679 ns early, 0.751 ns late over 344 registers
+#   reg_clk: 0.679 ns early, 0.750 ns late over 344 registers
 
 # clocks
 create_clock -name clk -period 6.25 [get_ports clk]
@@ -49,9 +49,9 @@ set_output_delay -clock clk -min -0.936 $llr_outputs
 # reg_clk: register chain, west and east edges
 set chain_inputs [get_ports {cmd_in_* rsp_in_*}]
 set chain_outputs [get_ports {cmd_out_* rsp_out_*}]
-set_input_delay -clock reg_clk -max 10.751 $chain_inputs
+set_input_delay -clock reg_clk -max 10.750 $chain_inputs
 set_input_delay -clock reg_clk -min 0.679 $chain_inputs
-set_output_delay -clock reg_clk -max 9.249 $chain_outputs
+set_output_delay -clock reg_clk -max 9.250 $chain_outputs
 set_output_delay -clock reg_clk -min -0.679 $chain_outputs
 
 # scan ports, chains 0 to 6 on clk and chain 7 on reg_clk
@@ -61,9 +61,9 @@ set_input_delay -clock clk -max 2.597 $clk_scan_in
 set_input_delay -clock clk -min 0.936 $clk_scan_in
 set_output_delay -clock clk -max 0.528 $clk_scan_out
 set_output_delay -clock clk -min -0.936 $clk_scan_out
-set_input_delay -clock reg_clk -max 7.001 [get_ports {scan_in[7]}]
+set_input_delay -clock reg_clk -max 7.000 [get_ports {scan_in[7]}]
 set_input_delay -clock reg_clk -min 0.679 [get_ports {scan_in[7]}]
-set_output_delay -clock reg_clk -max 5.499 [get_ports {scan_out[7]}]
+set_output_delay -clock reg_clk -max 5.500 [get_ports {scan_out[7]}]
 set_output_delay -clock reg_clk -min -0.679 [get_ports {scan_out[7]}]
 
 # resets
