@@ -2,16 +2,15 @@ Releases
 ========
 
 Every release is a commit; its tag names the same commit, but a clone need
-not carry tags. Release 1.4 was judged at commit 27a483c and is not signed
-off, since the two-lane macro misses its goals, so it has no tag. Release 1.3 was signed off at commit 1807e18; its tag
-``release-1.3`` names the later commit that adds the records and documents of
-the release, and changes nothing else.
+not carry tags. Releases 1.4 and 1.3 were signed off at commits 7371455 and
+1807e18; their tags ``release-1.4`` and ``release-1.3`` name the later commits
+that add the records and documents of each release, and change nothing else.
 
 ============ ============= ========== ==========================================
 Release      Tag           Commit     Signed off in
 ============ ============= ========== ==========================================
-1.4          (not set)     27a483c    not signed off: S17 (``menkar_teq_one_lane``)
-                                      passed, S16 (``menkar_teq``) failed its goals
+1.4          release-1.4   7371455    S20 (``menkar_teq``), S21
+                                      (``menkar_teq_one_lane``)
 1.3          release-1.3   1807e18    S10 (``menkar_teq``), S13
                                       (``menkar_teq_one_lane``)
 1.2          release-1.2   782ac7f    S9
@@ -61,23 +60,29 @@ Release 1.4 checks
      - result
      - run
    * - ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout, both
-       macros in one invocation at commit 27a483c
-     - two lanes: SIGNOFF FAIL, 30 checks passed and ``goals`` 6 of 9 (power,
-       cell area and placed instances missed); one lane: SIGNOFF PASS, 31
-       checks passed (``goals`` 8 of 8, ``record`` 18 of 18, ``rebuilt`` 14
-       of 14); every project check passed on both layouts
+       macros in one invocation at commit 7371455
+     - two lanes: SIGNOFF PASS, 31 checks passed (``goals`` 9 of 9, ``record``
+       18 of 18, ``rebuilt`` 14 of 14); one lane: SIGNOFF PASS, 31 checks
+       passed (``goals`` 8 of 8, ``record`` 18 of 18, ``rebuilt`` 14 of 14);
+       every project check passed on both layouts
+     - S20, S21
+   * - the first release 1.4 layouts, the same command at commit 27a483c
+     - two lanes: SIGNOFF FAIL on ``goals`` alone (power, cell area and placed
+       instances); one lane: SIGNOFF PASS
      - S16, S17
    * - record of the moved figures, ``--record`` on the checks that give them
-     - ``runs/signoff.csv`` renewed for both macros (commit 27a483c)
-     - S14, S15
+     - ``runs/signoff.csv`` renewed for both macros (commit 7371455)
+     - S18, S19
    * - release 1.2's two-lane goals with the spares' allowance
-     - power 173.874 mW (at most 173.75), cell area 1,857,291 um2 (at most
-       1,850,000), 116,614 placed cells (at most 116,000): all missed
-     - S14, S16
+     - power 171.340 mW (at most 173.75), cell area 1,839,279 um2 (at most
+       1,850,000), 114,646 placed cells (at most 116,000): all met, after the
+       first layout missed all three (S14, S16) and the cause was fixed in the
+       flow (``runs/spares.rst``)
+     - S18, S20
    * - the one-lane goals with the spares' allowance
-     - 62,733 placed cells (at most 64,750), 1,041,948 um2 (at most
-       1,068,000); power 90.209 mW, recorded
-     - S15, S17
+     - 62,886 placed cells (at most 64,750), 1,043,171 um2 (at most
+       1,068,000); power 90.333 mW, recorded
+     - S19, S21
    * - spare islands by the tile rule, their contents and reach
      - 96 of 96 and 54 of 54 tiles; farthest logic flop 156.9 and 148.6 um;
        fails on a layout with one island taken out
@@ -86,11 +91,12 @@ Release 1.4 checks
      - 8 of 8 chains at each size
      - ``make check-scan``
    * - clock insertion with the spare gates
-     - 2.249 and 1.804 ns (spare flops 2.120 and 1.732 ns), at most 2.7 ns
+     - 2.362 and 1.856 ns (spare flops 2.174 and 1.735 ns), at most 2.7 ns
      - ``make check-insertion``
    * - spares' area, instances and power
-     - 2,107 instances, 33,643 um2, 0.165 mW at two lanes; 1,150, 18,808 um2,
-       0.111 mW at one lane
+     - 2,048 instances, 32,603 um2, 0.192 mW at two lanes; 1,133, 18,102 um2,
+       0.105 mW at one lane (allowances 2,000, 30,000 um2, 0.25 mW and 1,450,
+       22,000 um2, 0.15 mW)
      - ``make spare-census``, ``make spare-power``
    * - base fingerprint
      - written for both layouts; the rebuilt layouts of the clean clone match
@@ -100,8 +106,9 @@ Release 1.4 checks
      - reads 0x0020 and 0x0010; the final netlists proved equal to the RTL
      - ``test=revision``, ``make equiv``
    * - two-lane congestion by placement regions
-     - three regions, each over 42,000 tracks; without regions 2,662 tracks,
-       aim 292, detailed route clean
+     - three regions, each over 42,000 tracks; without regions 1,990 tracks
+       on the release layout (2,662 on the first), aim 292, detailed route
+       clean
      - record ``congestion``
    * - CI from a clean clone, empty ``HOME``
      - passed in 18 min 44 s beside S16 and S17
@@ -110,14 +117,12 @@ Release 1.4 checks
 Release 1.4 known limits
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The two-lane goals with the spares' allowance are missed (power 173.874 mW
-  against 173.75, cell area 1,857,291 um2 against 1,850,000, 116,614 placed
-  instances against 116,000), so the two-lane macro is not signed off at this
-  release (``runs/spares.rst``).
-* The two-lane global route ends 2,662 tracks over, against the aim of 292,
-  after three placement-region attempts (``runs/congestion.rst``).
-* No metal-only change has been made on this base; release 1.5 was not
-  started.
+* The spares take 48 instances and 2,603 um2 more than their allowance at two
+  lanes, inside the goals, which are totals (``runs/spares.rst``).
+* The two-lane global route ends 1,990 tracks over, against the aim of 292,
+  after three placement-region attempts on the first layout
+  (``runs/congestion.rst``); the detailed route is clean.
+* No metal-only change is made in this release; release 1.5 makes the first.
 * The spare flops are timed as if their gates were open, in every mode.
 * The limits of release 1.3 below stand, but for those that this release
   replaces.

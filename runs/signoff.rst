@@ -658,3 +658,79 @@ timed and excepted endpoints   58,567 and 5,870     36,319 and 5,562
 Against the goals: two lanes 171.340 mW (at most 173.75), 1,839,279 um2 (at
 most 1,850,000) and 114,646 placed instances (at most 116,000); one lane
 1,043,171 um2 (at most 1,068,000) and 62,886 instances (at most 64,750).
+
+S20 and S21: release 1.4, both macros from one clean checkout, signed off
+------------------------------------------------------------------------
+
+S20 and S21 are the two halves of one ``make signoff SIGNOFF_ARGS=--release``
+in a fresh clone of commit 7371455 in ``/work``, beside the locked files, with
+its build folder under ``/var/cache``. It built both layouts and their views
+from the committed files at eight threads (``6_final.def`` MD5
+``182e1498...`` at two lanes, as the working tree built it for S18), ran the
+whole sign-off of each configuration with the release bars, and then every
+project check on each layout. The whole command took 110 min 18 s and exited
+0; other runs of release 1.5's working copy went on beside it.
+
+S20, ``menkar_teq``: SIGNOFF PASS, 31 checks passed (``frozen``, ``levels``
+and ``faults`` not applicable)::
+
+    PASS  lock 2 of 2, rebuilt 14 of 14, design 14 of 14, bench 16 of 16,
+          size 2 of 2, coverage 3 of 3, placement 3 of 3, structure 6 of 6,
+          grid 7 of 7, antenna 1 of 1, macros 15 of 15, crossings 7 of 7,
+          equiv 6 of 6, parasitics 3 of 3, electrical 19 of 19, slack 39 of
+          39, corners 12 of 12, gatesim 24 of 24, exceptions 3 of 3,
+          constrained 19 of 19, clocks 16 of 16, sdc 23 of 23, mutants 2 of
+          2, power 4 of 4, routing 6 of 6, ir 2 of 2, lvs 12 of 12, drc 3 of
+          3, rtl 7 of 7 (2,622 s), goals 9 of 9, record 18 of 18
+    SIGNOFF PASS menkar_teq: 31 passed; not applicable: frozen, levels, faults
+
+S21, ``menkar_teq_one_lane``: SIGNOFF PASS, 31 checks passed::
+
+    PASS  lock 2 of 2, rebuilt 14 of 14, design 14 of 14, size 2 of 2,
+          bench 16 of 16, placement 3 of 3, structure 6 of 6, coverage 3 of
+          3, grid 7 of 7, antenna 1 of 1, macros 11 of 11, crossings 7 of 7,
+          equiv 6 of 6, parasitics 3 of 3, electrical 19 of 19, slack 39 of
+          39, corners 12 of 12, gatesim 24 of 24, constrained 19 of 19,
+          exceptions 3 of 3, clocks 16 of 16, sdc 23 of 23, mutants 2 of 2,
+          power 4 of 4, ir 2 of 2, routing 6 of 6, lvs 11 of 11, drc 3 of 3,
+          rtl 7 of 7 (1,527 s), goals 8 of 8, record 18 of 18
+    SIGNOFF PASS menkar_teq_one_lane: 31 passed; not applicable: frozen, levels, faults
+
+============================== ==================== ==================== =================
+Figure                         S20 (two lanes)      S21 (one lane)       Limit or goal
+============================== ==================== ==================== =================
+setup slack, slow, ``func``    +0.359 ns            +0.527 ns            0
+hold slack, worst              +0.014 ns            +0.029 ns            0
+IR drop, worst rail            0.057% (0.68 mV)     0.065% (0.78 mV)     3%
+power, workload                171.340 mW           90.333 mW            173.75 mW (two
+                                                                         lanes)
+cell area                      1,839,279 um2        1,043,171 um2        1,850,000 and
+                                                                         1,068,000 um2
+placed instances               114,646              62,886               116,000 and
+                                                                         64,750
+router violations, DRC         0, 0                 0, 0                 0
+mutants, all and control       29 of 30, 19 of 20   26 of 30, 19 of 20   85% and 70%
+============================== ==================== ==================== =================
+
+Sign-off's ``rtl`` check left 2,607 of 41,893 compare points at two lanes and
+1,285 of 24,968 at one lane on random cycles, besides the registers under
+``[[retimed]]``. The surviving mutants are 6 and 95 at two lanes and 4, 10,
+18, 27 and 105 at one lane, as at release 1.3.
+
+The project checks on the same layouts, two lanes then one lane: floorplan 87
+of 87 each (96 and 54 spare islands by the tile rule, farthest logic flop 156.9
+and 148.6 um from an island), pin match 94 of 94 each (worst chain pair
+``rsp_out_rdata[6]`` 1.282 ns and ``rsp_out_error`` 1.169 ns of 24.81 ns),
+insertion 12 of 12 each (latest ``clk`` register 2.362 and 1.856 ns, spare
+flops 2.174 and 1.735 ns, memory leads 0.350 to 0.584 and 0.316 to 0.657 ns),
+current density 20 of 20 each (worst 18.2% and 12.7% of the limit, Metal1
+rails), Liberty arcs 2,640 of 2,640 and 1,992 of 1,992 in each mode (worst
+1.8% and 1.9%), scan 8 of 8 each, four-state reset 11 of 11 on the RTL and the
+netlist each, the final netlists equivalent to their RTL, the model's cases
+written again unchanged with bench 16 of 16 and coverage 3 of 3, the power-up
+runs 44 of 44 and 42 of 42, the abstract route 6 of 6 each (762 and 546 nets),
+and the base fingerprints matched, 24 of 24 figures each.
+
+So release 1.4 is signed off: from one clean checkout at one commit, in one
+invocation, both macros gave SIGNOFF PASS with the release bars, and every
+project check passed on each.
