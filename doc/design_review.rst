@@ -565,8 +565,10 @@ belong to that release.
      - A metal-only change may move a spare flop's reset pin to another reset
        net of its domain, here the held reset, with recovery and removal
        timed on that net.
-     - ``test=high_water`` on release 1.5's metal-changed netlist, and the
-       equivalence proof of that netlist against release 1.5's RTL
+     - ``test=high_water`` on release 1.5's metal-changed netlist (sign-off's
+       ``gatesim`` in S22 and S23), the equivalence proof of that netlist
+       against release 1.5's RTL (``make equiv``), and recovery and removal
+       on the moved reset (``make metal-paths``, ``runs/metal_eco.rst``)
    * - M2
      - Release 1.5 was to be checked against release 1.4's database rebuilt
        from its commit. After a tool update legalization can place a few
@@ -579,8 +581,9 @@ belong to that release.
        below Metal1. The metal change stage stops unless the rebuilt database
        matches it.
      - the base compare at the start of release 1.5's metal change stage
-       (``make fingerprint-check``), and its planted fault of one moved cell
-       (``tests/checks/test_fingerprint.py``)
+       (``make gds``) and on the changed layout (``make fingerprint-check``),
+       both 24 of 24 at both sizes in S22 and S23, and its planted fault of one
+       moved cell (``tests/checks/test_fingerprint.py``)
    * - M3
      - A first version of the flag was set whenever ``llr_valid`` was high
        and ``llr_ready`` low. A stall of one cycle set it for good, and only
@@ -590,8 +593,9 @@ belong to that release.
        free (the room a pass-2 start needs to accept its block). Each status
        snapshot copies and clears it, and a set in the snapshot's cycle is
        kept for the next.
-     - ``test=high_water`` at both sizes, which must fail on release 1.4's
-       RTL
+     - ``test=high_water`` at both sizes, which fails on release 1.4's RTL
+       and passes on release 1.5's (S22, S23 ``bench``); a set at exactly the
+       snapshot's edge is not placed by the bench (``runs/metal_eco.rst``)
    * - M4
      - The plan counted 18 cells in an island that lists 15, gave no ties for
        their 26 tied inputs, and took 75 tiles on the two-lane die and 40 on

@@ -2,13 +2,16 @@ Releases
 ========
 
 Every release is a commit; its tag names the same commit, but a clone need
-not carry tags. Releases 1.4 and 1.3 were signed off at commits 7371455 and
-1807e18; their tags ``release-1.4`` and ``release-1.3`` name the later commits
-that add the records and documents of each release, and change nothing else.
+not carry tags. Releases 1.5, 1.4 and 1.3 were signed off at commits
+3bab40b, 7371455 and 1807e18; their tags ``release-1.5``, ``release-1.4`` and
+``release-1.3`` name the later commits that add the records and documents of
+each release, and change nothing else.
 
 ============ ============= ========== ==========================================
 Release      Tag           Commit     Signed off in
 ============ ============= ========== ==========================================
+1.5          release-1.5   3bab40b    S22 (``menkar_teq``), S23
+                                      (``menkar_teq_one_lane``)
 1.4          release-1.4   7371455    S20 (``menkar_teq``), S21
                                       (``menkar_teq_one_lane``)
 1.3          release-1.3   1807e18    S10 (``menkar_teq``), S13
@@ -17,6 +20,86 @@ Release      Tag           Commit     Signed off in
 1.1          release-1.1   0d314fd    S7
 1.0          release-1.0   aff50a8    S4, S5
 ============ ============= ========== ==========================================
+
+Release 1.5
+-----------
+
+Release 1.5 is metal revision 1 of both macros: release 1.4's routed layouts
+(commit 7371455) with a change in the metal and via layers alone
+(:doc:`plan`, Spare cells and metal-only changes). Every cell, its place and
+orientation, the fill, the power grid and the layers below Metal1 are release
+1.4's, as are the outlines, pins, pin order and LEFs.
+
+What the chip team sees change in both macros:
+
+* ``STAT_ERRORS`` bit 2 is the LLR FIFO's high-water flag: set at any ``clk``
+  edge with fewer than 256 words free, copied and cleared by each status
+  snapshot with a set in the snapshot's cycle kept; ``rst_n`` clears the live
+  flag, and its snapshot copy clears with the other snapshot registers
+  (:doc:`interface`, High-water flag). On a continuous carrier at full rate
+  the flag is set in every block, since the FIFO's word total counts the words
+  that a pass-2 start reserves.
+* ``REVISION`` reads 0x0021 on ``menkar_teq`` and 0x0011 on
+  ``menkar_teq_one_lane``.
+* The flops behind one spare clock gate of each macro (``spare_gate_pass2``)
+  now see the clock, which costs power: 1.305 mW at two lanes (172.644 mW, goal 173.75 mW) and 0.577 mW at one lane
+  (90.910 mW).
+* The Liberty views and the delivered constraints are written again from the
+  changed layouts; the LEFs and pin orders equal release 1.4's.
+* Masks: only the metal and via layers differ from release 1.4; the layers
+  below Metal1 match release 1.4's fingerprint.
+
+Release 1.5 checks
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - check
+     - result
+     - run
+   * - ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout, both
+       macros in one invocation at commit 3bab40b
+     - two lanes: SIGNOFF PASS, 32 checks passed (``frozen`` 5 of 5, ``goals``
+       9 of 9, ``record`` 18 of 18, ``rebuilt`` 14 of 14); one lane: SIGNOFF
+       PASS, 32 checks passed (``frozen`` 5 of 5, ``goals`` 8 of 8,
+       ``record`` 18 of 18, ``rebuilt`` 14 of 14); every project check passed
+       on both layouts
+     - S22, S23
+   * - base layers, pins, pin order, outline and ports against release 1.4's
+       routed DEF (sign-off's ``[frozen]``)
+     - 5 of 5 at both sizes: 0 cells removed, resized or moved; 26 and 24 nets
+       rerouted; ``cells_added`` reads 1, a tie cell that the base's netlist
+       lists with no connection (``runs/metal_eco.rst``)
+     - S22, S23 ``frozen``
+   * - the final netlists against release 1.5's RTL
+     - sign-off's ``equiv`` and ``rtl``; the project's proof from both resets
+       equivalent at both sizes
+     - S22, S23; ``make equiv``
+   * - the rebuilt base and the changed layout against release 1.4's
+       fingerprint
+     - 24 of 24 figures at both sizes, each time
+     - ``make gds``, ``make fingerprint-check``
+   * - the new paths in both modes at three corners
+     - all met; worst setup 3.370 ns (two lanes, recovery of the moved
+       reset, slow) and worst hold 0.219 ns (one lane, flag ``D``, fast)
+     - ``make metal-paths``
+   * - ``test=high_water`` at both sizes
+     - fails on release 1.4's RTL, passes on release 1.5's RTL and on the
+       changed netlists (sign-off's gate-level runs)
+     - S22, S23 ``bench``, ``gatesim``
+
+Release 1.5 known limits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The bench cannot place a flag set at exactly the edge that takes a snapshot;
+  that case rests on the equivalence proofs and on the RTL's code
+  (``runs/metal_eco.rst``).
+* The project's equivalence proof of the changed netlists starts from both
+  resets, where release 1.4's start from any state, because the opened spare
+  gate's enable latch has no reset.
+* The limits of release 1.4 below stand.
 
 Release 1.4
 -----------

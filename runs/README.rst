@@ -140,10 +140,12 @@ routed layout, drawn by ``make TOP=menkar_teq_one_lane picture``.
 The testbench's runs at both lane counts, and the noise reciprocal compared
 between them, are in `one_lane_bench <one_lane_bench.rst>`_.
 
-The whole sign-off runs S1 to S21, the recording runs S14, S15, S18 and S19, and the
+The whole sign-off runs S1 to S23, the recording runs S14, S15, S18 and S19, and the
 project's checks on the judged layouts, are in `signoff <signoff.rst>`_.
 ``signoff.csv`` holds the figures of release 1.4's layouts of both macros from
 S18 and S19, and S6's of the ECO configuration of release 1.1, each written by
 ``signoff run --record``. The spare cells of release 1.4 are in
 `spares <spares.rst>`_ and the placement regions tried against the two-lane
-congestion in `congestion <congestion.rst>`_.
+congestion in `congestion <congestion.rst>`_. Release 1.5's metal-only change
+of both macros, with its changed nets, spares, new paths and compares, is in
+`metal_eco <metal_eco.rst>`_.

@@ -149,3 +149,33 @@ What CI leaves to ``make signoff``, which runs it on every release:
 
 The spares' census and power (``make spare-census``, ``make spare-power``)
 and the checks' planted faults (``make test-checks``) run in neither.
+
+Release 1.5
+-----------
+
+``ci-flow`` now runs ``make gds``, which at release 1.5 builds each macro's
+release 1.4 base from its commit (``git archive`` of 7371455 and the base's
+own make), compares the rebuilt base with the committed base fingerprint,
+runs the metal-only change on it and merges its GDS. So CI takes both macros
+through the base's detailed routing and gate, the fingerprint compare and the
+change; early sign-off and the floorplan check read the base's placed design,
+which the change leaves as it is; the equivalence proof compares the changed
+netlist with release 1.5's RTL from both resets (``runs/metal_eco.rst``).
+
+We ran ``.ci/run`` on a fresh clone of commit 3bab40b in ``/work``, beside the
+locked files, with ``HOME`` set to an empty ``mktemp -d`` folder, at the
+lowest priority (``nice 19``) while the whole ``make signoff`` of runs S22 and
+S23 went on beside it. It passed in 1,518 s (25 min 18 s): lock passed for both
+configurations, design 14 of 14, bench 16 of 16 and coverage 3 of 3 for each,
+the mutants in 720 s at one lane and 1,032 s at two lanes, the power-up runs
+46 of 46 at two lanes and 44 of 44 at one lane, both rebuilt bases matched
+their fingerprints (24 of 24), both changed netlists were equivalent to their
+RTL, and early sign-off and both floorplan checks (87 of 87) passed. We did
+not repeat it on an idle machine, so the time on an idle machine is not
+measured at this release; on the loaded machine it stayed inside 30 minutes.
+
+What CI leaves to ``make signoff`` at release 1.5 is the list of release 1.4
+above, less the base fingerprint compare, which CI now runs on the rebuilt
+base, and with the timing of the change's new paths (``make metal-paths``),
+the fingerprint compare of the changed layout and sign-off's ``[frozen]``
+check.

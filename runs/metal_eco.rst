@@ -185,6 +185,31 @@ bypass, and removal there has no constrained path, as for every other
 register in that mode. The revision bit's new connection starts at a tie cell
 and has no timed path. Sign-off's ``slack`` check times the whole layout.
 
+Power
+-----
+
+Opening ``spare_gate_pass2`` lets the clock reach every spare flop of its band,
+as the specification foresaw (about 6.8 uW a flop). Sign-off's power of the
+changed two-lane layout is 172.644 mW (S22) against 171.340 mW of the base
+(S18), 1.305 mW more, inside the goal of 173.75 mW. The difference of the two
+runs' per-instance power (``power/instances.tsv`` of each run's folder),
+summed by kind:
+
+=========================================== ========= ===========
+Kind                                        Instances Power (mW)
+=========================================== ========= ===========
+tree buffers below the opened gate          53        0.791
+spare flops behind it (6.9 uW each)         74        0.509
+the spare gate                              1         0.005
+other cells, the change's logic among them  277       0.001
+all                                                   1.305
+=========================================== ========= ===========
+
+At one lane the same difference (S23 against S19) is 0.577 mW, from 90.333 to
+90.910 mW: 23 tree buffers 0.326 mW, 36 spare flops 0.246 mW (6.8 uW each),
+the spare gate 0.005 mW and 263 other cells, the change's logic among them,
+0.000 mW. The one-lane macro has no power goal.
+
 Function
 --------
 
@@ -204,9 +229,10 @@ gives NOT-EQUIVALENT, and a register list that names a missing flop stops
 the netlist copy.
 
 Sign-off's ``equiv`` (the final netlist against release 1.5's RTL
-synthesized again) and ``gatesim`` (the bench on the final netlist, the
-``high_water`` run among the twelve) passed on the two-lane change before the
-release run; the release runs give both for both macros (record ``signoff``).
+synthesized again), ``rtl`` and ``gatesim`` (the bench on the final netlist,
+the ``high_water`` run among the twelve) passed on both changes in the release
+runs S22 and S23 (record ``signoff``), as did the project's ``make equiv`` in
+the same invocation.
 
 The base, the fingerprint and ``[frozen]``
 ------------------------------------------
@@ -222,8 +248,9 @@ cell and drew nothing below Metal1.
 Sign-off's ``[frozen]`` check compares the changed layout's DEF with the
 rebuilt base's ``6_final.def`` and keeps ``base_layers`` (the same cells in the
 same places, fill too), ``pins``, ``pin_order``, ``outline`` and ``ports``.
-Before the release run it passed 5 of 5 on the two-lane change, with 0 changes
-in each, 0 cells removed, resized or moved and 26 nets rerouted. Its figure
+It passed 5 of 5 on both changes in the release runs (S22, S23), with 0
+changes in each, 0 cells removed, resized or moved, and 26 and 24 nets
+rerouted. Its figure
 ``cells_added`` reads 1. The instance lists that it dumps from both DEFs are
 equal (224,517 instances, the same names, masters, places and orientations);
 the one difference found in its netlists is the spare gate's tie-high cell,
@@ -245,9 +272,6 @@ What failed, and what went unchecked
   had to be listed with a base change.
 * The antenna check found no violation after the incremental route at either
   size, so no wire changed layer for an antenna.
-* The power of the opened spare gate's band is in sign-off's ``power`` of
-  the release runs (the flops behind ``spare_gate_pass2`` now see the clock);
-  it was not measured apart from the change's other cells.
 * The stage times its new paths on its own extraction; sign-off's ``slack``
   on the release runs times the whole layout on sign-off's.
 * The high-water flag is set on every continuous carrier, as the

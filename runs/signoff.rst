@@ -734,3 +734,89 @@ and the base fingerprints matched, 24 of 24 figures each.
 So release 1.4 is signed off: from one clean checkout at one commit, in one
 invocation, both macros gave SIGNOFF PASS with the release bars, and every
 project check passed on each.
+
+S22 and S23: release 1.5, the metal-only change of both macros, signed off
+--------------------------------------------------------------------------
+
+S22 and S23 are the two halves of one ``make signoff SIGNOFF_ARGS=--release``
+in a fresh clone of commit 3bab40b in ``/work``, beside the locked files, with
+its build folder under ``/var/cache``. For each macro it rebuilt release 1.4's
+layout from commit 7371455 (two-lane ``6_final.def`` MD5 ``182e1498...``, as
+S20 judged; the changed two-lane ``7_metal.def`` MD5 ``972307b2...``, as the
+working tree built it), compared it with the base fingerprint (24 of 24), ran the
+metal-only change, built the views of the changed layout, ran the whole
+sign-off with the release bars and ``[frozen]`` against the rebuilt base's
+DEF, and then every project check, the new paths' timing (``make
+metal-paths``) among them. The whole command took 131 min 20 s and exited 0;
+CI ran beside it for 25 minutes.
+
+S22, ``menkar_teq``: SIGNOFF PASS, 32 checks passed (``levels`` and ``faults``
+not applicable)::
+
+    PASS  lock 2 of 2, rebuilt 14 of 14, design 14 of 14, bench 16 of 16,
+          size 2 of 2, coverage 3 of 3, placement 3 of 3, structure 6 of 6,
+          grid 7 of 7, antenna 1 of 1, macros 15 of 15, crossings 7 of 7,
+          equiv 6 of 6, parasitics 3 of 3, electrical 19 of 19, slack 39 of
+          39, corners 12 of 12, gatesim 24 of 24, mutants 2 of 2, exceptions
+          3 of 3, constrained 19 of 19, clocks 16 of 16, sdc 23 of 23, power 4
+          of 4, frozen 5 of 5, ir 2 of 2, routing 6 of 6, lvs 12 of 12, drc 3
+          of 3, rtl 7 of 7 (2,835 s), goals 9 of 9, record 18 of 18
+    SIGNOFF PASS menkar_teq: 32 passed; not applicable: levels, faults
+
+S23, ``menkar_teq_one_lane``:
+
+SIGNOFF PASS, 32 checks passed (``levels`` and ``faults`` not applicable)::
+
+    PASS  lock 2 of 2, rebuilt 14 of 14, design 14 of 14, size 2 of 2,
+          bench 16 of 16, placement 3 of 3, structure 6 of 6, grid 7 of 7,
+          antenna 1 of 1, coverage 3 of 3, macros 11 of 11, crossings 7 of 7,
+          parasitics 3 of 3, electrical 19 of 19, slack 39 of 39, corners 12
+          of 12, equiv 6 of 6, gatesim 24 of 24, mutants 2 of 2, exceptions 3
+          of 3, constrained 19 of 19, clocks 16 of 16, sdc 23 of 23, power 4
+          of 4, frozen 5 of 5, ir 2 of 2, routing 6 of 6, lvs 11 of 11, drc 3
+          of 3, rtl 7 of 7 (1,595 s), goals 8 of 8, record 18 of 18
+    SIGNOFF PASS menkar_teq_one_lane: 32 passed; not applicable: levels, faults
+
+============================== ==================== ==================== =================
+Figure                         S22 (two lanes)      S23 (one lane)       Limit or goal
+============================== ==================== ==================== =================
+setup slack, slow, ``func``    +0.359 ns            +0.527 ns            0
+hold slack, worst              +0.014 ns            +0.029 ns            0
+IR drop, worst rail            0.057% (0.68 mV)     0.065% (0.78 mV) 3%
+power, workload                172.644 mW           90.910 mW            173.75 mW (two
+                                                                         lanes)
+cell area                      1,839,279 um2        1,043,171 um2        1,850,000 and
+                                                                         1,068,000 um2
+placed instances               114,646              62,886               116,000 and
+                                                                         64,750
+``[frozen]``: cells removed,   0, 0, 0; 26          0, 0, 0; 24                --
+resized, moved; nets rerouted
+router violations, DRC         0, 0                 0, 0                 0
+mutants, all and control       29 of 30, 19 of 20   26 of 30, 19 of 20 85% and 70%
+============================== ==================== ==================== =================
+
+Both runs read ``cells_added`` = 1 in ``[frozen]``; ``runs/metal_eco.rst``
+gives the reading. The recorded figures of S18 and S19 held: the power moved
+by 0.76% and 0.64%, the synthesized cells of release 1.5's RTL by less,
+and the one-lane setup slack by 0.03 ps; the rest did not move. Sign-off's ``rtl`` check left 2,612 of 41,899 compare
+points at two lanes and 1,284 of 24,974 at one lane on random cycles. The surviving
+mutants are 6 and 95 at two lanes and 4, 10, 18, 27 and 105 at one lane.
+
+The project checks on the changed layouts, two lanes then one lane: floorplan
+87 of 87 each on the base's placement (96 and 54 islands), pin match 94 of 94
+each (worst chain pair ``rsp_out_rdata[6]`` 1.282 ns and ``rsp_out_error`` 1.169 ns of 24.81 ns), insertion 12 of
+12 each (latest ``clk`` register 2.362 and 1.856 ns, spare flops 2.174 and 1.735 ns, memory leads 0.350 to
+0.584 and 0.316 to 0.657 ns), current density 20 of 20
+each (worst 18.2% and 12.7% of the limit), Liberty arcs 2,640 of 2,640 and 1,992 of 1,992 (worst 1.8% and 1.9%) in
+each mode, scan 8 of 8 each through the chains with the changed spares in
+them, four-state reset 11 of 11 on the RTL and the netlist each, the changed
+netlists equivalent to release 1.5's RTL from both resets, the model's cases
+written again unchanged with bench 16 of 16 and coverage 3 of 3, the power-up
+runs 46 of 46 and 44 of 44, the abstract route 6 of 6 each, the changed layouts'
+fingerprints 24 of 24 each against release 1.4's, and the new paths met in
+both modes at three corners.
+
+So release 1.5 is signed off: from one clean checkout at one commit, in one
+invocation, both changed macros gave SIGNOFF PASS with the release bars and
+base layers, pins, pin order, outline and ports frozen against release 1.4,
+and every project check passed on each.

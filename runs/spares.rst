@@ -192,8 +192,9 @@ was not traced.
 What was not run
 ----------------
 
-* The spare flops' reset branch and the spare gates' trees were not timed in a
-  metal-only change; release 1.5's ECO stage, which would do so, was not
-  built.
+* At release 1.4 no spare was used. Release 1.5's metal-only change uses two
+  islands of each macro and opens one spare gate, with the moved reset of
+  finding M1 timed on its new net (``runs/metal_eco.rst``); the other islands
+  and gates are still untried in a change.
 * The island placement was judged on the floorplan check and the layout
-  picture alone; no ECO used a spare.
+  picture, and by the one change of release 1.5.
