@@ -441,3 +441,28 @@ mutant-proof-%:
 	python3 tests/equiv/netlist_copy.py $(MUTANT_PROOF_DIR)/$*/synth/1_synth.v $(MUTANT_PROOF_DIR)/$*/in/netlist.v
 	$(call equivalence_reference,$(MUTANT_PROOF_DIR)/$*/in/ref.v,$(SLOW_LIBERTY),$(RTL_FILES))
 	$(call equivalence,$(MUTANT_PROOF_DIR)/$*,$(SLOW_LIBERTY),$(MUTANT_JOB))
+
+# ---------------------------------------------------------------------------
+# Flag edge: the high-water flag set at the edge that takes a status snapshot, on teq_coef_sets alone. The bad
+# input, test-flag-edge, runs the testbench on a copy whose snapshot always clears the flag, and must see it fail.
+
+FLAG_EDGE_DIR := $(BUILD_ROOT)/flag_edge
+FLAG_EDGE_CELLS := rtl/teq_reset_sync.sv rtl/teq_sync.sv rtl/teq_clock_gate.sv \
+	$(filter %/sg13g2_stdcell.v %/sg13g2_udp.v,$(KIT_MODELS))
+flag_edge_verdict = "$$(grep '^FLAG EDGE' $(1) | tail -n 1)"
+
+.PHONY: flag-edge test-flag-edge
+flag-edge:
+	mkdir -p $(FLAG_EDGE_DIR) && rm -f $(FLAG_EDGE_DIR)/flag_edge.log
+	$(call simulate,flag_edge_tb,$(FLAG_EDGE_DIR)/flag_edge.log,tests/flag_edge/flag_edge_tb.sv rtl/teq_coef_sets.sv $(FLAG_EDGE_CELLS))
+	@test $(call flag_edge_verdict,$(FLAG_EDGE_DIR)/flag_edge.log) = "FLAG EDGE PASS" && ! grep -q FAIL $(FLAG_EDGE_DIR)/flag_edge.log \
+		|| { echo "flag-edge: no pass line"; false; }
+
+test-flag-edge:
+	rm -rf $(FLAG_EDGE_DIR)/mutant
+	python3 tests/flag_edge/mutate.py rtl/teq_coef_sets.sv $(FLAG_EDGE_DIR)/mutant/teq_coef_sets.sv
+	@status=0; ( $(call simulate,flag_edge_tb,$(FLAG_EDGE_DIR)/mutant/flag_edge.log,tests/flag_edge/flag_edge_tb.sv \
+		$(FLAG_EDGE_DIR)/mutant/teq_coef_sets.sv $(FLAG_EDGE_CELLS)) ) || status=$$?; \
+	test $$status -ne 0 && test $(call flag_edge_verdict,$(FLAG_EDGE_DIR)/mutant/flag_edge.log) = "FLAG EDGE FAIL" \
+		&& grep -q '^FAIL set_at_take: next snapshot copy of bit 2 is 0, expected 1' $(FLAG_EDGE_DIR)/mutant/flag_edge.log \
+		|| { echo "test-flag-edge: the testbench did not catch the mutant"; false; }

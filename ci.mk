@@ -3,7 +3,7 @@
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= 3
 
-.PHONY: ci ci-macro ci-function ci-flow ci-early ci-equiv ci-floorplan ci-powerup $(addprefix ci-,$(MACROS))
+.PHONY: ci ci-macro ci-function ci-flow ci-early ci-equiv ci-floorplan ci-powerup ci-flag-edge $(addprefix ci-,$(MACROS))
 
 # both macros side by side, each through its own checks
 ci: $(addprefix ci-,$(MACROS))
@@ -11,7 +11,7 @@ ci: $(addprefix ci-,$(MACROS))
 $(addprefix ci-,$(MACROS)): ci-%:
 	+$(call design_make,$*) ci-macro
 
-ci-macro: ci-function ci-flow ci-early ci-equiv ci-floorplan ci-powerup
+ci-macro: ci-function ci-flow ci-early ci-equiv ci-floorplan ci-powerup ci-flag-edge
 
 # testbench, design rules, coverage and mutants on the RTL
 ci-function:
@@ -37,3 +37,7 @@ ci-floorplan: ci-flow
 # every bench run from random power-up states of the RTL and its memories
 ci-powerup:
 	+$(MAKE) --no-print-directory powerup
+
+# the high-water flag set at a snapshot's own edge, on the status unit alone, and its bad input
+ci-flag-edge:
+	+$(MAKE) --no-print-directory flag-edge test-flag-edge

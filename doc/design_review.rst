@@ -595,7 +595,8 @@ belong to that release.
        kept for the next.
      - ``test=high_water`` at both sizes, which fails on release 1.4's RTL
        and passes on release 1.5's (S22, S23 ``bench``); a set at exactly the
-       snapshot's edge is not placed by the bench (``runs/metal_eco.rst``)
+       snapshot's edge, which the chip-level bench cannot place, by the status
+       unit's own bench on the RTL (``make flag-edge``, ``runs/metal_eco.rst``)
    * - M4
      - The plan counted 18 cells in an island that lists 15, gave no ties for
        their 26 tied inputs, and took 75 tiles on the two-lane die and 40 on

@@ -282,9 +282,15 @@ What failed, and what went unchecked
   at exactly the edge that takes a snapshot cannot be placed from the ports:
   the run holds the FIFO full across a snapshot instead, so a flag that the
   snapshot cleared in spite of a set in that cycle would be set again one edge
-  later and is not told apart by the bench. On the changed netlists that case
-  rests on the equivalence proof against release 1.5's RTL; in the RTL itself
-  it rests on the code (``teq_coef_sets``), not on a run.
+  later and is not told apart by the bench. ``make flag-edge`` places that
+  case on the status unit (``teq_coef_sets``) alone. It drives the level for
+  exactly the cycle that the snapshot's edge samples, and also one edge
+  earlier, through that edge and one edge later, and checks each copy and the
+  next snapshot's against the specification (9 cases, 136 checks, all
+  passed). ``make test-flag-edge`` runs it on a copy in which the snapshot
+  always clears the flag and sees 2 checks fail. The unit bench runs on the
+  RTL only, so on the changed netlists that case rests on the equivalence
+  proof against release 1.5's RTL.
 * The stage does not search for a second choice of island: it takes the
   nearest islands by distance, and the sign-off configurations name the
   island of the snapshot copy in their crossing list, so a base in which the
