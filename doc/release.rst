@@ -93,9 +93,14 @@ Release 1.5 checks
 Release 1.5 known limits
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The bench cannot place a flag set at exactly the edge that takes a snapshot;
-  that case rests on the equivalence proofs and on the RTL's code
-  (``runs/metal_eco.rst``).
+* The chip-level bench cannot place a flag set at exactly the edge that takes
+  a snapshot. At the tag that case rested on the equivalence proofs and on the
+  RTL's code. Commit d58460f, after the tag, adds a unit bench of the status
+  unit that places it on the RTL (``make flag-edge``, 136 checks passed) and
+  sees it fail on a copy whose snapshot always clears the flag; the changed
+  netlists still rest on the equivalence proofs (``runs/metal_eco.rst``).
+* CI on a fresh clone of the tagged commit 50ef690 passed in 16 min 58 s with
+  nothing else running (``runs/ci.rst``).
 * The project's equivalence proof of the changed netlists starts from both
   resets, where release 1.4's start from any state, because the opened spare
   gate's enable latch has no reset.

@@ -170,12 +170,43 @@ configurations, design 14 of 14, bench 16 of 16 and coverage 3 of 3 for each,
 the mutants in 720 s at one lane and 1,032 s at two lanes, the power-up runs
 46 of 46 at two lanes and 44 of 44 at one lane, both rebuilt bases matched
 their fingerprints (24 of 24), both changed netlists were equivalent to their
-RTL, and early sign-off and both floorplan checks (87 of 87) passed. We did
-not repeat it on an idle machine, so the time on an idle machine is not
-measured at this release; on the loaded machine it stayed inside 30 minutes.
+RTL, and early sign-off and both floorplan checks (87 of 87) passed. On the
+loaded machine it stayed inside 30 minutes. The run on an idle machine is
+in the next section.
 
 What CI leaves to ``make signoff`` at release 1.5 is the list of release 1.4
 above, less the base fingerprint compare, which CI now runs on the rebuilt
 base, and with the timing of the change's new paths (``make metal-paths``),
 the fingerprint compare of the changed layout and sign-off's ``[frozen]``
 check.
+
+Release 1.5 on an idle machine
+------------------------------
+
+We ran ``.ci/run`` again on a fresh clone of commit 50ef690 in ``/work``,
+beside the locked files, with ``HOME`` set to an empty ``mktemp -d`` folder,
+at normal priority and with nothing else running. It passed in 1,018 s
+(16 min 58 s), inside the 30 minutes that CI is allowed:
+
+=========================================== ============ ==============
+Step, its end from the start of the run     one lane (s) two lanes (s)
+=========================================== ============ ==============
+power-up runs (44 of 44, 46 of 46)          40           43
+base rebuilt, fingerprint 24 of 24          252          642
+floorplan check 87 of 87                    295          708
+early sign-off (``sdc`` 23 of 23)           383          829
+equivalence of the changed netlist          530          1,018
+mutants (2 of 2)                            640          911
+=========================================== ============ ==============
+
+Bench (16 of 16) and coverage (3 of 3) had ended at both sizes 150 s after
+the start. Lock passed for both configurations (2 of 2 items) and design 14 of 14. The
+two-lane chain of base flow, metal-only change and equivalence proof sets the
+time; the mutants, which set it at release 1.3, end earlier.
+
+From commit d58460f CI also runs ``make flag-edge`` and ``make
+test-flag-edge`` for each macro: the unit bench of the high-water flag at a
+snapshot's edge and its bad input, 2 s each. A fresh clone of d58460f, run
+the same way with nothing else running, passed in 891 s (14 min 51 s). Both
+macros printed ``FLAG EDGE PASS`` for the RTL and ``FLAG EDGE FAIL`` for the
+bad input, and every other step passed as at 50ef690.
