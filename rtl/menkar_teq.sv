@@ -438,8 +438,8 @@ module menkar_teq #(
     logic [LANES-1:0][4:0][5:0]  scale_llr;
 
     // The lanes run in step, so the noise estimate and the soft banks take the valid and side band
-    // of lane 0's pass 1, and the FIFO the valid and parity of lane 0's scaler. The set tag is not
-    // needed after the pass-1 demappers.
+    // of lane 0's pass 1, the reciprocals lane 0's pass-2 demapper input, and the FIFO the valid
+    // and parity of lane 0's scaler. The set tag is not needed after the pass-1 demappers.
     /* verilator lint_off UNUSEDSIGNAL */
     logic [LANES-1:0]            demap1_tag;
     logic [LANES-1:0]            soft_valid;
@@ -466,6 +466,9 @@ module menkar_teq #(
         .in_last        (demap1_side[0][0]),
         .in_parity      (demap1_side[0][2]),
         .in_count       (pass1_count),
+        .apply_valid    (regen_valid[0]),
+        .apply_first    (regen_side[0][1]),
+        .apply_parity   (regen_side[0][2]),
         .recip          (recip),
         .out_done       (recip_done),
         .stat_recip     (stat_recip),

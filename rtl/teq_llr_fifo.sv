@@ -1,8 +1,9 @@
 // LLR FIFO: two memories of 256 LLR words (30 bits a lane) form one 512-word FIFO, word i in bank
-// i mod 2. An even word waits
-// in a staging register for its odd partner and both are written in one cycle; an even word left
-// alone at the end of a block is written by itself. Reads fetch a pair in cycles without a write
-// and fill a six-word skid buffer toward the port registers. A block is accepted at its pass-2 start
+// i mod 2. A word waits in a staging register for the next and both are written in one cycle, each
+// bank at its own address; a word left alone at the end of a block is written by itself in the
+// next cycle. A read fetches the next
+// one or two words from whichever banks no write takes in that cycle, each bank at its own address,
+// and fills a six-word skid buffer toward the port registers. A block is accepted at its pass-2 start
 // only when the words stored and reserved leave room for 256 more; otherwise all of it is dropped.
 // The same test, taken in every cycle, gives the high-water level for the status.
 
@@ -138,12 +139,10 @@ module teq_llr_fifo #(
     logic            word;
     logic            pair_write;
     logic            flush;
-    logic            write_next;
 
     assign word       = in_valid && accept_q[in_parity];
-    assign pair_write = word && write_ptr_q[0];
+    assign pair_write = word && stage_valid_q;
     assign flush      = stage_valid_q && !word;
-    assign write_next = pair_write || flush;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -159,7 +158,7 @@ module teq_llr_fifo #(
             end else if (flush) begin
                 written_q <= write_ptr_q;
             end
-            stage_valid_q <= word && !write_ptr_q[0];
+            stage_valid_q <= word && !stage_valid_q;
         end
     end
 
@@ -167,7 +166,7 @@ module teq_llr_fifo #(
 
     teq_clock_gate u_stage_gate (
         .clk         (clk),
-        .enable      (word && !write_ptr_q[0]),
+        .enable      (word && !stage_valid_q),
         .test_enable (scan_en),
         .gated_clk   (stage_clk)
     );
@@ -177,10 +176,11 @@ module teq_llr_fifo #(
     end
 
     // read fetch
-    // A fetch is made only in a cycle without a write and only when the skid buffer has room for
-    // it and for every word still on its way from the memories. The room is kept as a register,
-    // so llr_ready reaches no further than its update. The pointer sums are formed ahead of the
-    // decision, which then only selects one.
+    // On a continuous carrier the writes leave the banks exactly the cycles that the reads need, so
+    // a fetch takes every bank that is free and every word the skid buffer has room for: a word
+    // whose bank is written in that cycle waits, and the next word is fetched from the other bank
+    // when it is free. The room is kept as a register, so llr_ready reaches no further than its
+    // update. The pointer sums are formed ahead of the decision, which then only selects one.
     logic [9:0] read_next_q;
     logic [9:0] read_plus2;
     logic [9:0] read_plus3;
@@ -191,15 +191,20 @@ module teq_llr_fifo #(
     logic [2:0] room_q;
     logic       empty;
     logic       single;
-    logic [1:0] wanted;
+    logic [1:0] write_select;
+    logic       first_bank;
+    logic       fetch_first;
+    logic       fetch_second;
     logic [1:0] fetch_words;
 
-    assign empty       = written_q == read_ptr_q;
-    assign single      = written_q == read_next_q;
-    assign wanted      = empty ? 2'd0 : (!read_ptr_q[0] && !single) ? 2'd2 : 2'd1;
-    assign fetch_words = (write_next || (3'(wanted) > room_q)) ? 2'd0 : wanted;
-    assign read_plus2  = read_ptr_q + 10'd2;
-    assign read_plus3  = read_next_q + 10'd2;
+    assign empty        = written_q == read_ptr_q;
+    assign single       = written_q == read_next_q;
+    assign first_bank   = read_ptr_q[0];
+    assign fetch_first  = !empty && !write_select[first_bank] && room_q != 3'd0;
+    assign fetch_second = fetch_first && !single && !write_select[!first_bank] && room_q >= 3'd2;
+    assign fetch_words  = fetch_second ? 2'd2 : fetch_first ? 2'd1 : 2'd0;
+    assign read_plus2   = read_ptr_q + 10'd2;
+    assign read_plus3   = read_next_q + 10'd2;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -234,21 +239,37 @@ module teq_llr_fifo #(
     logic [1:0][WORD-1:0] bank_dout;
     logic [1:0][WORD-1:0] capture_q;
     logic [1:0]           read_select;
-    logic [1:0]           write_select;
+    logic [1:0][7:0]      read_addr;
+    logic                 stage_bank;
+    logic [1:0][7:0]      write_addr;
 
-    assign read_select[0]  = (fetch_words != 2'd0) && !read_ptr_q[0];
-    assign read_select[1]  = (fetch_words == 2'd2) || ((fetch_words != 2'd0) && read_ptr_q[0]);
-    assign write_select[0] = (pair_write && stage_valid_q) || flush;
-    assign write_select[1] = pair_write;
+    // The staged word is the one before the write pointer, so an odd staged word sits one
+    // address below the word that joins it.
+    assign stage_bank      = !write_ptr_q[0];
+    assign write_select[0] = pair_write || (flush && !stage_bank);
+    assign write_select[1] = pair_write || (flush && stage_bank);
+    assign write_addr[0]   = write_ptr_q[8:1];
+    assign write_addr[1]   = write_ptr_q[0] ? write_ptr_q[8:1] : write_ptr_q[8:1] - 8'd1;
+
+    // The first word's bank reads at the read pointer, the other bank at the next word.
+    always_comb begin
+        for (int bank = 0; bank < 2; bank++) begin
+            if (first_bank == 1'(bank)) begin
+                read_select[bank] = fetch_first;
+                read_addr[bank]   = read_ptr_q[8:1];
+            end else begin
+                read_select[bank] = fetch_second;
+                read_addr[bank]   = read_next_q[8:1];
+            end
+        end
+    end
 
     always_ff @(posedge clk) begin
-        bank_din_q[0] <= stage_data_q;
-        bank_din_q[1] <= in_data;
+        bank_din_q[0] <= stage_bank ? in_data : stage_data_q;
+        bank_din_q[1] <= stage_bank ? stage_data_q : in_data;
     end
 
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-        // Write and read addresses agree in their upper bits: a write covers words
-        // 2a and 2a+1 and so does a fetch.
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 bank_read_q[bank]  <= 1'b0;
@@ -258,9 +279,9 @@ module teq_llr_fifo #(
                 bank_read_q[bank]  <= read_select[bank];
                 bank_write_q[bank] <= write_select[bank];
                 if (write_select[bank]) begin
-                    bank_addr_q[bank] <= write_ptr_q[8:1];
+                    bank_addr_q[bank] <= write_addr[bank];
                 end else if (read_select[bank]) begin
-                    bank_addr_q[bank] <= read_ptr_q[8:1];
+                    bank_addr_q[bank] <= read_addr[bank];
                 end
             end
         end
@@ -292,10 +313,12 @@ module teq_llr_fifo #(
     logic [3:0]                       queue_count_q;
     logic [2:0]                       queue_write_next;
     logic [WORD-1:0]                  push_first;
+    logic [WORD-1:0]                  push_second;
     logic [1:0]                       push_words;
 
     assign push_words       = capture_words_q;
     assign push_first       = request_odd_q[2] ? capture_q[1] : capture_q[0];
+    assign push_second      = request_odd_q[2] ? capture_q[0] : capture_q[1];
     assign queue_write_next = (queue_write_q == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_write_q + 3'd1;
 
     // one clock gate per entry
@@ -315,7 +338,7 @@ module teq_llr_fifo #(
         );
 
         always_ff @(posedge entry_clk) begin
-            queue_q[entry] <= takes_second ? capture_q[1] : push_first;
+            queue_q[entry] <= takes_second ? push_second : push_first;
         end
     end
 

@@ -1,9 +1,9 @@
 // Noise reciprocal of a block from the decision errors of pass 1. The squared errors of
 // every lane are summed over the block, and when its last pair has passed a restoring
 // divider forms n * 2^28 / sum, with n the block's symbol count, one quotient bit per
-// cycle, limited to 16383. The result is held in the register of the block's parity until
-// the next block of that parity is done, so the scaler of the block in pass 2 can still
-// read it.
+// cycle, limited to 16383. A block that closes while the previous division runs waits for
+// it. The result waits in a register of the block's parity and moves to the scaler's
+// register of that parity when the block's first pair enters the pass-2 demapper.
 module teq_noise_est #(
     parameter int LANES = 2
 ) (
@@ -16,6 +16,9 @@ module teq_noise_est #(
     input  logic                   in_last,
     input  logic                   in_parity,
     input  logic [8:0]             in_count,
+    input  logic                   apply_valid,
+    input  logic                   apply_first,
+    input  logic                   apply_parity,
     output logic [1:0][13:0]       recip,
     output logic                   out_done,
     output logic [13:0]            stat_recip,
@@ -99,8 +102,15 @@ module teq_noise_est #(
     // the case for a zero sum. Steps 1 to 14 give quotient bits 13 down to 0, starting from
     // n * 2^14 since the lower 14 bits of the dividend are zero. At two lanes n * 2^28 is
     // count * 2^29. The divider is clocked only from the close of the sum to its last step.
+    //
+    // Two closes can be a single cycle apart (a full block followed by a one-pair block), so
+    // a close during a division is kept as pending and divided next. The sum, count and
+    // parity of the waiting block hold until pass 1 of the block after it begins, at least
+    // 200 cycles later.
     logic                   divider_clk;
     logic                   dividing;
+    logic                   pending;
+    logic                   start;
     logic [3:0]             step;
     logic                   parity;
     logic [TOTAL_WIDTH-1:0] divisor;
@@ -114,6 +124,8 @@ module teq_noise_est #(
 
     assign block_symbols = 10'(block_count) * 10'(LANES);
 
+    assign start = (closing || pending) && !dividing;
+
     always_comb begin
         trial = (step == 4'd0) ? remainder : {remainder[TOTAL_WIDTH-1:0], 1'b0};
         fits = trial >= {1'b0, divisor};
@@ -123,7 +135,7 @@ module teq_noise_est #(
 
     teq_clock_gate u_divider_gate (
         .clk         (clk),
-        .enable      (closing || dividing),
+        .enable      (start || dividing),
         .test_enable (scan_en),
         .gated_clk   (divider_clk)
     );
@@ -132,7 +144,7 @@ module teq_noise_est #(
         if (!rst_n) begin
             dividing <= 1'b0;
             step <= 4'd0;
-        end else if (closing) begin
+        end else if (start) begin
             dividing <= 1'b1;
             step <= 4'd0;
         end else begin
@@ -141,8 +153,16 @@ module teq_noise_est #(
         end
     end
 
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending <= 1'b0;
+        end else begin
+            pending <= (closing || pending) && dividing;
+        end
+    end
+
     always_ff @(posedge divider_clk) begin
-        if (closing) begin
+        if (start) begin
             parity <= block_parity;
             divisor <= total;
             remainder <= (TOTAL_WIDTH+1)'({block_symbols, 14'd0});
@@ -157,8 +177,13 @@ module teq_noise_est #(
         end
     end
 
-    // reciprocals and status
-    logic recip_clk;
+    // results, status and the scaler's reciprocals
+    logic [1:0][13:0] result_q;
+    logic             result_clk;
+    logic             apply;
+    logic             recip_clk;
+
+    assign apply = apply_valid && apply_first;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -170,9 +195,28 @@ module teq_noise_est #(
         end
     end
 
-    teq_clock_gate u_recip_gate (
+    teq_clock_gate u_result_gate (
         .clk         (clk),
         .enable      (finish),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            result_q <= '0;
+            stat_recip <= '0;
+        end else begin
+            result_q[parity] <= result;
+            stat_recip <= result;
+        end
+    end
+
+    // A block's scaling ends before the next block of its parity reaches the demapper, so
+    // each scaler register holds one block's reciprocal for the whole of its pass 2.
+    teq_clock_gate u_recip_gate (
+        .clk         (clk),
+        .enable      (apply),
         .test_enable (scan_en),
         .gated_clk   (recip_clk)
     );
@@ -180,16 +224,20 @@ module teq_noise_est #(
     always_ff @(posedge recip_clk or negedge rst_n) begin
         if (!rst_n) begin
             recip <= '0;
-            stat_recip <= '0;
         end else begin
-            recip[parity] <= result;
-            stat_recip <= result;
+            recip[apply_parity] <= result_q[apply_parity];
         end
     end
 
-    // One divider serves every block, because blocks close at least 256 cycles apart.
-    // The check is written with case equality so that it stays quiet before reset.
-    assert property (@(posedge clk) !(closing === 1'b1 && dividing === 1'b1))
-    else $error("teq_noise_est: a block closed while the previous division ran");
+    // Closes are at least 257 cycles apart over three blocks, so one close waits at most,
+    // and a block's division ends before its first pair reaches the demapper. The checks use
+    // case equality so that they stay quiet before reset.
+    assert property (@(posedge clk) !(closing === 1'b1 && pending === 1'b1))
+    else $error("teq_noise_est: a block closed while another waited for the divider");
+
+    assert property (@(posedge clk) !(apply === 1'b1
+                                      && ((dividing === 1'b1 && parity === apply_parity)
+                                          || (pending === 1'b1 && block_parity === apply_parity))))
+    else $error("teq_noise_est: a block reached the demapper before its division ended");
 
 endmodule
