@@ -45,9 +45,8 @@ design_make = env $(addprefix -u ,TOP DESIGN MEMORIES FLOW_OUT FLOW_SDC $(FLOW_S
 
 FLOW_COMMON := flow/setup.tcl $(FLOW_CONFIG) $(FLOW_SDC)
 
-# The release's final stage: release 1.5 is release 1.4's routed base with a change in the metal layers alone
-# (metal.mk), so its layout ends in 7_metal, and the base's own stages are in its folder.
-include metal.mk
+# the layout's last stage
+FINAL := 6_final
 export FINAL
 
 .PHONY: synth synth-report floorplan place cts global-route route gds gds-all early clean versions power-sources picture
@@ -405,7 +404,7 @@ bench:
 # checks on the layout and the route to its abstract. They run with -k, so a failed sign-off still shows every other miss.
 
 SIGNOFF_CHECKS := check-floorplan check-pinmatch check-insertion check-current check-views check-scan \
-	check-reset-x equiv model check-abstract-route fingerprint-check $(METAL_CHECKS)
+	check-reset-x equiv model check-abstract-route fingerprint-check
 
 .PHONY: signoff signoff-run
 signoff:

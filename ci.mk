@@ -17,8 +17,7 @@ ci-macro: ci-function ci-flow ci-early ci-equiv ci-floorplan ci-powerup ci-flag-
 ci-function:
 	signoff run signoff/$(TOP).toml -j $(CI_JOBS) --only $(CI_CHECKS) --out $(CI_OUT)/function
 
-# the full-size layout: release 1.4's base through detailed routing with its gate, its fingerprint compare, and
-# the metal-only change routed on it
+# the full-size layout through detailed routing with its gate
 ci-flow:
 	+$(MAKE) --no-print-directory gds
 

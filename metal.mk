@@ -1,5 +1,6 @@
-# Metal-only revision: release 1.4's routed layout, rebuilt from its commit, takes the change of flow/metal_eco.tcl.
-# The base must match its committed fingerprint first, because the change keeps every cell where the base put it.
+# Metal-only revision of release 1.5: release 1.4's routed layout, rebuilt from its commit, takes the change of
+# flow/metal_eco.tcl. The base must match its committed fingerprint first, because the change keeps every cell where
+# the base put it. The Makefile of commit 3bab40b includes this file; release 1.6 is a new layout and does not.
 
 # release 1.4, the base revision of both macros (README, Releases)
 METAL_BASE_COMMIT := 7371455

@@ -6,7 +6,7 @@
 
 module menkar_teq #(
     parameter int         LANES = 2,
-    parameter logic [3:0] METAL_REVISION = 4'd1
+    parameter logic [3:0] METAL_REVISION = 4'd2
 ) (
     input  logic                clk,
     input  logic                reg_clk,

@@ -1,7 +1,7 @@
 // Menkar-TEQ at one lane: the core with one symbol per cycle, a macro of its own
 
 module menkar_teq_one_lane #(
-    parameter logic [3:0] METAL_REVISION = 4'd1
+    parameter logic [3:0] METAL_REVISION = 4'd2
 ) (
     input  logic        clk,
     input  logic        reg_clk,

@@ -7,7 +7,7 @@
 
 module teq_regfile #(
     parameter int         LANES = 2,
-    parameter logic [3:0] METAL_REVISION = 4'd1
+    parameter logic [3:0] METAL_REVISION = 4'd2
 ) (
     input  logic              reg_clk,
     input  logic              reg_rst_n,

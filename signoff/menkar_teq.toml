@@ -3,24 +3,14 @@ include = ["signoff/menkar_teq.limits.toml", "signoff/menkar_teq.power.toml"]
 design = "design.json"
 patience = 4
 
-# The layout under judgement, release 1.5: release 1.4's routed base with the metal-only change; -D layout=FOLDER
-# points a run at a kept copy, and -D base=FOLDER at the base it was changed from. synth is release 1.5's RTL
-# synthesized again.
+# The layout under judgement; -D layout=FOLDER points a run at a kept copy.
 [vars]
 layout = "build/flow"
-base = "build/base/flow"
 
 [files]
 synth = "$layout/1_synth.v"
-def = "$layout/7_metal.def"
-gds = "$layout/7_metal.gds"
-
-# A metal-only change keeps every cell of the base where it was, its layers below Metal1, and the macro's pins,
-# pin order, outline and ports.
-[frozen]
-start = "$base/6_final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
-reason = "release 1.5 changes release 1.4's routed layout in the metal and via layers alone (specification, Spare cells and metal-only changes)"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -112,8 +102,8 @@ reason = "the shadow bus is held from a commit until the busy level and acknowle
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_coef_sets.snap_recip_q", "u_coef_sets.snap_blocks_q", "u_coef_sets.snap_drops_q", "u_coef_sets.snap_errors_q", "spare_5_6_flop1"]
-reason = "the status snapshot is copied on the synchronized snapshot level and read on reg_clk only after the synchronized acknowledge has fallen; spare_5_6_flop1 is the snapshot copy of STAT_ERRORS bit 2 that the metal-only change built in a spare flop (runs/metal_eco.rst)"
+from = ["u_coef_sets.snap_recip_q", "u_coef_sets.snap_blocks_q", "u_coef_sets.snap_drops_q", "u_coef_sets.snap_errors_q"]
+reason = "the status snapshot is copied on the synchronized snapshot level and read on reg_clk only after the synchronized acknowledge has fallen"
 
 [[crossing]]
 scheme = "reset"

@@ -91,9 +91,9 @@ module menkar_teq_tb;
     int max_errors = 20;
     bit dump_words = 1'b0;
 
-    // The metal revision under test, 1 for release 1.5 unless +metal_revision= says otherwise. It
+    // The metal revision under test, 2 for release 1.6 unless +metal_revision= says otherwise. It
     // gives REVISION[3:0] and whether STAT_ERRORS bit 2 is the high-water flag or reads 0.
-    int metal_revision = 1;
+    int metal_revision = 2;
 
     // ports
     logic        clk = 1'b0;

@@ -33,8 +33,8 @@ SHADOW_ADDRESSES = list(range(0x00, 0x10))
 UNMAPPED = [0x12, 0x17, 0x1C, 0x1D, 0x20, 0x7F, 0xFF]
 
 # The metal revision that this release's RTL states in REVISION[3:0]: release 1.4 reads 0,
-# release 1.5 reads 1. This line is the only place of the expected revision.
-METAL_REVISION = 1
+# release 1.5 reads 1 and release 1.6 reads 2. This line is the only place of the expected revision.
+METAL_REVISION = 2
 
 # Port timing in clk cycles
 ACCEPT_EDGE = 3
