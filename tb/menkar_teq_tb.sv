@@ -19,9 +19,9 @@ module menkar_teq_tb;
     localparam int LLR_BITS = 30 * LANES;
     localparam string CASE_DIR = LANES == 1 ? "tests/cases/one_lane/" : "tests/cases/";
 
-    localparam int MAX_CYCLES = 16384;
+    localparam int MAX_CYCLES = 32768;
     localparam int MAX_OPS = 256;
-    localparam int MAX_BLOCKS = 64;
+    localparam int MAX_BLOCKS = 128;
     localparam int MAX_WORDS = 16384;
     localparam int INFO_WORDS = 16;
     localparam int SLIP_CYCLES = 8;
@@ -42,6 +42,7 @@ module menkar_teq_tb;
     localparam int EXPECT_HIGH_WATER = 7;
 
     localparam int ACCEPT_EDGE = 3;
+    localparam int FIRST_WORD = 585;
 
     // Both resets are high for this long after power-up, a whole number of periods of the clocks
     // that the cases set (6.25, 25 and 100 ns), so that every later event keeps its phase against
@@ -74,6 +75,7 @@ module menkar_teq_tb;
     int    throughput_last;
     int    drops_min;
     int    drops_max;
+    bit    gapless;
     real   reg_period_ns;
     real   reg_phase_ns;
     bit    clk_hold = 1'b0;
@@ -201,6 +203,7 @@ module menkar_teq_tb;
         reg_phase_ns = real'(info[13]) / 1000.0;
         if (info[14] != 0)
             period_ns = real'(info[14]) / 1000.0;
+        gapless = info[15][0];
         if (n_cycles > MAX_CYCLES || n_ops > MAX_OPS || n_blocks > MAX_BLOCKS
                 || n_words > MAX_WORDS || required_words == 0) begin
             $display("BENCH FAIL: case %s does not fit the bench", case_name);
@@ -319,6 +322,7 @@ module menkar_teq_tb;
     int  throughput_words = 0;
     bit  held_valid = 1'b0;
     logic [LLR_BITS-1:0] held_data = '0;
+    int  late_word = -1;
 
     function automatic int block_flags(int index);
         return int'(blocks[index][63:56]);
@@ -346,6 +350,24 @@ module menkar_teq_tb;
         end
     endfunction
 
+    // A word is due at its entry cycle plus the latency without back-pressure, and a stall delays
+    // every later word, so from its due cycle on the next word of a required block must be on the
+    // port. Each late word is reported once.
+    function automatic void check_due();
+        int position;
+        int due;
+        if (block_index >= n_blocks || block_segment(block_index) != segment
+                || !(block_flags(block_index) & REQUIRED))
+            return;
+        position = block_first(block_index) + word_index;
+        due = int'(words[position][83:60]) + FIRST_WORD;
+        if (cycle >= due && position != late_word) begin
+            late_word = position;
+            fail($sformatf("no LLR word at clk cycle %0d: block %0d word %0d was due at cycle %0d",
+                           cycle, block_index, word_index, due));
+        end
+    endfunction
+
     function automatic void monitor_llr();
         logic [83:0] expected;
         int latency;
@@ -359,6 +381,8 @@ module menkar_teq_tb;
             fail("llr_valid is unknown");
             return;
         end
+        if (gapless && !llr_valid)
+            check_due();
         if (held_valid && llr_valid && llr_data !== held_data)
             fail($sformatf("llr_data changed from %h to %h while llr_ready was low",
                            held_data, llr_data));
