@@ -223,6 +223,7 @@ class Case:
         self.sent = (1, RING_SETS['apsk32_34'][1])
         self.edge_blocks = []
         self.clk_period_ps = 0
+        self.gapless = False
         self.reg_cycle = REG_CYCLE
         self.clock_stops = {}
         self.prepared = None
@@ -820,7 +821,12 @@ class Case:
                 drops_min if self.expect_drops else 0,
                 drops_max if self.expect_drops else 0,
                 self.reg_period_ps, self.reg_phase_ps]
-        if self.clk_period_ps:
+
+        # word 15 turns on the bench's check for a word at every due cycle, so word 14 is
+        # written even where it is 0, the default period
+        if self.gapless:
+            info += [self.clk_period_ps, 1]
+        elif self.clk_period_ps:
             info.append(self.clk_period_ps)
         with open(path + '.info.hex', 'w') as out:
             out.write(header)
@@ -2282,10 +2288,142 @@ def high_water(lanes=2):
                   'and both together, with REVISION at the testbench\'s metal revision')
 
 
+def distinct_recips(case, indices):
+    """Each listed block's reciprocal must differ from that of the two blocks before it.
+
+    Pass 2 keeps one reciprocal per block parity, so a block scaled by the value of the block
+    before it, or by the one that its parity register held before, would then show in its words.
+    """
+    blocks = case.prepare()[0]
+    for index in indices:
+        recip = blocks[index]['recip']
+        for earlier in (index - 1, index - 2):
+            if earlier >= 0 and blocks[earlier]['recip'] == recip:
+                raise ValueError('%s: block %d has the reciprocal %d of block %d'
+                                 % (case.name, index, recip, earlier))
+
+
+SHORT_COUNTS = range(1, 15)
+
+
+def short_block(lanes=2):
+    case = Case('short_block', 3000, seed=123, lanes=lanes)
+    case.gapless = True
+    bring_up(case, fitted('apsk32_34', case.transponder), 560)
+    t = 720
+    short = []
+
+    # a full block, then one of count pairs that opens as it closes, then idle
+    for count in SHORT_COUNTS:
+        case.extend(t + 3 * 256)
+        short.append(len(case.openings()) + 1)
+        case.carrier(t, t + 256 + count)
+        case.noise[t:t + 256] = 30
+        case.noise[t + 256:t + 256 + count] = 700 if count % 2 else 1500
+        t += 3 * 256
+
+    # the carrier runs two or three full blocks, then stops count pairs into the next
+    for count in SHORT_COUNTS:
+        full = 2 + count % 2
+        case.extend(t + (full + 2) * 256)
+        short.append(len(case.openings()) + full)
+        case.carrier(t, t + full * 256 + count)
+        case.noise[t:t + full * 256] = 45
+        case.noise[t + full * 256:t + full * 256 + count] = 1500 if count % 2 else 700
+        t += (full + 2) * 256
+    status_check(case, t + 600)
+    distinct_recips(case, short)
+    return case, ('a full block and then one of 1 to 14 pairs, and a carrier that stops 1 to 14 '
+                  'pairs into a block after two or three full ones, each short block at another '
+                  'noise level')
+
+
+THIRD_MIDDLE = 163
+THIRD_COUNTS = range(1, 21)
+
+
+def third_short(lanes=2):
+    case = Case('third_short', 3000, seed=124, lanes=lanes)
+    case.gapless = True
+    bring_up(case, fitted('apsk32_34', case.transponder), 560)
+    t = 720
+    short = []
+
+    # 256 pairs, 163 pairs, then count pairs in the block that opens as the second closes
+    for count in THIRD_COUNTS:
+        case.extend(t + 4 * 256)
+        short.append(len(case.openings()) + 2)
+        case.carrier(t, t + 256)
+        case.carrier(t + 256, t + 256 + THIRD_MIDDLE)
+        case.carrier(t + 512, t + 512 + count)
+        case.noise[t:t + 256] = 30
+        case.noise[t + 256:t + 256 + THIRD_MIDDLE] = 300
+        case.noise[t + 512:t + 512 + count] = 1500 if count % 2 else 700
+        t += 4 * 256
+    status_check(case, t + 600)
+    distinct_recips(case, short)
+    return case, ('a full block, one of 163 pairs and a third of 1 to 20 pairs that opens as '
+                  'the second closes, then idle, each block at its own noise level')
+
+
+GAPLESS_STALL = 37
+
+
+def stall_gapless(lanes=2):
+    case = Case('stall_gapless', 3000, seed=125, lanes=lanes)
+    case.latency_limit = 0
+    case.gapless = True
+    bring_up(case, fitted('apsk32_34', case.transponder), 560)
+
+    # one stalled edge at word 24 of the first block, then on another carrier at word 159 of
+    # the second, so that one word stays stored to the end of each carrier
+    t = 720
+    for stalled in (609, FIRST_WORD + 256 + 159):
+        case.extend(t + 6 * 256 + 1200)
+        case.carrier(t, t + 6 * 256)
+        case.stall(t + stalled, t + stalled + 1)
+        t += 6 * 256 + 1200
+
+    # 256, 255 and 256 pairs back to back, with 37 stalled cycles in the first block's output
+    case.extend(t + 3 * 256 + 1200)
+    case.carrier(t, t + 256)
+    case.carrier(t + 256, t + 511)
+    case.carrier(t + 512, t + 768)
+    case.stall(t + FIRST_WORD + 100, t + FIRST_WORD + 100 + GAPLESS_STALL)
+    t += 3 * 256 + 1200
+    status_check(case, t)
+    return case, ('llr_ready low at one edge while words are stored, at an even and at an odd '
+                  'word, and 37 cycles low ahead of blocks of 256, 255 and 256 pairs, with a '
+                  'word due in every cycle while any is stored')
+
+
+SPARSE_BLOCKS = 60
+SPARSE_PERIOD = 100
+
+
+def sparse_stalls(lanes=2):
+    case = Case('sparse_stalls', 3000, seed=126, lanes=lanes)
+    case.latency_limit = 0
+    case.gapless = True
+    bring_up(case, fitted('apsk32_34', case.transponder), 560)
+    start = 720
+    end = start + SPARSE_BLOCKS * 256
+    case.extend(end + FIRST_WORD + 1200)
+    case.carrier(start, end)
+
+    # one cycle low in every hundred while the carrier's words leave, from word 50 on
+    for t in range(start + FIRST_WORD + 50, end + FIRST_WORD, SPARSE_PERIOD):
+        case.ready[t] = 0
+    status_check(case, end + FIRST_WORD + 600)
+    return case, ('continuous carrier of 60 blocks with llr_ready low in one cycle of every '
+                  '100, 154 cycles in all, and no block dropped')
+
+
 BUILDERS = [workload, duty, commits, resets_clk, resets_reg, stall, noise, corners, chain,
             limits, carried, stopped_commit, stopped_snapshot, slow_resets, nominal_resets,
             slow_traffic, acknowledged_reset, reset_after_apply, reset_in_pass1,
-            ring_threshold, revision, high_water]
+            ring_threshold, revision, high_water, short_block, third_short, stall_gapless,
+            sparse_stalls]
 
 # Builders by lane count; the twin of noise exists at two lanes only
 SIZES = {2: BUILDERS + [noise_half_rate], 1: BUILDERS}
@@ -2308,8 +2446,9 @@ def write_readme(summaries):
         '     - content',
         '   * - ``NAME.info.hex``',
         '     - 0x4D54 and the lane count, lengths, limits and the expected drop',
-        '       range, 32 bits a line, and in word 14 the ``clk`` period in ps where',
-        '       a case sets its own',
+        '       range, 32 bits a line, in word 14 the ``clk`` period in ps where a',
+        '       case sets its own, and in word 15 a 1 where the testbench checks that',
+        '       every due word is on the port (word 14 is then 0 for the default)',
         '   * - ``NAME.stim.hex``',
         '     - one line per ``clk`` cycle: ``clk`` stops after this cycle (bit 53,',
         '       for the time in ps in bits 31 to 0), rst_n low (52), ``llr_ready`` (49),',
@@ -2365,6 +2504,37 @@ def write_readme(summaries):
             lines += comparison_table(summary['comparison'])
     lines += [
         '',
+        'Short blocks and a gapless output',
+        '---------------------------------',
+        '',
+        'Blocks close by time, so a carrier that stops a few pairs into a block gives',
+        'a short block whose pass 1 and division end early, while pass 2 still',
+        'scales the block before it. ``short_block`` puts a block of 1 to 14 pairs',
+        'right after a full one, then ends a carrier 1 to 14 pairs into a block',
+        'after two or three full ones. ``third_short`` sends 256 pairs, 163 pairs',
+        'and then 1 to 20 pairs in the block that opens as the second closes. Each',
+        'short block has a noise level of its own, and the generator stops unless',
+        'its reciprocal differs from those of the two blocks before it, so a block',
+        'scaled by another block\'s reciprocal shows as a word mismatch.',
+        '',
+        'Info word 15 turns on a check of the output rate. A word is due %d cycles' % FIRST_WORD,
+        'after its pair entered, the latency without back-pressure, and a stall of',
+        '``llr_ready`` delays every later word by the stall. In every cycle outside',
+        '``rst_n`` and its release in which the next word of a required block is',
+        'due or overdue, ``llr_valid`` must be high, else the testbench fails with',
+        'the cycle, the block and the word. So after a stall the stored words must',
+        'leave one a cycle until the FIFO is empty again. ``stall_gapless`` stalls',
+        'one edge at word 24 of a carrier and one at word 159 of another. It then',
+        'sends blocks of 256, 255 and 256 pairs with %d cycles stalled in the' % GAPLESS_STALL,
+        'first one\'s output, so that the words of the odd block pass the FIFO',
+        'behind a backlog. ``sparse_stalls`` runs %d blocks with ``llr_ready``' % SPARSE_BLOCKS,
+        'low in one cycle of every %d, so the backlog grows to 154 words. The' % SPARSE_PERIOD,
+        'generator\'s FIFO model still finds 256 words free at every pass-2 start,',
+        'so no block may be dropped, and the status check expects ``STAT_DROPS`` 0',
+        'and ``STAT_ERRORS`` bit 0 clear. All four cases set the check. With',
+        '``llr_ready`` high no word may wait longer than %d cycles, so the check' % FIRST_WORD,
+        'holds for the short blocks too.',
+        '',
         'What the cases leave out',
         '------------------------',
         '',
@@ -2374,6 +2544,10 @@ def write_readme(summaries):
         'exercised. In the same way, FIFO drops are predicted under a spread of',
         'internal latencies and the stalls are placed so that every prediction',
         'agrees, which leaves the exact free-space threshold unprobed.',
+        '',
+        'Every stall of the cases with the output-rate check begins while words are',
+        'stored, so no case asks for a word at its due cycle behind a stall that',
+        'began with the FIFO empty.',
         '',
         '``STAT_ERRORS`` bit 2, the high-water flag, is predicted from the same FIFO',
         'runs. Each accepted block counts all its words from its decision, and each',
@@ -2411,8 +2585,9 @@ def write_readme(summaries):
         '',
         'Sign-off takes the twelve runs of the bench, ``high_water`` among them, and,',
         'as a second bench, the seven handshake runs, ``reset_in_pass1``,',
-        '``ring_threshold`` and ``revision`` at both sizes and ``noise_half_rate`` at',
-        'two lanes.',
+        '``ring_threshold``, ``revision``, ``short_block``, ``third_short``,',
+        '``stall_gapless`` and ``sparse_stalls`` at both sizes and',
+        '``noise_half_rate`` at two lanes.',
         '',
         '``revision`` expects ``REVISION`` to read the lane count in bits 5 and 4',
         'and ``METAL_REVISION`` of ``%s`` in bits 3 to 0, now' % GENERATOR,
