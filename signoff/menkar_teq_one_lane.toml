@@ -125,7 +125,7 @@ reason = "in shift test_mode bypasses the reset synchronizers, so the tester dri
 top = "menkar_teq_tb"
 files = ["tb/menkar_teq_tb.sv"]
 defines = { LANES = 1 }
-plusargs = ["+test=stopped_commit", "+test=stopped_snapshot", "+test=slow_resets", "+test=nominal_resets", "+test=slow_traffic", "+test=acknowledged_reset", "+test=reset_after_apply", "+test=reset_in_pass1", "+test=ring_threshold", "+test=revision"]
+plusargs = ["+test=stopped_commit", "+test=stopped_snapshot", "+test=slow_resets", "+test=nominal_resets", "+test=slow_traffic", "+test=acknowledged_reset", "+test=reset_after_apply", "+test=reset_in_pass1", "+test=ring_threshold", "+test=revision", "+test=short_block", "+test=third_short", "+test=stall_gapless", "+test=sparse_stalls"]
 
 # scan
 [[inserted]]
