@@ -466,3 +466,36 @@ test-flag-edge:
 	test $$status -ne 0 && test $(call flag_edge_verdict,$(FLAG_EDGE_DIR)/mutant/flag_edge.log) = "FLAG EDGE FAIL" \
 		&& grep -q '^FAIL set_at_take: next snapshot copy of bit 2 is 0, expected 1' $(FLAG_EDGE_DIR)/mutant/flag_edge.log \
 		|| { echo "test-flag-edge: the testbench did not catch the mutant"; false; }
+
+# ---------------------------------------------------------------------------
+# Repair cases: the short-block and output-rate runs of the extra bench, with the tree's testbench and cases, on
+# the RTL of release 1.5 (commit 50ef690), before the repair of the noise estimate and the LLR FIFO. Each run must
+# end in BENCH FAIL with the failure that its case is written for: a word mismatch for short_block and
+# third_short, a due word missing from the port or a required block that never left for stall_gapless and
+# sparse_stalls. A run that passes, fails in another way or does not run fails the target.
+
+REPAIR_CASES_COMMIT ?= 50ef690
+REPAIR_CASES_RUNS := short_block third_short stall_gapless sparse_stalls
+REPAIR_CASES_DIR := $(BUILD_ROOT)/repair_cases
+REPAIR_CASES_RTL := $(REPAIR_CASES_DIR)/$(REPAIR_CASES_COMMIT)
+REPAIR_CASES_FILES = $$(python3 -c 'import json; design = json.load(open("$(REPAIR_CASES_RTL)/$(DESIGN)")); \
+	print(" ".join(["$(REPAIR_CASES_RTL)/" + name for name in design["files"]] + ["$(SRAM_KIT)/verilog/" + name + ".v" for name in design["macros"]]))')
+REPAIR_CASES_MISMATCH := ^ERROR: block [0-9]+ word [0-9]+: LLR word [0-9a-f]+, expected
+REPAIR_CASES_GAP := ^ERROR: (no LLR word at clk cycle [0-9]+: block [0-9]+ word|block [0-9]+ never left)
+
+.PHONY: test-repair-cases
+test-repair-cases:
+	rm -rf $(REPAIR_CASES_DIR) && mkdir -p $(REPAIR_CASES_RTL)
+	git archive $(REPAIR_CASES_COMMIT) rtl design.json design_one_lane.json | tar -x -C $(REPAIR_CASES_RTL)
+	@missed=0; for run in $(REPAIR_CASES_RUNS); do \
+		log=$(REPAIR_CASES_DIR)/$$run.log; \
+		case $$run in short_block|third_short) expect='$(REPAIR_CASES_MISMATCH)';; *) expect='$(REPAIR_CASES_GAP)';; esac; \
+		( $(call simulate,$(BENCH_TOP),$$log,$(REPAIR_CASES_FILES) $(BENCH_FILES) $(BENCH_MODELS) +test=$$run,LANES=$(TESTBENCH_LANES)) ) > /dev/null; \
+		verdict=$$(grep '^BENCH' $$log | tail -n 1); \
+		if grep -q "^case $$run:" $$log && [ "$${verdict%%:*}" = "BENCH FAIL" ] && grep -Eq "$$expect" $$log; then \
+			echo "FAILS AS EXPECTED  $$run  $$(grep -Em 1 "$$expect" $$log)"; \
+		else \
+			missed=$$((missed + 1)); echo "MISSED  $$run  $${verdict:-no verdict}"; \
+		fi; \
+	done; \
+	echo "test-repair-cases: $(TOP), $$missed of $(words $(REPAIR_CASES_RUNS)) runs missed"; [ $$missed -eq 0 ]

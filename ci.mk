@@ -3,7 +3,7 @@
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= 3
 
-.PHONY: ci ci-macro ci-function ci-flow ci-early ci-equiv ci-floorplan ci-powerup ci-flag-edge $(addprefix ci-,$(MACROS))
+.PHONY: ci ci-macro ci-function ci-flow ci-early ci-equiv ci-floorplan ci-powerup ci-flag-edge ci-repair-cases $(addprefix ci-,$(MACROS))
 
 # both macros side by side, each through its own checks
 ci: $(addprefix ci-,$(MACROS))
@@ -11,7 +11,7 @@ ci: $(addprefix ci-,$(MACROS))
 $(addprefix ci-,$(MACROS)): ci-%:
 	+$(call design_make,$*) ci-macro
 
-ci-macro: ci-function ci-flow ci-early ci-equiv ci-floorplan ci-powerup ci-flag-edge
+ci-macro: ci-function ci-flow ci-early ci-equiv ci-floorplan ci-powerup ci-flag-edge ci-repair-cases
 
 # testbench, design rules, coverage and mutants on the RTL
 ci-function:
@@ -41,3 +41,7 @@ ci-powerup:
 # the high-water flag set at a snapshot's own edge, on the status unit alone, and its bad input
 ci-flag-edge:
 	+$(MAKE) --no-print-directory flag-edge test-flag-edge
+
+# the short-block and output-rate runs, which must fail on the RTL of release 1.5
+ci-repair-cases:
+	+$(MAKE) --no-print-directory test-repair-cases
