@@ -622,3 +622,95 @@ belong to that release.
      - the whole sign-off of both macros at release 1.4 with the goals
        raised by the allowances, and the spares' power difference in
        ``runs/spares.rst``
+
+Noise reciprocal and LLR FIFO for release 1.6
+---------------------------------------------
+
+The first three findings were found on release 1.5 at the ports and led to
+the repair of the noise estimator and the LLR FIFO. The others were found on
+the repaired plan (:doc:`plan`, Noise variance and reciprocal, Output FIFO and
+Clock gating), which was then fixed. T is the edge that takes a block's first
+pair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - N1
+     - One divider started at each close of a pass-1 error sum. A full block
+       followed at once by a block of 1 to 14 pairs closes 1 to 14 cycles
+       before it, so the second close restarted the division of the first,
+       whose reciprocal was never formed. Every LLR of the full block was
+       scaled by the register's old value, 0 after ``rst_n``.
+     - high
+     - A close during a division waits and is divided next. At most one
+       block can wait, and its result loads by T+315.
+     - ``test=short_block`` at both sizes, which fails on release 1.5's RTL
+       (``make test-repair-cases``)
+   * - N2
+     - The result loaded the register of the block's parity as the division
+       ended. A block of 1 to about 20 pairs two after a full block finished
+       its division while the full block's last words were still scaled, and
+       they took its reciprocal.
+     - high
+     - Results wait in a register per parity and move to the scaler's
+       register as the block's first pair enters the pass-2 demapper (edge
+       T+556), 512 cycles or more after the same parity's previous move.
+     - ``test=third_short`` at both sizes, which fails on release 1.5's RTL
+   * - N3
+     - The FIFO fetched only in cycles without a write, and only whole pairs
+       from an even address. On a continuous carrier one stalled cycle left
+       the skid buffer one word short at each later fetch, so every stall
+       cost two or three cycles, and one stall in 100 over 60 blocks dropped
+       a block. A block of odd word count cost a cycle with no stall.
+     - high
+     - Any word is staged for the next and the two are written at their own
+       bank addresses. A fetch takes each bank that no write takes, one or two
+       words, from any address.
+     - ``test=stall_gapless`` and ``test=sparse_stalls`` at both sizes, whose
+       output-rate check fails on release 1.5's RTL
+   * - N4
+     - The clock gating table still loaded the staging word only for even
+       words. After a block of odd word count the next block's first word has
+       an odd index, and with that enable the word before it would have been
+       written twice.
+     - high
+     - The table gives the RTL's enable, a word arriving at an empty stage.
+     - every case with blocks of odd word count followed by another block
+       (``test=third_short``, ``test=stall_gapless``)
+   * - N5
+     - The gate and flop totals of the clock gating section left out the
+       scaler's new reciprocal group.
+     - low
+     - 26 gates on 1,331 flops. The power figures are marked as measured
+       before the group was added.
+     - none, a count
+   * - N6
+     - "Every word leaves exactly 585 cycles after its pair" is false on a
+       gapped carrier, where pair i of a block leaves at T+585+i.
+     - low
+     - The text gives T+585+i and limits the exact 585 cycles to a continuous
+       carrier.
+     - ``FIGURE latency_cycles 585`` of ``test=workload``, ``test=duty``
+   * - N7
+     - "The division ends at T+c+299 at the latest" did not hold for a block
+       that waited for the divider (T+315 for a one-pair block after a full
+       one).
+     - low
+     - The text gives T+c+299 only when the divider is free at the close.
+     - ``test=short_block``
+   * - N8
+     - The one-cycle margin of a full block depended on which edge loads the
+       result. Read with the close one edge later, the move would copy the
+       previous reciprocal of the same parity for every full block.
+     - medium
+     - The text names the edges (sum taken at T+c+284, result at T+555 at the
+       latest, move at T+556), and an assertion fails any move while a
+       division of that parity runs or waits.
+     - the assertion in every bench run on the RTL at both sizes (sign-off's
+       ``bench``)

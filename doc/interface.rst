@@ -309,8 +309,8 @@ Registers are 16 bits wide. Bits not listed read as 0 and are ignored on write.
    * - 0x18
      - ``STAT_RECIP``
      - RO, snapshot
-     - [13:0] noise reciprocal of the last block whose first pass has
-       finished
+     - [13:0] noise reciprocal of the last block whose reciprocal has
+       been formed, 0 after ``rst_n`` until a block's reciprocal is formed
    * - 0x19
      - ``STAT_BLOCKS``
      - RO, snapshot
@@ -332,9 +332,9 @@ Registers are 16 bits wide. Bits not listed read as 0 and are ignored on write.
      - ``REVISION``
      - RO
      - [3:0] metal revision, [5:4] lane count (2 on ``menkar_teq``, 1 on
-       ``menkar_teq_one_lane``). At release 1.5 it reads 0x0021 on
-       ``menkar_teq`` and 0x0011 on ``menkar_teq_one_lane``. At release 1.4
-       the metal revision reads 0 (0x0020 and 0x0010).
+       ``menkar_teq_one_lane``). At release 1.6 it reads 0x0022 on
+       ``menkar_teq`` and 0x0012 on ``menkar_teq_one_lane``. The metal
+       revision reads 0 at release 1.4 and 1 at release 1.5.
    * - 0x1F
      - ``ID``
      - RO
@@ -343,9 +343,11 @@ Registers are 16 bits wide. Bits not listed read as 0 and are ignored on write.
 Addresses 0x12 to 0x17, 0x1C, 0x1D and 0x20 to 0xFF are unmapped.
 
 Software reads ``REVISION`` to learn which size of the macro it runs on and
-at which metal revision, since both sizes read the same ``ID``. Release 1.4 is
-metal revision 0 and release 1.5 is metal revision 1, at both sizes. Each
-change made in the metal layers alone raises the revision in [3:0] and leaves
+at which revision, since both sizes read the same ``ID``. Release 1.4 is
+metal revision 0 and release 1.5, a change in the metal layers alone, is
+revision 1. Release 1.6 is a new layout of every layer, with the noise
+estimator and the LLR FIFO repaired, and reads revision 2 so that software can
+tell it from both. Each later change raises the revision in [3:0] and leaves
 the lane count as it is.
 
 Coefficient sets and commit
@@ -422,6 +424,14 @@ reset, ``COMMIT`` reads 0 again for every read decoded 7 T\ :sub:`clk` + 6
 T\ :sub:`reg` or more after the serving copy sends the write's response. At the
 nominal clocks that is under eight ``reg_clk`` cycles.
 
+A commit that waits for a block opening ends with that opening. Take edge T as
+the ``clk`` edge that takes the first pair of the block at whose opening the
+commit applies, at the ``in_valid`` pin. The commit applies at edge T + 2
+T\ :sub:`clk`, and with the ``clk`` side out of reset ``COMMIT`` reads 0 again
+for every read decoded 5 T\ :sub:`clk` + 6 T\ :sub:`reg` or more after edge
+T, which is 181.25 ns at the nominal clocks. The acknowledge and the two-flop
+synchronizer on each way of the handshake make up the rest.
+
 All live sets are zero after ``rst_n``. The controller must commit after every
 ``rst_n`` before the LLRs mean anything, and the shadow registers still hold
 the last values written, unless ``reg_rst_n`` was asserted at the same time.
@@ -447,17 +457,19 @@ T\ :sub:`reg` or more after the write's response.
 High-water flag
 ~~~~~~~~~~~~~~~
 
-``STAT_ERRORS`` bit 2 is the high-water flag of metal revision 1, release 1.5
-(:doc:`plan`, Spare cells and metal-only changes). At metal revision 0
-(release 1.4) the bit reads 0 and ``REVISION`` reads metal revision 0.
+``STAT_ERRORS`` bit 2 is the high-water flag from metal revision 1 (release
+1.5) on. At metal revision 0 (release 1.4) the bit reads 0.
 
 The live flag is set at any ``clk`` edge at which the LLR FIFO has fewer than
 256 words free, the condition under which a pass-2 start drops its block.
-The count of words includes those that accepted blocks have still to write, as
-for the drop. A continuous carrier therefore sets the flag even with
-``llr_ready`` always high, because each block is accepted while the last words
-of the block before it are still on their way to the FIFO. A dropped block
-shows in bit 0, not in bit 2.
+The count of words is the drop's (:doc:`plan`, Output FIFO). It includes the
+words that accepted blocks have still to write, and a word leaves it when the
+read side fetches it from the memories, so the up to eight fetched words in
+the memory read, the skid buffer and the port registers do not count. A
+continuous carrier therefore sets the flag even with ``llr_ready`` always high,
+because each block is accepted while the last words of the block before it are
+still on their way to the FIFO. A dropped block sets bit 0, and bit 2 as well,
+since a block is dropped only under the flag's condition.
 
 Each status snapshot copies the live flag into its snapshot register at the
 ``clk`` edge that takes the snapshot, and clears the live flag at that edge.
@@ -542,6 +554,11 @@ registers partly cleared.
      - kept
      - kept
      - cleared
+   * - noise reciprocals, the live value behind ``STAT_RECIP`` and those of
+       the scaler
+     - kept
+     - cleared to 0
+     - cleared to 0
    * - live coefficient sets
      - kept
      - cleared to zero

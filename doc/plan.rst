@@ -282,14 +282,37 @@ block we form the reciprocal
 
 R = min(floor(n 2^28 / S), 16383), and R = 16383 when S = 0,
 
-with a sequential divider after pass 1's last error. At two lanes this is
-min(floor(c 2^29 / S), 16383), the form of releases 1.0 to 1.2. R is kept in one of two
-registers selected by the block's parity (block number mod 2), because the next
-block's reciprocal is formed while pass 2 still scales the current one. Pass 2
-selects by parity and never by the coefficient set tag, since consecutive
-blocks normally share a set. A saturated R means a variance below about 2^14
-in sample units, which is a cleaner signal than the scaler resolves, and sets a
-sticky status bit.
+with a sequential divider after pass 1's last error, one quotient bit per
+cycle. At two lanes this is min(floor(c 2^29 / S), 16383), the form of
+releases 1.0 to 1.2. With T the edge that takes a block's first pair, the
+divider takes the error sum of a block of c pairs at edge T+c+284, and when
+the divider is free then, the result register loads at edge T+c+299 at the
+latest. A saturated R means a variance below about 2^14 in sample units,
+which is a cleaner signal than the scaler resolves, and sets a sticky status
+bit.
+
+Blocks close by time, so two closes can be as little as one cycle apart: a
+full block followed at once by a block of k pairs closes k cycles before it.
+A close that comes while the divider is busy waits and is divided as soon as
+the divider is free, and the sum, count and parity of that block hold until
+pass 1 of the block after it begins. Over three consecutive blocks the closes
+are at least 257 cycles apart, so at most one block waits. Such a block holds
+at most 15 pairs, and its result register loads by edge T+315 of its own
+opening.
+
+Each R goes first to a result register of the block's parity (block number
+mod 2) and moves to the scaler's register of that parity at edge T+556, the
+edge at which the block's first pair enters the pass-2 demapper. The scaler reads that
+register for the block's pairs from T+576 to T+575+c. The next block of the
+same parity opens 512 cycles later or more, so its R moves at T+1068 at the
+earliest, after the last pair of a full block has been scaled at T+831. Every
+word of a block is therefore scaled by the block's own R, whatever the lengths
+of its neighbours. For a full block the margin is one cycle, because its
+result register loads at edge T+555 at the latest. An assertion in the noise
+estimator checks at the edge of each move that no division of that parity is
+still running or waiting. Pass 2 selects by parity and never by the coefficient set tag, since
+consecutive blocks normally share a set. ``STAT_RECIP`` shows each R as it is
+formed.
 
 Regenerator and cancellation
 ----------------------------
@@ -435,16 +458,34 @@ Output FIFO
 -----------
 
 The two LLR banks (256x64 at two lanes, 256x32 at one) form one FIFO of 512
-words, word i in bank i mod 2. Writes are staged in pairs and written to both
-banks in one cycle, and reads fetch a pair in another cycle, so the banks
-sustain one word in and one word out per cycle. An even word left alone at the
-end of a block (a block with an odd word count) is written by itself in the
-next cycle, and the read side fetches a single word when only one is stored, so
-no word waits for a partner. When pass 2 of a block starts, the block is accepted only if
-512 minus the stored words minus the words that already accepted blocks have
-still to write is at least 256. Otherwise pass 2 still runs, so the edge
-registers stay right, but its words are discarded, the drop count increments
-and a sticky error is set. The stream therefore always holds whole blocks.
+words, word i in bank i mod 2 at address floor(i/2) mod 256. A word from the
+scaler waits in a staging register for the next one, and the two are written
+in one cycle, one to each bank and each bank at its own address. A word that
+no other follows in the next cycle, such as the last word of a block before a
+gap, is written by itself. A read fetches the next word, and the one after it
+too, from each bank that no write takes in that cycle and as far as the skid
+buffer has room, so a word whose bank is being written waits a cycle. The
+fetched words pass the memory and its capture register in three cycles into a
+six-word skid buffer and then the port registers.
+
+On a continuous carrier the writes take both banks every other cycle and the
+reads take the cycles between, so the banks sustain one word in and one word
+out per cycle. Every word stored leaves in consecutive cycles while
+``llr_ready`` is high, whatever the stall pattern before and around blocks of
+odd word count. Without back-pressure the word of pair i of a block leaves at
+T+585+i, so on a continuous carrier every word leaves exactly 585 cycles after
+its pair and after a gap in ``in_valid`` a pair waits less.
+
+When pass 2 of a block starts, the block is accepted only if 512 minus the
+stored words minus the words that already accepted blocks have still to write
+is at least 256. A word counts from its block's acceptance until the read side
+fetches it from the banks, so the up to eight fetched words in the memory read,
+the skid buffer and the two port registers do not count. The decision is made
+at edge T+544, T being the edge that takes the block's first pair, on the count
+after edge T+542. A block that is not accepted still runs through pass 2, so the
+edge registers stay right, but its words are discarded, the drop count
+increments and a sticky error is set. The stream therefore always holds whole
+blocks.
 
 Counting the words still in the pass-2 pipeline matters. If only stored words
 were counted, a stall of ``llr_ready`` that starts as a pass 2 starts could
@@ -508,9 +549,10 @@ enable that is high in more than about 60% of the cycles stay on ``clk``.
 Each gate's enable is the condition under which its group loaded through a
 hold mux before, and that hold mux is gone. Where only part of a group loads
 in a cycle, the select stays as a per-register enable behind the gate: the
-tables load only the entry of ``product_step`` and ``product_slot``, and the
-reciprocal only the entry of the divider's parity, so the other block's
-reciprocal is never disturbed while its pass 2 reads it. The registers
+tables load only the entry of ``product_step`` and ``product_slot``, the
+divider's results only the entry of the divider's parity, and the scaler's
+reciprocals only the entry of the block that reaches the demapper, so the
+other block's reciprocal is never disturbed while its pass 2 reads it. The registers
 therefore take the same values cycle by cycle as on ``clk`` with an enable,
 and keep their names and resets. The multiplier stage of the point tables is
 the one exception, described below. No enable reads a ``reg_clk`` register.
@@ -548,13 +590,19 @@ did on ``clk``.
      - ``dividing``, ``step``, ``parity``, ``divisor``, ``remainder``,
        ``quotient``
      - 88
-     - ``closing`` or ``dividing``
-     - 2 to 16 cycles from the close of a block's error sum
+     - ``start`` or ``dividing``
+     - 2 to 16 cycles from the close of a block's error sum, or from the end
+       of the division that it waited for
    * - ``teq_noise_est``
-     - ``recip``, ``stat_recip``
+     - ``result_q``, ``stat_recip``
      - 42
      - ``finish``
      - last divider step
+   * - ``teq_noise_est``
+     - ``recip``
+     - 28
+     - ``apply`` (first pair at the pass-2 demapper)
+     - once per block
    * - ``teq_soft_buf``
      - ``next_q``
      - 32
@@ -568,8 +616,8 @@ did on ``clk``.
    * - ``teq_llr_fifo``
      - ``stage_data_q``
      - 60
-     - ``word`` and not ``write_ptr_q[0]``
-     - every even word
+     - ``word`` and an empty stage
+     - the first word of each pair written
    * - ``teq_llr_fifo``
      - ``accept_q``, ``claim_q``
      - 12
@@ -614,10 +662,11 @@ did on ``clk``.
      - ``opened_q``
      - one cycle after a block opens
 
-That is 25 gates on 1,303 flops. In the workload run these groups took about
-8.5 mW on ``clk``. With their enables' duty in that run the gates should save
-about 7.2 mW of it, including the gates' own clock power of about 0.2 mW. The
-point tables' share assumes no commit during the run.
+That is 26 gates on 1,331 flops. In the workload run, made before release 1.6
+added the scaler's reciprocal group (one gate, 28 flops), the other groups took
+about 8.5 mW on ``clk``. With their enables' duty in that run the gates should
+save about 7.2 mW of it, including the gates' own clock power of about 0.2 mW.
+The point tables' share assumes no commit during the run.
 
 The multiplier stage of the point tables had no enable. On ``clk`` it loads in
 each cycle, and while the sequencer is idle it loads the products of
@@ -650,8 +699,8 @@ its flops' clock, and sign-off times both in each mode and corner.
 
 Each enable has a term from a register with an asynchronous reset that holds
 it at 0: ``product_valid`` and the sequencer's ``busy`` and ``pending`` in the
-point tables, ``pair_valid``, ``closing`` and ``dividing`` in the noise
-estimate, the soft map's valid, the scaler's valid, ``capture_words_q``,
+point tables, ``pair_valid``, ``closing``, ``pending`` and ``dividing`` in the
+noise estimate, the soft map's, regenerator's and scaler's valids, ``capture_words_q``,
 ``start_q`` and ``drop_q`` in the FIFO, and ``open_q``, ``ctx_pending_q``,
 ``pass1_start_q`` and ``opened_q`` in the scheduler. The enables are
 therefore 0 while ``rst_n`` or its release is active and in the first cycle
@@ -671,12 +720,13 @@ n in cycle t. The block closes in cycle t+255, when the context gates of its
 parity and the gate of ``last_count_q`` open. In t+256 pass 1 starts, which
 opens the gate of the pass-1 context, and block n+1 opens. The block counter's
 gate opens in t+257. The divider's gate opens in the cycle in which the block's
-error sum is complete (``closing``) and stays open while ``dividing`` is high,
-2 to 16 cycles in all. The reciprocal's gate opens only in the divider's last
-cycle, and only the reciprocal of the block's parity changes there, so pass 2
-keeps reading the other one undisturbed. Gating moves none of these events,
-so the divider's window against pass 2 is the one given in Noise variance and
-reciprocal, also for short blocks.
+error sum is complete (``closing``), or when a waiting close finds the divider
+free, and stays open while ``dividing`` is high, 2 to 16 cycles in all. The
+results' gate opens only in the divider's last cycle, and the gate of the
+scaler's reciprocals only as a block's first pair enters the pass-2 demapper,
+each for the entry of one parity, so pass 2 keeps reading the other one
+undisturbed. Gating moves none of these events, so the windows given in Noise
+variance and reciprocal hold, also for short blocks.
 
 With ``clk`` stopped no gate passes an edge. When ``clk`` starts again, the
 first edge reaches a group only if its enable is high in that cycle, which is
