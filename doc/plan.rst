@@ -950,12 +950,15 @@ Spare cells and metal-only changes
 Release 1.4 is a base that later releases can change in the metal and via
 layers alone, keeping its cells and every layer below Metal1. For that the
 base carries a revision field that metal can rewrite, and islands of spare
-cells spread over the die. Release 1.5's first metal-only change, for example,
-will turn ``STAT_ERRORS`` bit 2, which reads 0 at release 1.4, into a high-water
-flag of the LLR FIFO. The flag is set in every cycle in which the FIFO has
-fewer than 256 words free, the room that a pass-2 start needs to accept its
-block (see Output FIFO). Each status snapshot copies and clears it, and a set
-in the snapshot's own cycle is kept for the next snapshot.
+cells spread over the die. Release 1.5's metal-only change turned
+``STAT_ERRORS`` bit 2, which reads 0 at release 1.4, into a high-water flag of
+the LLR FIFO. The flag is set in every cycle in which the FIFO has fewer than
+256 words free, the room that a pass-2 start needs to accept its block (see
+Output FIFO). Each status snapshot copies and clears it, and a set in the
+snapshot's own cycle is kept for the next snapshot. Release 1.6 is a new
+layout of every layer with the flag in the RTL's own registers. It carries the
+same spare islands, spare gates and revision field, and its base fingerprint
+is the start of any later metal-only change.
 
 Revision field
 ~~~~~~~~~~~~~~
@@ -970,7 +973,8 @@ cell. The four pairs are placed near the register file in the register band.
 
 The value is the parameter ``METAL_REVISION`` of each top module, so the RTL
 of each release states its own revision and the equivalence proofs cover it.
-Release 1.4 is revision 0, and release 1.5 will be revision 1.
+Release 1.4 is revision 0, release 1.5 is revision 1, and release 1.6, a new
+layout of every layer, is revision 2.
 
 Spare islands
 ~~~~~~~~~~~~~
@@ -1083,10 +1087,11 @@ gate as it is. Timing is repaired only with the spare buffers and delay cells
 and by rerouting. Antenna violations are repaired only by moving the wire to
 other layers, because a diode would be a new cell.
 
-At release 1.4 each macro's base is recorded as a fingerprint: the name,
-master, place and orientation of every instance, and the GDS layers below
-Metal1. A metal-only change starts from the base rebuilt from release 1.4's
-commit and stops unless that database matches the fingerprint. The rebuild
+Each base layout is recorded as a fingerprint (at release 1.4, and again at
+release 1.6): the name, master, place and orientation of every instance, and
+the GDS layers below Metal1. A metal-only change starts from the base rebuilt
+from its release's commit and stops unless that database matches the
+fingerprint. The rebuild
 alone is not enough. After a tool update legalization can place a few cells
 one site apart, and a check of the lower layers against such a rebuild would
 pass while the new metal no longer fits the released base.

@@ -2,14 +2,17 @@ Releases
 ========
 
 Every release is a commit; its tag names the same commit, but a clone need
-not carry tags. Releases 1.5, 1.4 and 1.3 were signed off at commits
-3bab40b, 7371455 and 1807e18; their tags ``release-1.5``, ``release-1.4`` and
-``release-1.3`` name the later commits that add the records and documents of
-each release, and change nothing else.
+not carry tags. Releases 1.6, 1.5, 1.4 and 1.3 were signed off at commits
+a8f7608, 3bab40b, 7371455 and 1807e18; their tags ``release-1.6``,
+``release-1.5``, ``release-1.4`` and ``release-1.3`` name the later commits
+that add the records and documents of each release, and change nothing
+else.
 
 ============ ============= ========== ==========================================
 Release      Tag           Commit     Signed off in
 ============ ============= ========== ==========================================
+1.6          release-1.6   a8f7608    S26 (``menkar_teq``), S27
+                                      (``menkar_teq_one_lane``)
 1.5          release-1.5   3bab40b    S22 (``menkar_teq``), S23
                                       (``menkar_teq_one_lane``)
 1.4          release-1.4   7371455    S20 (``menkar_teq``), S21
@@ -20,6 +23,89 @@ Release      Tag           Commit     Signed off in
 1.1          release-1.1   0d314fd    S7
 1.0          release-1.0   aff50a8    S4, S5
 ============ ============= ========== ==========================================
+
+Release 1.6
+-----------
+
+Release 1.6 is a new layout of every layer of both macros, built from RTL in
+which the noise estimator and the LLR FIFO are repaired (:doc:`plan`, Noise
+variance and reciprocal and Output FIFO). Ports, outlines, pin order and spare
+islands are release 1.5's.
+
+What the chip team sees change in both macros:
+
+* Every block's LLRs are scaled by its own noise reciprocal. In release 1.5 a
+  full block followed at once by a block of 1 to 14 pairs lost its
+  reciprocal (all its LLRs 0 after ``rst_n``), and the last words of a block
+  could take the reciprocal of a short block two later.
+* Every word stored in the LLR FIFO leaves in consecutive cycles while
+  ``llr_ready`` is high, after any stall and around blocks of odd word count.
+  In release 1.5 each stall on a continuous carrier cost two or three
+  cycles, and one stall cycle in 100 over 60 blocks dropped a block. Without
+  back-pressure every word of a continuous carrier now leaves exactly 585
+  cycles after its pair, where release 1.5 let the last word of a 255-pair
+  block leave after 586.
+* ``REVISION`` reads 0x0022 on ``menkar_teq`` and 0x0012 on
+  ``menkar_teq_one_lane``. ``STAT_ERRORS`` bit 2 is the high-water flag, as
+  in release 1.5, and ``STAT_RECIP`` reads 0 after ``rst_n`` until a block's
+  reciprocal is formed (:doc:`interface`).
+* All masks change. The LEFs, Liberty views, delivered constraints and pin
+  order are written again from the new layouts, and each macro's base
+  fingerprint is written again for a later metal-only change.
+* Power at the workload is 173.316 mW at two lanes (goal 173.75 mW) and
+  90.640 mW at one lane (S24, S25).
+
+Release 1.6 checks
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - check
+     - result
+     - run
+   * - ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout, both
+       macros in one invocation at commit a8f7608
+     - two lanes: SIGNOFF PASS, 31 checks passed (``goals`` 9 of 9, ``record`` 18 of 18, ``rebuilt`` 14 of 14); one lane: SIGNOFF PASS, 31 checks passed (``goals`` 8 of 8, ``record`` 18 of 18, ``rebuilt`` 14 of 14); every project check passed on both layouts
+     - S26, S27
+   * - record of the moved figures, ``--record`` on the checks that give them
+     - ``runs/signoff.csv`` renewed for both macros (commit 22a97bc)
+     - S24, S25
+   * - the repair's four runs (``short_block``, ``third_short``,
+       ``stall_gapless``, ``sparse_stalls``) at both sizes
+     - pass on release 1.6's RTL; each fails on release 1.5's RTL with the
+       failure its case is written for
+     - ``make model``, ``make test-repair-cases``
+   * - release 1.2's two-lane goals with the spares' allowance
+     - 173.316 mW (at most 173.75), 1,849,670 um2 (at most 1,850,000),
+       115,327 placed cells (at most 116,000)
+     - S24, S26
+   * - the one-lane goals with the spares' allowance
+     - 63,160 placed cells (at most 64,750), 1,048,680 um2 (at most
+       1,068,000); power 90.640 mW, recorded
+     - S25, S27
+   * - spares' area, instances and power
+     - 2,030 instances, 32,274.5 um2, 0.180 mW at two lanes; 1,136, 18,145.8
+       um2, 0.103 mW at one lane
+     - ``make spare-census``, ``make spare-power``
+   * - base fingerprint
+     - written again from the new layouts; the clean clone's layouts match it
+       (24 of 24 figures at both sizes)
+     - ``make fingerprint-check``
+
+Release 1.6 known limits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The two-lane goals are met by small margins (330 um2, 0.43 mW and 673
+  placed instances).
+* The four runs of the repair are extra-bench runs, so sign-off runs them on
+  the RTL and not on the netlists; the netlists rest on the equivalence
+  proofs for these cases.
+* The release 1.5 limits on the opened spare gate, its equivalence proofs
+  from both resets and the spare island named in the crossing lists no longer
+  apply, since no spare cell is used. The other limits of releases 1.5 and 1.4
+  below stand.
 
 Release 1.5
 -----------

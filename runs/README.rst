@@ -72,6 +72,8 @@ Record                     Stage reached  WNS (ns) TNS (ns)  Hold (ns) Overflow 
 `spares`_, goal fix, S18   GDS            0.292    0         0.022     1,990 on     0   2.46 mm2, 67%
                                                                        1,383
 `spares`_, one lane, S19   GDS            0.530    0         0.033     64 on 54     0   1.42 mm2, 67%
+`repair`_, S24             GDS            0.379    0         0.018     509 on 363   0   2.47 mm2, 68%
+`repair`_, one lane, S25   GDS            0.560    0         0.024     9 on 9       0   1.43 mm2, 67%
 ========================== ============== ======== ========= ========= ============ === =============
 
 Overflow is the global router's count of tracks over capacity, and the gcell
@@ -130,6 +132,7 @@ drawn from its final DEF by ``flow/picture.tcl`` through ``make picture``.
 .. _one_lane: one_lane.rst
 .. _congestion: congestion.rst
 .. _spares: spares.rst
+.. _repair: repair.rst
 
 The cell counts of the first synthesis, by module, are in
 `first_synthesis <first_synthesis.rst>`_.
@@ -140,12 +143,14 @@ routed layout, drawn by ``make TOP=menkar_teq_one_lane picture``.
 The testbench's runs at both lane counts, and the noise reciprocal compared
 between them, are in `one_lane_bench <one_lane_bench.rst>`_.
 
-The whole sign-off runs S1 to S23, the recording runs S14, S15, S18 and S19, and the
-project's checks on the judged layouts, are in `signoff <signoff.rst>`_.
-``signoff.csv`` holds the figures of release 1.4's layouts of both macros from
-S18 and S19, and S6's of the ECO configuration of release 1.1, each written by
-``signoff run --record``. The spare cells of release 1.4 are in
+The whole sign-off runs S1 to S27, the recording runs S14, S15, S18, S19, S24
+and S25, and the project's checks on the judged layouts, are in `signoff
+<signoff.rst>`_. ``signoff.csv`` holds the figures of release 1.6's layouts of
+both macros from S24 and S25, and S6's of the ECO configuration of release
+1.1, each written by ``signoff run --record``. The spare cells of release 1.4 are in
 `spares <spares.rst>`_ and the placement regions tried against the two-lane
 congestion in `congestion <congestion.rst>`_. Release 1.5's metal-only change
 of both macros, with its changed nets, spares, new paths and compares, is in
-`metal_eco <metal_eco.rst>`_.
+`metal_eco <metal_eco.rst>`_. Release 1.6's repair of the noise estimator and
+the LLR FIFO, with the runs before and after and the new layouts, is in
+`repair <repair.rst>`_.

@@ -480,3 +480,17 @@ of 30 caught in all (bar 85%) and 19 of 20 in control logic. Only the extra
 bench's ``reset_in_pass1`` and ``ring_threshold`` kill those two, and the
 design file's bench holds its twelve runs already. The two-lane release run
 S10 found 6 and 95, as without the release bars.
+
+Release 1.6
+~~~~~~~~~~~
+
+The repaired noise estimator and LLR FIFO change the RTL, so the draw of
+release 1.6 numbers its mutants differently. ``signoff run --only
+lock,design,bench,coverage,mutants`` on commit a7da832 caught 29 of 30 in all
+and 19 of 20 in control logic at two lanes (443 s), with survivors 5 and 93,
+which are mutants 6 and 95 above. At one lane it caught 28 of 30 and 19 of 20
+with the extra bench and 26 of 30 by the design's own bench (268 s), with
+survivors 10, 18 and 102, which is mutant 105 above, and the two that only the
+extra bench kills. No mutant of the draw in ``teq_noise_est`` or
+``teq_llr_fifo`` survived. The reasoning above stands for each survivor, and
+none is proved.

@@ -21,7 +21,8 @@ committed in ``e1d41cd``, and then checked and built a second time::
 The text views in ``views/`` were copied from ``build/views`` by
 ``make views-commit``. A layout built again must go through
 ``make views views-commit`` before sign-off, whose ``rebuilt`` check compares
-the two.
+the two. The views delivered with release 1.6, of both macros, were measured
+again on their own layouts, in section Release 1.6 views.
 
 Views
 -----
@@ -521,6 +522,191 @@ passed on the two folders above, and failed on a copy with one shape of
 ``llr_valid`` 0.5 um off in the LEF and on a copy with two lines of the pin
 order swapped.
 
+Release 1.6 views
+-----------------
+
+Release 1.6 is a new layout of every layer of both macros. Their views were
+built by ``make views`` into ``build/views`` from ``build/flow`` and into
+``build/one_lane/views`` from ``build/one_lane/flow``, and the text views were
+committed in ``22a97bc``. This section measures those delivered views again.
+The layouts are those that sign-off runs S24 and S25 judged, built from commit
+``b5eb68b``, with ``6_final.def`` MD5 ``4669db1d9556eef87291f3dcdd3ca14d``
+(two lanes) and ``9b809eabc78bd620991052e13eeeaa2e`` (one lane). Every
+committed text view equals its file in the build folder byte for byte, and
+each committed manifest, less its first line, equals the build's.
+
+The views were not built again. ``make -o`` on the layout stamp keeps make
+from remaking the views, because the stamp's recipe always runs and a dry run
+then lists every view as out of date. With it, ``make -n`` listed the checks
+alone. These ran in this order, at most four threads at a time::
+
+    make -o build/views/layout.stamp check-views
+    make TOP=menkar_teq_one_lane -o build/one_lane/views/layout.stamp check-views
+    make check-abstract-route
+    make TOP=menkar_teq_one_lane check-abstract-route
+    make -o build/views/layout.stamp compare-sdc
+    make TOP=menkar_teq_one_lane -o build/one_lane/views/layout.stamp compare-sdc
+    make -o build/views/layout.stamp check-lef check-lib
+    make TOP=menkar_teq_one_lane -o build/one_lane/views/layout.stamp check-lef check-lib
+    make -o build/views/layout.stamp test-views
+    make -o build/views/layout.stamp test-sdc
+    make TOP=menkar_teq_one_lane -o build/one_lane/views/layout.stamp test-sdc
+
+All but the last three passed, which are taken up further down. The worst arc of each size and mode, and the verdicts::
+
+    slow: 880 arcs compared, worst early cmd_out_hop[1] from reg_clk rise -36.9 ps (2.1%, limit 87.9 ps)
+    PASS liberty arcs: 2640 passed, 0 failed
+    shift slow: 880 arcs compared, worst early cmd_out_hop[1] from reg_clk rise -37.0 ps (2.1%, limit 87.9 ps)
+    PASS liberty arcs, shift mode: 2640 passed, 0 failed
+    slow: 664 arcs compared, worst early rsp_out_rdata[2] from reg_clk rise -29.1 ps (1.7%, limit 84.1 ps)
+    PASS liberty arcs: 1992 passed, 0 failed
+    shift slow: 664 arcs compared, worst early rsp_out_rdata[2] from reg_clk rise -29.1 ps (1.7%, limit 84.1 ps)
+    PASS liberty arcs, shift mode: 1992 passed, 0 failed
+    PASS  nets routed: 762 nets of 762 in the routed DEF, 624 of 624 nets to a port wired; 0 of the 138 abutted nets got wires
+    PASS abstract route: 6 passed, 0 failed
+    PASS  nets routed: 546 nets of 546 in the routed DEF, 408 of 408 nets to a port wired; 0 of the 138 abutted nets got wires
+    PASS abstract route: 6 passed, 0 failed
+    PASS  func slow budgets: max worst llr_data[15] +0.8 ps; min worst cmd_in_addr[0] -0.5 ps; limit 20 ps
+    PASS  shift slow budgets: max worst in_data[0] -0.8 ps; min worst cmd_out_wdata[8] +0.5 ps; limit 20 ps
+    PASS delivered sdc against the mode: 12 passed, 0 failed
+    PASS  func typ budgets: max worst cmd_in_addr[0] -0.9 ps; min worst cmd_in_addr[1] +1.0 ps; limit 20 ps
+    PASS delivered sdc against the mode: 12 passed, 0 failed
+    PASS abstract lef: 11 passed, 0 failed
+    PASS liberty views: 58 passed, 0 failed
+
+The two-lane lines come first in each pair. ``check-lef`` and ``check-lib``
+passed with the same counts at both sizes. The figures of both sizes follow.
+The clock arrivals are the mean early and late arrival from the headers of the
+delivered SDCs, which gave the same figures in both modes. Leakage and area are
+from the Liberty views, and the LEF figures from the abstracts.
+
+=============================== ====================== ======================
+Figure                          ``menkar_teq``         ``menkar_teq_one_lane``
+=============================== ====================== ======================
+LEF size                        1,580 x 2,370 um       1,207.2 x 1,810.62 um
+Signal pins                     225 (110 in, 115 out)  171 (86 in, 85 out)
+Pins on Metal3 and Metal4       92 and 133             92 and 79
+Supply straps, ``VDD``/``VSS``  31 / 31                23 / 24
+Strap width and pitch           4 um, 50.4 um          4 um, 50.4 um
+First ``VSS`` and ``VDD`` strap 20.68 and 45.88 um     20.68 and 45.88 um
+Die area in the views           3,744,600 um2          2,185,780 um2
+Leakage, slow / typ / fast      115.2 / 25.2 / 56.0 uW 65.4 / 14.3 / 31.6 uW
+``clk`` registers               13,181                 7,710
+``clk``, slow (ns)              1.911 / 2.113          1.511 / 1.670
+``clk``, typical (ns)           1.219 / 1.347          0.957 / 1.058
+``clk``, fast (ns)              0.819 / 0.906          0.643 / 0.711
+``reg_clk`` registers           354                    344
+``reg_clk``, slow (ns)          1.220 / 1.349          1.060 / 1.172
+``reg_clk``, typical (ns)       0.766 / 0.846          0.676 / 0.747
+``reg_clk``, fast (ns)          0.505 / 0.558          0.457 / 0.505
+Worst arc, ``func``             2.1%, -36.9 ps         1.7%, -29.1 ps
+Worst arc, ``shift``            2.1%, -37.0 ps         1.7%, -29.1 ps
+Delivered SDC against the mode  0.8 ps                 1.0 ps
+Abstract route                  762 nets, 0 violations 546 nets, 0 violations
+=============================== ====================== ======================
+
+The worst arcs are all the early clock-to-output arc at the slow corner, the
+view earlier than flat timing, on ``cmd_out_hop[1]`` at two lanes and on
+``rsp_out_rdata[2]`` at one lane. The typical and fast corners gave 1.8% and
+1.5% at two lanes and 1.6% and 1.3% at one lane, in both modes. The setup and
+hold arcs agreed with flat timing within 1.2 ps at two lanes and 1.6 ps at
+one lane. Both largest differences are setup arcs of ``reg_rst_n`` in the
+shift views at the slow corner (to ``reg_clk`` at two lanes, to ``clk`` at one
+lane). The port slack under each delivered SDC less that under the mode SDC
+was within 0.8 ps over the 440 port sides of every two-lane file,
+and within 1.0 ps over the 332 of every one-lane file (``cmd_in_addr[1]``,
+min side, typical corner, both modes). The leakage of the shift views equals
+that of the functional ones to 0.01 uW. The LEF's Metal1 to Metal5
+obstructions are one rectangle over the whole die at both sizes, and its
+TopMetal1 obstructions are the drawn straps (62 and 47).
+
+Against release 1.3's views above, the two-lane figures moved as follows.
+The LEF changed only in its antenna figures since release 1.5, and the pin
+order not at all, so the pins and straps are as before:
+
+======================================= ============== ==============
+Figure                                  Release 1.3    Release 1.6
+======================================= ============== ==============
+``clk`` registers                       12,981         13,181
+``clk`` mean late arrival, slow         1.866 ns       2.113 ns
+``reg_clk`` registers                   322            354
+``reg_clk`` mean late arrival, slow     1.151 ns       1.349 ns
+Worst arc difference, ``func``          2.1%, -35.3 ps 2.1%, -36.9 ps
+Worst arc difference, ``shift``         2.1%, -35.3 ps 2.1%, -37.0 ps
+Worst delivered SDC against the mode    1.2 ps         0.8 ps
+Leakage, slow                           115.9 uW       115.2 uW
+======================================= ============== ==============
+
+The arrival of ``clk`` moves by 0.69 ns (early) and 0.77 ns (late) between
+the slow and the typical corner at two lanes, and by 0.55 and 0.61 ns at one
+lane, so the delivered files must still be read corner by corner.
+
+The shift views were compared with the functional views of the same corner
+by a short script, not kept in the project, that reads both files with the
+arc check's own Liberty reader and takes every arc at the arc check's table
+point (96.6 ps, 23.4 fF). Both modes have the same 880 arcs at two lanes and
+664 at one lane. Apart from the four reset setup arcs, the largest difference
+was 0.27 ps at two lanes (early ``rsp_out_rdata[9]`` from ``reg_clk`` fall,
+slow) and 0.28 ps at one lane (early ``rsp_out_ack`` from ``reg_clk`` fall,
+slow), and none reached 0.5 ps. The reset setup arcs are larger in ``shift``,
+by 0.65 to 4.66 ns at two lanes and 0.72 to 3.34 ns at one lane. The figures
+are functional / shift, in ns:
+
+============================ ============== ============== ==============
+Setup arc, two lanes         Slow           Typical        Fast
+============================ ============== ============== ==============
+``rst_n`` to ``clk``         -0.838 / 3.821 -0.556 / 2.355 -0.393 / 1.526
+``rst_n`` to ``reg_clk``     -0.136 / 1.971 -0.105 / 1.186 -0.084 / 0.744
+``reg_rst_n`` to ``clk``     -0.775 / 0.868 -0.512 / 0.495 -0.358 / 0.289
+``reg_rst_n`` to ``reg_clk`` -0.073 / 3.032 -0.061 / 1.865 -0.049 / 1.174
+============================ ============== ============== ==============
+
+============================ ============== ============== ==============
+Setup arc, one lane          Slow           Typical        Fast
+============================ ============== ============== ==============
+``rst_n`` to ``clk``         -0.643 / 2.695 -0.427 / 1.609 -0.302 / 0.990
+``rst_n`` to ``reg_clk``     -0.208 / 1.979 -0.150 / 1.176 -0.115 / 0.733
+``reg_rst_n`` to ``clk``     -0.682 / 1.205 -0.448 / 0.690 -0.312 / 0.406
+``reg_rst_n`` to ``reg_clk`` -0.247 / 3.084 -0.171 / 1.894 -0.125 / 1.197
+============================ ============== ============== ==============
+
+``check-views`` took 3 min 40 s at two lanes and 1 min 44 s at one lane,
+``compare-sdc`` 4 min 33 s and 2 min 10 s, and each abstract route about 4 s.
+``check-lef`` and ``check-lib`` took a few seconds each.
+
+``make test-sdc`` and ``make test-views`` failed. Every delivered SDC of
+release 1.6, at both sizes, fails the item ``ports constrained`` of
+``make test-sdc``, and nothing else. The timer's ``check_setup`` lists one
+warning for each spare clock gate (six at two lanes, eight at one lane),
+besides the two resets without an input delay, which pass on their bound::
+
+    FAIL  func slow ports constrained: Warning 1521: propagated logic value 0 differs from constraint value of 1 on pin spare_gate_south/GATE.; ...
+    FAIL delivered sdc: 18 passed, 6 failed
+
+The delivered files set ``set_case_analysis 1`` on ``spare_gate_*/GATE`` on
+purpose, so that the spare flops are timed as if their gate were open, while
+each gate's enable is tied low in the netlist. The check counts the warning as
+a problem. The case analysis came in with the spare cells of release 1.4
+(commit ``ef767c5``), and the views of releases 1.4 and 1.5 were not tested
+here. ``make test-views`` (two lanes) starts with the SDC faults, whose
+two faults on ``ports constrained`` could not show on a file that already fails
+it. It stopped there after 3 min 12 s::
+
+    FAIL  fault set_input_delay of llr_ready removed: 'func typ ports constrained' is FAIL on the real input, so the fault cannot show
+    FAIL delivered sdc faults: 3 caught, 2 missed
+
+The arc faults and the file faults of ``make test-views`` therefore did not
+run, and ``make test-views`` was not run at one lane. Neither the check nor
+the constraints were changed in this record.
+
+Not run in this record: ``make check-pinmatch`` and a second build into
+another folder. Both ran later in the release's ``make signoff`` from a clean
+checkout of a8f7608 (runs S26 and S27), whose ``rebuilt`` check found the
+committed views equal to that fresh build (14 of 14 at each size) and whose
+project checks passed ``check-pinmatch`` (94 of 94 at each size) and
+``check-views`` with the same worst arcs as above. The views' minimum
+period, minimum pulse width and insertion delay were not compared.
+
 Not checked
 -----------
 
@@ -537,5 +723,6 @@ Not checked
 * The shift views in sign-off's ``rebuilt`` check, which was not run. They
   are in ``views/`` only after ``make views-commit``.
 * ``make test-view-files`` and ``make test-views`` on a second view folder.
-* Any layout but the one named above. A layout built again needs the views
-  written, checked and committed again.
+* Any layout but the one named above and, in section Release 1.6 views, the
+  layouts of S24 and S25. A layout built again needs the views written,
+  checked and committed again.
