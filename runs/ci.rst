@@ -210,3 +210,27 @@ snapshot's edge and its bad input, 2 s each. A fresh clone of d58460f, run
 the same way with nothing else running, passed in 891 s (14 min 51 s). Both
 macros printed ``FLAG EDGE PASS`` for the RTL and ``FLAG EDGE FAIL`` for the
 bad input, and every other step passed as at 50ef690.
+
+Release 1.6 on an idle machine
+------------------------------
+
+At release 1.6 CI builds each macro's layout from the RTL, as release 1.4's
+did, and runs ``make test-repair-cases`` besides the steps above. We ran
+``.ci/run`` on a fresh clone of commit 7e7a163 in ``/work`` the same way, with
+an empty ``HOME`` and nothing else running. It passed in 541 s (9 min 1 s):
+
+=========================================== ============ ==============
+Step, its end from the start of the run     one lane (s) two lanes (s)
+=========================================== ============ ==============
+repair cases on release 1.5's RTL (4 of 4)  10           29
+power-up runs (52 of 52, 54 of 54)          24           30
+bench (16 of 16)                            61           80
+floorplan check 87 of 87                    122          302
+early sign-off (``sdc`` 23 of 23)           167          379
+equivalence of the final netlist            186          345
+mutants (2 of 2)                            352          541
+=========================================== ============ ==============
+
+Both macros printed ``FLAG EDGE PASS`` for the RTL and the two expected
+failures for the bad input. The two-lane mutants set the time now that no
+base is rebuilt from an older commit.
