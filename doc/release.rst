@@ -102,6 +102,9 @@ Release 1.6 known limits
 * The four runs of the repair are extra-bench runs, so sign-off runs them on
   the RTL and not on the netlists; the netlists rest on the equivalence
   proofs for these cases.
+* ``make test-sdc`` fails on the delivered SDCs, because it counts the
+  timer's warning on the spare gates' case analysis as a problem
+  (:doc:`integration`, Views). It is not part of sign-off or CI.
 * The release 1.5 limits on the opened spare gate, its equivalence proofs
   from both resets and the spare island named in the crossing lists no longer
   apply, since no spare cell is used. The other limits of releases 1.5 and 1.4
